@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no part in it. Each
+row gives the failing case that was shown, its severity, the fix that is now in the
+specification, and the test or run that covers it. Bench runs are those of the top-level
+testbench (``+test=NAME``), and layout runs are those recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two register writes 20 ns apart straddle a field start. The core copies while the
+       second write changes the bank, or the acknowledge clears pending after the second
+       write, which is never copied.
+     - serious
+     - The bank offers a frozen snapshot that stays unchanged until acknowledged, and a
+       write to CONTROL applies the whole set.
+     - ``config_change``
+   * - R2
+     - Field parity from a register is one field off after one late write, for every later
+       field.
+     - serious
+     - Parity arrives with each stream's start of field, and a mismatch is counted.
+     - ``parity``, ``small`` (alternating parity in every run)
+   * - R3
+     - Row 0 of a top field interpolates n-1 line -1, row 134 needs vin row 135, and block
+       119 reads row buffer entry 120.
+     - serious
+     - Every source index is clamped to the picture, edge lines repeat, and the model does
+       the same.
+     - ``edges``, ``workload``
+   * - R4
+     - A geometry change taken at one field start corrupts the writers' next field or the
+       last block row.
+     - serious
+     - One configuration set per field, chosen at that field's first start of field.
+     - ``config_change``
+   * - R5
+     - A field cut short after 539 lines waits for line 539 forever.
+     - serious
+     - Missing lines are marked delivered, extra beats are dropped, both are counted, and a
+       field starts only when all five streams have presented their start.
+     - ``short_long``
+   * - R6
+     - A reset of one domain alone leaves the shadow and the bank disagreeing, or the core
+       waiting.
+     - serious
+     - After ``rst_n`` the core asks for a snapshot and keeps every ready low until it
+       arrives. A fabric reset offers the defaults after a clear exchange with the core.
+     - ``core_reset``, ``fabric_reset``
+   * - R7
+     - An AHB transfer in the first hclk cycle after reset is lost behind a local reset
+       synchronizer.
+     - serious
+     - ``ahb_hresetn`` is used directly and timed as an hclk input, and ``ahb_hreadyout``
+       stays high.
+     - ``ahb``
+   * - R8
+     - SRAM input hold fails at the slow corner (1.05 ns needed against 0.4 ns of
+       clock-to-output).
+     - serious
+     - Macro clock pins ahead of the register mean by up to 0.3 ns, hold repaired at both
+       corners, delay cells counted in the size.
+     - layout run with hold at slow and fast, clock skew report with macro pins
+   * - R9
+     - A registered ``vout_ready`` repeats a vector, and an AHB wait state cannot be raised
+       in the same cycle.
+     - serious
+     - Outputs stay registered. ``vout_ready`` and the AHB address phase pass a few gates.
+     - ``backpressure``, ``ahb``
+   * - R10
+     - The locked cell count read as the planned size.
+     - rejected
+     - The locked value is a ceiling at twice the planned 31,000.
+     - cell count at each synthesis, ``runs/``
+   * - R11
+     - ``CROSS_VECTORS`` cannot steer the size by more than about 1% a step.
+     - moderate
+     - The plan names the real size drivers, and the planned size is corrected rather than
+       padded.
+     - cell count at each ``CROSS_VECTORS``, ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With line ``L`` in slot ``L mod 8``, the next field's line 0 overwrites line 536
+       while the last block row is still matched.
+     - serious
+     - The ring continues across fields, and each field keeps its base line.
+     - ``small`` and ``workload`` (several fields through one ring)
+   * - S2
+     - A geometry change near a field boundary gives writers and engine different sizes, and
+       the block hangs.
+     - serious
+     - The configuration set of a field is chosen at its first start of field on any
+       stream, and every writer and the engine use that set.
+     - ``config_change``
+   * - S3
+     - A core reset near a field boundary leaves the streams one field period apart, and the
+       engine pairs the wrong fields from then on.
+     - serious
+     - Not fixed. Parity counts an odd slip of a line stream, but not a slip of vin or of
+       two fields. A field period number on every stream would fix it and changes the
+       ports.
+     - open, listed in the README
+   * - S4
+     - A fabric reset during an open snapshot transfer makes the bank read defaults while
+       the core runs on the interrupted values.
+     - serious
+     - Snapshot registers are not reset, and the bank exchanges ``clear`` and ``clear_ack``
+       with the core before it offers the defaults.
+     - ``fabric_reset``
+   * - S5
+     - Two writes that change one geometry are offered one at a time, and a whole field runs
+       on half of the change.
+     - serious
+     - Writes change only the bank, and a write to CONTROL applies the complete set.
+     - ``config_change``

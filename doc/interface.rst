@@ -1,0 +1,168 @@
+Calw-ME interface
+=================
+
+Calw-ME takes four line streams and the previous vector field from the frame-memory client
+on its north edge, returns one vector per block to the interpolator on its south edge, and is
+configured over AHB-Lite from the west end. This page describes everything that is seen at
+the ports and registers. The estimation rules themselves are in the specification.
+
+Ports
+-----
+
++-----------------------+-----+-------+--------+-------------------------------------------+
+| Port                  | Dir | Width | Clock  | Function                                  |
++=======================+=====+=======+========+===========================================+
+| clk                   | in  | 1     |        | core clock, 106 MHz                       |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| rst_n                 | in  | 1     | async  | core reset, active low                    |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| hclk                  | in  | 1     |        | fabric clock, 50 MHz, asynchronous to clk |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| ahb_hresetn           | in  | 1     | hclk   | fabric reset, active low, released        |
+|                       |     |       |        | synchronously to hclk                     |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_valid          | in  | 1     | clk    | beat offered, for S in n, n1, n2, n3      |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_ready          | out | 1     | clk    | beat accepted in a cycle with valid       |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_data           | in  | 64    | clk    | 8 samples, sample 0 in bits [7:0]         |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_sof            | in  | 1     | clk    | first beat of a field                     |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_bottom         | in  | 1     | clk    | field parity, read with sof               |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vin_valid             | in  | 1     | clk    | previous vector field beat offered        |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vin_ready             | out | 1     | clk    | beat accepted                             |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vin_data              | in  | 32    | clk    | two vectors, even column in [15:0]        |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vin_sof               | in  | 1     | clk    | first beat of a vector field              |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vout_valid            | out | 1     | clk    | result offered                            |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vout_ready            | in  | 1     | clk    | result taken in a cycle with valid        |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vout_data             | out | 32    | clk    | vector, SAD, confidence, parity           |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vout_sof              | out | 1     | clk    | result of block (0, 0)                    |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| ahb_hsel ... hready   | in  |       | hclk   | AHB-Lite slave inputs (haddr 12 bits,     |
+|                       |     |       |        | htrans 2, hwrite, hsize 3, hwdata 32)     |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| ahb_hreadyout         | out | 1     | hclk   | always 1                                  |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| ahb_hrdata            | out | 32    | hclk   | read data                                 |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| ahb_hresp             | out | 1     | hclk   | always 0 (OKAY)                           |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| scan_en, test_mode    | in  | 1     | test   | 0 in functional mode                      |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| scan_in, scan_out     | in, | 9     | test   | chains 0 to 7 on clk, chain 8 on hclk     |
+|                       | out |       |        |                                           |
++-----------------------+-----+-------+--------+-------------------------------------------+
+
+Every output comes from a register. Input and output delays are budgeted from the mean clock
+arrival at the registers: 3.8 ns on the line streams and vin, 4.7 ns on vout, 9.0 ns on
+AHB-Lite, and 40% of the shift period on the scan ports.
+
+Streams
+-------
+
+A transfer on a stream takes place in a cycle where valid and ready are both 1. Valid may
+rise and fall freely, and data is sampled only in a transfer. Ready does not depend on valid
+in the same cycle.
+
+A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
+``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
+to the field. Ready falls when the stream's window is full, when the stream has already
+started the next field and the engine has not, and while the core is in reset or waits for
+its first configuration.
+
+vout sends one result per block in raster order, with ``vout_sof`` on block ``(0, 0)``.
+While ``vout_valid`` is 1 and ``vout_ready`` is 0, ``vout_data`` and ``vout_sof`` hold. The
+vout bits are given in the specification's output table.
+
+Registers
+---------
+
+The register map, reset values and field rules are the table of the specification's
+register bank section. Transfers complete with no wait state. Only transfers with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` set are taken, so IDLE and BUSY transfers
+and cycles in which another slave holds ``ahb_hready`` low change nothing.
+
+Collisions and order
+--------------------
+
++----------------------------------------+------------------------------------------------+
+| Requests that meet                     | Outcome                                        |
++========================================+================================================+
+| Register write while a snapshot is in  | The bank takes the write. The snapshot in      |
+| flight                                 | flight is unchanged. An apply in that time     |
+|                                        | stays pending and is offered after the         |
+|                                        | acknowledge.                                   |
++----------------------------------------+------------------------------------------------+
+| Register write, then a read of the     | The read returns the written value.            |
+| same address in the next transfer      |                                                |
++----------------------------------------+------------------------------------------------+
+| Two writes to one register             | The later one stays.                           |
++----------------------------------------+------------------------------------------------+
+| A snapshot reaches the core in the     | The field set takes the configuration that the |
+| cycle of a field's first start of      | core held before that snapshot. The order of   |
+| field                                  | the two events is free, because the clocks are |
+|                                        | asynchronous. Software that needs a given set  |
+|                                        | for a field polls CONTROL until bits 1 and 0   |
+|                                        | read 0 before that field's first start.        |
++----------------------------------------+------------------------------------------------+
+| A line write and an engine read on one | The read takes the macro. The write waits in   |
+| macro                                  | the writer, and ready falls when the skid      |
+|                                        | buffer is full. No data is lost.               |
++----------------------------------------+------------------------------------------------+
+| vout stalled while a decision is due   | The result waits in the 4-entry output queue.  |
+|                                        | When the queue is full the engine holds its    |
+|                                        | next decision. No result is lost or repeated.  |
++----------------------------------------+------------------------------------------------+
+| Start of field on one stream only      | That stream's writer holds the new field as    |
+|                                        | waiting, fills its window up to the ring       |
+|                                        | limit, and then lowers ready. The engine       |
+|                                        | starts the field when all five streams have    |
+|                                        | presented their start.                         |
++----------------------------------------+------------------------------------------------+
+| Start of field on several streams in   | Every one of them takes the same configuration |
+| one cycle                              | set.                                           |
++----------------------------------------+------------------------------------------------+
+| Start of field before the last line    | Missing lines count as delivered and hold the  |
+| (short field)                          | ring's previous content. STATUS_EARLY counts   |
+|                                        | one for the stream.                            |
++----------------------------------------+------------------------------------------------+
+| Beats after the last line (long field) | Accepted and dropped until the next start of   |
+|                                        | field. STATUS_EXTRA counts each beat.          |
++----------------------------------------+------------------------------------------------+
+| AHB access in the first hclk cycle     | Accepted and completed normally.               |
+| after ``ahb_hresetn`` is released      |                                                |
++----------------------------------------+------------------------------------------------+
+| A transfer offered in the first clk    | Not accepted. Ready rises a few cycles later,  |
+| cycle after ``rst_n`` is released      | once the core has received its configuration.  |
++----------------------------------------+------------------------------------------------+
+
+Resets
+------
+
++-----------------------+------------------------------------------------------------------+
+| Reset                 | Effect                                                           |
++=======================+==================================================================+
+| ``rst_n``             | Every ready and ``vout_valid`` fall at once and stay 0 until the |
+|                       | core has the last applied configuration. Fields in progress are  |
+|                       | abandoned, queued results are lost, and each stream must start   |
+|                       | again with a start of field. Status counters clear. The register |
+|                       | bank is untouched.                                               |
++-----------------------+------------------------------------------------------------------+
+| ``ahb_hresetn``       | The bank returns to its reset values, which are then offered to  |
+|                       | the core and apply from the next field set chosen after they     |
+|                       | arrive. The field in progress keeps its configuration, and the   |
+|                       | streams and vout continue. ``ahb_hreadyout`` stays 1.            |
++-----------------------+------------------------------------------------------------------+
+
+A core reset close to a field boundary can leave the streams one field period apart, because
+no stream carries a field number. A slip of one line stream shows up as a parity error. This
+is an open item of the design review.

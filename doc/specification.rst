@@ -1,0 +1,501 @@
+Calw-ME specification
+=====================
+
+Calw-ME estimates motion between fields n and n-2 of a 1080i60 stream and hands one vector
+per block to the motion-compensated interpolator. It is one flat block on IHP SG13G2, clocked
+at 106 MHz, with seven 1024x64 window SRAMs, one 256x32 vector band SRAM and about 31,000
+standard cells. This document settles every bit-level rule. The ports and registers as seen
+from outside are tabulated again in the interface description, and the review of the plan is
+kept in the design review table.
+
+Field geometry and formats
+--------------------------
+
+A field has ``W`` words per line and ``L = 4 R`` lines, where ``R`` is the number of block
+rows. A word holds 8 luma samples of 8 bits, unsigned. Sample ``i`` of a word (0 is the
+leftmost) sits in bits ``[8i+7:8i]``. Samples of a line are numbered ``x = 8 w + i``.
+
++----------------------+--------------------+------------------+
+| Quantity             | Full size          | Range accepted   |
++======================+====================+==================+
+| Words per line ``W`` | 120 (960 samples)  | 1 to 120         |
++----------------------+--------------------+------------------+
+| Block rows ``R``     | 135 (540 lines)    | 1 to 135         |
++----------------------+--------------------+------------------+
+| Blocks per field     | 120 x 135          | ``W`` x ``R``    |
++----------------------+--------------------+------------------+
+
+A block is 8 samples by 4 field lines, so block ``(bx, by)`` covers word ``bx`` of lines
+``4by`` to ``4by+3``. Blocks are processed in raster order.
+
+Field parity is carried by the ``_bottom`` port of each line stream on its start-of-field
+beat. Parity 0 (top field) places field line ``j`` at frame row ``2j``, parity 1 (bottom
+field) at frame row ``2j+1``.
+
+A vector is ``(vx, vy)`` in samples and field lines, with ``vx`` in [-32, 32] and ``vy`` in
+[-4, 4]. Block ``p`` of field n matches field n-2 at ``p - v``. On vin and vout a vector
+takes 16 bits: ``[7:0]`` is ``vx`` and ``[15:8]`` is ``vy``, both two's complement.
+
+Estimation
+----------
+
+Candidates
+~~~~~~~~~~
+
+Seven candidates are formed for block ``(bx, by)``, in this order. ``c`` is the candidate
+index, which also selects the penalty ``P[c]``.
+
++-----+------------------------------+----------------------------------------------------+
+| c   | Name                         | Raw vector                                         |
++=====+==============================+====================================================+
+| 0   | left                         | decision of ``(bx-1, by)``; ``(0, 0)`` when bx = 0 |
++-----+------------------------------+----------------------------------------------------+
+| 1   | left plus update             | candidate 0 raw vector plus ``U[s & 7]``           |
++-----+------------------------------+----------------------------------------------------+
+| 2   | above-right                  | decision of ``(min(bx+1, W-1), by-1)`` of this     |
+|     |                              | field; ``(0, 0)`` when by = 0                      |
++-----+------------------------------+----------------------------------------------------+
+| 3   | above-right plus update      | candidate 2 raw vector plus ``U[(s >> 3) & 7]``    |
++-----+------------------------------+----------------------------------------------------+
+| 4   | temporal even                | vin vector of column ``bx & ~1`` in row            |
+|     |                              | ``min(by+1, R-1)``                                 |
++-----+------------------------------+----------------------------------------------------+
+| 5   | temporal odd                 | vin vector of column ``min(bx | 1, W-1)`` in row   |
+|     |                              | ``min(by+1, R-1)``                                 |
++-----+------------------------------+----------------------------------------------------+
+| 6   | zero                         | ``(0, 0)``                                         |
++-----+------------------------------+----------------------------------------------------+
+
+The update table ``U`` is indexed by three bits of the pseudo-random state ``s``:
+
++-------+---------+---------+---------+---------+--------+---------+---------+---------+
+| index | 0       | 1       | 2       | 3       | 4      | 5       | 6       | 7       |
++=======+=========+=========+=========+=========+========+=========+=========+=========+
+| U     | (1, 0)  | (-1, 0) | (2, 0)  | (-2, 0) | (0, 1) | (0, -1) | (3, 0)  | (-3, 0) |
++-------+---------+---------+---------+---------+--------+---------+---------+---------+
+
+``s`` is a 16-bit Galois LFSR. At each field start it is loaded with ``SEED | 1``. Block
+``(0, 0)`` uses the loaded value, and after each block it advances once:
+``s = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0000)``.
+
+A vin vector's two 8-bit fields are sign-extended and used as they are. Every raw vector,
+including sums, is then clamped, each component separately, so that the search range holds
+and the reference block lies inside the picture::
+
+    vx = clamp(raw_x, max(-32, 8 bx - 8 W + 8), min(32, 8 bx))
+    vy = clamp(raw_y, max(-4,  4 by - L + 4),   min(4,  4 by))
+
+The lower bound never exceeds the upper bound, so the clamp is always defined.
+
+Match
+~~~~~
+
+For each clamped candidate ``v``::
+
+    SAD(v)  = sum over r = 0..3, i = 0..7 of
+              | n[4 by + r][8 bx + i] - n2[4 by + r - vy][8 bx + i - vx] |
+    cost(v) = SAD(v) + P[c]
+
+``SAD`` is at most 8160 (13 bits) and ``cost`` at most 8415 (14 bits). The match engine keeps
+the ``K`` candidates of lowest cost, where ``K`` is the parameter ``CROSS_VECTORS`` (2, and 1
+to 3 accepted). The order is by cost, and among equal costs by candidate index. Candidates
+that clamp to the same vector are kept as separate entries.
+
+Cross-check
+~~~~~~~~~~~
+
+Each of the ``K`` vectors is halved and checked on two paths:
+
+- path A matches n at ``p`` against n-1 at ``p - v/2``,
+- path B matches n-2 at ``p`` against n-3 at ``p - v/2``.
+
+Both older fields have the opposite parity, so each position carries the half-line offset
+between the fields. For path A let ``Pr`` be the parity of n and ``Pf`` that of n-1. For path
+B let ``Pr`` be the parity of n-2 and ``Pf`` that of n-3. The parities are the ones that the
+streams delivered, so a parity error changes the offset rather than stopping the block. For
+sample ``i`` of line ``r`` of the block::
+
+    Y2 = 2 (4 by + r) + Pr - vy - Pf        half lines of the older field
+    X2 = 2 (8 bx + i) - vx                  half samples
+    y0 = floor(Y2 / 2)    y1 = y0 + (Y2 & 1)
+    x0 = floor(X2 / 2)    x1 = x0 + (X2 & 1)
+
+Each of ``y0`` and ``y1`` is clamped to [0, L-1], and each of ``x0`` and ``x1`` to
+[0, 8W-1], so an edge line or sample is repeated. The interpolated sample is::
+
+    I = (f[y0][x0] + f[y0][x1] + f[y1][x0] + f[y1][x1] + 2) >> 2
+
+which reduces to one sample, the rounded mean of two, or the rounded mean of four. ``SAD_A``
+and ``SAD_B`` are the sums of absolute differences between the reference block (n for path
+A, n-2 at ``p`` for path B) and the interpolated block, 13 bits each.
+
+Decision
+~~~~~~~~
+
+For each of the ``K`` entries ``total = cost + SAD_A + SAD_B`` (15 bits). The entry of
+lowest total is selected, and among equal totals the one that came first from the match
+engine. The block's result is:
+
+- the selected vector, which also becomes this block's decision for later candidates,
+- ``SAD``, the match SAD of the selected vector without its penalty,
+- ``confidence = (SAD_A <= Tc) + (SAD_B <= Tc) + (SAD <= Tm)``, from 0 to 3, where ``Tc``
+  and ``Tm`` are the cross and match thresholds of the register bank.
+
+Output
+~~~~~~
+
+One beat per block leaves on vout, in raster order:
+
++-------------------+---------------------------------------------------+
+| vout_data bits    | Content                                           |
++===================+===================================================+
+| [7:0]             | ``vx``, two's complement                          |
++-------------------+---------------------------------------------------+
+| [15:8]            | ``vy``, two's complement                          |
++-------------------+---------------------------------------------------+
+| [28:16]           | ``SAD``                                           |
++-------------------+---------------------------------------------------+
+| [30:29]           | confidence                                        |
++-------------------+---------------------------------------------------+
+| [31]              | parity of field n                                 |
++-------------------+---------------------------------------------------+
+
+``vout_sof`` is 1 on the beat of block ``(0, 0)``. The output queue holds 4 results. When it
+is full the engine waits before its next decision, so a stall at vout never loses or repeats
+a vector.
+
+Streams and windows
+-------------------
+
+Line streams
+~~~~~~~~~~~~
+
+Each of the four line streams (n, n-1, n-2, n-3) carries one word a beat. A field is ``L``
+lines of ``W`` beats, left to right and top to bottom, and its first beat has ``_sof`` set.
+``_bottom`` is read only on that beat. A transfer takes place in a cycle where ``_valid``
+and ``_ready`` are both 1. Each port feeds a two-entry skid buffer, so ``_ready`` is a
+register.
+
+The vin stream carries the previous vector field: ``ceil(W/2)`` beats a block row and ``R``
+rows a field. Bits ``[15:0]`` of a beat hold the vector of the even column ``2k`` and bits
+``[31:16]`` that of column ``2k+1``. For odd ``W`` the upper half of each row's last beat is
+not used.
+
+Windows
+~~~~~~~
+
+Every window is a ring of lines that continues across fields. Each writer counts lines in a
+12-bit absolute pointer that is never reset between fields, and each field keeps the absolute
+line at which it starts (its base). Line ``y`` of a field sits at absolute line
+``a = base + y``:
+
++--------------------+-----------+---------------------------------------------+
+| Window             | Ring      | Macro and address of word ``w`` of line     |
++====================+===========+=============================================+
+| n                  | 8 lines   | one macro, address ``{a[2:0], w[6:0]}``     |
++--------------------+-----------+---------------------------------------------+
+| n-1, n-2, n-3      | 16 lines  | macro ``a[0]`` (even or odd), address       |
+|                    |           | ``{a[3:1], w[6:0]}``                        |
++--------------------+-----------+---------------------------------------------+
+| vector band        | 4 rows    | address ``{a[1:0], k[5:0]}`` for beat ``k`` |
++--------------------+-----------+---------------------------------------------+
+
+A line slot is 128 words, of which ``W`` are used. Because the next field starts in the slot
+after the last line of the previous one, lines that the writer fills ahead never overwrite
+lines that the last block row still needs, whatever ``L`` is.
+
+While block row ``by`` is processed the engine needs these lines, and releases all lines
+below them:
+
++--------------------+--------------------------------+----------------------------------+
+| Window             | Needed                         | Released below                   |
++====================+================================+==================================+
+| n                  | ``4by`` to ``4by+3``           | ``4by``                          |
++--------------------+--------------------------------+----------------------------------+
+| n-1, n-2, n-3      | ``4by-4`` to ``4by+7``,        | ``max(0, 4by-4)``                |
+|                    | within the field               |                                  |
++--------------------+--------------------------------+----------------------------------+
+| vector band        | row ``min(by+1, R-1)``         | ``min(by+1, R-1)``               |
++--------------------+--------------------------------+----------------------------------+
+
+When the last row of a field is done, the whole field is released. A writer may write
+absolute line ``a`` only while ``a - release < ring`` (modulo 4096), so it fills up to 4
+lines (n), 8 lines (n-1 to n-3) or 3 rows (vin) ahead of the engine. A row starts only when
+every line it needs is complete or marked delivered.
+
+Start of field and stream errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A writer is at most one field ahead of the engine. It accepts a start-of-field beat only when
+it has no field waiting to start. On that beat it:
+
+- counts an early start of field if its current field had fewer than ``L`` complete lines,
+  and marks the missing lines as delivered, so that the next field's base is the old base
+  plus ``L`` (missing lines are read with whatever the ring slot held),
+- takes the field geometry (see the configuration set below), its parity and its base,
+- marks the field as waiting to start.
+
+Beats after the last line of a field, and beats before the first start of field after a
+reset, are dropped and counted as extra beats. The engine starts a field when all five
+writers have a field waiting and the previous field is finished, so a short or long field on
+one stream cannot deadlock the block. At that start it takes each writer's base and parity,
+clears every waiting flag, and checks the parities. A field whose n-2 parity differs from
+n, or whose n-1 or n-3 parity equals n, counts one parity error and is processed with the
+parities as delivered.
+
+Configuration set per field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One configuration set applies to a whole field. It is chosen at the first start-of-field
+beat of that field on any of the five streams: the core copies its next configuration (the
+last snapshot received) into the field set. Every writer takes its geometry from that field
+set, and the engine takes the whole set when it starts the field. A snapshot that arrives
+later applies to the following field. Software therefore changes the configuration of field
+``k+1`` by applying it after field ``k`` has begun on some stream and before field ``k+1``
+begins on any stream.
+
+Block schedule and recursion
+----------------------------
+
+The engine processes one block at a time. Its timeline per block is:
+
+1. The two left candidates are read from the n-2 window first, because they depend on the
+   previous decision, then the five others. Each candidate takes 4 cycles (two lines, even
+   and odd macro together, two words each), so the n-2 macros are busy 28 cycles a block.
+   The reference block of n (4 words of one macro) is read alongside.
+2. The K best are kept as the SADs arrive.
+3. The cross-check reads up to 5 lines of 2 words from n-1 and n-3 for each vector, 6 cycles
+   at most, and both paths run in parallel.
+4. The decision combines the costs and writes the row buffer and the output queue.
+
+The loop from the decision of block ``b`` to the first n-2 address of block ``b+1`` in the
+same row closes within 6 cycles. An assertion in the RTL holds this bound, and the project's
+own simulation reports the largest latency seen. With pipeline latencies of about 5 cycles in
+the match engine and 8 in the cross-check, a block takes about ``28 + 6K + 16`` cycles, 56 at
+K = 2 and 62 at K = 3, against the 88-cycle requirement and the 104 cycles that 1080i60
+allows. Write cycles never delay reads, because reads take priority at every macro and the
+writers fill far ahead.
+
+Register bank and configuration
+-------------------------------
+
+The AHB-Lite slave works on hclk with no wait states. Every access is a 32-bit word at
+``ahb_haddr[11:2]``. ``ahb_hsize`` is not decoded, so a narrower write writes the whole word.
+``ahb_hresp`` is always OKAY and ``ahb_hreadyout`` is always 1, also during reset. Read data is
+registered at the end of the address phase and includes any write of the transfer just
+before it. Unmapped addresses read 0 and ignore writes.
+
++--------+------------------+------+------------------------------------------------+-------------+
+| Offset | Name             | Type | Fields                                         | Reset       |
++========+==================+======+================================================+=============+
+| 0x000  | ID               | RO   | 0x43414C57                                     |             |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x004  | CONTROL          | RW   | write: [0] apply. read: [0] pending,           | 0           |
+|        |                  |      | [1] snapshot in flight                         |             |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x008  | GEOMETRY         | RW   | [6:0] ``W``, [15:8] ``R``                      | 0x0000_8778 |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x00C  | PENALTY_SPATIAL  | RW   | [7:0] P0, [15:8] P1, [23:16] P2, [31:24] P3    | 0x0C04_0800 |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x010  | PENALTY_OTHER    | RW   | [7:0] P4, [15:8] P5, [23:16] P6                | 0x0010_0606 |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x014  | THRESHOLD        | RW   | [12:0] ``Tm``, [28:16] ``Tc``                  | 0x0280_0100 |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x018  | SEED             | RW   | [15:0] LFSR seed                               | 0x0000_ACE1 |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x020  | STATUS_EARLY     | RO   | early starts of field: [7:0] n, [15:8] n-1,    | 0           |
+|        |                  |      | [23:16] n-2, [31:24] n-3                       |             |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x024  | STATUS_EXTRA     | RO   | extra beats dropped, same lanes                | 0           |
++--------+------------------+------+------------------------------------------------+-------------+
+| 0x028  | STATUS_VIN       | RO   | [7:0] vin early starts, [15:8] vin extra       | 0           |
+|        |                  |      | beats, [23:16] parity errors, [31:24] fields   |             |
+|        |                  |      | started                                        |             |
++--------+------------------+------+------------------------------------------------+-------------+
+
+A written ``W`` of 0 or above 120 is stored as 120, and an ``R`` of 0 or above 135 as 135.
+Unused bits read 0. The status counters are 8 bits, saturate at 255, and are cleared only by
+``rst_n``.
+
+Snapshot protocol
+~~~~~~~~~~~~~~~~~
+
+Writes change only the bank. Writing 1 to CONTROL[0] marks the whole bank pending. When no
+transfer is in flight and either the bank is pending or the core has asked for a
+configuration, the bank copies itself into the snapshot registers, toggles ``offer`` and
+clears pending. The snapshot stays unchanged until the core's ``ack`` toggle returns through
+its synchronizer. The core copies the snapshot into its next configuration when its
+synchronized ``offer`` differs from ``ack``, and then toggles ``ack``. A write to the bank
+while a transfer is in flight is kept, and an apply in that time stays pending for the next
+snapshot. The snapshot takes the bank as it is when it is copied, so software writes all
+registers of a change first and applies them with one write.
+
+Status counters travel the other way by the same kind of toggle handshake, refreshed
+continuously, so STATUS registers lag the core by a few cycles.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released through a
+reset synchronizer, which ``test_mode`` bypasses. During the reset and until the core has
+received its first configuration, every ``_ready`` and ``vout_valid`` are 0. After the reset
+the core asks for a configuration (a level ``need`` through a synchronizer) whether or not
+the bank is pending, and the bank offers the last applied values. Any field in progress is
+abandoned, and every writer waits for a new start of field.
+
+``ahb_hresetn`` resets the fabric domain and is timed as a synchronous input of hclk, so the
+bank uses it without a synchronizer. It returns the bank to its reset values and marks them
+pending. The snapshot registers are not reset. Before offering the defaults the bank raises
+``clear`` until the core confirms it with ``clear_ack``, and the core drops any offer that
+was open and aligns ``ack`` with the reset ``offer``. A transfer that the reset interrupted
+therefore either reached the core before the clear or is dropped, and the defaults always
+follow. The fabric reset never changes the configuration of a field that has started. A
+transfer in the first hclk cycle after release is accepted.
+
+Clocks, modes and test
+----------------------
+
++------------------+-----------+-----------------+------------------------------------+
+| Clock            | Port      | Frequency       | Domain                             |
++==================+===========+=================+====================================+
+| Core clock       | clk       | 106 MHz         | everything but the register bank   |
++------------------+-----------+-----------------+------------------------------------+
+| Fabric clock     | hclk      | 50 MHz          | register bank, snapshot, offer     |
++------------------+-----------+-----------------+------------------------------------+
+| Scan shift clock | both      | 25 MHz          | every chain, in mode shift         |
++------------------+-----------+-----------------+------------------------------------+
+
+The modes are func and shift. In shift ``scan_en`` and ``test_mode`` are 1 and both clock
+pins carry the shift clock. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
+``calw_clock_gate``, with ``scan_en`` on the test enable. They gate the row buffer, the
+reference block registers, the cross-check datapath and the register bank. Chains 0 to 7 hold
+the core domain and chain 8 the fabric domain, and no chain ends on a synchronizer's first
+stage.
+
+Memories
+--------
+
+The window macros are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and the band macro
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, each behind its wrapper. ``A_DLY`` is tied to 1, the
+BIST inputs to 0 and the bit masks to all ones. A read issued in cycle ``t`` is captured in a
+register at the macro's pins at the end of cycle ``t+1``, with no logic between the macro and
+that register, because the read arrives 7.3 to 7.6 ns after the clock at the slow corner and
+leaves about 1 ns of the 9.433 ns period after derate and uncertainty. A write and a read of
+one macro never share a cycle: the read wins and the writer keeps its word for the next free
+cycle.
+
+The macro inputs need 1.05 ns of hold at the slow corner and 0.41 ns at the fast corner,
+against about 0.4 ns of clock-to-output. The macro clock pins are placed up to 0.3 ns ahead
+of the mean register arrival, within the 0.6 ns skew budget, and hold is repaired at both
+corners.
+
+Cycle budget
+------------
+
+A 1080i60 field line lasts 29.63 us, which is 3,141 cycles at 106 MHz. A block row spans 4
+lines and 120 blocks, so real time allows ``4 x 3141 / 120 = 104`` cycles a block. The
+requirement is 88, 15% under that. The serial timeline above takes about ``28 + 6K + 16``
+cycles, which leaves 32 cycles (K = 2) for row starts and stalls. The sustained workload run
+of the testbench measures the figure at vout.
+
+Window sizes
+~~~~~~~~~~~~
+
+A block row of n-2 reaches 4 lines above and 4 below its own 4 lines, so it needs 12 lines.
+The writer fills 4 more ahead, which gives the 16-line rings of n-1 to n-3. The cross-check
+reads ``p - v/2`` with ``|vy/2| <= 2`` plus the half-line field offset and one interpolation
+tap, at most 3 lines beyond the block, which the same 12 lines contain. Field n needs only
+the block's own 4 lines and 4 ahead. A line slot is 128 words, so 8 slots fill one
+1024-word macro, and the 16-line rings take two.
+
+The vector band holds 4 rows of 64 words. A row of 120 vectors at two a word takes 60.
+
+SRAM read and hold budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
++--------------------------------------------+-----------+
+| Item                                       | ns        |
++============================================+===========+
+| clk period                                 | 9.433     |
++--------------------------------------------+-----------+
+| setup uncertainty                          | -0.300    |
++--------------------------------------------+-----------+
+| late derate, 5% of the read access         | -0.380    |
++--------------------------------------------+-----------+
+| read access, slow corner                   | -7.3..7.6 |
++--------------------------------------------+-----------+
+| left for the capture register's setup      | about 1.0 |
++--------------------------------------------+-----------+
+
+Hold at the macro inputs needs 1.05 ns at the slow corner and 0.41 ns at the fast corner.
+A register's clock-to-output is about 0.4 ns, so about 0.65 ns of delay is added on each
+macro input at the slow corner, less the 0.3 ns by which the macro clock pins may lead the
+register mean. With about 90 address, control and data inputs on each of the eight macros,
+that is 600 to 1,200 delay cells.
+
+Floorplan
+---------
+
+The block is placed flat. Utilization counts standard cells and macros over the core area,
+and starts at 50%. The seven window macros measure 784.48 by 336.46 um and the band macro
+416.64 by 118.78 um, 1.90 mm2 together. With the planned 0.63 mm2 of cells the core is about
+5.05 mm2, which at 4:1 gives 4,500 by 1,125 um. The outline is derived again from each
+synthesis.
+
+The window macros stand in two rows along the north and south edges, flush with them, in four
+columns. The north row is placed R0 and the south row MX, so that every macro's pin edge faces
+the centre band, which is about 450 um tall. Channels of about 270 um separate the columns
+and the ends.
+
++------------------+-----------------+-----------------+------------------------------------+
+| Column, west to  | North row       | South row       | Logic in the centre band           |
+| east             |                 |                 |                                    |
++==================+=================+=================+====================================+
+| west end         |                 |                 | register bank, configuration sync  |
++------------------+-----------------+-----------------+------------------------------------+
+| 1                | n-1 even lines  | n-1 odd lines   | cross-check path A                 |
++------------------+-----------------+-----------------+------------------------------------+
+| 2                | field n         | vector band     | candidates, reference block of n   |
++------------------+-----------------+-----------------+------------------------------------+
+| 3                | n-2 even lines  | n-2 odd lines   | match engine, decision, output     |
++------------------+-----------------+-----------------+------------------------------------+
+| 4                | n-3 even lines  | n-3 odd lines   | cross-check path B                 |
++------------------+-----------------+-----------------+------------------------------------+
+
+Each line stream's pins lie in the north channel nearest its macros, vin, clk and rst_n in
+the channel between columns 2 and 3, vout on the south edge beside the band macro, and the
+AHB, hclk, scan and test ports on the west end. Signals route on Metal1 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, horizontal Metal5 straps over the macros (whose supply pins run
+upright on Metal4) and over the centre band, and vertical TopMetal1 straps over the full
+height, which are the block's supply pins. TopMetal2 belongs to the chip, which is assumed to
+join the TopMetal1 straps with TopMetal2 straps of each net every 100 um. Those crossings are
+the feed points of the IR-drop analysis, and the static drop is at most 3% of the supply on
+each rail. The chip's own drop adds to the block's, so the 3% is the block's share.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A script of the flow derives these rules from the kit's LEF and Liberty and applies them from
+the first placement:
+
+- Clock nets from the root to the last buffer level route on Metal4 and Metal5. Only leaf
+  nets use Metal2 and Metal3.
+- Every cell with five or more Liberty inputs, and every clock gate, has one site of padding
+  on each side. Every scan flip-flop is such a cell.
+- A quarter of the horizontal Metal5 tracks stay free over the full width, in four bands over
+  the two macro rows, where Metal5 carries little signal. The LEF abstract leaves them open.
+
+Another script reports the violations of each rule on the routed database, and the count
+must be zero.
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the clk pin at the north centre, with its trunks on Metal4 and Metal5 and
+at most 8 loads a buffer. Insertion delay is at most 2.7 ns and skew at most 0.6 ns, with the
+macro clock pins counted. The macro clock pins are placed up to 0.3 ns ahead of the mean
+register arrival.

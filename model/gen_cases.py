@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+# Calw-ME test case generator
+
+import argparse
+import os
+import random
+import sys
+import time
+from dataclasses import dataclass, field
+
+# Keep numpy's BLAS to one thread, because its start-up threads cost more than the whole run.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from calw_model import (  # noqa: E402
+    Beat, CalwModel, Config, DEFAULT_REGISTERS, LINE_STREAMS, STREAMS, STREAM_LABELS, vector_halfword,
+)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
+LAG = {"n": 0, "n1": 1, "n2": 2, "n3": 3}
+
+# Regions are (left, top, right, bottom) in fractions of the largest frame of a case, with the motion (vx, vy)
+# between fields n and n-2. Later regions cover earlier ones.
+STANDARD_REGIONS = [
+    ((0.0, 0.0, 1.0, 1.0), (2, 0)),
+    ((0.2, 0.0, 0.4, 1.0), (5, 1)),
+    ((0.4, 0.0, 0.6, 1.0), (-30, -3)),
+    ((0.6, 0.0, 0.8, 1.0), (31, 4)),
+    ((0.8, 0.0, 1.0, 1.0), (-7, -2)),
+    ((0.45, 0.3, 0.7, 0.75), (36, -5)),
+    ((0.05, 0.5, 0.18, 1.0), (0, 0)),
+]
+
+EDGE_REGIONS = [
+    ((0.0, 0.0, 1.0, 1.0), (-9, 3)),
+    ((0.5, 0.0, 1.0, 1.0), (13, -3)),
+    ((0.0, 0.5, 0.5, 1.0), (-1, -1)),
+]
+
+EXTREME_VECTORS = [(127, 127), (-128, -128), (127, -128), (-128, 127), (40, 0), (-40, 0),
+                   (0, 8), (0, -8), (33, 5), (-33, -5)]
+
+
+def geometry(words, rows):
+    return words | (rows << 8)
+
+
+def registers(words, rows, spatial=DEFAULT_REGISTERS[1], other=DEFAULT_REGISTERS[2],
+              threshold=DEFAULT_REGISTERS[3], seed=DEFAULT_REGISTERS[4]):
+    return (geometry(words, rows), spatial, other, threshold, seed)
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    summary: str
+    seed: int
+    registers: list
+    regions: list = field(default_factory=lambda: STANDARD_REGIONS)
+    first_parity: int = 0
+    wild_vin: bool = False
+    short: dict = field(default_factory=dict)
+    long: dict = field(default_factory=dict)
+    leading: dict = field(default_factory=dict)
+    wrong_parity: set = field(default_factory=set)
+
+
+CASES = [
+    CaseSpec(
+        "workload",
+        "Sustained workload on full 960-sample lines and four block rows, two field periods, with the "
+        "default penalties and thresholds. The testbench measures cycles per vector on it.",
+        seed=101,
+        registers=[registers(120, 4)] * 2,
+    ),
+    CaseSpec(
+        "small",
+        "Short run on 16 words by 4 block rows, three field periods of alternating parity, default "
+        "configuration.",
+        seed=202,
+        registers=[registers(16, 4)] * 3,
+    ),
+    CaseSpec(
+        "edges",
+        "Geometries in which every block touches an edge (5 by 3, 3 by 2 and 1 by 1 blocks), each with "
+        "both parities of field n. Large scene motion and out-of-range temporal vectors drive every "
+        "candidate clamp and the edge repeat of the cross-check taps.",
+        seed=303,
+        registers=[
+            registers(5, 3),
+            registers(5, 3, spatial=0x02020202, other=0x00020101, seed=0x5A5A),
+            registers(3, 2, spatial=0x01000100, other=0x00000000, threshold=0x00400020),
+            registers(3, 2, seed=0x0001),
+            registers(1, 1),
+            registers(1, 1, spatial=0x00000000, other=0x00FF0000, seed=0xFFFF),
+        ],
+        regions=EDGE_REGIONS,
+        first_parity=1,
+        wild_vin=True,
+    ),
+    CaseSpec(
+        "config_change",
+        "Four field periods on 12 words by 3 block rows with new penalties, thresholds and seeds in every "
+        "period, and a geometry of 9 words by 2 block rows in period 2. Period 2 has zero penalties, "
+        "so equal costs exercise the tie rules.",
+        seed=404,
+        registers=[
+            registers(12, 3),
+            registers(12, 3, spatial=0x20100804, other=0x00FF0203, threshold=0x012C0064, seed=0x1234),
+            registers(9, 2, spatial=0x00000000, other=0x00000000, threshold=0x1FFF1FFF, seed=0x0000),
+            registers(12, 3, spatial=0x30201000, other=0x00405060, threshold=0x00000000, seed=0xFFFF),
+        ],
+    ),
+    CaseSpec(
+        "short_long",
+        "Five field periods on 12 words by 4 block rows. Field n-2 of period 2 ends early after 12 lines "
+        "and 5 words, so vectors that read its missing lines are not predicted. Field n-1 of period 3 "
+        "carries 7 extra beats. Stream n-3 starts with 2 beats and vin with 1 beat before the first "
+        "start of field, which are dropped and counted.",
+        seed=505,
+        registers=[registers(12, 4)] * 5,
+        short={("n2", 2): 12 * 12 + 5},
+        long={("n1", 3): 7},
+        leading={"n3": 2, "vin": 1},
+    ),
+    CaseSpec(
+        "parity",
+        "Three field periods on 8 words by 3 block rows. In period 1 stream n-1 carries the parity of "
+        "field n, which counts one parity error, and the field is processed with the parities as "
+        "delivered.",
+        seed=606,
+        registers=[registers(8, 3)] * 3,
+        wrong_parity={("n1", 1)},
+    ),
+]
+
+
+# Synthetic scene
+
+def box_blur(image, height, width):
+    padded = np.pad(image, ((height // 2, height - 1 - height // 2), (width // 2, width - 1 - width // 2)),
+                    mode="edge")
+    sums = np.pad(padded.cumsum(0).cumsum(1), ((1, 0), (1, 0)))
+    total = sums[height:, width:] - sums[:-height, width:] - sums[height:, :-width] + sums[:-height, :-width]
+    return total // (height * width)
+
+
+def random_plane(rng, height, width):
+    raw = np.frombuffer(rng.randbytes(height * width), dtype=np.uint8).astype(np.int64)
+    return raw.reshape(height, width) - 128
+
+
+def make_texture(rng, height, width):
+    rows, columns = np.mgrid[0:height, 0:width]
+
+    # add gradients and two scales of random texture
+    image = 60 + (columns * 110) // width + (rows * 50) // height
+    image = image + box_blur(random_plane(rng, height, width), 1, 3) // 2
+    image = image + box_blur(random_plane(rng, height, width), 5, 15) * 5
+
+    # add a few sharp edges
+    for _ in range(6):
+        top = rng.randrange(height)
+        left = rng.randrange(width)
+        image[top:top + rng.randrange(4, 24), left:left + rng.randrange(8, 80)] += rng.choice((-70, 60))
+    image = image + np.where(columns + 3 * rows > width // 2, 35, 0)
+    image = image + np.where((columns // 37) % 5 == 2, -45, 0)
+    return np.clip(image, 0, 255)
+
+
+class Scene:
+    def __init__(self, seed, words, rows, regions, fields):
+        self.width = 8 * words
+        self.height = 8 * rows
+        self.seed = seed
+        self.motion_x = np.zeros((self.height, self.width), dtype=np.int64)
+        self.motion_y = np.zeros((self.height, self.width), dtype=np.int64)
+        for (left, top, right, bottom), (vx, vy) in regions:
+            y0, y1 = int(top * self.height), int(bottom * self.height)
+            x0, x1 = int(left * self.width), int(right * self.width)
+            self.motion_x[y0:y1, x0:x1] = vx
+            self.motion_y[y0:y1, x0:x1] = vy
+
+        # size the texture so that every field's offset stays inside it
+        largest_x = max(abs(vx) for _, (vx, _) in regions)
+        largest_y = max(abs(vy) for _, (_, vy) in regions)
+        self.margin_x = largest_x * fields + 8
+        self.margin_y = largest_y * fields + 8
+        self.texture = make_texture(random.Random(seed), self.height + 2 * self.margin_y,
+                                    2 * self.width + 2 * self.margin_x)
+        self.frames = {}
+
+    def frame(self, t):
+        if t not in self.frames:
+            rows, columns = np.mgrid[0:self.height, 0:self.width]
+            texture_rows = self.margin_y + rows - t * self.motion_y
+            texture_columns = self.margin_x + 2 * columns - t * self.motion_x
+            image = self.texture[texture_rows, texture_columns]
+
+            # add noise of -2 to 2 to every field
+            rng = random.Random(self.seed * 1000 + t)
+            first = np.frombuffer(rng.randbytes(image.size), dtype=np.uint8).astype(np.int64) % 3
+            second = np.frombuffer(rng.randbytes(image.size), dtype=np.uint8).astype(np.int64) % 3
+            noise = (first + second - 2).reshape(image.shape)
+            self.frames[t] = np.clip(image + noise, 0, 255).astype(np.uint8)
+        return self.frames[t]
+
+    def field(self, t, parity, words, lines):
+        return self.frame(t)[parity::2][:lines, :8 * words]
+
+    def true_vector(self, bx, by):
+        y = min(8 * by + 4, self.height - 1)
+        x = min(8 * bx + 4, self.width - 1)
+        return (int(self.motion_x[y, x]), int(self.motion_y[y, x]))
+
+
+# Streams
+
+def field_beats(samples, parity, rng):
+    lines, width = samples.shape
+    words = width // 8
+    data = np.ascontiguousarray(samples).tobytes()
+    beats = []
+    for index in range(lines * words):
+        word = int.from_bytes(data[8 * index:8 * index + 8], "little")
+        first = index == 0
+        bottom = parity if first else rng.getrandbits(1)
+        beats.append(Beat(int(first), bottom, word))
+    return beats
+
+
+def junk_line_beats(rng, count):
+    return [Beat(0, rng.getrandbits(1), rng.getrandbits(64)) for _ in range(count)]
+
+
+def junk_vin_beats(rng, count):
+    return [Beat(0, 0, rng.getrandbits(32)) for _ in range(count)]
+
+
+def vin_field(rng, scene, config, previous, wild):
+    grid = []
+    for by in range(config.rows):
+        row = []
+        for bx in range(config.words):
+            if previous is not None and rng.random() < 0.85:
+                vector = previous[by][bx]
+            else:
+                vx, vy = scene.true_vector(bx, by)
+                roll = rng.random()
+                if roll < 0.15:
+                    vx += rng.choice((-2, -1, 1, 2))
+                elif roll < 0.25:
+                    vy += rng.choice((-1, 1))
+                elif roll < 0.3:
+                    vx, vy = rng.randint(-40, 40), rng.randint(-6, 6)
+                vector = (vx, vy)
+            if wild and rng.random() < 0.5:
+                vector = EXTREME_VECTORS[rng.randrange(len(EXTREME_VECTORS))]
+            row.append(vector)
+        grid.append(row)
+    return grid
+
+
+def vin_beats(rng, grid, config):
+    beats = []
+    for row in grid:
+        for k in range((config.words + 1) // 2):
+            low = vector_halfword(row[2 * k])
+            if 2 * k + 1 < config.words:
+                high = vector_halfword(row[2 * k + 1])
+            else:
+                high = rng.getrandbits(16)
+            beats.append(Beat(int(not beats), 0, low | (high << 16)))
+    return beats
+
+
+# Case build
+
+def field_parity(spec, t):
+    return (t + spec.first_parity) % 2
+
+
+def build_case(spec, cross_vectors):
+    rng = random.Random(spec.seed)
+    configs = [Config.from_registers(*values) for values in spec.registers]
+    periods = len(configs)
+    scene = Scene(spec.seed, max(c.words for c in configs), max(c.rows for c in configs), spec.regions,
+                  periods + 3)
+
+    streams = {name: [] for name in STREAMS}
+    for name, count in spec.leading.items():
+        streams[name] += junk_vin_beats(rng, count) if name == "vin" else junk_line_beats(rng, count)
+
+    # stream field k+3-lag on each line stream
+    for k, config in enumerate(configs):
+        for name in LINE_STREAMS:
+            t = k + 3 - LAG[name]
+            parity = field_parity(spec, t)
+            delivered = parity ^ 1 if (name, k) in spec.wrong_parity else parity
+            beats = field_beats(scene.field(t, parity, config.words, config.lines), delivered, rng)
+            if (name, k) in spec.short:
+                beats = beats[:spec.short[(name, k)]]
+            if (name, k) in spec.long:
+                beats += junk_line_beats(rng, spec.long[(name, k)])
+            streams[name] += beats
+
+    # build vin period by period, since it repeats the model's previous vectors where the geometry allows
+    model = CalwModel(cross_vectors)
+    previous = None
+    for k, config in enumerate(configs):
+        grid = vin_field(rng, scene, config, previous, spec.wild_vin)
+        streams["vin"] += vin_beats(rng, grid, config)
+        previous = None
+        if k + 1 < periods and configs[k + 1].words == config.words and configs[k + 1].rows == config.rows:
+            partial = model.run(streams, configs)
+            blocks = partial.periods[k].blocks
+            previous = [[blocks[by * config.words + bx].vector for bx in range(config.words)]
+                        for by in range(config.rows)]
+
+    result = model.run(streams, configs)
+    if len(result.periods) != periods:
+        raise RuntimeError(f"{spec.name}: model ran {len(result.periods)} periods, expected {periods}")
+    return streams, configs, result
+
+
+# Coverage summary
+
+def clamp_hits(result):
+    hits = {"x low": 0, "x high": 0, "y low": 0, "y high": 0}
+    for period in result.periods:
+        for block in period.blocks:
+            for raw, vector in zip(block.raw, block.vectors):
+                hits["x low"] += raw[0] < vector[0]
+                hits["x high"] += raw[0] > vector[0]
+                hits["y low"] += raw[1] < vector[1]
+                hits["y high"] += raw[1] > vector[1]
+    return hits
+
+
+def chosen_candidates(result):
+    counts = [0] * 7
+    for period in result.periods:
+        for block in period.blocks:
+            counts[block.candidate] += 1
+    return counts
+
+
+# Files
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(spec, streams, configs, result, cross_vectors):
+    folder = os.path.join(CASES_FOLDER, spec.name)
+    os.makedirs(folder, exist_ok=True)
+
+    for name in LINE_STREAMS:
+        write_lines(os.path.join(folder, f"{name}.hex"),
+                    ((b.sof << 65) | (b.bottom << 64) | b.data for b in streams[name]), 17)
+    write_lines(os.path.join(folder, "vin.hex"), ((b.sof << 32) | b.data for b in streams["vin"]), 9)
+    write_lines(os.path.join(folder, "vout.hex"),
+                ((e.check << 33) | (e.sof << 32) | e.data for e in result.vout), 9)
+    config_words = [word for config in configs for word in config.registers()]
+    write_lines(os.path.join(folder, "config.hex"), config_words, 8)
+    write_lines(os.path.join(folder, "status.hex"), result.status, 8)
+    counts = [len(streams[name]) for name in STREAMS] + [len(result.vout), len(config_words), len(configs)]
+    write_lines(os.path.join(folder, "counts.hex"), counts, 8)
+
+    # describe the case next to its files
+    notes = {}
+    for (name, k), kept in spec.short.items():
+        notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} ends after {kept} beats")
+    for (name, k), extra in spec.long.items():
+        notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} has {extra} extra beats")
+    for name, k in spec.wrong_parity:
+        notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} parity wrong")
+    unpredicted = sum(1 for entry in result.vout if not entry.check)
+    lines = [
+        f"Calw-ME test case {spec.name}",
+        "",
+        "These files are generated by model/gen_cases.py and must not be edited by hand.",
+        "Regenerate every case with: python3 model/gen_cases.py",
+        f"Regenerate this case alone with: python3 model/gen_cases.py {spec.name}",
+        f"The expected vectors are computed with CROSS_VECTORS = {cross_vectors}.",
+        "",
+        spec.summary,
+        "",
+        "Period  W    R    Parity of n  Vectors  Notes",
+    ]
+    for period in result.periods:
+        config = period.config
+        note = "; ".join(notes.get(period.index, []))
+        lines.append(f"{period.index:<7} {config.words:<4} {config.rows:<4} {period.parities[0]:<12} "
+                     f"{len(period.blocks):<8} {note}".rstrip())
+    lines += [
+        "",
+        "Beats: " + ", ".join(f"{STREAM_LABELS[name]} {len(streams[name])}" for name in STREAMS),
+        f"Vectors: {len(result.vout)}, of which {unpredicted} are not predicted (check = 0)",
+        "Status: " + ", ".join(f"{register} 0x{value:08x}" for register, value
+                               in zip(("STATUS_EARLY", "STATUS_EXTRA", "STATUS_VIN"), result.status)),
+        "",
+    ]
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write("\n".join(lines))
+    return counts, unpredicted
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Calw-ME test cases into tests/cases.")
+    parser.add_argument("cases", nargs="*", help="case names (default: every case)")
+    parser.add_argument("--cross-vectors", type=int, default=2, help="CROSS_VECTORS of the build (1 to 3)")
+    arguments = parser.parse_args()
+
+    names = [spec.name for spec in CASES]
+    unknown = [name for name in arguments.cases if name not in names]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}; cases are {', '.join(names)}")
+    selected = [spec for spec in CASES if not arguments.cases or spec.name in arguments.cases]
+
+    start = time.time()
+    for spec in selected:
+        case_start = time.time()
+        print(f"{spec.name}: building {len(spec.registers)} field periods")
+        streams, configs, result = build_case(spec, arguments.cross_vectors)
+        counts, unpredicted = write_case(spec, streams, configs, result, arguments.cross_vectors)
+        hits = clamp_hits(result)
+        print(f"{spec.name}: beats n {counts[0]}, n-1 {counts[1]}, n-2 {counts[2]}, n-3 {counts[3]}, "
+              f"vin {counts[4]}; vectors {counts[5]} ({unpredicted} not predicted)")
+        print(f"{spec.name}: status " + " ".join(f"{value:08x}" for value in result.status)
+              + "; clamps " + ", ".join(f"{key} {value}" for key, value in hits.items())
+              + f"; chosen candidates {chosen_candidates(result)}")
+        print(f"{spec.name}: written in {time.time() - case_start:.1f} s")
+    print(f"generated {len(selected)} cases in {time.time() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
