@@ -12,13 +12,14 @@ package calw_pkg;
     logic [6:0]      words;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    seed:            16'hACE1,
-    cross_threshold: 13'd640,
-    match_threshold: 13'd256,
-    penalty:         {8'd16, 8'd6, 8'd6, 8'd12, 8'd4, 8'd8, 8'd0},
-    rows:            8'd135,
-    words:           7'd120
+  // Keep the fields in declaration order, because Icarus takes no named pattern here
+  localparam config_t CONFIG_DEFAULT = {
+    16'hACE1,
+    13'd640,
+    13'd256,
+    8'd16, 8'd6, 8'd6, 8'd12, 8'd4, 8'd8, 8'd0,
+    8'd135,
+    7'd120
   };
 
   // Status counters returned to the register bank

@@ -1,0 +1,169 @@
+// Line stream writer
+
+module calw_line_writer #(
+  parameter int WIDTH     = 64,
+  parameter bit VECTOR    = 1'b0,
+  parameter int RING_LOG2 = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_sof,
+  input  logic             in_bottom,
+
+  input  logic [6:0]       words,
+  input  logic [7:0]       rows,
+  output logic             sof_accept,
+  input  logic             field_start,
+  input  logic [11:0]      release_ptr,
+  output logic             pending,
+  output logic [11:0]      base,
+  output logic             parity,
+  output logic [11:0]      wr_ptr,
+
+  output logic             wr_valid,
+  output logic [11:0]      wr_line,
+  output logic [6:0]       wr_word,
+  output logic [WIDTH-1:0] wr_data,
+  input  logic             wr_ready,
+
+  output logic [7:0]       early_count,
+  output logic [7:0]       extra_count
+);
+
+  localparam logic [11:0] RING = 12'(2 ** RING_LOG2);
+
+  logic [1:0][WIDTH-1:0] entry_data;
+  logic [1:0]            entry_sof;
+  logic [1:0]            entry_bottom;
+  logic                  push_index;
+  logic                  pop_index;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  push;
+  logic                  pop;
+
+  logic                  head_valid;
+  logic                  head_sof;
+  logic                  sof_taken;
+  logic                  field_done;
+  logic                  drop;
+  logic                  space;
+  logic                  last_word;
+  logic [11:0]           ahead;
+  logic [11:0]           field_end;
+  logic [6:0]            last_word_index;
+  logic [6:0]            next_last_word_index;
+  logic [9:0]            next_field_lines;
+
+  // Skid buffer
+  assign push = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[push_index]   <= in_data;
+      entry_sof[push_index]    <= in_sof;
+      entry_bottom[push_index] <= in_bottom;
+    end
+  end
+
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_index <= 1'b0;
+      pop_index  <= 1'b0;
+      count      <= 2'd0;
+      in_ready   <= 1'b0;
+    end else begin
+      push_index <= push_index ^ push;
+      pop_index  <= pop_index ^ pop;
+      count      <= count_next;
+      in_ready   <= enable & (count_next != 2'd2);
+    end
+  end
+
+  // Classify the head beat
+  assign head_valid = count != 2'd0;
+  assign head_sof   = entry_sof[pop_index] & ~sof_taken;
+  assign field_done = wr_ptr == field_end;
+  assign ahead      = wr_ptr - release_ptr;
+  assign space      = ahead < RING;
+
+  // A start of field is taken without popping the beat, so that marking the
+  // missing lines never waits for ring space. The beat then writes word 0.
+  assign sof_accept = head_valid & head_sof & ~pending;
+  assign drop       = head_valid & ~head_sof & field_done;
+  assign wr_valid   = head_valid & ~head_sof & ~field_done & space;
+  assign pop        = drop | (wr_valid & wr_ready);
+
+  assign wr_line   = wr_ptr;
+  assign wr_data   = entry_data[pop_index];
+  assign last_word = wr_word == last_word_index;
+
+  // Derive the geometry of the next field
+  if (VECTOR) begin : g_vector
+    assign next_last_word_index = (words - 7'd1) >> 1;
+    assign next_field_lines     = {2'b00, rows};
+  end else begin : g_line
+    assign next_last_word_index = words - 7'd1;
+    assign next_field_lines     = {rows, 2'b00};
+  end
+
+  // Field and line counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_taken       <= 1'b0;
+      pending         <= 1'b0;
+      parity          <= 1'b0;
+      base            <= 12'd0;
+      field_end       <= 12'd0;
+      wr_ptr          <= 12'd0;
+      wr_word         <= 7'd0;
+      last_word_index <= 7'd0;
+    end else begin
+      pending <= sof_accept | (pending & ~field_start);
+
+      if (sof_accept) begin
+        sof_taken       <= 1'b1;
+        parity          <= entry_bottom[pop_index];
+        base            <= field_end;
+        field_end       <= field_end + {2'b00, next_field_lines};
+        wr_ptr          <= field_end;
+        wr_word         <= 7'd0;
+        last_word_index <= next_last_word_index;
+      end else if (pop) begin
+        sof_taken <= 1'b0;
+      end
+
+      if (wr_valid && wr_ready) begin
+        if (last_word) begin
+          wr_word <= 7'd0;
+          wr_ptr  <= wr_ptr + 12'd1;
+        end else begin
+          wr_word <= wr_word + 7'd1;
+        end
+      end
+    end
+  end
+
+  // Error counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_count <= 8'd0;
+      extra_count <= 8'd0;
+    end else begin
+      if (sof_accept && !field_done && early_count != 8'hFF) begin
+        early_count <= early_count + 8'd1;
+      end
+      if (drop && extra_count != 8'hFF) begin
+        extra_count <= extra_count + 8'd1;
+      end
+    end
+  end
+
+endmodule
