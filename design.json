@@ -48,6 +48,8 @@
   "bench": {
     "top": "calw_me_tb",
     "files": [
+      "tb/calw_stream_source.sv",
+      "tb/calw_ahb_master.sv",
       "tb/calw_me_tb.sv"
     ],
     "inc": [],
@@ -56,7 +58,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=config_change",
+      "+test=short_long",
+      "+test=parity",
+      "+test=edges +test_mode=1",
+      "+test=random_stall +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

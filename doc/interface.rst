@@ -163,6 +163,9 @@ Resets
 |                       | streams and vout continue. ``ahb_hreadyout`` stays 1.            |
 +-----------------------+------------------------------------------------------------------+
 
+At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
+still low.
+
 A core reset close to a field boundary can leave the streams one field period apart, because
 no stream carries a field number. A slip of one line stream shows up as a parity error. This
 is an open item of the design review.

@@ -218,7 +218,9 @@ below them:
 | vector band        | row ``min(by+1, R-1)``         | ``min(by+1, R-1)``               |
 +--------------------+--------------------------------+----------------------------------+
 
-When the last row of a field is done, the whole field is released. A writer may write
+The release pointers move when a row becomes ready to start, never earlier, so a release
+never passes a writer's own pointer. When the last row of a field is done, the whole field is
+released. A writer may write
 absolute line ``a`` only while ``a - release < ring`` (modulo 4096), so it fills up to 4
 lines (n), 8 lines (n-1 to n-3) or 3 rows (vin) ahead of the engine. A row starts only when
 every line it needs is complete or marked delivered.
@@ -257,19 +259,22 @@ begins on any stream.
 Block schedule and recursion
 ----------------------------
 
-The engine processes one block at a time. Its timeline per block is:
+The engine decides one block at a time. Its timeline per block is:
 
-1. The two left candidates are read from the n-2 window first, because they depend on the
-   previous decision, then the five others. Each candidate takes 4 cycles (two lines, even
-   and odd macro together, two words each), so the n-2 macros are busy 28 cycles a block.
-   The reference block of n (4 words of one macro) is read alongside.
+1. The five candidates that do not depend on the previous decision (above-right, temporal and
+   zero) are read from the n-2 window while the previous block is still in the cross-check.
+   The two left candidates follow as soon as the previous decision is registered, and they
+   win the next free read slot. Each candidate takes 4 cycles (two lines, even and odd macro
+   together, two words each), so the n-2 macros are busy 28 cycles a block. The reference
+   block of n (4 words of one macro) is read alongside. The first block of a row has no left
+   dependency and reads its candidates in index order.
 2. The K best are kept as the SADs arrive.
 3. The cross-check reads up to 5 lines of 2 words from n-1 and n-3 for each vector, 6 cycles
    at most, and both paths run in parallel.
 4. The decision combines the costs and writes the row buffer and the output queue.
 
-The loop from the decision of block ``b`` to the first n-2 address of block ``b+1`` in the
-same row closes within 6 cycles. An assertion in the RTL holds this bound, and the project's
+The loop from the decision of block ``b`` to the first n-2 read of block ``b+1``'s left
+candidate in the same row closes within 6 cycles. An assertion in the RTL holds this bound, and the project's
 own simulation reports the largest latency seen. With pipeline latencies of about 5 cycles in
 the match engine and 8 in the cross-check, a block takes about ``28 + 6K + 16`` cycles, 56 at
 K = 2 and 62 at K = 3, against the 88-cycle requirement and the 104 cycles that 1080i60
@@ -290,7 +295,7 @@ before it. Unmapped addresses read 0 and ignore writes.
 +========+==================+======+================================================+=============+
 | 0x000  | ID               | RO   | 0x43414C57                                     |             |
 +--------+------------------+------+------------------------------------------------+-------------+
-| 0x004  | CONTROL          | RW   | write: [0] apply. read: [0] pending,           | 0           |
+| 0x004  | CONTROL          | RW   | write: [0] apply. read: [0] pending,           | 0x0000_0001 |
 |        |                  |      | [1] snapshot in flight                         |             |
 +--------+------------------+------+------------------------------------------------+-------------+
 | 0x008  | GEOMETRY         | RW   | [6:0] ``W``, [15:8] ``R``                      | 0x0000_8778 |
@@ -314,7 +319,8 @@ before it. Unmapped addresses read 0 and ignore writes.
 +--------+------------------+------+------------------------------------------------+-------------+
 
 A written ``W`` of 0 or above 120 is stored as 120, and an ``R`` of 0 or above 135 as 135.
-Unused bits read 0. The status counters are 8 bits, saturate at 255, and are cleared only by
+Unused bits read 0. CONTROL reads pending after a fabric reset until the reset values have
+been copied into the snapshot. The status counters are 8 bits, saturate at 255, and are cleared only by
 ``rst_n``.
 
 Snapshot protocol
@@ -339,8 +345,11 @@ Resets
 ``rst_n`` resets the core domain. It is asserted asynchronously and released through a
 reset synchronizer, which ``test_mode`` bypasses. During the reset and until the core has
 received its first configuration, every ``_ready`` and ``vout_valid`` are 0. After the reset
-the core asks for a configuration (a level ``need`` through a synchronizer) whether or not
-the bank is pending, and the bank offers the last applied values. Any field in progress is
+the core asks for a configuration (its ``configured`` flag, low until a copy, through a
+synchronizer) whether or not the bank is pending. The bank then offers the snapshot as it
+stands, which holds the last applied values, or a fresh copy of the bank if an apply is
+pending. The core's ``ack`` and ``clear_ack`` flops are not reset by ``rst_n``, so a core reset
+alone can never fake a toggle. Any field in progress is
 abandoned, and every writer waits for a new start of field.
 
 ``ahb_hresetn`` resets the fabric domain and is timed as a synchronous input of hclk, so the
@@ -351,6 +360,10 @@ was open and aligns ``ack`` with the reset ``offer``. A transfer that the reset 
 therefore either reached the core before the clear or is dropped, and the defaults always
 follow. The fabric reset never changes the configuration of a field that has started. A
 transfer in the first hclk cycle after release is accepted.
+
+At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
+still low, so that the clear exchange aligns the core's unreset ``ack`` before the core leaves
+reset.
 
 Clocks, modes and test
 ----------------------

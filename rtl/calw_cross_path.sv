@@ -256,19 +256,20 @@ module calw_cross_path #(
   // Take absolute differences
   logic [1:0]      row;
   logic [63:0]     reference;
+  logic [7:0][8:0] signed_diff;
+  logic [7:0][7:0] magnitude;
   logic [7:0][7:0] diff_q;
 
   assign row = 2'(stage_line_q[DIFF] - 3'd1);
   assign reference = ref_q[row];
 
+  for (genvar i = 0; i < 8; i++) begin : g_diff
+    assign signed_diff[i] = 9'(reference[8*i +: 8]) - 9'(sample_q[i]);
+    assign magnitude[i] = signed_diff[i][8] ? 8'(-signed_diff[i]) : signed_diff[i][7:0];
+  end
+
   always_ff @(posedge data_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (reference[8*i +: 8] > sample_q[i]) begin
-        diff_q[i] <= reference[8*i +: 8] - sample_q[i];
-      end else begin
-        diff_q[i] <= sample_q[i] - reference[8*i +: 8];
-      end
-    end
+    diff_q <= magnitude;
   end
 
   // Add the block line

@@ -12,14 +12,22 @@ package calw_pkg;
     logic [6:0]      words;
   } config_t;
 
+  // Reset values of the register bank
+  localparam logic [15:0]     DEFAULT_SEED            = 16'hACE1;
+  localparam logic [12:0]     DEFAULT_CROSS_THRESHOLD = 13'd640;
+  localparam logic [12:0]     DEFAULT_MATCH_THRESHOLD = 13'd256;
+  localparam logic [55:0]     DEFAULT_PENALTY         = {8'd16, 8'd6, 8'd6, 8'd12, 8'd4, 8'd8, 8'd0};
+  localparam logic [7:0]      DEFAULT_ROWS            = 8'd135;
+  localparam logic [6:0]      DEFAULT_WORDS           = 7'd120;
+
   // Keep the fields in declaration order, because Icarus takes no named pattern here
   localparam config_t CONFIG_DEFAULT = {
-    16'hACE1,
-    13'd640,
-    13'd256,
-    8'd16, 8'd6, 8'd6, 8'd12, 8'd4, 8'd8, 8'd0,
-    8'd135,
-    7'd120
+    DEFAULT_SEED,
+    DEFAULT_CROSS_THRESHOLD,
+    DEFAULT_MATCH_THRESHOLD,
+    DEFAULT_PENALTY,
+    DEFAULT_ROWS,
+    DEFAULT_WORDS
   };
 
   // Status counters returned to the register bank

@@ -140,8 +140,8 @@ module calw_regs
 
   always_ff @(posedge geometry_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      words <= CONFIG_DEFAULT.words;
-      rows  <= CONFIG_DEFAULT.rows;
+      words <= DEFAULT_WORDS;
+      rows  <= DEFAULT_ROWS;
     end else begin
       words <= words_written;
       rows  <= rows_written;
@@ -157,7 +157,7 @@ module calw_regs
 
   always_ff @(posedge penalty_spatial_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      penalty_spatial <= CONFIG_DEFAULT.penalty[3:0];
+      penalty_spatial <= DEFAULT_PENALTY[31:0];
     end else begin
       penalty_spatial <= ahb_hwdata;
     end
@@ -172,7 +172,7 @@ module calw_regs
 
   always_ff @(posedge penalty_other_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      penalty_other <= CONFIG_DEFAULT.penalty[6:4];
+      penalty_other <= DEFAULT_PENALTY[55:32];
     end else begin
       penalty_other <= ahb_hwdata[23:0];
     end
@@ -187,8 +187,8 @@ module calw_regs
 
   always_ff @(posedge threshold_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      match_threshold <= CONFIG_DEFAULT.match_threshold;
-      cross_threshold <= CONFIG_DEFAULT.cross_threshold;
+      match_threshold <= DEFAULT_MATCH_THRESHOLD;
+      cross_threshold <= DEFAULT_CROSS_THRESHOLD;
     end else begin
       match_threshold <= ahb_hwdata[12:0];
       cross_threshold <= ahb_hwdata[28:16];
@@ -204,7 +204,7 @@ module calw_regs
 
   always_ff @(posedge seed_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
-      seed <= CONFIG_DEFAULT.seed;
+      seed <= DEFAULT_SEED;
     end else begin
       seed <= ahb_hwdata[15:0];
     end

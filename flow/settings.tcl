@@ -1,0 +1,49 @@
+# Calw-ME flow settings
+
+# Kit
+set design calw_me
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Take both macros from the kit's SRAM views, because the platform's 1024x64 Liberty gives A_DOUT
+# a max_capacitance of 6.4e-14 pF, a unit error that stops repair_design.
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set window_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+set band_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $sram_views/lef/$window_macro.lef $sram_views/lef/$band_macro.lef]
+set corner_libs(slow) [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_views/lib/${window_macro}_slow_1p08V_125C.lib \
+  $sram_views/lib/${band_macro}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_views/lib/${window_macro}_fast_1p32V_m55C.lib \
+  $sram_views/lib/${band_macro}_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc constraints/func.sdc
+
+# Synthesis
+set synth_period_ps 9433
+
+# Floorplan
+set target_utilization 0.50
+set aspect_ratio 4.0
+set core_margin(x) 3.84
+set core_margin(y) 3.78
+set macro_columns 4
+set pin_edge_halo 10.0
+set side_halo 5.0
+
+# Power grid
+set rail_width 0.44
+set strap_width(centre) 1.2
+set strap_width(macro) 2.0
+set strap_pitch(centre) 60.48
+set strap_pitch(macro) 20.0
+set strap_width(TopMetal1) 2.2
+set strap_pitch(TopMetal1) 75.6
+
+# Placement
+set place_density 0.60
+set signal_layers Metal2-Metal5

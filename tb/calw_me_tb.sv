@@ -1,0 +1,968 @@
+// Calw-ME top-level testbench
+
+`timescale 1ns/1ps
+
+module calw_me_tb;
+
+  localparam int LINE_DEPTH = 32768;
+  localparam int VIN_DEPTH = 8192;
+  localparam int VECTOR_DEPTH = 16384;
+  localparam int PERIOD_LIMIT = 256;
+  localparam int STALL_LIMIT = 40000;
+  localparam int ERROR_LIMIT = 10;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] GEOMETRY = 12'h008;
+  localparam logic [11:0] PENALTY_SPATIAL = 12'h00C;
+  localparam logic [11:0] PENALTY_OTHER = 12'h010;
+  localparam logic [11:0] THRESHOLD = 12'h014;
+  localparam logic [11:0] SEED = 12'h018;
+  localparam logic [11:0] STATUS_EARLY = 12'h020;
+  localparam logic [11:0] STATUS_EXTRA = 12'h024;
+  localparam logic [11:0] STATUS_VIN = 12'h028;
+
+  // Clocks
+  real  period_ns;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.433;
+    #1.3;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #4.1;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  // Design under test
+  logic        rst_n;
+  logic        line_n_valid, line_n1_valid, line_n2_valid, line_n3_valid;
+  logic        line_n_ready, line_n1_ready, line_n2_ready, line_n3_ready;
+  logic [63:0] line_n_data, line_n1_data, line_n2_data, line_n3_data;
+  logic        line_n_sof, line_n1_sof, line_n2_sof, line_n3_sof;
+  logic        line_n_bottom, line_n1_bottom, line_n2_bottom, line_n3_bottom;
+  logic        vin_valid, vin_ready, vin_sof;
+  logic [31:0] vin_data;
+  logic        vout_valid, vout_ready, vout_sof;
+  logic [31:0] vout_data;
+  logic        ahb_hresetn, ahb_hsel, ahb_hwrite, ahb_hready, ahb_hreadyout, ahb_hresp;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata, ahb_hrdata;
+  logic [8:0]  scan_out;
+  logic        test_mode;
+
+  calw_me dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .ahb_hresetn    (ahb_hresetn),
+    .line_n_valid   (line_n_valid),
+    .line_n_ready   (line_n_ready),
+    .line_n_data    (line_n_data),
+    .line_n_sof     (line_n_sof),
+    .line_n_bottom  (line_n_bottom),
+    .line_n1_valid  (line_n1_valid),
+    .line_n1_ready  (line_n1_ready),
+    .line_n1_data   (line_n1_data),
+    .line_n1_sof    (line_n1_sof),
+    .line_n1_bottom (line_n1_bottom),
+    .line_n2_valid  (line_n2_valid),
+    .line_n2_ready  (line_n2_ready),
+    .line_n2_data   (line_n2_data),
+    .line_n2_sof    (line_n2_sof),
+    .line_n2_bottom (line_n2_bottom),
+    .line_n3_valid  (line_n3_valid),
+    .line_n3_ready  (line_n3_ready),
+    .line_n3_data   (line_n3_data),
+    .line_n3_sof    (line_n3_sof),
+    .line_n3_bottom (line_n3_bottom),
+    .vin_valid      (vin_valid),
+    .vin_ready      (vin_ready),
+    .vin_data       (vin_data),
+    .vin_sof        (vin_sof),
+    .vout_valid     (vout_valid),
+    .vout_ready     (vout_ready),
+    .vout_data      (vout_data),
+    .vout_sof       (vout_sof),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_in        (9'h000),
+    .scan_out       (scan_out)
+  );
+
+  // Stream sources
+  logic [65:0] beat_n, beat_n1, beat_n2, beat_n3;
+  logic [32:0] beat_vin;
+
+  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n (
+    .clk(clk), .ready(line_n_ready), .valid(line_n_valid), .beat(beat_n));
+  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n1 (
+    .clk(clk), .ready(line_n1_ready), .valid(line_n1_valid), .beat(beat_n1));
+  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n2 (
+    .clk(clk), .ready(line_n2_ready), .valid(line_n2_valid), .beat(beat_n2));
+  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n3 (
+    .clk(clk), .ready(line_n3_ready), .valid(line_n3_valid), .beat(beat_n3));
+  calw_stream_source #(.WIDTH(33), .DEPTH(VIN_DEPTH)) u_source_vin (
+    .clk(clk), .ready(vin_ready), .valid(vin_valid), .beat(beat_vin));
+
+  assign {line_n_sof, line_n_bottom, line_n_data} = beat_n;
+  assign {line_n1_sof, line_n1_bottom, line_n1_data} = beat_n1;
+  assign {line_n2_sof, line_n2_bottom, line_n2_data} = beat_n2;
+  assign {line_n3_sof, line_n3_bottom, line_n3_data} = beat_n3;
+  assign {vin_sof, vin_data} = beat_vin;
+
+  // Register port
+  int ahb_errors;
+
+  calw_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp),
+    .errors    (ahb_errors)
+  );
+
+  // Error reporting
+  int    errors = 0;
+  string first_error = "";
+
+  // Report once, away from the falling edges at which the checks run, so that the result is the last line
+  bit finished = 1'b0;
+
+  task automatic finish(input string reason = "");
+    int total;
+    if (!finished) begin
+      finished = 1'b1;
+      @(posedge clk);
+      #0.1;
+      total = errors + ahb_errors;
+      if (reason != "")
+        $display("BENCH FAIL: %s", reason);
+      else if (total != 0)
+        $display("BENCH FAIL: %0d errors, first: %s", total, errors != 0 ? first_error : u_ahb.first_error);
+      else
+        $display("BENCH PASS");
+      $finish;
+    end
+    forever
+      @(negedge clk);
+  endtask
+
+  function automatic void error(input string message);
+    $display("ERROR %t %s", $realtime, message);
+    if (errors == 0)
+      first_error = message;
+    errors++;
+  endfunction
+
+  always @(negedge clk)
+    if (errors + ahb_errors >= ERROR_LIMIT)
+      finish();
+
+  // Case data
+  string       case_name;
+  logic [31:0] counts [8];
+  logic [33:0] expected [VECTOR_DEPTH];
+  logic [31:0] config_words [5 * PERIOD_LIMIT];
+  logic [31:0] status_words [3];
+  int          vectors;
+  int          periods;
+  int          vector_start [PERIOD_LIMIT + 1];
+
+  function automatic int words_of(input int period);
+    int words;
+    words = int'(config_words[5 * period][6:0]);
+    return (words == 0 || words > 120) ? 120 : words;
+  endfunction
+
+  task automatic load_case(input string name);
+    string    folder;
+    bit [4:0] loaded;
+    int       found;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+
+    // Preset the last entry of each file to all ones, which shows a missing or short file
+    counts[7] = '1;
+    $readmemh({folder, "counts.hex"}, counts);
+    if (counts[7] === '1)
+      finish({"cannot read ", folder, "counts.hex"});
+    if (counts[5] < 1 || counts[5] > VECTOR_DEPTH || counts[7] < 1 || counts[7] > PERIOD_LIMIT
+        || counts[6] != 5 * counts[7])
+      finish($sformatf("case %s has counts the bench cannot hold", name));
+    u_source_n.load({folder, "n.hex"}, counts[0], loaded[0]);
+    u_source_n1.load({folder, "n1.hex"}, counts[1], loaded[1]);
+    u_source_n2.load({folder, "n2.hex"}, counts[2], loaded[2]);
+    u_source_n3.load({folder, "n3.hex"}, counts[3], loaded[3]);
+    u_source_vin.load({folder, "vin.hex"}, counts[4], loaded[4]);
+    if (loaded != 5'b11111)
+      finish($sformatf("case %s: a stream file is missing, short or too long for the bench", name));
+    expected[counts[5] - 1] = '1;
+    config_words[counts[6] - 1] = '1;
+    status_words[2] = '1;
+    $readmemh({folder, "vout.hex"}, expected, 0, counts[5] - 1);
+    $readmemh({folder, "config.hex"}, config_words, 0, counts[6] - 1);
+    $readmemh({folder, "status.hex"}, status_words);
+    if (expected[counts[5] - 1] === '1 || config_words[counts[6] - 1] === '1 || status_words[2] === '1)
+      finish($sformatf("case %s: vout.hex, config.hex or status.hex is missing or short", name));
+    vectors = counts[5];
+    periods = counts[7];
+
+    // Index the field periods on vout
+    found = 0;
+    for (int i = 0; i < vectors; i++)
+      if (expected[i][32] && found < PERIOD_LIMIT) begin
+        vector_start[found] = i;
+        found++;
+      end
+    vector_start[periods] = vectors;
+    if (found != periods)
+      finish($sformatf("case %s: vout.hex has %0d starts of field for %0d periods", name, found, periods));
+    if (u_source_n.periods != periods || u_source_n1.periods != periods || u_source_n2.periods != periods
+        || u_source_n3.periods != periods || u_source_vin.periods != periods)
+      finish($sformatf("case %s: a stream file does not hold %0d starts of field", name, periods));
+    $display("case %s: %0d periods, %0d vectors, %0d line beats per stream", name, periods, vectors, counts[0]);
+  endtask
+
+  // Vector output monitor
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_RANDOM = 3;
+
+  longint      cycle = 0;
+  int          ready_mode = READY_ALWAYS;
+  int          ready_percent = 50;
+  int          vout_index = 0;
+  bit          vout_expecting = 1'b0;
+  int          idle_cycles = 0;
+  int          measure_from = -1;
+  longint      measure_first = 0;
+  longint      measure_last = 0;
+  longint      quiet_until = 0;
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b0;
+  logic        last_sof = 1'b0;
+  logic        last_rst_n = 1'b0;
+  logic [31:0] last_data = '0;
+  bit          checks_on = 1'b0;
+
+  function automatic int vout_period(input int index);
+    int period;
+    period = 0;
+    while (period + 1 < periods && index >= vector_start[period + 1])
+      period++;
+    return period;
+  endfunction
+
+  function automatic string describe(input int index);
+    int period;
+    int block;
+    int words;
+    period = vout_period(index);
+    block = index - vector_start[period];
+    words = words_of(period);
+    return $sformatf("vector %0d (period %0d, block x %0d y %0d)", index, period, block % words, block / words);
+  endfunction
+
+  function automatic string fields(input logic [31:0] data, input logic sof);
+    return $sformatf("%08h sof %0d (vx %0d vy %0d sad %0d conf %0d parity %0d)", data, sof,
+                     $signed(data[7:0]), $signed(data[15:8]), data[28:16], data[30:29], data[31]);
+  endfunction
+
+  task automatic take_vector();
+    logic        check;
+    logic        sof;
+    logic [31:0] data;
+    string       note;
+    if (vout_index >= vectors) begin
+      error($sformatf("vector beyond the %0d expected: %s", vectors, fields(vout_data, vout_sof)));
+      return;
+    end
+    {check, sof, data} = expected[vout_index];
+    note = check ? "" : " (sof only)";
+    if (vout_sof !== sof || (check && vout_data !== data))
+      error($sformatf("%s: expected %s, got %s%s", describe(vout_index), fields(data, sof),
+                      fields(vout_data, vout_sof), note));
+    if (sof)
+      $display("%t period %0d starts on vout", $realtime, vout_period(vout_index));
+    if (vout_index == measure_from)
+      measure_first = cycle;
+    measure_last = cycle;
+    vout_index++;
+    idle_cycles = 0;
+  endtask
+
+  // Decide vout_ready and check the beat that the coming rising edge transfers
+  always @(negedge clk) begin
+    string phase;
+    cycle++;
+    case (ready_mode)
+      READY_TOGGLE: vout_ready = !vout_ready;
+      READY_LOW:    vout_ready = 1'b0;
+      READY_RANDOM: vout_ready = $urandom_range(99) < ready_percent;
+      default:      vout_ready = 1'b1;
+    endcase
+
+    if (checks_on) begin
+      if ($isunknown({line_n_ready, line_n1_ready, line_n2_ready, line_n3_ready, vin_ready, vout_valid}))
+        error("unknown ready or vout_valid after reset");
+      if (vout_valid && $isunknown({vout_data, vout_sof}))
+        error("unknown vout_data or vout_sof with vout_valid");
+      if ((!rst_n || cycle < quiet_until)
+          && {line_n_ready, line_n1_ready, line_n2_ready, line_n3_ready, vin_ready, vout_valid} != 6'b0) begin
+        phase = rst_n ? "before the core can hold its configuration" : "during rst_n";
+        error($sformatf("ready or vout_valid is 1 %s (n %b n1 %b n2 %b n3 %b vin %b vout_valid %b)", phase,
+                        line_n_ready, line_n1_ready, line_n2_ready, line_n3_ready, vin_ready, vout_valid));
+      end
+      if (rst_n && last_rst_n && last_valid && !last_ready
+          && (!vout_valid || vout_data !== last_data || vout_sof !== last_sof))
+        error($sformatf("vout changed while stalled: held %s, now valid %b %s", fields(last_data, last_sof),
+                        vout_valid, fields(vout_data, vout_sof)));
+    end
+
+    if (vout_valid && vout_ready && rst_n)
+      take_vector();
+    if (vout_expecting) begin
+      idle_cycles++;
+      if (idle_cycles > STALL_LIMIT)
+        finish($sformatf("watchdog: no vector on vout for %0d cycles, %0d of %0d received", STALL_LIMIT,
+                         vout_index, vectors));
+    end
+
+    last_valid = vout_valid;
+    last_ready = vout_ready;
+    last_data = vout_data;
+    last_sof = vout_sof;
+    last_rst_n = rst_n;
+  end
+
+  // Check the AHB response outputs every cycle
+  always @(negedge hclk)
+    if (checks_on) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        error("unknown ahb_hreadyout or ahb_hresp after reset");
+      else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        error($sformatf("ahb_hreadyout %b ahb_hresp %b, the bank never waits and always answers OKAY",
+                        ahb_hreadyout, ahb_hresp));
+    end
+
+  // Global watchdog
+  real timeout_us;
+
+  initial begin
+    if (!$value$plusargs("timeout_us=%f", timeout_us))
+      timeout_us = 3000.0;
+    #(timeout_us * 1000.0);
+    finish($sformatf("watchdog: run still going after %0.0f us", timeout_us));
+  end
+
+  // Stream control
+  task automatic sources_running(input bit running, input int valid_percent = 100);
+    u_source_n.valid_percent = valid_percent;
+    u_source_n1.valid_percent = valid_percent;
+    u_source_n2.valid_percent = valid_percent;
+    u_source_n3.valid_percent = valid_percent;
+    u_source_vin.valid_percent = valid_percent;
+    u_source_n.running = running;
+    u_source_n1.running = running;
+    u_source_n2.running = running;
+    u_source_n3.running = running;
+    u_source_vin.running = running;
+  endtask
+
+  task automatic sources_limit(input int limit);
+    u_source_n.sof_limit = limit;
+    u_source_n1.sof_limit = limit;
+    u_source_n2.sof_limit = limit;
+    u_source_n3.sof_limit = limit;
+    u_source_vin.sof_limit = limit;
+  endtask
+
+  task automatic sources_restart(input int period);
+    u_source_n.restart(period);
+    u_source_n1.restart(period);
+    u_source_n2.restart(period);
+    u_source_n3.restart(period);
+    u_source_vin.restart(period);
+  endtask
+
+  function automatic bit sources_done();
+    return u_source_n.done() && u_source_n1.done() && u_source_n2.done() && u_source_n3.done()
+           && u_source_vin.done();
+  endfunction
+
+  // Configuration sequencing
+  int  config_next = 0;
+  int  config_last = -1;
+  int  field_base = 0;
+  bit  config_pause = 1'b0;
+  bit  config_busy = 1'b0;
+  bit  config_running = 1'b0;
+  bit  config_force = 1'b0;
+  bit  config_eager = 1'b0;
+  bit  config_torn = 1'b0;
+  bit  config_scramble = 1'b0;
+  int  config_stop = PERIOD_LIMIT;
+  int  fabric_reset_at = -1;
+  bit  fabric_reset_in_flight = 1'b0;
+
+  function automatic bit same_set(input int first, input int second);
+    for (int i = 0; i < 5; i++)
+      if (config_words[5 * first + i] !== config_words[5 * second + i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] data);
+    u_ahb.read(addr, data);
+  endtask
+
+  // Wait until the engine has started a given field period
+  task automatic wait_field_started(input int period);
+    logic [31:0] status;
+    forever begin
+      read_register(STATUS_VIN, status);
+      if (int'(status[31:24]) >= period - field_base + 1)
+        break;
+      repeat (8)
+        @(negedge hclk);
+    end
+  endtask
+
+  // Wait until a writer has taken a start of field, which shows when three more beats of that stream have passed
+  // its two-entry skid buffer
+  task automatic wait_field_begun(input int period);
+    while (!(u_source_n.index > u_source_n.period_start[period] + 3
+             || u_source_n1.index > u_source_n1.period_start[period] + 3
+             || u_source_n2.index > u_source_n2.period_start[period] + 3
+             || u_source_n3.index > u_source_n3.period_start[period] + 3
+             || u_source_vin.index > u_source_vin.period_start[period] + 3))
+      @(negedge clk);
+    $display("%t field %0d has begun on a stream", $realtime, period);
+  endtask
+
+  task automatic apply_period(input int period, input bit torn);
+    logic [31:0] set [5];
+    string       note;
+    for (int i = 0; i < 5; i++)
+      set[i] = config_words[5 * period + i];
+    note = torn ? " behind a scrambled snapshot" : "";
+    $display("%t applying configuration of period %0d: %08h %08h %08h %08h %08h%s", $realtime, period,
+             set[0], set[1], set[2], set[3], set[4], note);
+    u_ahb.apply(set, torn);
+  endtask
+
+  // Check that the bank reads its reset values
+  task automatic check_defaults();
+    u_ahb.lock();
+    for (int offset = 'h4; offset <= 'h18; offset += 4)
+      u_ahb.push_read(12'(offset));
+    u_ahb.run();
+    u_ahb.unlock();
+  endtask
+
+  // Pulse the fabric reset, idle or right behind an apply, and read the bank in the first cycle after it
+  task automatic fabric_reset(input int period);
+    u_ahb.lock();
+    if (fabric_reset_in_flight) begin
+      $display("%t ahb_hresetn pulsed while the snapshot of period %0d is in flight", $realtime, period);
+      u_ahb.push_write(GEOMETRY, config_words[5 * period]);
+      u_ahb.push_write(SEED, config_words[5 * period + 4]);
+      u_ahb.push_write(CONTROL, 32'h1);
+      u_ahb.push_read(CONTROL, 0, 1);
+
+      // Leave one idle cycle so that the bank has made its offer when the reset comes
+      u_ahb.push_gap();
+    end else begin
+      $display("%t ahb_hresetn pulsed with no snapshot in flight", $realtime);
+    end
+    repeat (3)
+      u_ahb.push_gap(1);
+    for (int offset = 'h4; offset <= 'h18; offset += 4)
+      u_ahb.push_read(12'(offset));
+    u_ahb.run();
+    u_ahb.unlock();
+    config_last = -1;
+  endtask
+
+  task automatic config_loop();
+    config_running = 1'b1;
+    while (config_next < periods && config_next < config_stop) begin
+      wait (!config_pause);
+      config_busy = 1'b1;
+      if (config_last < 0 || config_force || !same_set(config_next, config_last)) begin
+        if (config_eager && config_next > field_base)
+          wait_field_begun(config_next - 1);
+        else if (config_next > field_base)
+          wait_field_started(config_next - 1);
+        if (config_next == fabric_reset_at)
+          fabric_reset(config_next);
+        apply_period(config_next, config_torn && config_next > 0);
+        config_last = config_next;
+      end
+      sources_limit(config_next + 1);
+      config_next++;
+
+      // Scramble the bank while the new field starts, with no apply
+      if (config_scramble && config_next < periods) begin
+        u_ahb.write(GEOMETRY, 32'h0000_0101);
+        u_ahb.write(PENALTY_SPATIAL, 32'hFFFF_FFFF);
+        u_ahb.write(SEED, 32'h0000_0000);
+      end
+      config_busy = 1'b0;
+    end
+    config_running = 1'b0;
+  endtask
+
+  // Run the loaded case from a given period to the end and check the status
+  task automatic wait_case_end(input int first_period);
+    logic [31:0] status [3];
+    logic [31:0] wanted [3];
+    int          waited;
+
+    wait (vout_index >= vectors);
+    vout_expecting = 1'b0;
+    waited = 0;
+    while (!sources_done()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish("watchdog: the streams were not all accepted after the last vector");
+    end
+    wait (!config_busy);
+    repeat (200)
+      @(negedge hclk);
+
+    read_register(STATUS_EARLY, status[0]);
+    read_register(STATUS_EXTRA, status[1]);
+    read_register(STATUS_VIN, status[2]);
+    wanted = status_words;
+    if (first_period != 0) begin
+      if (wanted[0] != 0 || wanted[1] != 0 || wanted[2][23:0] != 0)
+        error("status of a restarted case with stream errors cannot be predicted");
+      wanted[2][31:24] = status_words[2][31:24] - 8'(first_period);
+    end
+    if (status[0] !== wanted[0])
+      error($sformatf("STATUS_EARLY 0x%08h, expected 0x%08h", status[0], wanted[0]));
+    if (status[1] !== wanted[1])
+      error($sformatf("STATUS_EXTRA 0x%08h, expected 0x%08h", status[1], wanted[1]));
+    if (status[2] !== wanted[2])
+      error($sformatf("STATUS_VIN 0x%08h, expected 0x%08h", status[2], wanted[2]));
+    $display("%t case %s: %0d vectors checked, status %08h %08h %08h", $realtime, case_name, vout_index,
+             status[0], status[1], status[2]);
+
+    // Nothing may follow the last vector
+    repeat (100)
+      @(negedge clk);
+  endtask
+
+  task automatic start_case(input string name, input int valid_percent = 100);
+    load_case(name);
+    vout_index = 0;
+    idle_cycles = 0;
+    vout_expecting = 1'b1;
+    config_next = 0;
+    config_last = -1;
+    field_base = 0;
+    sources_limit(0);
+    sources_running(1'b1, valid_percent);
+    fork
+      config_loop();
+    join_none
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real mean;
+    start_case("workload");
+    measure_from = words_of(0);
+    wait_case_end(0);
+    mean = real'(measure_last - measure_first) / real'(vectors - 1 - measure_from);
+    $display("FIGURE cycles_per_vector %0.2f", mean);
+  endtask
+
+  task automatic run_backpressure();
+    start_case("small");
+    ready_mode = READY_TOGGLE;
+    $display("%t vout_ready toggles every cycle", $realtime);
+    wait (vout_index >= vectors / 3);
+    ready_mode = READY_LOW;
+    $display("%t vout_ready held low", $realtime);
+    repeat (700)
+      @(negedge clk);
+    idle_cycles = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    $display("%t vout_ready random", $realtime);
+    wait_case_end(0);
+  endtask
+
+  task automatic run_random_stall();
+    string name;
+    if (!$value$plusargs("case=%s", name))
+      name = "small";
+    start_case(name, 55);
+    ready_mode = READY_RANDOM;
+    ready_percent = 45;
+    wait_case_end(0);
+  endtask
+
+  task automatic run_plain(input string name);
+    start_case(name);
+    wait_case_end(0);
+  endtask
+
+  task automatic run_config_change();
+    config_force = 1'b1;
+    config_eager = 1'b1;
+    config_torn = 1'b1;
+    config_scramble = 1'b1;
+    start_case("config_change", 90);
+    wait_case_end(0);
+  endtask
+
+  // Reset the core alone in the middle of a field and restart the streams at that field
+  task automatic core_reset_mid_field(input int period, input bit in_flight);
+    int restart;
+    int waited;
+
+    wait (vout_index >= (vector_start[period] + vector_start[period + 1]) / 2);
+    config_pause = 1'b1;
+    wait (!config_busy);
+
+    // Apply the current set again so that its snapshot is in flight when the reset comes
+    if (in_flight) begin
+      u_ahb.lock();
+      u_ahb.push_write(GEOMETRY, config_words[5 * config_last]);
+      u_ahb.push_write(CONTROL, 32'h1);
+      u_ahb.run();
+      u_ahb.unlock();
+    end
+
+    // Assert rst_n between edges, as an asynchronous reset may be
+    @(posedge clk);
+    #(period_ns / 4.0);
+    restart = vout_period(vout_index);
+    $display("%t rst_n asserted at vector %0d%s, restarting at period %0d", $realtime, vout_index,
+             in_flight ? string'(" with a snapshot in flight") : string'(""), restart);
+    rst_n = 1'b0;
+    sources_restart(restart);
+    vout_index = vector_start[restart];
+    field_base = restart;
+    repeat (12)
+      @(negedge clk);
+
+    // The bank keeps its values
+    u_ahb.lock();
+    for (int offset = 'h8; offset <= 'h18; offset += 4)
+      u_ahb.push_read(12'(offset));
+    u_ahb.run();
+    u_ahb.unlock();
+
+    // Offer each stream's start of field before and in the first cycle after release
+    sources_limit(same_set(restart, config_last) ? restart + 1 : restart);
+    @(negedge clk);
+    rst_n = 1'b1;
+    quiet_until = cycle + 4;
+    idle_cycles = 0;
+    waited = 0;
+    while (!(line_n_ready && line_n1_ready && line_n2_ready && line_n3_ready && vin_ready)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000)
+        finish("core_reset: readies stayed low after rst_n, the core never took its configuration");
+    end
+    $display("%t every ready high %0d cycles after rst_n release", $realtime, waited + 1);
+    if (!same_set(restart, config_last)) begin
+      apply_period(restart, 1'b0);
+      config_last = restart;
+      sources_limit(restart + 1);
+    end
+    config_next = restart + 1;
+    config_pause = 1'b0;
+    if (!config_running)
+      fork
+        config_loop();
+      join_none
+  endtask
+
+  task automatic run_core_reset();
+    start_case("small");
+    core_reset_mid_field(1, 1'b0);
+    core_reset_mid_field(2, 1'b1);
+    if (vout_period(vout_index) != 2)
+      error("core_reset: the second reset did not restart period 2");
+    wait_case_end(2);
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] status [3];
+
+    // Reset the bank while field 0 runs, then apply period 1 again
+    config_force = 1'b1;
+    fabric_reset_at = 1;
+    config_stop = 2;
+    start_case("small");
+
+    // Interrupt the snapshot of period 2 while field 1 runs, and let the defaults follow
+    wait (config_next >= 2 && !config_busy);
+    wait_field_started(1);
+    fabric_reset_in_flight = 1'b1;
+    fabric_reset(2);
+    wait_control_idle();
+
+    // Let field 1 finish and every stream stop at the next start of field
+    wait (vout_index >= vector_start[2]);
+    wait (u_source_n.index == u_source_n.period_start[2] && u_source_n1.index == u_source_n1.period_start[2]
+          && u_source_n2.index == u_source_n2.period_start[2] && u_source_n3.index == u_source_n3.period_start[2]
+          && u_source_vin.index == u_source_vin.period_start[2]);
+
+    // Send the first 16 lines of a 120-word field, which gives three block rows on the defaults
+    $display("%t field 2 runs on the defaults with the data of workload period 0", $realtime);
+    load_case("workload");
+    vectors = 3 * words_of(0);
+    vout_index = 0;
+    idle_cycles = 0;
+    sources_limit(1);
+    sources_running(1'b1);
+    wait (vout_index >= vectors);
+    vout_expecting = 1'b0;
+    repeat (3000)
+      @(negedge clk);
+
+    // Two fields of small and the started default field, without stream errors
+    read_register(STATUS_EARLY, status[0]);
+    read_register(STATUS_EXTRA, status[1]);
+    read_register(STATUS_VIN, status[2]);
+    if (status[0] !== 32'h0 || status[1] !== 32'h0 || status[2] !== 32'h0300_0000)
+      error($sformatf("status %08h %08h %08h, expected 00000000 00000000 03000000", status[0], status[1],
+                      status[2]));
+    $display("%t %0d vectors of the default field checked", $realtime, vout_index);
+  endtask
+
+  task automatic run_ahb();
+    logic [11:0] targets [16];
+    logic [6:0] words [7];
+    logic [7:0] rows [7];
+
+    u_ahb.status_known = 1'b1;
+    targets = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C,
+                12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h100, 12'h7FC, 12'hFFC};
+    words = '{7'd0, 7'd1, 7'd7, 7'd119, 7'd120, 7'd121, 7'd127};
+    rows = '{8'd0, 8'd1, 8'd2, 8'd134, 8'd135, 8'd136, 8'd255};
+
+    // Reset values, with other slaves' wait states and idle or busy cycles between
+    $display("%t reading reset values", $realtime);
+    u_ahb.lock();
+    foreach (targets[i]) begin
+      bus_noise();
+      u_ahb.push_read(targets[i]);
+    end
+    u_ahb.run();
+
+    // Write and read back every register, the read right behind the write
+    $display("%t write and read back", $realtime);
+    for (int round = 0; round < 4; round++)
+      foreach (targets[i]) begin
+        u_ahb.push_write(targets[i], $urandom);
+        if (round[0])
+          bus_noise();
+        u_ahb.push_read(targets[i], round[1]);
+      end
+    u_ahb.run();
+
+    // Clamp words per line and block rows
+    $display("%t geometry clamping", $realtime);
+    foreach (words[i])
+      foreach (rows[j]) begin
+        u_ahb.push_write(GEOMETRY, {16'($urandom), rows[j], 1'($urandom), words[i]});
+        u_ahb.push_read(GEOMETRY);
+      end
+    u_ahb.run();
+
+    // Narrow and unaligned writes still write the whole word
+    $display("%t narrow writes, IDLE, BUSY and other slaves", $realtime);
+    u_ahb.push_write(PENALTY_SPATIAL + 12'h2, 32'h1234_5678, 3'd0);
+    u_ahb.push_read(PENALTY_SPATIAL);
+    u_ahb.push_write(SEED + 12'h1, 32'hABCD_9876, 3'd1);
+    u_ahb.push_read(SEED);
+    u_ahb.push_write(THRESHOLD + 12'h3, 32'hFFFF_FFFF, 3'd0);
+    u_ahb.push_read(THRESHOLD + 12'h1);
+
+    // IDLE, BUSY and other slaves' transfers change nothing
+    u_ahb.push_unused(0, GEOMETRY, 32'h0000_0505);
+    u_ahb.push_unused(1, SEED, 32'h0000_1111);
+    u_ahb.push_other(1'b1, THRESHOLD, 32'h0000_2222, 3);
+    u_ahb.push_unused(0, PENALTY_OTHER, 32'h0000_3333);
+    u_ahb.push_read(GEOMETRY);
+    u_ahb.push_read(SEED);
+    u_ahb.push_read(THRESHOLD);
+    u_ahb.push_read(PENALTY_OTHER);
+
+    // Sequential transfers, and ours held behind other slaves' wait states
+    u_ahb.push_write(PENALTY_SPATIAL, 32'h0102_0304);
+    u_ahb.push_write(PENALTY_OTHER, 32'h0506_0708, 3'd2, 1);
+    u_ahb.push_read(PENALTY_SPATIAL, 1);
+    u_ahb.push_read(PENALTY_OTHER, 1);
+    for (int waits = 1; waits <= 4; waits++) begin
+      u_ahb.push_other(1'b1, 12'($urandom), $urandom, waits);
+      u_ahb.push_ghost(GEOMETRY, $urandom);
+      u_ahb.push_read(GEOMETRY);
+      u_ahb.push_other(1'b0, 12'($urandom), '0, waits);
+      u_ahb.push_write(SEED, $urandom);
+      u_ahb.push_other(1'b1, 12'($urandom), $urandom, waits);
+      u_ahb.push_read(SEED);
+      u_ahb.push_other(1'b1, 12'($urandom), $urandom, waits);
+      u_ahb.push_write(THRESHOLD, $urandom);
+      u_ahb.push_read(THRESHOLD);
+    end
+    u_ahb.run();
+
+    // Apply shows pending or in flight at once and then settles
+    $display("%t apply and snapshot status", $realtime);
+    u_ahb.push_write(GEOMETRY, 32'h0000_0408);
+    u_ahb.push_write(CONTROL, 32'h1);
+    u_ahb.push_read(CONTROL, 0, 1);
+    u_ahb.push_write(CONTROL, 32'h1);
+    u_ahb.push_read(CONTROL, 0, 1);
+    u_ahb.run();
+    u_ahb.unlock();
+    wait_control_idle();
+
+    // Fabric reset, a write ignored during it, and a write and reads in the first cycle after it
+    $display("%t ahb_hresetn with a write in the first cycle after release", $realtime);
+    u_ahb.lock();
+    write_all_registers();
+    u_ahb.push_gap(1);
+    u_ahb.push_write(SEED, 32'h0000_5A5A, 3'd2, 0, 1);
+    u_ahb.push_gap(1);
+    u_ahb.push_write(GEOMETRY, 32'h0000_0710);
+    u_ahb.push_read(GEOMETRY);
+    u_ahb.push_read(SEED);
+    u_ahb.push_read(PENALTY_SPATIAL);
+    u_ahb.push_read(PENALTY_OTHER);
+    u_ahb.push_read(THRESHOLD);
+    u_ahb.run();
+
+    // Fabric reset with a read in the first cycle after release
+    $display("%t ahb_hresetn with a read in the first cycle after release", $realtime);
+    write_all_registers();
+    repeat (2)
+      u_ahb.push_gap(1);
+    u_ahb.push_read(GEOMETRY);
+    u_ahb.push_read(SEED);
+    u_ahb.push_read(ID);
+    u_ahb.run();
+    u_ahb.unlock();
+    wait_control_idle();
+    check_defaults();
+    $display("%t %0d AHB reads checked", $realtime, u_ahb.reads_checked);
+  endtask
+
+  task automatic write_all_registers();
+    u_ahb.push_write(GEOMETRY, 32'h0000_0A0C);
+    u_ahb.push_write(PENALTY_SPATIAL, $urandom);
+    u_ahb.push_write(PENALTY_OTHER, $urandom);
+    u_ahb.push_write(THRESHOLD, $urandom);
+    u_ahb.push_write(SEED, $urandom);
+    u_ahb.push_read(GEOMETRY);
+  endtask
+
+  // Put a random other-slave transfer, IDLE, BUSY or gap on the bus
+  task automatic bus_noise();
+    case ($urandom_range(5))
+      0: u_ahb.push_other(1'($urandom), 12'($urandom), $urandom, $urandom_range(4, 1));
+      1: u_ahb.push_unused(0, 12'(4 * $urandom_range(2, 6)), $urandom);
+      2: u_ahb.push_unused(1, 12'(4 * $urandom_range(2, 6)), $urandom);
+      3: u_ahb.push_gap();
+      default: ;
+    endcase
+  endtask
+
+  task automatic wait_control_idle();
+    logic [31:0] control;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(CONTROL, control);
+      polls++;
+      if (polls > 500)
+        finish($sformatf("CONTROL stays at 0x%08h, the snapshot never completes", control));
+    end while (control != 32'h0);
+  endtask
+
+  // Reset both domains and run the selected test
+  string test;
+  int    seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // Test mode passes rst_n straight to the core and changes nothing else with scan_en at 0
+    if (!$value$plusargs("test_mode=%b", test_mode))
+      test_mode = 1'b0;
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+    $display("calw_me_tb: test %s, seed %0d, clk period %0.3f ns, test_mode %b", test, seed, period_ns, test_mode);
+
+    // Give both resets a falling edge, which flops behind an idle clock gate need
+    rst_n = 1'b1;
+    vout_ready = 1'b0;
+    #0.5;
+    rst_n = 1'b0;
+    u_ahb.reset(4);
+    checks_on = 1'b1;
+    u_ahb.hold_checks = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    rst_n = 1'b1;
+    quiet_until = cycle + 4;
+    repeat (4)
+      @(negedge hclk);
+
+    case (test)
+      "workload":      run_workload();
+      "backpressure":  run_backpressure();
+      "ahb":           run_ahb();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  run_fabric_reset();
+      "config_change": run_config_change();
+      "short_long":    run_plain("short_long");
+      "parity":        run_plain("parity");
+      "edges":         run_plain("edges");
+      "random_stall":  run_random_stall();
+      default:         finish({"unknown test ", test});
+    endcase
+    finish();
+  end
+
+endmodule
