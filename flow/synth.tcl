@@ -2,7 +2,7 @@
 
 yosys -import
 source flow/settings.tcl
-set out build/synth
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 file mkdir $out
 set cell_lib [lindex $corner_libs(slow) 0]
 set dont_use {}
@@ -30,8 +30,13 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 puts "synth: [llength $sources] source files from $rtl_list"
 
-# Elaborate
-read_slang --threads $threads --top $design -D SYNTHESIS --ignore-assertions {*}$sources
+# Elaborate, with CROSS_VECTORS from the environment for size studies
+set parameters {}
+if {[info exists ::env(CROSS_VECTORS)]} {
+  lappend parameters -G CROSS_VECTORS=$::env(CROSS_VECTORS)
+  puts "synth: CROSS_VECTORS = $::env(CROSS_VECTORS)"
+}
+read_slang --threads $threads --top $design -D SYNTHESIS --ignore-assertions {*}$parameters {*}$sources
 hierarchy -check -top $design
 
 # Optimize flat

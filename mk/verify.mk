@@ -40,3 +40,8 @@ ci: rtl-list-check model-test cases-check xcheck recursion bench flow-ci early
 rtl-list-check:
 	python3 -c "import json, sys; listed = json.load(open('design.json'))['files']; flow = open('rtl/files.f').read().split(); sys.exit(0 if listed == flow else 'rtl/files.f differs from design.json')"
 	@echo "rtl-list-check: rtl/files.f equals design.json"
+
+# Layout picture for the README, from the placement stage's image
+picture: build/place/$(DESIGN).odb
+	convert build/place/$(DESIGN).png -resize 1200x -colors 64 runs/$(DESIGN)_placed.png
+	@echo "picture: runs/$(DESIGN)_placed.png from build/place/$(DESIGN).png"

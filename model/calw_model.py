@@ -18,6 +18,9 @@ SEARCH_X = 32
 SEARCH_Y = 4
 COUNTER_MAX = 255
 
+# CROSS_VECTORS of the build, as calw_me sets it
+BUILD_CROSS_VECTORS = 3
+
 UPDATES = ((1, 0), (-1, 0), (2, 0), (-2, 0), (0, 1), (0, -1), (3, 0), (-3, 0))
 LFSR_TAPS = 0xB400
 CANDIDATE_NAMES = ("left", "left+update", "above-right", "above-right+update",
@@ -363,7 +366,7 @@ def estimate_block(config, pictures, parities, bx, by, state, left, above_right,
                        vectors[selected], sads[selected], confidence, tainted)
 
 
-def estimate_field(config, pictures, parities, temporal, cross_vectors=2):
+def estimate_field(config, pictures, parities, temporal, cross_vectors=BUILD_CROSS_VECTORS):
     state = (config.seed | 1) & 0xFFFF
     zero = ((0, 0), False)
     decisions = []
@@ -410,7 +413,7 @@ def pack_lanes(counts):
 
 
 class CalwModel:
-    def __init__(self, cross_vectors=2, predict_stale=False):
+    def __init__(self, cross_vectors=BUILD_CROSS_VECTORS, predict_stale=False):
         if not 1 <= cross_vectors <= 3:
             raise ValueError("CROSS_VECTORS must be 1 to 3")
         self.cross_vectors = cross_vectors
@@ -513,7 +516,7 @@ def describe_block(period, block):
 def main():
     parser = argparse.ArgumentParser(description="Run the Calw-ME model on a case folder and compare.")
     parser.add_argument("case", help="folder with the case files, for example tests/cases/small")
-    parser.add_argument("--cross-vectors", type=int, default=2)
+    parser.add_argument("--cross-vectors", type=int, default=BUILD_CROSS_VECTORS)
     parser.add_argument("--predict-stale", action="store_true",
                         help="predict vectors that read lines marked delivered")
     parser.add_argument("--dump", action="store_true", help="print every block's candidates and costs")

@@ -14,6 +14,7 @@ import numpy as np  # noqa: E402
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from calw_model import (  # noqa: E402
+    BUILD_CROSS_VECTORS,
     Beat, CalwModel, Config, DEFAULT_REGISTERS, LINE_STREAMS, STREAMS, STREAM_LABELS, vector_halfword,
 )
 
@@ -413,7 +414,7 @@ def write_case(spec, streams, configs, result, cross_vectors):
 def main():
     parser = argparse.ArgumentParser(description="Write the Calw-ME test cases into tests/cases.")
     parser.add_argument("cases", nargs="*", help="case names (default: every case)")
-    parser.add_argument("--cross-vectors", type=int, default=2, help="CROSS_VECTORS of the build (1 to 3)")
+    parser.add_argument("--cross-vectors", type=int, default=BUILD_CROSS_VECTORS, help="CROSS_VECTORS of the build (1 to 3)")
     arguments = parser.parse_args()
 
     names = [spec.name for spec in CASES]

@@ -3,7 +3,7 @@
 module calw_me
   import calw_pkg::*;
 #(
-  parameter int CROSS_VECTORS = 2
+  parameter int CROSS_VECTORS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -647,6 +647,15 @@ module calw_me_tb;
     wait_case_end(0);
   endtask
 
+  // Release rst_n between edges and expect no ready until the core can be out of reset. Through the
+  // synchronizer that is three falling edges, in test mode only the first.
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    quiet_until = cycle + (test_mode ? 2 : 4);
+  endtask
+
   // Reset the core alone in the middle of a field and restart the streams at that field
   task automatic core_reset_mid_field(input int period, input bit in_flight);
     int restart;
@@ -687,9 +696,7 @@ module calw_me_tb;
 
     // Offer each stream's start of field before and in the first cycle after release
     sources_limit(same_set(restart, config_last) ? restart + 1 : restart);
-    @(negedge clk);
-    rst_n = 1'b1;
-    quiet_until = cycle + 4;
+    release_core_reset();
     idle_cycles = 0;
     waited = 0;
     while (!(line_n_ready && line_n1_ready && line_n2_ready && line_n3_ready && vin_ready)) begin
@@ -944,8 +951,7 @@ module calw_me_tb;
     u_ahb.hold_checks = 1'b1;
     repeat (4)
       @(negedge clk);
-    rst_n = 1'b1;
-    quiet_until = cycle + 4;
+    release_core_reset();
     repeat (4)
       @(negedge hclk);
 
