@@ -32,7 +32,7 @@ the next work, and every open item is listed in `signoff/pending`.
 | Manufacturability rules | zero violations routed | open: not routed | |
 | Mutants | 85% all, 70% control | 86.7% and 90% (CROSS_VECTORS = 2), 6 survivors open | CI `signoff` run |
 
-Figures come from commit `COMMIT` unless the run record says otherwise.
+Figures come from commit `b6e342f` unless the run record says otherwise.
 
 Open design item: a core reset close to a field boundary can leave the streams one field
 period apart, because no stream carries a field number (design review S3).
