@@ -97,8 +97,8 @@ For each clamped candidate ``v``::
     cost(v) = SAD(v) + P[c]
 
 ``SAD`` is at most 8160 (13 bits) and ``cost`` at most 8415 (14 bits). The match engine keeps
-the ``K`` candidates of lowest cost, where ``K`` is the parameter ``CROSS_VECTORS`` (2, and 1
-to 3 accepted). The order is by cost, and among equal costs by candidate index. Candidates
+the ``K`` candidates of lowest cost, where ``K`` is the parameter ``CROSS_VECTORS`` (1 to 3
+accepted, and 3 in this build, which brings the cell count nearest to the planned 31,000). The order is by cost, and among equal costs by candidate index. Candidates
 that clamp to the same vector are kept as separate entries.
 
 Cross-check
@@ -274,11 +274,11 @@ The engine decides one block at a time. Its timeline per block is:
 4. The decision combines the costs and writes the row buffer and the output queue.
 
 The loop from the decision of block ``b`` to the first n-2 read of block ``b+1``'s left
-candidate in the same row closes within 6 cycles. An assertion in the RTL holds this bound, and the project's
-own simulation reports the largest latency seen. With pipeline latencies of about 5 cycles in
-the match engine and 8 in the cross-check, a block takes about ``28 + 6K + 16`` cycles, 56 at
-K = 2 and 62 at K = 3, against the 88-cycle requirement and the 104 cycles that 1080i60
-allows. Write cycles never delay reads, because reads take priority at every macro and the
+candidate in the same row closes within 6 cycles. An assertion in the RTL holds this bound,
+and the project's own simulation reports the largest latency seen. Because the five
+independent candidates overlap the previous block's cross-check, a block in a row takes about
+``29 + 6K`` cycles, with ``6K + 8`` of them in the cross-check. That is 41 at K = 2 and 47 at
+K = 3, against the 88-cycle requirement and the 104 cycles that 1080i60 allows. Write cycles never delay reads, because reads take priority at every macro and the
 writers fill far ahead.
 
 Register bank and configuration
@@ -407,8 +407,8 @@ Cycle budget
 
 A 1080i60 field line lasts 29.63 us, which is 3,141 cycles at 106 MHz. A block row spans 4
 lines and 120 blocks, so real time allows ``4 x 3141 / 120 = 104`` cycles a block. The
-requirement is 88, 15% under that. The serial timeline above takes about ``28 + 6K + 16``
-cycles, which leaves 32 cycles (K = 2) for row starts and stalls. The sustained workload run
+requirement is 88, 15% under that. The timeline above takes about ``29 + 6K`` cycles, which
+leaves 41 cycles (K = 3) for row starts and stalls. The sustained workload run
 of the testbench measures the figure at vout.
 
 Window sizes
