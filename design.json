@@ -67,7 +67,9 @@
       "+test=short_long",
       "+test=parity",
       "+test=edges +test_mode=1",
-      "+test=random_stall +seed=7"
+      "+test=tall",
+      "+test=random_stall +seed=7",
+      "+test=random_stall +case=short_long +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

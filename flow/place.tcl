@@ -19,8 +19,14 @@ set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -rig
 # Free the test controls while placing, so that repair buffers scan_en and the reset bypass
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Place for timing, then repair slew, capacitance and fanout
+# Place for timing
 global_placement -density $place_density -timing_driven
+
+# Stitch the scan chains by location
+source flow/scan.tcl
+
+# Buffer the ports, then repair slew, capacitance and fanout
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

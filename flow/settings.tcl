@@ -47,3 +47,25 @@ set strap_pitch(TopMetal1) 75.6
 # Placement
 set place_density 0.60
 set signal_layers Metal2-Metal5
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 250
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_wire_layer Metal4
+set macro_lead_ns 0.2
+set macro_reach_um 800
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 30
+
+# Routing
+set layer_adjustment(Metal2) 0.65
+set layer_adjustment(Metal3) 0.5
+set layer_adjustment(Metal4) 0.15
+set layer_adjustment(Metal5) 0.15
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,9 +2,9 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/calw_me.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci rtl-list-check model-test cases-check xcheck recursion bench early
+.PHONY: ci rtl-list-check model-test cases-check xcheck recursion bench scan-shift early
 
 # Model self-checks
 model-test:
@@ -28,12 +28,16 @@ recursion:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
+# Shift every scan chain of the placed netlist
+scan-shift: build/place/$(DESIGN).odb
+	scripts/scan_shift.sh
+
 # Sign-off's early checks on the placed database
 early: build/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).odb -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-ci: rtl-list-check model-test cases-check xcheck recursion bench flow-ci early
+ci: rtl-list-check model-test cases-check xcheck recursion bench flow-ci scan-shift early
 	@echo "ci: every check passed"
 
 # The flow's file list equals the design's

@@ -40,6 +40,21 @@ EDGE_REGIONS = [
     ((0.0, 0.5, 0.5, 1.0), (-1, -1)),
 ]
 
+# Stripes two block columns wide, each with its own motion, so that the first block of a stripe
+# finds its vector only through the above-right candidate
+STRIPE_MOTIONS = [(2, 0), (-13, -1), (11, 0), (-6, -2), (21, -1), (-25, 0), (7, -3), (-18, -1)]
+
+
+def stripe_regions(words, columns):
+    # Put each edge half a sample into its block, because int() of an inexact fraction can fall short
+    regions = []
+    for index, left in enumerate(range(0, words, columns)):
+        right = min(left + columns, words)
+        regions.append((((8 * left + 0.5) / (8 * words), 0.0, (8 * right + 0.5) / (8 * words), 1.0),
+                        STRIPE_MOTIONS[index % len(STRIPE_MOTIONS)]))
+    return regions
+
+
 EXTREME_VECTORS = [(127, 127), (-128, -128), (127, -128), (-128, 127), (40, 0), (-40, 0),
                    (0, 8), (0, -8), (33, 5), (-33, -5)]
 
@@ -62,10 +77,12 @@ class CaseSpec:
     regions: list = field(default_factory=lambda: STANDARD_REGIONS)
     first_parity: int = 0
     wild_vin: bool = False
+    temporal_rows: int = 0
     short: dict = field(default_factory=dict)
     long: dict = field(default_factory=dict)
     leading: dict = field(default_factory=dict)
     wrong_parity: set = field(default_factory=set)
+    flat_periods: set = field(default_factory=set)
 
 
 CASES = [
@@ -102,17 +119,32 @@ CASES = [
         wild_vin=True,
     ),
     CaseSpec(
+        "tall",
+        "One field period on 32 words by 17 block rows (68 lines), in stripes two block columns wide "
+        "that move apart. vin carries the true vectors in its first two rows and zero below, so from "
+        "block row 1 on the first block of each stripe can find its vector only through the "
+        "above-right candidate, which the spatial row buffer holds. The windows count past 64 lines.",
+        seed=707,
+        registers=[registers(32, 17)],
+        regions=stripe_regions(32, 2),
+        temporal_rows=2,
+    ),
+    CaseSpec(
         "config_change",
-        "Four field periods on 12 words by 3 block rows with new penalties, thresholds and seeds in every "
-        "period, and a geometry of 9 words by 2 block rows in period 2. Period 2 has zero penalties, "
-        "so equal costs exercise the tie rules.",
+        "Five field periods on 12 words by 3 block rows with new penalties, thresholds and seeds in every "
+        "period, and geometries of 9 words by 2 block rows in period 2 and 16 words by 4 block rows in "
+        "period 4. Period 2 has zero penalties, so equal costs exercise the tie rules. Period 4 is a flat "
+        "grey scene with only the field noise, so that nearly every bit of every penalty changes a "
+        "decision.",
         seed=404,
         registers=[
             registers(12, 3),
             registers(12, 3, spatial=0x20100804, other=0x00FF0203, threshold=0x012C0064, seed=0x1234),
             registers(9, 2, spatial=0x00000000, other=0x00000000, threshold=0x1FFF1FFF, seed=0x0000),
             registers(12, 3, spatial=0x30201000, other=0x00405060, threshold=0x00000000, seed=0xFFFF),
+            registers(16, 4, spatial=0x0B0A0908, other=0x00060C0D, seed=0x2468),
         ],
+        flat_periods={4},
     ),
     CaseSpec(
         "short_long",
@@ -172,7 +204,7 @@ def make_texture(rng, height, width):
 
 
 class Scene:
-    def __init__(self, seed, words, rows, regions, fields):
+    def __init__(self, seed, words, rows, regions, fields, flat=False):
         self.width = 8 * words
         self.height = 8 * rows
         self.seed = seed
@@ -189,8 +221,11 @@ class Scene:
         largest_y = max(abs(vy) for _, (_, vy) in regions)
         self.margin_x = largest_x * fields + 8
         self.margin_y = largest_y * fields + 8
-        self.texture = make_texture(random.Random(seed), self.height + 2 * self.margin_y,
-                                    2 * self.width + 2 * self.margin_x)
+        shape = (self.height + 2 * self.margin_y, 2 * self.width + 2 * self.margin_x)
+        if flat:
+            self.texture = np.full(shape, 128, dtype=np.int64)
+        else:
+            self.texture = make_texture(random.Random(seed), *shape)
         self.frames = {}
 
     def frame(self, t):
@@ -240,12 +275,16 @@ def junk_vin_beats(rng, count):
     return [Beat(0, 0, rng.getrandbits(32)) for _ in range(count)]
 
 
-def vin_field(rng, scene, config, previous, wild):
+def vin_field(rng, scene, config, previous, wild, temporal_rows=0):
     grid = []
     for by in range(config.rows):
         row = []
         for bx in range(config.words):
-            if previous is not None and rng.random() < 0.85:
+            if temporal_rows and by >= temporal_rows:
+                vector = (0, 0)
+            elif temporal_rows:
+                vector = scene.true_vector(bx, by)
+            elif previous is not None and rng.random() < 0.85:
                 vector = previous[by][bx]
             else:
                 vx, vy = scene.true_vector(bx, by)
@@ -290,6 +329,13 @@ def build_case(spec, cross_vectors):
     scene = Scene(spec.seed, max(c.words for c in configs), max(c.rows for c in configs), spec.regions,
                   periods + 3)
 
+    # a flat grey scene with only the field noise, in which the penalties decide between vectors
+    flat = Scene(spec.seed + 1, scene.width // 8, scene.height // 8, [((0.0, 0.0, 1.0, 1.0), (0, 0))],
+                 periods + 3, flat=True)
+
+    def scene_of(k):
+        return flat if k in spec.flat_periods else scene
+
     streams = {name: [] for name in STREAMS}
     for name, count in spec.leading.items():
         streams[name] += junk_vin_beats(rng, count) if name == "vin" else junk_line_beats(rng, count)
@@ -300,7 +346,7 @@ def build_case(spec, cross_vectors):
             t = k + 3 - LAG[name]
             parity = field_parity(spec, t)
             delivered = parity ^ 1 if (name, k) in spec.wrong_parity else parity
-            beats = field_beats(scene.field(t, parity, config.words, config.lines), delivered, rng)
+            beats = field_beats(scene_of(k).field(t, parity, config.words, config.lines), delivered, rng)
             if (name, k) in spec.short:
                 beats = beats[:spec.short[(name, k)]]
             if (name, k) in spec.long:
@@ -311,7 +357,7 @@ def build_case(spec, cross_vectors):
     model = CalwModel(cross_vectors)
     previous = None
     for k, config in enumerate(configs):
-        grid = vin_field(rng, scene, config, previous, spec.wild_vin)
+        grid = vin_field(rng, scene_of(k), config, previous, spec.wild_vin, spec.temporal_rows)
         streams["vin"] += vin_beats(rng, grid, config)
         previous = None
         if k + 1 < periods and configs[k + 1].words == config.words and configs[k + 1].rows == config.rows:

@@ -13,7 +13,7 @@ from calw_model import (  # noqa: E402
 )
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ("workload", "small", "edges", "config_change", "short_long", "parity")
+CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity")
 
 
 def flat_picture(lines, words, value):

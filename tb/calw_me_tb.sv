@@ -200,6 +200,12 @@ module calw_me_tb;
     return (words == 0 || words > 120) ? 120 : words;
   endfunction
 
+  function automatic int rows_of(input int period);
+    int rows;
+    rows = int'(config_words[5 * period][15:8]);
+    return (rows == 0 || rows > 135) ? 135 : rows;
+  endfunction
+
   task automatic load_case(input string name);
     string    folder;
     bit [4:0] loaded;
@@ -607,15 +613,70 @@ module calw_me_tb;
     $display("FIGURE cycles_per_vector %0.2f", mean);
   endtask
 
+  // Beats that a stream has taken once its window is filled to the ring limit and its skid buffer holds
+  // two more, while the engine waits in a block row. The stream continues into the next period when the
+  // limit lies beyond the field.
+  function automatic int fill_limit(input int period, input int row, input int ring, input bit vector,
+                                    input int start, input int next_start);
+    int rows;
+    int lines;
+    int width;
+    int released;
+    int target;
+    rows = rows_of(period);
+    lines = vector ? rows : 4 * rows;
+    width = vector ? (words_of(period) + 1) / 2 : words_of(period);
+    if (vector)
+      released = (row + 1 < rows) ? row + 1 : rows - 1;
+    else if (ring == 8)
+      released = 4 * row;
+    else
+      released = (row == 0) ? 0 : 4 * row - 4;
+    target = released + ring;
+    if (target < lines || period + 1 >= periods)
+      return start + target * width + 2;
+    width = vector ? (words_of(period + 1) + 1) / 2 : words_of(period + 1);
+    return next_start + (target - lines) * width + 2;
+  endfunction
+
+  task automatic check_fill(input string name, input int taken, input int expected);
+    if (taken != expected)
+      error($sformatf("stream %s took %0d beats while the engine was held, expected %0d from its ring and skid",
+                      name, taken, expected));
+    else
+      $display("%t stream %s filled its window to beat %0d", $realtime, name, taken);
+  endtask
+
+  // Every window fills exactly to its ring limit while vout holds the engine in a block row
+  task automatic check_fill_ahead(input int period, input int row);
+    $display("%t checking the fill of every window with the engine held in period %0d block row %0d",
+             $realtime, period, row);
+    check_fill("n", u_source_n.index, fill_limit(period, row, 8, 1'b0, u_source_n.period_start[period],
+                                                 u_source_n.period_start[period + 1]));
+    check_fill("n-1", u_source_n1.index, fill_limit(period, row, 16, 1'b0, u_source_n1.period_start[period],
+                                                    u_source_n1.period_start[period + 1]));
+    check_fill("n-2", u_source_n2.index, fill_limit(period, row, 16, 1'b0, u_source_n2.period_start[period],
+                                                    u_source_n2.period_start[period + 1]));
+    check_fill("n-3", u_source_n3.index, fill_limit(period, row, 16, 1'b0, u_source_n3.period_start[period],
+                                                    u_source_n3.period_start[period + 1]));
+    check_fill("vin", u_source_vin.index, fill_limit(period, row, 4, 1'b1, u_source_vin.period_start[period],
+                                                     u_source_vin.period_start[period + 1]));
+  endtask
+
   task automatic run_backpressure();
+    int stall_at;
     start_case("small");
     ready_mode = READY_TOGGLE;
     $display("%t vout_ready toggles every cycle", $realtime);
-    wait (vout_index >= vectors / 3);
+
+    // Stall once the first vector of block row 1 in period 1 is out, so that the engine holds in that row
+    stall_at = vector_start[1] + words_of(1) + 1;
+    wait (vout_index >= stall_at);
     ready_mode = READY_LOW;
     $display("%t vout_ready held low", $realtime);
     repeat (700)
       @(negedge clk);
+    check_fill_ahead(1, 1);
     idle_cycles = 0;
     ready_mode = READY_RANDOM;
     ready_percent = 40;
@@ -750,10 +811,19 @@ module calw_me_tb;
           && u_source_n2.index == u_source_n2.period_start[2] && u_source_n3.index == u_source_n3.period_start[2]
           && u_source_vin.index == u_source_vin.period_start[2]);
 
-    // Send the first 16 lines of a 120-word field, which gives three block rows on the defaults
+    // Run 17 block rows of a 120-word field on the defaults. Rows 0 to 2 read only the 16 lines and 4 vin
+    // rows of workload period 0 and are checked against its vectors. The 56 random lines after them take
+    // the line counters past 64, and rows 3 to 16 are only counted.
     $display("%t field 2 runs on the defaults with the data of workload period 0", $realtime);
     load_case("workload");
-    vectors = 3 * words_of(0);
+    u_source_n.extend(72 * 120);
+    u_source_n1.extend(72 * 120);
+    u_source_n2.extend(72 * 120);
+    u_source_n3.extend(72 * 120);
+    u_source_vin.extend(18 * 60);
+    vectors = 17 * 120;
+    for (int i = 3 * 120; i < vectors; i++)
+      expected[i] = '0;
     vout_index = 0;
     idle_cycles = 0;
     sources_limit(1);
@@ -770,10 +840,11 @@ module calw_me_tb;
     if (status[0] !== 32'h0 || status[1] !== 32'h0 || status[2] !== 32'h0300_0000)
       error($sformatf("status %08h %08h %08h, expected 00000000 00000000 03000000", status[0], status[1],
                       status[2]));
-    $display("%t %0d vectors of the default field checked", $realtime, vout_index);
+    $display("%t %0d vectors of the default field received, the first 360 compared", $realtime, vout_index);
   endtask
 
   task automatic run_ahb();
+    logic [31:0] control;
     logic [11:0] targets [16];
     logic [6:0] words [7];
     logic [7:0] rows [7];
@@ -860,6 +931,24 @@ module calw_me_tb;
     u_ahb.push_read(CONTROL, 0, 1);
     u_ahb.run();
     u_ahb.unlock();
+    wait_control_idle();
+
+    // A second apply while the first snapshot is in flight stays pending until the acknowledge returns
+    $display("%t apply twice in a row", $realtime);
+    u_ahb.lock();
+    u_ahb.push_write(SEED, 32'h0000_3C3C);
+    u_ahb.push_write(CONTROL, 32'h1);
+    u_ahb.push_write(CONTROL, 32'h1);
+    for (int i = 0; i < 3; i++)
+      u_ahb.push_read(CONTROL, 0, 1, 1);
+    u_ahb.run();
+    u_ahb.unlock();
+    for (int i = 0; i < 3; i++) begin
+      control = u_ahb.read_data.pop_front();
+      if (i > 0 && control !== 32'h3)
+        error($sformatf("CONTROL read %0d after a second apply returned 0x%08h, expected 0x00000003", i,
+                        control));
+    end
     wait_control_idle();
 
     // Fabric reset, a write ignored during it, and a write and reads in the first cycle after it
@@ -965,6 +1054,7 @@ module calw_me_tb;
       "short_long":    run_plain("short_long");
       "parity":        run_plain("parity");
       "edges":         run_plain("edges");
+      "tall":          run_plain("tall");
       "random_stall":  run_random_stall();
       default:         finish({"unknown test ", test});
     endcase

@@ -69,6 +69,16 @@ module calw_stream_source #(
     valid = 1'b0;
   endtask
 
+  // Keep the first field period and continue that field with random beats
+  task automatic extend(input int beats);
+    for (int i = period_start[1]; i < beats && i < DEPTH; i++) begin
+      memory[i] = WIDTH'({$urandom, $urandom, $urandom});
+      memory[i][SOF] = 1'b0;
+    end
+    count = beats;
+    periods = 1;
+  endtask
+
   function automatic bit done();
     return index >= count;
   endfunction

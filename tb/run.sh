@@ -15,10 +15,11 @@ declare -A plusargs=(
   [short_long]="+test=short_long"
   [parity]="+test=parity"
   [edges]="+test=edges +test_mode=1"
+  [tall]="+test=tall"
   [random_stall]="+test=random_stall +seed=7"
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
-order=(workload backpressure ahb core_reset fabric_reset config_change short_long parity edges random_stall random_errors)
+order=(workload backpressure ahb core_reset fabric_reset config_change short_long parity edges tall random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi

@@ -1,0 +1,164 @@
+# Calw-ME clock tree
+
+source flow/settings.tcl
+source build/mfg/rules.tcl
+set out build/cts
+file mkdir $out
+set_thread_count $threads
+source flow/timing.tcl
+read_db build/place/$design.odb
+read_constraints $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
+
+# Estimate clock wires on the trunk layer, where the router will put them
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macro clock pins off the tree, so that they can be hung on it ahead of the registers
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    lappend macro_clocks $pin
+    $pin disconnect
+  }
+}
+
+# Build both trees, with no more than eight loads a buffer because the Liberty limits fanout to 8
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -balance_levels -repair_clock_nets
+set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
+detailed_placement
+write_db $out/${design}_tree.odb
+
+# Time ports against the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+# Latest arrival of clk at a pin at the slow corner, in ns
+proc clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} continue
+    set time [expr {([$path arrival] - [[sta::find_clock clk] time rise]) * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Find the mean register arrival of clk
+sta::worst_slack -max
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set time [clock_arrival $pin]
+  if {$time ne ""} {
+    lappend arrivals $time
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$register_mean - $macro_lead_ns}]
+
+# Collect the ungated clk buffers that have room for one more load
+set taps {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    lappend pending $output
+    if {[llength [$output getITerms]] <= $cts_cluster_size} {
+      lassign [$inst getLocation] x y
+      lappend taps [list $output $x $y [clock_arrival [get_pins [$inst getName]/X]]]
+    }
+  }
+}
+
+# Hang each macro clock pin on the tap nearest the target arrival within reach, allowing 0.1 ps a micron of wire
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach pin $macro_clocks {
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y time
+    if {$time eq ""} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $macro_reach_um} continue
+    set cost [expr {abs($time + 0.0001 * $distance - $target)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $time $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock tap within $macro_reach_um um of [[$pin getInst] getName]"
+  }
+  lassign $best cost net time distance
+  $pin connect $net
+  set taps [lsearch -all -inline -not -exact -index 0 $taps $net]
+  puts [format "cts: %s/A_CLK on %s, %.3f ns at the tap, %.0f um away, target %.3f ns" \
+    [[$pin getInst] getName] [$net getName] $time $distance $target]
+}
+estimate_parasitics -placement
+
+puts [format "cts: before repair, setup %.3f ns slow, hold %.3f ns slow and %.3f ns fast" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Repair slew and setup at both corners in functional mode
+set_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Repair hold with the test controls free, so that shift paths are repaired too. Setup stays
+# in functional mode, because scan_en is timed there against clk only and would show false misses
+# at the hclk registers.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Widen the hold margin at the macro inputs by 0.25 ns, because the routed tree reaches the
+# macro clock pins over taps of up to 800 um and lands them up to 0.22 ns later than the
+# placement estimate. Repair at the global route takes minutes a buffer, so the margin is
+# taken here.
+set macro_clock_pins [get_pins *u_macro/A_CLK]
+set_clock_uncertainty -hold [expr {0.05 + 0.25}] $macro_clock_pins
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_clock_uncertainty -hold $macro_clock_pins
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_dont_use $dont_use_cells
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report timing at both corners
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_clock_skew > $out/skew.rpt
+set summary [open $out/cts.rpt w]
+puts $summary [format "setup_wns_ns      %.3f" [sta::worst_slack -max -corner slow]]
+puts $summary [format "setup_tns_ns      %.3f" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "hold_wns_slow_ns  %.3f" [sta::worst_slack -min -corner slow]]
+puts $summary [format "hold_wns_fast_ns  %.3f" [sta::worst_slack -min -corner fast]]
+puts $summary [format "hold_tns_ns       %.3f" [expr {min([sta::total_negative_slack -min -corner slow], [sta::total_negative_slack -min -corner fast])}]]
+puts $summary [format "utilization_pct   %.2f" [expr {100.0 * [rsz::utilization]}]]
+close $summary
+puts [read [open $out/cts.rpt]]
+
+write_db $out/$design.odb

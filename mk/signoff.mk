@@ -1,0 +1,39 @@
+# Calw-ME sign-off targets
+
+.PHONY: clock-report mfg-report utilization-report reports signoff picture-routed
+
+# Clock insertion delay and skew with the macro clock pins
+clock-report: build/final/$(DESIGN).odb
+	CLOCK_DB=build/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/clock_tree_report.tcl 2>&1 | tee build/final/clock_tree_report.log | (grep -E '^(PASS|FAIL|INFO|clock_tree_report)|ERROR|Error' || true)
+
+# Manufacturability-rule violations on the routed database
+mfg-report: build/final/$(DESIGN).odb
+	MFG_DB=build/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/mfg_rules_report.tcl 2>&1 | tee build/final/mfg_rules_report.log | (grep -E '^(PASS|FAIL|mfg_rules_report)|ERROR|Error' || true)
+
+# Utilization of the final database
+utilization-report: build/final/$(DESIGN).odb
+	UTIL_DB=build/final/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/utilization_report.tcl 2>&1 | tee build/final/utilization_report.log | (grep -E '^(PASS|FAIL|INFO|utilization_report)|ERROR|Error' || true)
+
+reports: clock-report mfg-report utilization-report
+
+# Full sign-off: every stage to GDS, the command, and the project's own checks. A missing
+# script counts as a failure.
+signoff: build/final/$(DESIGN).gds
+	@failed=""; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	for check in scripts/xcheck.sh scripts/recursion.sh scripts/scan_shift.sh; do \
+	  echo "signoff: $$check"; \
+	  $$check || failed="$$failed $$check"; \
+	done; \
+	for report in clock-report mfg-report utilization-report; do \
+	  echo "signoff: make $$report"; \
+	  $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Layout picture of the routed block, from the final stage's image
+picture-routed: build/final/$(DESIGN).odb
+	convert build/final/$(DESIGN).png -resize 1200x -colors 64 runs/$(DESIGN)_routed.png
+	@echo "picture-routed: runs/$(DESIGN)_routed.png from build/final/$(DESIGN).png"

@@ -30,7 +30,9 @@ the next work, and every open item is listed in `signoff/pending`.
 | Clock insertion delay and skew | 2.7 ns and 0.6 ns | open: no clock tree yet | |
 | Static IR drop | 3% per rail | open: not analyzed | |
 | Manufacturability rules | zero violations routed | open: not routed | |
-| Mutants | 85% all, 70% control | 86.7% and 90% (CROSS_VECTORS = 2), 6 survivors open | CI `signoff` run |
+| Mutants | 85% all, 70% control | 96.7% and 95% (CROSS_VECTORS = 3), 2 survivors that change no output | CI `signoff` run |
+| Coverage | 90% of lines and branches | 100% and 100%, one unreachable case default excluded | CI `signoff` run |
+| Scan shift | every chain shifts in its length | 9 chains of 829 and 372 flops, placed netlist | `scripts/scan_shift.sh` |
 
 Figures come from commit `b6e342f` unless the run record says otherwise.
 
@@ -45,10 +47,10 @@ period apart, because no stream carries a field number (design review S3).
 | `tb/` | self-checking top-level testbench and its run list |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
-| `tests/xcheck/`, `tests/recursion/`, `tests/faults/` | own checks and the faults that show them failing |
+| `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | own checks: floorplan targets, four-state reset, recursion bound |
+| `scripts/` | own checks: floorplan targets, four-state reset, recursion bound, scan shift |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -67,9 +69,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the file lists, runs the model's self-checks, regenerates the cases and compares
 them with the committed ones, runs the four-state reset check and the recursion bound,
-runs `signoff run signoff/calw_me.toml --only lock,design,bench,mutants`, takes the flow
-through global and detailed placement with the floorplan and scan target checks, and runs
-`signoff run --early` on the placed database.
+runs `signoff run signoff/calw_me.toml --only lock,design,bench,coverage,mutants`, takes the
+flow through global and detailed placement with the floorplan and scan target checks, shifts
+every scan chain of the placed netlist (`make scan-shift`), and runs `signoff run --early` on
+the placed database.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check-floorplan`, `make congestion`.
