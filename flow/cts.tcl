@@ -32,6 +32,49 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -balance_levels -repair_clock_nets
+
+# Split the roots of the small gated trees, which the tree builder leaves with up to 16 loads.
+# Each further group of eight loads gets a copy of the root buffer on the same input net, so
+# that every sink keeps its depth and the skew does not grow.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || $input eq "NULL"} continue
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend loads [list $x $y $term]
+  }
+  if {[llength $loads] <= $cts_cluster_size} continue
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  if {[llength [$input getITerms]] + $groups - 1 > $cts_cluster_size + 1} {
+    error "cts: [$net getName] has [llength $loads] loads and its root buffer no room to be copied"
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$group]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy_$group]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach member $members {
+      set term [lindex $member 2]
+      $term disconnect
+      $term connect $copy_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  puts "cts: split [$net getName], [llength $loads] loads under $groups copies of its root buffer"
+}
+global_connect
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
 detailed_placement
 write_db $out/${design}_tree.odb
@@ -87,8 +130,12 @@ while {[llength $pending]} {
   }
 }
 
-# Hang each macro clock pin on the tap nearest the target arrival within reach, allowing 0.1 ps a micron of wire
+# Hang each macro clock pin on its own buffer at the tap whose arrival, with 0.1 ns for that
+# buffer and 0.1 ps a micron of wire, lands nearest the target. The buffer keeps the long wire
+# to the macro off the tap, whose other sinks would arrive late.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set macro_index 0
 foreach pin $macro_clocks {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -99,20 +146,29 @@ foreach pin $macro_clocks {
     if {$time eq ""} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $macro_reach_um} continue
-    set cost [expr {abs($time + 0.0001 * $distance - $target)}]
+    set cost [expr {abs($time + 0.1 + 0.0001 * $distance - $target)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $time $distance]
+      set best [list $cost $net $time $distance $x $y]
     }
   }
   if {$best eq ""} {
     error "cts: no clock tap within $macro_reach_um um of [[$pin getInst] getName]"
   }
-  lassign $best cost net time distance
-  $pin connect $net
+  lassign $best cost net time distance x y
+  set name [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_[incr macro_index]]
+  set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  $pin connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set taps [lsearch -all -inline -not -exact -index 0 $taps $net]
-  puts [format "cts: %s/A_CLK on %s, %.3f ns at the tap, %.0f um away, target %.3f ns" \
-    [[$pin getInst] getName] [$net getName] $time $distance $target]
+  puts [format "cts: %s/A_CLK behind %s on %s, %.3f ns at the tap, %.0f um away, target %.3f ns" \
+    $name [$buffer getName] [$net getName] $time $distance $target]
 }
+global_connect
 estimate_parasitics -placement
 
 puts [format "cts: before repair, setup %.3f ns slow, hold %.3f ns slow and %.3f ns fast" \
@@ -132,11 +188,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # macro clock pins over taps of up to 800 um and lands them up to 0.22 ns later than the
 # placement estimate. Repair at the global route takes minutes a buffer, so the margin is
 # taken here.
+# The general margin is 0.12 ns here, because the extracted fast corner reads up to 0.07 ns less
+# hold than this placement estimate on short register paths.
 set macro_clock_pins [get_pins *u_macro/A_CLK]
 set_clock_uncertainty -hold [expr {0.05 + 0.25}] $macro_clock_pins
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent $hold_buffer_percent
 unset_clock_uncertainty -hold $macro_clock_pins
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair the slew of the hold buffers' long nets, at the macro inputs above all
+repair_design
 set_dont_use $dont_use_cells
 
 # Legalize the new cells

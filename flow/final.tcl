@@ -22,7 +22,7 @@ write_verilog $out/$design.v
 
 # Report timing on extracted wires at both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt

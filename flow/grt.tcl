@@ -24,6 +24,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # Repair setup and hold on the routed estimate, as after the tree, and route the changed nets again
 estimate_parasitics -global_routing
 set_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -17,11 +17,12 @@ utilization-report: build/final/$(DESIGN).odb
 reports: clock-report mfg-report utilization-report
 
 # Full sign-off: every stage to GDS, the command, and the project's own checks. A missing
-# script counts as a failure.
+# script counts as a failure. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: build/final/$(DESIGN).gds
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
 	for check in scripts/xcheck.sh scripts/recursion.sh scripts/scan_shift.sh; do \
 	  echo "signoff: $$check"; \
 	  $$check || failed="$$failed $$check"; \

@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something. Its record, where there is one, holds the tool's
 own lines, the diagnosis and the fix. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 0.3 ns setup uncertainty, on ideal clocks before the clock tree. Hold is the worst of the
-slow and fast corners. Area is the standard-cell area of the placed block.
+and 0.3 ns setup uncertainty, on ideal clocks before the clock tree and on the built tree after
+it, taken at the last stage reached. Hold is the worst of the slow and fast corners. Area is the
+standard-cell area of the block without fill. The DRC count of a routed run is that of the
+detailed router, and the sign-off decks' result is in its record.
 
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 | Run | Design                      | Stage reached | WNS, ns | TNS, ns | Hold WNS, ns  | Overflow | DRC count | Area, mm2  | Record                      |
@@ -16,6 +18,25 @@ slow and fast corners. Area is the standard-cell area of the placed block.
 | 2   | RTL with CROSS_VECTORS = 3  | placement     | +0.671  | 0       | -0.522        | not run  | not       | 0.711      | ``cell-count.rst``          |
 |     |                             |               |         |         |               |          | routed    |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 3   | Scan chains stitched, port  | placement     | +0.319  | 0       | -0.474        | not run  | not       | 0.752      | ``scan-stitching.rst``      |
+|     | buffers                     |               |         |         |               |          | routed    |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 4   | First clock tree, a buffer  | clock tree,   | -0.073  | -0.327  | -0.182        | 0        | not       | 0.848      | ``clock-tree-insertion.rst``|
+|     | every 100 um                | global route  |         |         |               |          | routed    |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 5   | Tree on Metal4 estimate,    | global route  | -0.246  | -1.879  | -0.164        | 0        | not       | 0.831      | ``global-route-repair.rst`` |
+|     | macros hung ahead, no       |               |         |         |               |          | routed    |            |                             |
+|     | repair at global route      |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 6   | Macro hold margin, repair   | routed, GDS,  | +0.443  | 0       | -0.014        | 0        | 0         | 0.844      | ``first-route.rst``         |
+|     | at global route             | full sign-off |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 7   | Root copies, hold margin    | routed, GDS,  | +0.408  | 0       | +0.053        | 0        | 0         | 0.853      | ``electrical-and-hold.rst`` |
+|     | 0.12 ns, macro buffers      | full sign-off |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+
+The timing of runs 6 and 7 is that of their full sign-off runs. Run 7 is the database in the
+build folder. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's image.
 
 Run 2 is the design of the README. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized at
 the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef [file rootname $report_file].spef
   read_spef [file rootname $report_file].spef
   puts "clock_tree_report: parasitics extracted from the routed wires"

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source build/mfg/rules.tcl
 set database [expr {[info exists ::env(MFG_DB)] ? $::env(MFG_DB) : "build/final/$design.odb"}]
 set report_file [expr {[info exists ::env(MFG_REPORT)] ? $::env(MFG_REPORT) : "[file rootname $database].mfg.rpt"}]
+set judged [expr {[info exists ::env(MFG_RULES)] ? $::env(MFG_RULES) : "clock_trunk_layers padding reserved_metal5"}]
 puts "mfg_rules_report: reading $database"
 if {![file exists $database]} {
   puts "FAIL  mfg_rules_report: $database does not exist"
@@ -223,6 +224,10 @@ foreach {rule count detail} [list \
   clock_trunk_layers $trunk_violations "$trunks trunk nets, $leaves leaf nets, wires over 1 um off Metal4 and Metal5 ($trunk_vias vias, patches and stubs allowed)" \
   padding $padding_violations "$padded padded cells without one free site on each side" \
   reserved_metal5 $band_violations "wires and vias on $mfg_reserved_layer in the [llength $bands] reserved bands"] {
+  if {$rule ni $judged} {
+    puts [format "%-5s %-20s %6d  %s" INFO $rule $count $detail]
+    continue
+  }
   if {$count} {
     incr failures
   }
@@ -233,4 +238,4 @@ if {$failures} {
   puts "mfg_rules_report: $failures rules violated"
   exit 1
 }
-puts "mfg_rules_report: no violations"
+puts "mfg_rules_report: no violations of $judged"

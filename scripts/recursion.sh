@@ -17,8 +17,9 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
 endmodule
 CELL
 
-# Build the bench under the monitor
+# Build the bench under the monitor, from scratch so that no stale object is linked
 echo "recursion: building"
+rm -rf "$out/obj"
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --assert -j 4 \
   --top-module calw_me_recursion --Mdir "$out/obj" \
@@ -34,6 +35,7 @@ grep -E '^(recursion|FIGURE)' "$out/run.log" || true
 if grep -q '^RECURSION PASS' "$out/run.log" && grep -q 'BENCH PASS' "$out/run.log"; then
   echo "recursion: pass"
 else
+  tail -5 "$out/run.log"
   echo "recursion: FAIL, see $out/run.log"
   exit 1
 fi

@@ -62,9 +62,10 @@ awk -v header="$out/scan_chains.svh" '
       print "scan_shift: chain " chain ", " length_of[chain] " flops"
   }' "$chains" || fail "cannot use $chains"
 
-# Build the netlist bench
+# Build the netlist bench from scratch, so that no stale object is linked
 echo "scan_shift: building the testbench with Verilator"
 start=$(date +%s)
+rm -rf "$out/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module calw_me_scan_tb \
   --output-split-cfuncs 500 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -DFUNCTIONAL -I"$out" -Mdir "$out/obj" -o calw_me_scan_tb \

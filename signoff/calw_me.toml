@@ -105,7 +105,7 @@ needs = ["build/final/calw_me.odb"]
 [[fault]]
 name = "metal5_in_band"
 build = "openroad -no_init -exit tests/faults/metal5_in_band.tcl"
-command = "openroad -no_init -exit scripts/mfg_rules_report.tcl"
+command = "MFG_RULES=reserved_metal5 openroad -no_init -exit scripts/mfg_rules_report.tcl"
 says = "FAIL  reserved_metal5"
 needs = ["build/final/calw_me.odb"]
 

@@ -7,34 +7,45 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Placed Calw-ME](runs/calw_me_placed.png)
+![Routed Calw-ME](runs/calw_me_routed.png)
 
-The picture is the placed block of run 2 in `runs/README.rst`: window macros
-along the north and south edges, the vector band macro in the south row of column 2, and
-the logic in the centre band.
+The picture is the routed block of run 7 in `runs/README.rst`: window macros along the north
+and south edges, the vector band macro in the south row of column 2, and the logic in the
+centre band. `make picture-routed` writes it from the final stage's image.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement
-are in place and pass their checks. Clock tree, routing, GDS and the full `signoff` run are
-the next work, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. The last full run of `signoff` (run 7, `make signoff`)
+ended in SIGNOFF FAIL: slew on five SRAM inputs, two fault entries that could not be judged,
+the figures not yet recorded, and a `design.json` flag that has been corrected since. Layout,
+DRC, LVS, timing in both modes at every corner, crossings, equivalence, power and IR drop
+passed. Every open item is listed in `signoff/pending`, and the project's own
+manufacturability-rule report still fails on clock trunk wires.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | bench `workload` |
 | Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | `scripts/recursion.sh` |
 | Standard cells | about 31,000 (62,000 ceiling) | 31,499 logic cells | `runs/cell-count.rst` |
-| Utilization at floorplan | 50% | 50.70% (51.44% placed) | `runs/README.rst`, run 2 |
-| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.671 ns WNS placed, ideal clocks | `runs/README.rst`, run 2 |
-| Hold, slow and fast | 0 ns or better | open: -0.522 and -0.217 ns before the tree and hold repair | `runs/README.rst`, run 2 |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | open: no clock tree yet | |
-| Static IR drop | 3% per rail | open: not analyzed | |
-| Manufacturability rules | zero violations routed | open: not routed | |
-| Mutants | 85% all, 70% control | 96.7% and 95% (CROSS_VECTORS = 3), 2 survivors that change no output | CI `signoff` run |
-| Coverage | 90% of lines and branches | 100% and 100%, one unreachable case default excluded | CI `signoff` run |
-| Scan shift | every chain shifts in its length | 9 chains of 829 and 372 flops, placed netlist | `scripts/scan_shift.sh` |
+| Utilization | 50% at the floorplan | 50.70% at the floorplan, 53.46% routed | runs 2 and 7 |
+| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.408 ns, extracted | run 7, `signoff` |
+| Hold, slow and fast | 0 ns or better | +0.266 ns slow, +0.053 ns fast | run 7, `signoff` |
+| Scan shift mode, 25 MHz | 0 ns or better | setup +7.79 ns, hold +0.053 ns | run 7, `signoff` |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | 2.040 ns and 0.434 ns (clk) | run 7, `scripts/clock_tree_report.tcl` |
+| Static IR drop | 3% per rail | 0.078% VDD, 0.098% VSS at 52.95 mW | run 7, `signoff` |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | run 7, `signoff` |
+| Slew, capacitance, fanout | Liberty limits | **open**: 5 SRAM inputs over the slew limit, worst 0.699 ns against 0.595 ns | run 7, `signoff` |
+| Manufacturability rules | zero violations routed | **open**: 795 clock trunk segments on Metal2 and Metal3; padding and reserved Metal5 bands clean | run 7, `scripts/mfg_rules_report.tcl` |
+| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20 | CI `signoff` run |
+| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | CI `signoff` run |
+| Scan chains | every chain shifts | 9 chains (8 of 829 flops on clk, 372 on hclk) | `scripts/scan_shift.sh` |
 
-Figures come from commit `b6e342f` unless the run record says otherwise.
+Figures come from commit `FIGURES_COMMIT` and the build of run 7 unless the run record says
+otherwise.
+
+RTL freeze: the RTL is frozen at commit `b6e342f`. The full pass called for no RTL change.
+From here on an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 Open design item: a core reset close to a field boundary can leave the streams one field
 period apart, because no stream carries a field number (design review S3).
@@ -74,7 +85,11 @@ flow through global and detailed placement with the floorplan and scan target ch
 every scan chain of the placed netlist (`make scan-shift`), and runs `signoff run --early` on
 the placed database.
 
-Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make check-floorplan`, `make congestion`.
+Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
+`make grt`, `make route`, `make final`, `make gds`, `make check-floorplan`,
+`make congestion`. `make signoff` rebuilds every stage to GDS and runs the full `signoff`
+run and the project's own checks (clock tree, manufacturability rules, utilization,
+four-state reset, recursion bound, scan shift). It takes about two hours with eight threads,
+so it runs outside CI.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
