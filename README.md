@@ -40,7 +40,7 @@ manufacturability-rule report still fails on clock trunk wires.
 | Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | CI `signoff` run |
 | Scan chains | every chain shifts | 9 chains (8 of 829 flops on clk, 372 on hclk) | `scripts/scan_shift.sh` |
 
-Figures come from commit `FIGURES_COMMIT` and the build of run 7 unless the run record says
+Figures come from commit `a37a882` and the build of run 7 unless the run record says
 otherwise.
 
 RTL freeze: the RTL is frozen at commit `b6e342f`. The full pass called for no RTL change.
