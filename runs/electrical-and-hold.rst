@@ -87,3 +87,9 @@ macro pins, is the next fix for the slew.
 The padding misses of run 6 were antenna diodes, and run 7 placed none beside a padded cell by
 chance, since ``repair_antennas`` does not keep the padding. A ``detailed_placement`` after
 each antenna repair would hold it, and is not in the flow yet.
+
+After the run, ``design.json`` declares ``ahb_hresetn`` an asynchronous reset, as the RTL
+uses it, and ``scripts/recursion.sh`` and ``scripts/scan_shift.sh`` build their simulations
+from scratch, because the clean copy held a partial Verilator object folder (the copy leaves
+out built files of over 1 MB). A reduced copy of the build folder without those files
+passed ``scripts/recursion.sh``. Neither change has been through a full sign-off run yet.
