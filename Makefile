@@ -17,7 +17,7 @@ SETTINGS := flow/settings.tcl
 TIMING := flow/timing.tcl constraints/func.sdc
 DESIGN := calw_me
 
-.PHONY: synth floorplan mfg pdn place cts grt route final gds check-floorplan congestion flow-ci clean-flow
+.PHONY: synth floorplan mfg pdn place cts grt route eco final gds check-floorplan congestion flow-ci clean-flow
 
 synth: build/synth/$(DESIGN).v
 floorplan: build/floorplan/$(DESIGN).odb
@@ -27,53 +27,78 @@ place: build/place/$(DESIGN).odb
 cts: build/cts/$(DESIGN).odb
 grt: build/grt/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
+eco: build/eco/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 gds: build/final/$(DESIGN).gds
 
+# Content stamps. A stage depends on its sources through a stamp that is rewritten only when
+# their content changes, so that a fresh checkout, whose files all carry new dates, rebuilds
+# nothing that the kept build folder already holds, and a changed source rebuilds its stage.
+STAMP_SOURCES_synth := flow/synth.tcl $(SETTINGS) $(RTL_LIST) $(RTL_SOURCES)
+STAMP_SOURCES_floorplan := flow/floorplan.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_mfg := flow/mfg_rules.tcl $(SETTINGS)
+STAMP_SOURCES_pdn := flow/pdn.tcl $(SETTINGS)
+STAMP_SOURCES_place := flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_cts := flow/cts.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_grt := flow/grt.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_route := flow/route.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_eco := flow/eco.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_final := flow/final.tcl $(SETTINGS) $(TIMING)
+.PHONY: FORCE
+build/stamps/%.sha256: FORCE
+	@mkdir -p build/stamps
+	@sha256sum $(STAMP_SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* sources changed"; fi
+
 # Synthesis
-build/synth/$(DESIGN).v: flow/synth.tcl $(SETTINGS) $(RTL_LIST) $(RTL_SOURCES)
+build/synth/$(DESIGN).v: build/stamps/synth.sha256
 	@mkdir -p build/synth
 	@echo "synth: $(RTL_LIST)"
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee build/synth/synth.log | (grep -E '^synth:|ERROR' || true)
 	@cat build/synth/cells.rpt
 
 # Floorplan, scan flops, macros, pins and tie cells
-build/floorplan/$(DESIGN).odb: flow/floorplan.tcl $(SETTINGS) $(TIMING) build/synth/$(DESIGN).v
+build/floorplan/$(DESIGN).odb: build/stamps/floorplan.sha256 build/synth/$(DESIGN).v
 	@mkdir -p build/floorplan
 	$(OPENROAD) -no_init -exit flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log | (grep -E '^(floorplan|constraints):|ERROR|Error' || true)
 
 # Manufacturability rules from the kit and the floorplan
-build/mfg/rules.tcl: flow/mfg_rules.tcl $(SETTINGS) build/floorplan/$(DESIGN).odb
+build/mfg/rules.tcl: build/stamps/mfg.sha256 build/floorplan/$(DESIGN).odb
 	@mkdir -p build/mfg
 	$(OPENROAD) -no_init -exit flow/mfg_rules.tcl 2>&1 | tee build/mfg/mfg_rules.log | (grep -E '^mfg_rules:|ERROR|Error' || true)
 
 # Power grid
-build/pdn/$(DESIGN).odb: flow/pdn.tcl $(SETTINGS) build/mfg/rules.tcl build/floorplan/$(DESIGN).odb
+build/pdn/$(DESIGN).odb: build/stamps/pdn.sha256 build/mfg/rules.tcl build/floorplan/$(DESIGN).odb
 	@mkdir -p build/pdn
 	$(OPENROAD) -no_init -exit flow/pdn.tcl 2>&1 | tee build/pdn/pdn.log | (grep -E '^pdn:|PSM-0040|ERROR|Error' || true)
 
 # Global and detailed placement
-build/place/$(DESIGN).odb: flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING) build/mfg/rules.tcl build/pdn/$(DESIGN).odb
+build/place/$(DESIGN).odb: build/stamps/place.sha256 build/mfg/rules.tcl build/pdn/$(DESIGN).odb
 	@mkdir -p build/place
 	$(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee build/place/place.log | (grep -E '^(constraints|scan|setup|hold|utilization)|^Design area|GPL-1014|RSZ-003[4-8]|ERROR|Error' || true)
 
 # Clock trees, then setup and hold repair at both corners
-build/cts/$(DESIGN).odb: flow/cts.tcl $(SETTINGS) $(TIMING) build/mfg/rules.tcl build/place/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/stamps/cts.sha256 build/mfg/rules.tcl build/place/$(DESIGN).odb
 	@mkdir -p build/cts
 	$(OPENROAD) -no_init -exit flow/cts.tcl 2>&1 | tee build/cts/cts.log | (grep -E '^(constraints|cts|setup|hold|utilization)|CTS-00(37|98)|RSZ-00(3[4-8]|4[0-9]|6[0-9])|ERROR|Error' || true)
 
 # Global route and antenna repair
-build/grt/$(DESIGN).odb: flow/grt.tcl $(SETTINGS) $(TIMING) build/mfg/rules.tcl build/cts/$(DESIGN).odb
+build/grt/$(DESIGN).odb: build/stamps/grt.sha256 build/mfg/rules.tcl build/cts/$(DESIGN).odb
 	@mkdir -p build/grt
 	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/grt/grt.log | (grep -E '^(constraints|setup|hold|utilization)|GRT-0(096|097|101|103|115|118)|^Total|ANT-|ERROR|Error' || true)
 
 # Detailed route
-build/route/$(DESIGN).odb: flow/route.tcl $(SETTINGS) $(TIMING) build/grt/$(DESIGN).odb
+build/route/$(DESIGN).odb: build/stamps/route.sha256 build/grt/$(DESIGN).odb
 	@mkdir -p build/route
 	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log | (grep -E '^(constraints)|DRT-0(195|198|199)|^\[INFO DRT-0267|Number of violations|ANT-|ERROR|Error' || true)
 
+# ECO on the routed database: slew, capacitance and fanout on extracted wires
+build/eco/$(DESIGN).odb: build/stamps/eco.sha256 build/route/$(DESIGN).odb
+	@mkdir -p build/eco
+	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log | (grep -E '^(constraints|eco):|DRT-0(195|198|199)|Number of violations|ANT-|RSZ-00(3[4-9]|4[0-9])|ERROR|Error' || true)
+
 # Fill, final database, netlist and extracted timing
-build/final/$(DESIGN).odb: flow/final.tcl $(SETTINGS) $(TIMING) build/route/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/stamps/final.sha256 build/eco/$(DESIGN).odb
 	@mkdir -p build/final
 	$(OPENROAD) -no_init -exit flow/final.tcl 2>&1 | tee build/final/final.log | (grep -E '^(constraints|setup|hold)|ERROR|Error' || true)
 
@@ -104,7 +129,7 @@ congestion: build/place/$(DESIGN).odb
 flow-ci: place check-floorplan
 
 clean-flow:
-	rm -rf build/synth build/floorplan build/mfg build/pdn build/place build/cts build/grt build/route build/final
+	rm -rf build/synth build/floorplan build/mfg build/pdn build/place build/cts build/grt build/route build/eco build/final
 
 # Verification targets
 include $(wildcard mk/*.mk)

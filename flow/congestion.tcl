@@ -6,7 +6,7 @@ set_thread_count $threads
 source flow/timing.tcl
 read_db build/place/$design.odb
 read_constraints $sdc
-source $platform/setRC.tcl
+set_corner_rc
 
 # Route globally with the capacity the detailed router will be given
 set_routing_layers -signal $signal_layers

@@ -8,7 +8,7 @@ set_thread_count $threads
 source flow/timing.tcl
 read_db build/place/$design.odb
 read_constraints $sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
 set_dont_use $dont_use_cells
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites

@@ -5,10 +5,10 @@ set out build/final
 file mkdir $out
 set_thread_count $threads
 source flow/timing.tcl
-read_db build/route/$design.odb
+read_db build/eco/$design.odb
 set ::clock_tree_built 1
 read_constraints $sdc
-source $platform/setRC.tcl
+set_corner_rc
 
 # Fill the rows without decap cells, which break Metal1 spacing in this kit
 filler_placement $fill_cells
@@ -20,11 +20,8 @@ write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v
 
-# Report timing on extracted wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+# Report timing on extracted wires at both corners, as sign-off extracts them
+read_extracted_parasitics $out/$design
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_fast.rpt

@@ -9,7 +9,7 @@ source flow/timing.tcl
 read_db build/cts/$design.odb
 set ::clock_tree_built 1
 read_constraints $sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_dont_use $dont_use_cells
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
 
@@ -30,12 +30,19 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
+
+# Repair the slew of the nets that the hold buffers lengthened, at the macro inputs above all
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 
-# Protect long gate nets with diodes, and route the moved nets again
+# Protect long gate nets with diodes, legalize them with the padding that repair_antennas
+# ignores, and route the moved nets again
 repair_antennas $antenna_cell -iterations $antenna_iterations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 

@@ -9,7 +9,7 @@ source flow/timing.tcl
 read_db build/pdn/$design.odb
 read_constraints $sdc
 check_constraints
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 

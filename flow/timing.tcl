@@ -45,3 +45,61 @@ proc check_constraints {} {
   }
   puts "constraints: every endpoint is constrained, $unstitched unstitched scan inputs left out"
 }
+
+# Wire RC for the estimates, per corner. The platform's figures are nominal; sign-off extracts
+# the kit's nominal patterns and takes their capacitance times 1.12 at the slow corner and 0.88
+# at the fast corner, with each cut at the technology LEF's resistance (20 ohm on Via1 to Via4,
+# 4 ohm on TopVia1, 2.2 ohm on TopVia2). The estimates follow that, so that repair sees the
+# slews and delays that sign-off will read.
+set rc_cap_factor(slow) 1.12
+set rc_cap_factor(fast) 0.88
+proc set_corner_rc {} {
+  set file $::platform/setRC.tcl
+  source $file
+  set layers 0
+  set wires 0
+  foreach line [split [read [open $file]] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    foreach corner {slow fast} {
+      set factor $::rc_cap_factor($corner)
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+        incr layers
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind r c]} {
+        set_wire_rc -corner $corner -$kind -resistance $r -capacitance [expr {$c * $factor}]
+        incr wires
+      } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via r]} {
+        set cut [[ord::get_db_tech] findLayer $via]
+        if {$cut eq "NULL"} {
+          error "set_corner_rc: $via of $file is not a layer of the technology"
+        }
+        # The technology LEF gives ohms a cut; set_layer_rc takes kilohms
+        set_layer_rc -corner $corner -via $via -resistance [expr {[$cut getResistance] / 1000.0}]
+      } else {
+        error "set_corner_rc: unparsed line of $file: $line"
+      }
+    }
+  }
+  if {$layers != 10 || $wires != 4} {
+    error "set_corner_rc: found $layers layer and $wires wire settings in $file, expected 10 and 4"
+  }
+}
+
+# Extract the routed wires with the kit's nominal patterns and read them at each corner with
+# the capacitance factors above, as sign-off reads them. Writes one SPEF a corner, named
+# ${prefix}_CORNER.spef.
+proc read_extracted_parasitics {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  set applied 1.0
+  foreach corner {slow fast} {
+    set factor [expr {$::rc_cap_factor($corner) / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set applied $::rc_cap_factor($corner)
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}

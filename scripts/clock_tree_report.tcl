@@ -18,7 +18,7 @@ source flow/timing.tcl
 read_db $database
 set ::clock_tree_built 1
 read_constraints $sdc
-source $platform/setRC.tcl
+set_corner_rc
 set block [ord::get_db_block]
 
 # Extract routed wires, or estimate unrouted ones from the placement
@@ -30,10 +30,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef [file rootname $report_file].spef
-  read_spef [file rootname $report_file].spef
+  read_extracted_parasitics [file rootname $report_file]
   puts "clock_tree_report: parasitics extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
