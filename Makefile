@@ -17,7 +17,7 @@ SETTINGS := flow/settings.tcl
 TIMING := flow/timing.tcl constraints/func.sdc
 DESIGN := calw_me
 
-.PHONY: synth floorplan mfg pdn place cts grt route eco final gds check-floorplan congestion flow-ci clean-flow
+.PHONY: synth floorplan mfg pdn place cts grt route final gds check-floorplan congestion flow-ci clean-flow
 
 synth: build/synth/$(DESIGN).v
 floorplan: build/floorplan/$(DESIGN).odb
@@ -27,7 +27,6 @@ place: build/place/$(DESIGN).odb
 cts: build/cts/$(DESIGN).odb
 grt: build/grt/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
-eco: build/eco/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 gds: build/final/$(DESIGN).gds
 
@@ -41,8 +40,7 @@ STAMP_SOURCES_pdn := flow/pdn.tcl $(SETTINGS)
 STAMP_SOURCES_place := flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_cts := flow/cts.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_grt := flow/grt.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_route := flow/route.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_eco := flow/eco.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_route := flow/route.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_final := flow/final.tcl $(SETTINGS) $(TIMING)
 .PHONY: FORCE
 build/stamps/%.sha256: FORCE
@@ -90,15 +88,10 @@ build/grt/$(DESIGN).odb: build/stamps/grt.sha256 build/mfg/rules.tcl build/cts/$
 # Detailed route
 build/route/$(DESIGN).odb: build/stamps/route.sha256 build/grt/$(DESIGN).odb
 	@mkdir -p build/route
-	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log | (grep -E '^(constraints)|DRT-0(195|198|199)|^\[INFO DRT-0267|Number of violations|ANT-|ERROR|Error' || true)
-
-# ECO on the routed database: slew, capacitance and fanout on extracted wires
-build/eco/$(DESIGN).odb: build/stamps/eco.sha256 build/route/$(DESIGN).odb
-	@mkdir -p build/eco
-	$(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/eco/eco.log | (grep -E '^(constraints|eco):|DRT-0(195|198|199)|Number of violations|ANT-|RSZ-00(3[4-9]|4[0-9])|ERROR|Error' || true)
+	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log | (grep -E '^(constraints|route|eco):|DRT-0(195|198|199)|^\[INFO DRT-0267|Number of violations|ANT-|ERROR|Error' || true)
 
 # Fill, final database, netlist and extracted timing
-build/final/$(DESIGN).odb: build/stamps/final.sha256 build/eco/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/stamps/final.sha256 build/route/$(DESIGN).odb
 	@mkdir -p build/final
 	$(OPENROAD) -no_init -exit flow/final.tcl 2>&1 | tee build/final/final.log | (grep -E '^(constraints|setup|hold)|ERROR|Error' || true)
 
@@ -129,7 +122,7 @@ congestion: build/place/$(DESIGN).odb
 flow-ci: place check-floorplan
 
 clean-flow:
-	rm -rf build/synth build/floorplan build/mfg build/pdn build/place build/cts build/grt build/route build/eco build/final
+	rm -rf build/synth build/floorplan build/mfg build/pdn build/place build/cts build/grt build/route build/final
 
 # Verification targets
 include $(wildcard mk/*.mk)

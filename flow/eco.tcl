@@ -1,25 +1,14 @@
-# Calw-ME ECO on the routed database: slew, capacitance and fanout on extracted wires
+# Calw-ME ECO on the routed design: slew, capacitance and fanout on extracted wires
 #
-# Reads the detailed route, extracts it as sign-off does, and repairs what the extracted wires
-# break. Changed and moved nets lose their wires and are routed again; every other wire stays.
-# With nothing to repair, the routed database passes through unchanged.
+# Sourced by flow/route.tcl once the detailed route and its antenna repair are done, in the same
+# session: a detailed route started from a saved routed database re-reads every wire, stops on
+# the off-grid macro and port pins (DRT-1010, non-orthogonal wire) and routes every net again,
+# while in the session of the first route the router takes up only what changed.
+#
+# Extracts the routed wires as sign-off does and repairs what they break, with a margin. Changed
+# and moved nets lose their wires and are routed again; every other wire stays. With nothing to
+# repair, the routed design passes through unchanged.
 
-source flow/settings.tcl
-source build/mfg/rules.tcl
-set out build/eco
-file mkdir $out
-set_thread_count $threads
-source flow/timing.tcl
-source flow/reroute.tcl
-read_db build/route/$design.odb
-set ::clock_tree_built 1
-read_constraints $sdc
-set_corner_rc
-set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
-}
-set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
 set block [ord::get_db_block]
 
 # Count the slew, capacitance and fanout misses at both corners, with the ECO margin
@@ -34,12 +23,11 @@ proc electrical_misses {label} {
 
 read_extracted_parasitics $out/${design}_route
 set misses [electrical_misses "routed, extracted"]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
 
 if {$misses == 0} {
-  puts "eco: nothing to repair, the routed database passes through"
-  write_db $out/$design.odb
-  exit 0
+  puts "eco: nothing to repair, the routed design passes through"
+  return
 }
 
 # Repair on the extracted wires, with the margin that the routing of the new nets needs
@@ -53,11 +41,11 @@ global_connect
 
 # Take the wires off every net whose pins changed or whose cells moved or changed size
 unroute_changed $state eco
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # Route the changed nets, and repair antennas on them
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
-for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
   set state [routed_state]
   repair_antennas $antenna_cell -iterations $antenna_iterations
   global_route -start_incremental
@@ -65,13 +53,11 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   unroute_changed $state eco
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+  detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 }
-check_antennas -report_file $out/antenna.rpt
+check_antennas -report_file $out/eco_antenna.rpt
 
 # Judge the result on fresh extraction
 read_extracted_parasitics $out/${design}_eco
 set misses [electrical_misses "after the ECO, extracted"]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_after.rpt
-
-write_db $out/$design.odb
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_after.rpt

@@ -5,7 +5,7 @@ set out build/final
 file mkdir $out
 set_thread_count $threads
 source flow/timing.tcl
-read_db build/eco/$design.odb
+read_db build/route/$design.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 set_corner_rc

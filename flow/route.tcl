@@ -34,5 +34,9 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
+write_db $out/${design}_antenna.odb
+
+# Repair what the extracted wires break, in this session
+source flow/eco.tcl
 
 write_db $out/$design.odb

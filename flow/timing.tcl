@@ -90,7 +90,10 @@ proc set_corner_rc {} {
 # the capacitance factors above, as sign-off reads them. Writes one SPEF a corner, named
 # ${prefix}_CORNER.spef.
 proc read_extracted_parasitics {prefix} {
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::extraction_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner_defined 1
+  }
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
   set applied 1.0
   foreach corner {slow fast} {

@@ -23,9 +23,9 @@ signoff: build/final/$(DESIGN).gds
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
-	for check in scripts/xcheck.sh scripts/recursion.sh scripts/scan_shift.sh; do \
+	for check in scripts/xcheck.sh scripts/recursion.sh "scripts/scan_shift.sh build/final/$(DESIGN).odb"; do \
 	  echo "signoff: $$check"; \
-	  $$check || failed="$$failed $$check"; \
+	  $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	for report in clock-report mfg-report utilization-report; do \
 	  echo "signoff: make $$report"; \
