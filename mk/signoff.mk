@@ -1,6 +1,6 @@
 # Calw-ME sign-off targets
 
-.PHONY: clock-report mfg-report utilization-report reports signoff picture-routed
+.PHONY: clock-report mfg-report utilization-report reports signoff picture-routed congestion-map
 
 # Clock insertion delay and skew with the macro clock pins
 clock-report: build/final/$(DESIGN).odb
@@ -38,3 +38,10 @@ signoff: build/final/$(DESIGN).gds
 picture-routed: build/final/$(DESIGN).odb
 	convert build/final/$(DESIGN).png -resize 1200x -colors 64 runs/$(DESIGN)_routed.png
 	@echo "picture-routed: runs/$(DESIGN)_routed.png from build/final/$(DESIGN).png"
+
+# Congestion map of the global route, from the GUI's heat map
+congestion-map: build/grt/$(DESIGN).odb
+	$(OPENROAD) -gui -no_init flow/congestion_map.tcl 2>&1 | tee build/grt/congestion_map.log | (grep -E '^congestion_map|ERROR|Error' || true)
+	python3 scripts/congestion_map.py build/grt/congestion_map.csv build/grt/congestion_map.ppm
+	convert build/grt/congestion_map.ppm -scale 200% runs/$(DESIGN)_congestion.png
+	@echo "congestion-map: runs/$(DESIGN)_congestion.png from build/grt/congestion_map.csv"
