@@ -21,7 +21,7 @@ proc electrical_misses {label} {
   return $misses
 }
 
-read_extracted_parasitics $out/${design}_route
+read_extracted_parasitics $out/${design}_antenna.odb $out/${design}_route
 set misses [electrical_misses "routed, extracted"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
 

@@ -21,7 +21,7 @@ write_def $out/$design.def
 write_verilog $out/$design.v
 
 # Report timing on extracted wires at both corners, as sign-off extracts them
-read_extracted_parasitics $out/$design
+read_extracted_parasitics $out/$design.odb $out/$design
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_fast.rpt

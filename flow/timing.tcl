@@ -86,23 +86,37 @@ proc set_corner_rc {} {
   }
 }
 
-# Extract the routed wires with the kit's nominal patterns and read them at each corner with
-# the capacitance factors above, as sign-off reads them. Writes one SPEF a corner, named
-# ${prefix}_CORNER.spef.
-proc read_extracted_parasitics {prefix} {
-  if {![info exists ::extraction_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner_defined 1
+# Extract a saved routed database with the kit's nominal patterns, in a separate OpenROAD
+# process, and read the result at each corner with the capacitance factors above, as sign-off
+# reads it. extract_parasitics takes the minimum-area patches off every wire of the database
+# that it extracts (sign-off's routing check then found 9,749 Metal2 to Metal4 area misses), so
+# the session that goes on to write the layout never extracts. Writes one SPEF a corner, named
+# ${prefix}_CORNER.spef, and the extraction's script and log beside them.
+proc read_extracted_parasitics {database prefix} {
+  file delete -force ${prefix}_slow.spef ${prefix}_fast.spef
+  set script [open ${prefix}_extract.tcl w]
+  puts $script "source flow/settings.tcl"
+  puts $script "set_thread_count \$threads"
+  puts $script "source flow/timing.tcl"
+  puts $script "read_db $database"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file \$platform/IHP_rcx_patterns.rules"
+  puts $script "set applied 1.0"
+  puts $script "foreach corner {slow fast} {"
+  puts $script "  set factor \[expr {\$rc_cap_factor(\$corner) / \$applied}\]"
+  puts $script "  adjust_rc -res_factor 1.0 -cc_factor \$factor -gndc_factor \$factor"
+  puts $script "  set applied \$rc_cap_factor(\$corner)"
+  puts $script "  write_spef ${prefix}_\$corner.spef"
+  puts $script "}"
+  close $script
+  if {[catch {exec openroad -no_init -exit ${prefix}_extract.tcl > ${prefix}_extract.log 2>@1} error]} {
+    error "read_extracted_parasitics: the extraction of $database failed, see ${prefix}_extract.log: $error"
   }
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  set applied 1.0
   foreach corner {slow fast} {
-    set factor [expr {$::rc_cap_factor($corner) / $applied}]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    set applied $::rc_cap_factor($corner)
-    write_spef ${prefix}_$corner.spef
-  }
-  foreach corner {slow fast} {
+    if {![file exists ${prefix}_$corner.spef]} {
+      error "read_extracted_parasitics: ${prefix}_$corner.spef was not written, see ${prefix}_extract.log"
+    }
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+  puts "parasitics: read ${prefix}_slow.spef and ${prefix}_fast.spef, extracted from $database"
 }

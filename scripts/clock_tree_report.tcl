@@ -30,7 +30,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  read_extracted_parasitics [file rootname $report_file]
+  read_extracted_parasitics $database [file rootname $report_file]
   puts "clock_tree_report: parasitics extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
