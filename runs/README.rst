@@ -34,9 +34,21 @@ detailed router, and the sign-off decks' result is in its record.
 | 7   | Root copies, hold margin    | routed, GDS,  | +0.408  | 0       | +0.053        | 0        | 0         | 0.853      | ``electrical-and-hold.rst`` |
 |     | 0.12 ns, macro buffers      | full sign-off |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 8   | Clean checkout 8b33fdf:     | routed, GDS,  | +0.692  | 0       | +0.074        | 0        | 0         | 0.859      | ``clean-rebuild.rst``       |
+|     | sign-off's RC, ECO in the   | sign-off      | (flow)  |         | (flow)        |          |           |            |                             |
+|     | route session               | stopped       |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 9   | Clean checkout f4079ee:     | routed, GDS,  | +0.675  | 0       | +0.083        | 0        | 0         | 0.859      | ``clean-rebuild.rst``       |
+|     | extraction in its own       | full sign-off |         |         |               |          |           |            |                             |
+|     | process                     |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
-The timing of runs 6 and 7 is that of their full sign-off runs. Run 7 is the database in the
-build folder. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's image.
+The timing of runs 6, 7 and 9 is that of their full sign-off runs; run 8's is the flow's own
+extraction, since its sign-off run was stopped. Run 9 is the database that the README's
+figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's
+image, and ``make congestion-map`` writes ``calw_me_congestion.png``, both from run 9.
+``signoff.csv`` holds the main figures of run 9, written by ``signoff run --record``
+(``make signoff SIGNOFF_FLAGS=--record``); later runs without ``--record`` are compared with it.
 
 Run 2 is the design of the README. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized at
 the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

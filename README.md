@@ -9,41 +9,46 @@ vector band SRAM and about 31,000 standard cells.
 
 ![Routed Calw-ME](runs/calw_me_routed.png)
 
-The picture is the routed block of run 7 in `runs/README.rst`: window macros along the north
+The picture is the routed block of run 9 in `runs/README.rst`: window macros along the north
 and south edges, the vector band macro in the south row of column 2, and the logic in the
-centre band. `make picture-routed` writes it from the final stage's image.
+centre band. `make picture-routed` writes it from the final stage's image, and
+`make congestion-map` writes the global route's congestion map, `runs/calw_me_congestion.png`.
 
 ## Status
 
-The design is **not signed off**. The last full run of `signoff` (run 7, `make signoff`)
-ended in SIGNOFF FAIL: slew on five SRAM inputs, two fault entries that could not be judged,
-the figures not yet recorded, and a `design.json` flag that has been corrected since. Layout,
-DRC, LVS, timing in both modes at every corner, crossings, equivalence, power and IR drop
-passed. Every open item is listed in `signoff/pending`, and the project's own
-manufacturability-rule report still fails on clock trunk wires.
+`signoff run` on the design ends in **SIGNOFF PASS** (run 9, `make signoff` from a clean
+checkout of commit `f4079ee` with an empty build folder, record in `runs/clean-rebuild.rst`):
+timing in both modes at every corner, slew, capacitance and fanout, DRC, LVS, antennas,
+crossings, equivalence, gate-level simulation, power, IR drop and the fault entries pass, and
+`runs/signoff.csv` holds its figures. The design is **not closed**: the project's own
+manufacturability-rule report still fails on clock trunk wires on Metal2 and Metal3, which
+the `signoff` command does not measure. That miss and the open design item below are listed
+in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | bench `workload` |
-| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | `scripts/recursion.sh` |
-| Standard cells | about 31,000 (62,000 ceiling) | 31,499 logic cells | `runs/cell-count.rst` |
-| Utilization | 50% at the floorplan | 50.70% at the floorplan, 53.46% routed | runs 2 and 7 |
-| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.408 ns, extracted | run 7, `signoff` |
-| Hold, slow and fast | 0 ns or better | +0.266 ns slow, +0.053 ns fast | run 7, `signoff` |
-| Scan shift mode, 25 MHz | 0 ns or better | setup +7.79 ns, hold +0.053 ns | run 7, `signoff` |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | 2.040 ns and 0.434 ns (clk) | run 7, `scripts/clock_tree_report.tcl` |
-| Static IR drop | 3% per rail | 0.078% VDD, 0.098% VSS at 52.95 mW | run 7, `signoff` |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | run 7, `signoff` |
-| Slew, capacitance, fanout | Liberty limits | **open**: 5 SRAM inputs over the slew limit, worst 0.699 ns against 0.595 ns | run 7, `signoff` |
-| Manufacturability rules | zero violations routed | **open**: 795 clock trunk segments on Metal2 and Metal3; padding and reserved Metal5 bands clean | run 7, `scripts/mfg_rules_report.tcl` |
-| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20 | CI `signoff` run |
-| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | CI `signoff` run |
-| Scan chains | every chain shifts | 9 chains (8 of 829 flops on clk, 372 on hclk) | `scripts/scan_shift.sh` |
+| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | run 9, `signoff` bench `workload` |
+| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | run 9, `scripts/recursion.sh` |
+| Standard cells | about 31,000 (62,000 ceiling) | 31,499 logic cells (31,509 with ties and buffers) | run 9, synthesis |
+| Utilization | 50% at the floorplan | 50.70% at the floorplan, 53.59% routed | runs 2 and 9 |
+| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.675 ns, extracted | run 9, `signoff` |
+| Hold, slow and fast | 0 ns or better | +0.289 ns slow, +0.083 ns fast | run 9, `signoff` |
+| Scan shift mode, 25 MHz | 0 ns or better | setup +8.154 ns, hold +0.083 ns | run 9, `signoff` |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | 1.952 ns and 0.402 ns (clk, slow) | run 9, `scripts/clock_tree_report.tcl` |
+| Static IR drop | 3% per rail | 0.107% VDD, 0.072% VSS at 53.23 mW | run 9, `signoff` |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | run 9, `signoff` |
+| Slew, capacitance, fanout | Liberty limits | none over; worst slew 0.458 ns against 0.595 ns | run 9, `signoff` |
+| Manufacturability rules | zero violations routed | **open**: 768 clock trunk segments on Metal2 and Metal3; padding and reserved Metal5 bands clean | run 9, `scripts/mfg_rules_report.tcl` |
+| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20 | run 9, `signoff` |
+| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | run 9, `signoff`; CI |
+| Scan chains | every chain shifts | 9 chains (8 of 829 flops on clk, 372 on hclk), final netlist | run 9, `scripts/scan_shift.sh` |
 
-Figures come from commit `a37a882` and the build of run 7 unless the run record says
-otherwise.
+Figures come from commit `f4079ee` and the build of run 9. Run 9's `make` process was stopped
+by mistake while `signoff run` ran; the verdict came from that run, and the project's own
+checks were run afterwards in the same clone with the commands of `make signoff` (see the run
+record).
 
-RTL freeze: the RTL is frozen at commit `b6e342f`. The full pass called for no RTL change.
+RTL freeze: the RTL is frozen at commit `b6e342f`. No RTL change has been made since.
 From here on an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
@@ -87,9 +92,14 @@ the placed database.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make check-floorplan`,
-`make congestion`. `make signoff` rebuilds every stage to GDS and runs the full `signoff`
-run and the project's own checks (clock tree, manufacturability rules, utilization,
-four-state reset, recursion bound, scan shift). It takes about two hours with eight threads,
-so it runs outside CI.
+`make congestion`. A stage depends on its sources through a content stamp in `build/stamps`,
+so a fresh checkout with a kept build folder rebuilds only the stages whose sources changed.
+The route stage ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and
+fanout on the extracted routed design in the router's own session. `make signoff` rebuilds
+every stage to GDS and runs the full `signoff` run and the project's own checks (clock tree,
+manufacturability rules, utilization, four-state reset, recursion bound, scan shift of the
+final netlist). From an empty build folder it takes about two hours with eight threads
+(35 minutes to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
+write the pictures in `runs/`.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
