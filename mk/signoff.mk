@@ -18,7 +18,10 @@ reports: clock-report mfg-report utilization-report
 
 # Full sign-off: every stage to GDS, the command, and the project's own checks. A missing
 # script counts as a failure. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The recipe calls make through REPORT_MAKE, not $(MAKE), because make -n runs every recipe
+# line that names $(MAKE), and would start the whole sign-off run.
 SIGNOFF_FLAGS ?=
+REPORT_MAKE := $(MAKE)
 signoff: build/final/$(DESIGN).gds
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
@@ -29,7 +32,7 @@ signoff: build/final/$(DESIGN).gds
 	done; \
 	for report in clock-report mfg-report utilization-report; do \
 	  echo "signoff: make $$report"; \
-	  $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	  $(REPORT_MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
