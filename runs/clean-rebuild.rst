@@ -63,8 +63,8 @@ Stages of run 9
 The detailed router ended with no violation after its first pass, found 12 antenna
 violations, placed 12 diodes, legalized them with the padding (2 more cells moved), and
 routed again with none left. The ECO then found, on the extracted design, two nets over the fanout limit
-(``place17262`` with 13 loads and ``place19121`` with 11, eight and six of them antenna diodes,
-which sign-off does not count as fanout) and one port buffer, ``input21490``, at 0.33 pF
+(``place17262`` with 13 loads and ``place19121`` with 11, antenna diodes among them, which
+sign-off does not count as fanout; it counted 5 of ``place17262``'s 13 in run 7) and one port buffer, ``input21490``, at 0.33 pF
 against 0.30 pF. It inserted four buffers in three nets, changed or moved three more cells, and
 routed the 7 nets that had wires again with no violation. The final stage's fresh extraction reads no slew, capacitance or
 fanout miss.
