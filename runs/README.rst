@@ -42,6 +42,9 @@ detailed router, and the sign-off decks' result is in its record.
 |     | extraction in its own       | full sign-off |         |         |               |          |           |            |                             |
 |     | process                     |               |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 10  | Checkout 29c477c on run 9's | full sign-off | +0.675  | 0       | +0.083        | 0        | 0         | 0.859      | ``clean-rebuild.rst``       |
+|     | build, no stage rebuilt     | again         |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 The timing of runs 6, 7 and 9 is that of their full sign-off runs; run 8's is the flow's own
 extraction, since its sign-off run was stopped. Run 9 is the database that the README's
