@@ -186,4 +186,7 @@ Run 10
 ``make signoff THREADS=8`` on a fresh checkout of commit ``29c477c``, with ``build`` linked to
 run 9's build folder. The content stamps left every stage as it was, so the run went straight
 to ``signoff run`` without ``--record``, which compared the figures with ``runs/signoff.csv``:
-SIGNOFF PASS (31 checks passed, the record check among them). The project's own checks followed in the same ``make`` run: the four-state reset check, the recursion bound, the scan shift of the final netlist, the clock report and the utilization report passed, and the manufacturability-rule report failed on the 768 clock trunk segments alone (make exit 2).
+SIGNOFF PASS (31 checks passed, the record check among them). The project's own checks followed
+in the same ``make`` run: the four-state reset check, the recursion bound, the scan shift of
+the final netlist, the clock report and the utilization report passed, and the
+manufacturability-rule report failed on the 768 clock trunk segments alone (make exit 2).

@@ -47,8 +47,11 @@ Figures come from commit `f4079ee` and the build of run 9. Run 9's `make` proces
 by mistake while `signoff run` ran; the verdict came from that run, and the project's own
 checks were run afterwards in the same clone with the commands of `make signoff` (see the run
 record). Run 10 repeated `make signoff THREADS=8` on a fresh checkout of commit `29c477c` with
-run 9's build folder kept: the content stamps rebuilt no stage, `signoff run` ended in
-SIGNOFF PASS (31 checks passed, the record check among them) with the figures compared against `runs/signoff.csv`, and the four-state reset check, the recursion bound, the scan shift of the final netlist, the clock report and the utilization report passed, and the manufacturability-rule report failed on the 768 clock trunk segments alone (make exit 2).
+run 9's build folder kept: the content stamps rebuilt no stage, `signoff run` ended in SIGNOFF
+PASS (31 checks passed, the record check among them) with the figures compared against
+`runs/signoff.csv`, and the four-state reset check, the recursion bound, the scan shift of the
+final netlist, the clock report and the utilization report passed, and the manufacturability-
+rule report failed on the 768 clock trunk segments alone (make exit 2).
 
 RTL freeze: the RTL is frozen at commit `b6e342f`. No RTL change has been made since.
 From here on an RTL change needs a reason from a report, a review finding or a failing test,
