@@ -83,3 +83,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 88
+
+# Outline frozen at RTL freeze: core 4,536.00 by 1,134.00 um at 50% utilization,
+# die 4,543.68 by 1,141.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 5186000
+max = 5188000
