@@ -452,8 +452,11 @@ Floorplan
 The block is placed flat. Utilization counts standard cells and macros over the core area,
 and starts at 50%. The seven window macros measure 784.48 by 336.46 um and the band macro
 416.64 by 118.78 um, 1.90 mm2 together. With the planned 0.63 mm2 of cells the core is about
-5.05 mm2, which at 4:1 gives 4,500 by 1,125 um. The outline is derived again from each
-synthesis.
+5.05 mm2, which at 4:1 gives 4,500 by 1,125 um. The outline was frozen at RTL freeze, when
+50% utilization at 4:1, rounded up to whole rows and sites, gave a core of 4,536.00 by
+1,134.00 um. With margins of 3.84 um (x) and 3.78 um (y) the die measures 4,543.68 by
+1,141.56 um (5,186,850 um2). Every later netlist is placed in this outline, and the floorplan
+reports the utilization that results.
 
 The window macros stand in two rows along the north and south edges, flush with them, in four
 columns. The north row is placed R0 and the south row MX, so that every macro's pin edge faces

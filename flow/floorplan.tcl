@@ -48,15 +48,12 @@ proc design_area {} {
   }
   return [list $cells $macros]
 }
-lassign [design_area] cell_area macro_area
 
-# Size the core for the target utilization at the planned aspect ratio
+# Take the outline frozen at RTL freeze
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set width [expr {ceil($aspect_ratio * $height / $site_width) * $site_width}]
+set width $core_width
+set height $core_height
 set die_width [expr {$width + 2 * $core_margin(x)}]
 set die_height [expr {$height + 2 * $core_margin(y)}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

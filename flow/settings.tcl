@@ -28,7 +28,8 @@ set synth_period_ps 9433
 
 # Floorplan
 set target_utilization 0.50
-set aspect_ratio 4.0
+set core_width 4536.00
+set core_height 1134.00
 set core_margin(x) 3.84
 set core_margin(y) 3.78
 set macro_columns 4
