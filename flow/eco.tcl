@@ -25,6 +25,37 @@ read_extracted_parasitics $out/${design}_antenna.odb $out/${design}_route
 set misses [electrical_misses "routed, extracted"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
 
+# Keep the repair off nets that are over the fanout limit only through antenna diodes, because
+# sign-off counts no diode as a load. Such a net is held only while no slew or capacitance miss
+# names one of its pins.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set wire_misses [utl::teeStringEnd]
+utl::teeStringBegin
+report_check_types -max_fanout -violators
+set fanout_misses [utl::teeStringEnd]
+set diode_held {}
+foreach {line driver limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+(\d+)\s+-\d+ \(VIOLATED\)$} $fanout_misses] {
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $driver]]]]
+  set diodes 0
+  set named 0
+  foreach term [$net getITerms] {
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if {[string first "\n$pin " "\n$wire_misses"] >= 0} {
+      set named 1
+    }
+    if {[[[$term getInst] getMaster] getName] eq $antenna_cell} {
+      incr diodes
+    }
+  }
+  if {!$named && $fanout - $diodes <= $limit} {
+    lappend diode_held $net
+    set_dont_touch [get_nets [$net getName]]
+    incr misses -1
+    puts [format "eco: %s drives %d loads, %d of them antenna diodes, so it is held" $driver $fanout $diodes]
+  }
+}
+
 if {$misses == 0} {
   puts "eco: nothing to repair, the routed design passes through"
   return
@@ -35,6 +66,9 @@ set state [routed_state]
 global_route -start_incremental
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach net $diode_held {
+  unset_dont_touch [get_nets [$net getName]]
+}
 detailed_placement
 check_placement -verbose
 global_connect
