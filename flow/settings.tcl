@@ -59,7 +59,7 @@ set clock_wire_layer Metal4
 set macro_lead_ns 0.2
 set macro_reach_um 800
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.10
 set hold_buffer_percent 30
 
 # Routing
