@@ -184,6 +184,7 @@ foreach inst $macros {
 # Report the outline and utilization with the tie cells
 lassign [design_area] cell_area macro_area
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: utilization %.2f%% in the frozen outline" $utilization]
 set report [open $out/floorplan.rpt w]
 puts $report [format "core_width_um     %.2f" $width]
 puts $report [format "core_height_um    %.2f" $height]
