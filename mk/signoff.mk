@@ -16,8 +16,9 @@ utilization-report: build/final/$(DESIGN).odb
 
 reports: clock-report mfg-report utilization-report
 
-# Full sign-off: every stage to GDS, the command, and the project's own checks. A missing
-# script counts as a failure. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Full sign-off: every stage to GDS, the command, the project's own checks, and the hand-off
+# views with their check. A missing script counts as a failure. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 # The recipe calls make through REPORT_MAKE, not $(MAKE), because make -n runs every recipe
 # line that names $(MAKE), and would start the whole sign-off run.
 SIGNOFF_FLAGS ?=
@@ -34,6 +35,8 @@ signoff: build/final/$(DESIGN).gds
 	  echo "signoff: make $$report"; \
 	  $(REPORT_MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
 	done; \
+	echo "signoff: make handoff"; \
+	$(REPORT_MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -70,10 +70,10 @@ period apart, because no stream carries a field number (design review S3).
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and one a hand-off view in `flow/handoff/` |
 | `scripts/` | own checks: floorplan targets, four-state reset, recursion bound, scan shift |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration guide |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -106,5 +106,11 @@ manufacturability rules, utilization, four-state reset, recursion bound, scan sh
 final netlist). From an empty build folder it takes about two hours with eight threads
 (35 minutes to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
 write the pictures in `runs/`.
+
+`make handoff` writes the views for chip integration into `build/handoff` from the final
+database and GDS (GDS, LEF abstract, timing models and SPEF at three corners, layout and
+simulation netlists, plain SDC of both modes and the manufacturability-rule report), and ends
+with `make check-views`, which holds them to the database. `make signoff` runs it last.
+`doc/integration.rst` is the chip team's guide to the block.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
