@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/calw_me.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci rtl-list-check model-test cases-check xcheck recursion bench scan-shift early
+.PHONY: ci rtl-list-check model-test cases-check xcheck recursion formal bench scan-shift early
 
 # Model self-checks
 model-test:
@@ -23,6 +23,10 @@ xcheck:
 # Recursion bound from the workload run
 recursion:
 	scripts/recursion.sh
+
+# Equivalence proofs of the mutation survivors
+formal:
+	scripts/formal_mutants.sh
 
 # Sign-off function checks on the RTL
 bench:

@@ -55,6 +55,11 @@ patch = "tests/faults/recursion_late_left.patch"
 command = "scripts/recursion.sh"
 says = "recursion: FAIL"
 
+[[fault]]
+patch = "tests/faults/formal_field_words_decode.patch"
+command = "scripts/formal_mutants.sh field_words"
+says = "formal: FAIL"
+
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"

@@ -69,9 +69,10 @@ period apart, because no stream carries a field number (design review S3).
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
+| `tests/formal/` | equivalence proofs of the mutants that no port can show (`make formal`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | own checks: floorplan targets, four-state reset, recursion bound, scan shift |
+| `scripts/` | own checks: floorplan targets, four-state reset, recursion bound, scan shift, survivor proofs |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -79,7 +80,7 @@ period apart, because no stream carries a field number (design review S3).
 ## Tools
 
 The project needs the installed `signoff` command, which is the project's sign-off, and
-Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+Yosys (with `read_slang`), SymbiYosys, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
 ImageMagick and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Use
