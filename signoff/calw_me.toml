@@ -60,6 +60,11 @@ patch = "tests/faults/formal_field_words_decode.patch"
 command = "scripts/formal_mutants.sh field_words"
 says = "formal: FAIL"
 
+[[fault]]
+patch = "tests/faults/formal_left_bound_low.patch"
+command = "scripts/formal_mutants.sh left_bound"
+says = "formal: FAIL"
+
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"

@@ -91,6 +91,17 @@ module left_bound_miter
 
   assign prepared = design_outputs[0];
 
+  // Split the outputs at the left pair
+  // The script checks that no mutant output outside the left pair is driven from left_x_high,
+  // so only the left pair is compared and the rest of both copies is removed.
+  logic [21:0] design_left;
+  logic [21:0] mutant_left;
+  logic [54:0] mutant_other;
+
+  assign design_left  = design_outputs[76:55];
+  assign mutant_left  = mutant_outputs[76:55];
+  assign mutant_other = mutant_outputs[54:0];
+
   // Start from reset
   logic started = 1'b0;
 
@@ -144,10 +155,89 @@ module left_bound_miter
     assume (!(decision_valid && u_sequencer.decision_has_next) || u_sequencer.left_waiting);
   end
 
-  // Compare every output
+  // Compare the left pair
   always_comb begin
     if (started) begin
-      assert (design_outputs == mutant_outputs);
+      assert (design_left == mutant_left);
+    end
+  end
+
+  // Bound of a block in the design, x high
+  function automatic logic signed [6:0] high_bound(input logic [6:0] x);
+    return (x >= 7'd4) ? 7'sd32 : signed'({2'b00, x[1:0], 3'b000});
+  endfunction
+
+  localparam logic [2:0] RUN = 3'd4;
+
+  logic       busy;
+  logic       waiting;
+  logic       has_next;
+  logic [2:0] state;
+  logic [6:0] context_x;
+  logic [6:0] match_x;
+  logic [6:0] decision_block;
+  logic [6:0] prepare_count;
+
+  assign busy           = u_sequencer.context_busy;
+  assign waiting        = u_sequencer.left_waiting;
+  assign has_next       = u_sequencer.decision_has_next;
+  assign state          = u_sequencer.state;
+  assign context_x      = u_sequencer.context_x;
+  assign match_x        = u_sequencer.match_x;
+  assign decision_block = u_sequencer.decision_block;
+  assign prepare_count  = u_sequencer.prepare_count;
+
+  // Strengthen the induction
+  // These hold in every reachable state, and k-induction needs them to rule out states that
+  // reset cannot reach. They are proved together with the comparison above.
+  always_comb begin
+    if (started) begin
+      // Registers outside the mutated cone
+      assert (u_mutant.next_x_low == u_design.next_x_low);
+      assert (u_mutant.next_x_high == u_design.next_x_high);
+      assert (u_mutant.next_y_low == u_design.next_y_low);
+      assert (u_mutant.next_y_high == u_design.next_y_high);
+      assert (u_mutant.next_update_left == u_design.next_update_left);
+      assert (u_mutant.left_x_low == u_design.left_x_low);
+      assert (u_mutant.left_y_low == u_design.left_y_low);
+      assert (u_mutant.left_y_high == u_design.left_y_high);
+      assert (u_mutant.left_update == u_design.left_update);
+
+      // Upper x bounds
+      assert (u_design.next_x_high == high_bound(context_x));
+      assert (u_design.left_x_high == high_bound(match_x));
+      assert (u_mutant.left_x_high == (u_design.prepare_stage[0] ? high_bound(match_x) : high_bound(context_x)));
+
+      // Preparation of one block at a time
+      assert ($countones(u_design.prepare_stage) <= 1);
+      assert (u_design.prepare_stage == 3'b000 || (busy && !u_design.prepared));
+      assert (!u_design.prepared || busy);
+      assert (!busy || state == RUN);
+      assert (!busy || context_x < field_words);
+      assert (!busy || prepare_count == context_x + 7'd1);
+      assert (!busy || context_x == match_x + 7'd1 || context_x == 7'd0);
+      assert (busy || match_x == context_x);
+      assert (busy || state != RUN || prepare_count == 7'd0 || prepare_count == match_x + 7'd1);
+      assert (state != RUN || prepare_count <= field_words);
+
+      // Issued block and its left pair
+      assert (!issued || state == RUN);
+      assert (!issued || match_x < field_words);
+      assert (!(issued && busy) || context_x == match_x + 7'd1);
+      assert (!waiting || issued);
+      assert (!waiting || !left_loaded);
+      assert (!waiting || state == RUN);
+      assert (!waiting || has_next);
+      assert (!waiting || match_x != 7'd0);
+      assert (!waiting || match_x == decision_block + 7'd1);
+      assert (!waiting || (busy ? context_x == match_x + 7'd1 : context_x == match_x));
+      assert (!waiting || prepare_count == match_x + (busy ? 7'd2 : 7'd1));
+
+      // Outstanding decision
+      assert (!outstanding || state == RUN);
+      assert (!outstanding || (issued ? decision_block + 7'd1 == match_x : decision_block == match_x));
+      assert (!(outstanding && busy) || context_x == match_x + 7'd1);
+      assert (!outstanding || has_next == (decision_block != field_words - 7'd1));
     end
   end
 
