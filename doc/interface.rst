@@ -31,6 +31,8 @@ Ports
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | line_S_bottom         | in  | 1     | clk    | field parity, read with sof               |
 +-----------------------+-----+-------+--------+-------------------------------------------+
+| line_S_period         | in  | 2     | clk    | period number, read with sof              |
++-----------------------+-----+-------+--------+-------------------------------------------+
 | vin_valid             | in  | 1     | clk    | previous vector field beat offered        |
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vin_ready             | out | 1     | clk    | beat accepted                             |
@@ -38,6 +40,8 @@ Ports
 | vin_data              | in  | 32    | clk    | two vectors, even column in [15:0]        |
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vin_sof               | in  | 1     | clk    | first beat of a vector field              |
++-----------------------+-----+-------+--------+-------------------------------------------+
+| vin_period            | in  | 2     | clk    | period number, read with vin_sof          |
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vout_valid            | out | 1     | clk    | result offered                            |
 +-----------------------+-----+-------+--------+-------------------------------------------+
@@ -75,9 +79,11 @@ in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
 ``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
-to the field. Ready falls when the stream's window is full, when the stream has already
-started the next field and the engine has not, and while the core is in reset or waits for
-its first configuration.
+to the field. Every start of field carries the number of its period, the same on all five
+streams for one period and 1 higher, modulo 4, in the next (see the specification's period
+numbers). Ready falls when the stream's window is full, when the stream has already started
+the next field and the engine has not, and while the core is in reset or waits for its first
+configuration. Ready stays high while a stream's writer drops a discarded field.
 
 vout sends one result per block in raster order, with ``vout_sof`` on block ``(0, 0)``.
 While ``vout_valid`` is 1 and ``vout_ready`` is 0, ``vout_data`` and ``vout_sof`` hold. The
@@ -138,6 +144,13 @@ Collisions and order
 | Beats after the last line (long field) | Accepted and dropped until the next start of   |
 |                                        | field. STATUS_EXTRA counts each beat.          |
 +----------------------------------------+------------------------------------------------+
+| Five fields waiting with period        | Every stream behind the one furthest ahead     |
+| numbers that differ                    | discards its field and counts it in            |
+|                                        | STATUS_DISCARD or STATUS_DISCARD_VIN. Its      |
+|                                        | beats up to the next start of field are        |
+|                                        | accepted and dropped. No field starts until    |
+|                                        | the numbers agree.                             |
++----------------------------------------+------------------------------------------------+
 | AHB access in the first hclk cycle     | Accepted and completed normally.               |
 | after ``ahb_hresetn`` is released      |                                                |
 +----------------------------------------+------------------------------------------------+
@@ -155,17 +168,24 @@ Resets
 |                       | core has the last applied configuration. Fields in progress are  |
 |                       | abandoned, queued results are lost, and each stream must start   |
 |                       | again with a start of field. Status counters clear. The register |
-|                       | bank is untouched.                                               |
+|                       | bank is untouched. Streams left one period apart are realigned   |
+|                       | as described below.                                              |
 +-----------------------+------------------------------------------------------------------+
 | ``ahb_hresetn``       | The bank returns to its reset values, which are then offered to  |
 |                       | the core and apply from the next field set chosen after they     |
 |                       | arrive. The field in progress keeps its configuration, and the   |
-|                       | streams and vout continue. ``ahb_hreadyout`` stays 1.            |
+|                       | streams and vout continue. ``ahb_hreadyout`` stays 1. Period     |
+|                       | alignment and the core's status counters are not affected.       |
 +-----------------------+------------------------------------------------------------------+
 
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low.
 
-A core reset close to a field boundary can leave the streams one field period apart, because
-no stream carries a field number. A slip of one line stream shows up as a parity error. This
-is an open item of the design review.
+A core reset close to a field boundary can leave the streams one period apart, because a writer
+may already have accepted the next start of field on its stream while another has not. The
+period numbers realign them. When the five fields waiting to start do not carry the same
+number, every stream that is behind the one furthest ahead discards its field, and the engine
+starts only fields whose numbers agree. The comparison, the discard and the bound on the
+fields lost are set out in the specification's period alignment section. While the numbers
+are sent as described above, no vector from fields of different periods leaves vout. The
+discarded fields are counted in STATUS_DISCARD and STATUS_DISCARD_VIN.

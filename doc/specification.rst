@@ -172,14 +172,29 @@ Line streams
 
 Each of the four line streams (n, n-1, n-2, n-3) carries one word a beat. A field is ``L``
 lines of ``W`` beats, left to right and top to bottom, and its first beat has ``_sof`` set.
-``_bottom`` is read only on that beat. A transfer takes place in a cycle where ``_valid``
-and ``_ready`` are both 1. Each port feeds a two-entry skid buffer, so ``_ready`` is a
-register.
+``_bottom`` and ``_period`` are read only on that beat. A transfer takes place in a cycle
+where ``_valid`` and ``_ready`` are both 1. Each port feeds a two-entry skid buffer, so
+``_ready`` is a register.
 
 The vin stream carries the previous vector field: ``ceil(W/2)`` beats a block row and ``R``
 rows a field. Bits ``[15:0]`` of a beat hold the vector of the even column ``2k`` and bits
 ``[31:16]`` that of column ``2k+1``. For odd ``W`` the upper half of each row's last beat is
-not used.
+not used. The first beat of a vector field has ``vin_sof`` set, and ``vin_period`` is read only
+on that beat.
+
+Period numbers
+~~~~~~~~~~~~~~
+
+A period is one estimation of field n, and it uses five fields: field n, the fields n-1, n-2
+and n-3 before it, and the vector field of the previous period on vin. Every start-of-field
+beat carries the two-bit number of the period that its field is sent for (``line_n_period``
+to ``line_n3_period`` and ``vin_period``). You send the same number on all five streams for
+the fields of one period, and add 1 modulo 4 from one period to the next. The first number
+after a reset can be any value. A picture field is sent again on the next older stream in each
+of the three following periods, and each time it carries the number of that period.
+
+The engine uses the numbers only to align the streams, as described under period alignment
+below, and they do not reach vout.
 
 Windows
 ~~~~~~~
@@ -234,16 +249,17 @@ it has no field waiting to start. On that beat it:
 - counts an early start of field if its current field had fewer than ``L`` complete lines,
   and marks the missing lines as delivered, so that the next field's base is the old base
   plus ``L`` (missing lines are read with whatever the ring slot held),
-- takes the field geometry (see the configuration set below), its parity and its base,
+- takes the field geometry (see the configuration set below), its parity, its period number
+  and its base,
 - marks the field as waiting to start.
 
 Beats after the last line of a field, and beats before the first start of field after a
 reset, are dropped and counted as extra beats. The engine starts a field when all five
-writers have a field waiting and the previous field is finished, so a short or long field on
-one stream cannot deadlock the block. At that start it takes each writer's base and parity,
-clears every waiting flag, and checks the parities. A field whose n-2 parity differs from
-n, or whose n-1 or n-3 parity equals n, counts one parity error and is processed with the
-parities as delivered.
+writers have a field waiting, the previous field is finished, and the five period numbers
+agree, so a short or long field on one stream cannot deadlock the block. At that start it
+takes each writer's base and parity, clears every waiting flag, and checks the parities. A
+field whose n-2 parity differs from n, or whose n-1 or n-3 parity equals n, counts one parity
+error and is processed with the parities as delivered.
 
 Configuration set per field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,6 +271,56 @@ set, and the engine takes the whole set when it starts the field. A snapshot tha
 later applies to the following field. Software therefore changes the configuration of field
 ``k+1`` by applying it after field ``k`` has begun on some stream and before field ``k+1``
 begins on any stream.
+
+A discarded field does not close the set. The set chosen at the first start of field accepted
+after the previous field start, or after a core reset, applies to the next field that the
+engine starts, even when that start-of-field beat belongs to a field that is discarded later.
+A writer that has discarded a field takes the geometry of its next field from the same set.
+
+Period alignment
+~~~~~~~~~~~~~~~~
+
+The engine compares the five period numbers whenever all five writers have a field waiting
+and the previous field is finished. For each stream it forms ``d = (number - number of n) mod
+4``. A stream with ``d = 0`` is level with n, ``d = 3`` is one period behind n, and ``d = 1``
+or ``d = 2`` is ahead of n, so the order from behind to ahead is 3, 0, 1, 2. The target is the
+number of the stream that is furthest ahead, and a writer whose number differs from the target
+is behind. A difference of 2 counts as ahead because a writer can only move on to later
+fields, so the other streams catch up with that stream.
+
+When every number equals the target, the field starts. Otherwise every writer that is behind
+discards its waiting field, the writers at the target keep theirs waiting, and no field
+starts. A writer that discards a field:
+
+- clears its waiting flag, so that it accepts the next start of field on its stream,
+- sets its line pointer and field end back to the base of the discarded field, where they
+  stood before that field's start of field, so its next field starts at the same absolute
+  line and overwrites the lines already written (no field is in progress at that time, so
+  the engine reads none of these lines),
+- drops every beat up to its next start of field, also beyond the field's last line, with
+  ``_ready`` high whenever its skid buffer has room, and counts none of them as extra beats,
+- counts one discarded field in its lane of STATUS_DISCARD, or in STATUS_DISCARD_VIN for vin,
+- counts no early start at its next start of field, because no line of the discarded field is
+  expected.
+
+The numbers are compared again when all five writers have a field waiting once more. Only a
+waiting field can be discarded, so a field that the engine has started always runs to its
+end. If a later field ends early, its missing lines may hold what a discarded field wrote into
+their slots.
+
+In normal operation the numbers agree, no field is discarded, and the engine starts each field
+in the same cycle as it would without the comparison, so the cycle budget is unchanged.
+
+A core reset can leave the streams one period apart. If one writer had accepted the start of
+field of period ``k+1`` before ``rst_n`` and another had not, the first stream presents the
+rest of field ``k+1``, which is dropped as extra beats, and then period ``k+2``, while the
+second presents period ``k+1``. Every stream that is behind then discards exactly one field,
+and the first field that the engine starts after the reset belongs to period ``k+2``. This
+holds whichever streams slipped, vin included. Counted from the later of the release of
+``rst_n`` and the arrival of the first configuration in the core, the block returns to correct
+vectors within two fields. Its first field starts at the latest with the second start of field
+that each stream presents, and every vector of that field and of later fields comes from five
+fields of one period.
 
 Block schedule and recursion
 ----------------------------
@@ -290,33 +356,37 @@ The AHB-Lite slave works on hclk with no wait states. Every access is a 32-bit w
 registered at the end of the address phase and includes any write of the transfer just
 before it. Unmapped addresses read 0 and ignore writes.
 
-+--------+------------------+------+------------------------------------------------+-------------+
-| Offset | Name             | Type | Fields                                         | Reset       |
-+========+==================+======+================================================+=============+
-| 0x000  | ID               | RO   | 0x43414C57                                     |             |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x004  | CONTROL          | RW   | write: [0] apply. read: [0] pending,           | 0x0000_0001 |
-|        |                  |      | [1] snapshot in flight                         |             |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x008  | GEOMETRY         | RW   | [6:0] ``W``, [15:8] ``R``                      | 0x0000_8778 |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x00C  | PENALTY_SPATIAL  | RW   | [7:0] P0, [15:8] P1, [23:16] P2, [31:24] P3    | 0x0C04_0800 |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x010  | PENALTY_OTHER    | RW   | [7:0] P4, [15:8] P5, [23:16] P6                | 0x0010_0606 |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x014  | THRESHOLD        | RW   | [12:0] ``Tm``, [28:16] ``Tc``                  | 0x0280_0100 |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x018  | SEED             | RW   | [15:0] LFSR seed                               | 0x0000_ACE1 |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x020  | STATUS_EARLY     | RO   | early starts of field: [7:0] n, [15:8] n-1,    | 0           |
-|        |                  |      | [23:16] n-2, [31:24] n-3                       |             |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x024  | STATUS_EXTRA     | RO   | extra beats dropped, same lanes                | 0           |
-+--------+------------------+------+------------------------------------------------+-------------+
-| 0x028  | STATUS_VIN       | RO   | [7:0] vin early starts, [15:8] vin extra       | 0           |
-|        |                  |      | beats, [23:16] parity errors, [31:24] fields   |             |
-|        |                  |      | started                                        |             |
-+--------+------------------+------+------------------------------------------------+-------------+
++--------+--------------------+------+------------------------------------------------+-------------+
+| Offset | Name               | Type | Fields                                         | Reset       |
++========+====================+======+================================================+=============+
+| 0x000  | ID                 | RO   | 0x43414C57                                     |             |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x004  | CONTROL            | RW   | write: [0] apply. read: [0] pending,           | 0x0000_0001 |
+|        |                    |      | [1] snapshot in flight                         |             |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x008  | GEOMETRY           | RW   | [6:0] ``W``, [15:8] ``R``                      | 0x0000_8778 |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x00C  | PENALTY_SPATIAL    | RW   | [7:0] P0, [15:8] P1, [23:16] P2, [31:24] P3    | 0x0C04_0800 |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x010  | PENALTY_OTHER      | RW   | [7:0] P4, [15:8] P5, [23:16] P6                | 0x0010_0606 |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x014  | THRESHOLD          | RW   | [12:0] ``Tm``, [28:16] ``Tc``                  | 0x0280_0100 |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x018  | SEED               | RW   | [15:0] LFSR seed                               | 0x0000_ACE1 |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x020  | STATUS_EARLY       | RO   | early starts of field: [7:0] n, [15:8] n-1,    | 0           |
+|        |                    |      | [23:16] n-2, [31:24] n-3                       |             |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x024  | STATUS_EXTRA       | RO   | extra beats dropped, same lanes                | 0           |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x028  | STATUS_VIN         | RO   | [7:0] vin early starts, [15:8] vin extra       | 0           |
+|        |                    |      | beats, [23:16] parity errors, [31:24] fields   |             |
+|        |                    |      | started                                        |             |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x02C  | STATUS_DISCARD     | RO   | fields discarded, same lanes as STATUS_EARLY   | 0           |
++--------+--------------------+------+------------------------------------------------+-------------+
+| 0x030  | STATUS_DISCARD_VIN | RO   | [7:0] vin fields discarded                     | 0           |
++--------+--------------------+------+------------------------------------------------+-------------+
 
 A written ``W`` of 0 or above 120 is stored as 120, and an ``R`` of 0 or above 135 as 135.
 Unused bits read 0. CONTROL reads pending after a fabric reset until the reset values have
@@ -350,7 +420,8 @@ synchronizer) whether or not the bank is pending. The bank then offers the snaps
 stands, which holds the last applied values, or a fresh copy of the bank if an apply is
 pending. The core's ``ack`` and ``clear_ack`` flops are not reset by ``rst_n``, so a core reset
 alone can never fake a toggle. Any field in progress is
-abandoned, and every writer waits for a new start of field.
+abandoned, and every writer waits for a new start of field. Streams that the reset leaves one
+period apart are realigned as described under period alignment.
 
 ``ahb_hresetn`` resets the fabric domain and is timed as a synchronous input of hclk, so the
 bank uses it without a synchronizer. It returns the bank to its reset values and marks them

@@ -12,6 +12,8 @@ STREAMS = LINE_STREAMS + ("vin",)
 STREAM_LABELS = {"n": "n", "n1": "n-1", "n2": "n-2", "n3": "n-3", "vin": "vin"}
 RING_LINES = {"n": 8, "n1": 16, "n2": 16, "n3": 16, "vin": 4}
 
+PERIOD_NUMBERS = 4
+
 MAX_WORDS = 120
 MAX_ROWS = 135
 SEARCH_X = 32
@@ -28,8 +30,9 @@ CANDIDATE_NAMES = ("left", "left+update", "above-right", "above-right+update",
 
 DEFAULT_REGISTERS = (0x00008778, 0x0C040800, 0x00100606, 0x02800100, 0x0000ACE1)
 CONFIG_REGISTER_NAMES = ("GEOMETRY", "PENALTY_SPATIAL", "PENALTY_OTHER", "THRESHOLD", "SEED")
+STATUS_REGISTERS = ("STATUS_EARLY", "STATUS_EXTRA", "STATUS_VIN", "STATUS_DISCARD", "STATUS_DISCARD_VIN")
 
-Beat = namedtuple("Beat", "sof bottom data")
+Beat = namedtuple("Beat", "sof bottom data period", defaults=(0,))
 VoutEntry = namedtuple("VoutEntry", "check sof data")
 
 
@@ -125,6 +128,8 @@ class FieldRecord:
     parity: int
     lines: int
     words: int
+    number: int = 0
+    discarded: bool = False
     received: int = 0
 
     @property
@@ -145,27 +150,37 @@ class StreamWriter:
         self.early = 0
         self.extra = 0
 
+    @property
+    def discards(self):
+        return sum(1 for field in self.fields if field.discarded)
+
     def geometry(self, config):
         if self.vector:
             return config.rows, (config.words + 1) // 2
         return config.lines, config.words
 
-    def accept(self, beat, configs):
+    def accept(self, beat, layout):
         if beat.sof:
             index = len(self.fields)
-            if index >= len(configs):
+            if index >= len(layout) or layout[index][0] is None:
                 raise ValueError(f"{self.label}: start of field {index} has no configuration")
+            config, discarded = layout[index]
+
+            # A discarded field leaves the pointers where they were, so the next field starts at its base.
             base = 0
             if self.fields:
                 current = self.fields[-1]
-                if not current.complete:
+                if not current.discarded and not current.complete:
                     self.early += 1
-                base = current.base + current.lines
-            lines, words = self.geometry(configs[index])
+                base = current.base if current.discarded else current.base + current.lines
+            lines, words = self.geometry(config)
             parity = 0 if self.vector else beat.bottom
-            self.fields.append(FieldRecord(base, parity, lines, words))
+            self.fields.append(FieldRecord(base, parity, lines, words, beat.period % PERIOD_NUMBERS, discarded))
 
         current = self.fields[-1] if self.fields else None
+        if current is not None and current.discarded:
+            self.discard_beat(current)
+            return
         if current is None or current.complete:
             self.extra += 1
             return
@@ -174,11 +189,21 @@ class StreamWriter:
         self.memory.setdefault(current.base + line, {})[word] = beat.data
         current.received += 1
 
+    def discard_beat(self, current):
+        # The writer may have put this beat into the ring before the discard, so the slot is unknown.
+        if current.received < current.lines * current.words:
+            line, word = divmod(current.received, current.words)
+            if line < self.ring:
+                self.memory.setdefault(current.base + line, {})[word] = None
+        current.received += 1
+
     def read(self, line, word):
         # Search down the same ring slot, because a line marked delivered holds what the slot held before.
         for older in range(line, -1, -self.ring):
             written = self.memory.get(older)
             if written is not None and word in written:
+                if written[word] is None:
+                    return None, True
                 return written[word], older != line
         return None, True
 
@@ -388,11 +413,48 @@ def estimate_field(config, pictures, parities, temporal, cross_vectors=BUILD_CRO
     return blocks
 
 
+# Period alignment
+
+def period_rank(number, reference):
+    # rank against stream n: 0 one behind, 1 level, 2 one ahead, 3 two ahead
+    return (number - reference + 1) % PERIOD_NUMBERS
+
+
+def align_fields(numbers):
+    """Pair the streams' fields as the engine does: start a field when the five waiting period numbers agree,
+    and otherwise discard every waiting field that is behind the most advanced one."""
+    position = {name: 0 for name in STREAMS}
+    starts = []
+    owners = {name: [] for name in STREAMS}
+    while all(position[name] < len(numbers[name]) for name in STREAMS):
+        reference = numbers["n"][position["n"]]
+        ranks = {name: period_rank(numbers[name][position[name]], reference) for name in STREAMS}
+        target = max(ranks.values())
+        if all(rank == target for rank in ranks.values()):
+            for name in STREAMS:
+                owners[name].append((len(starts), False))
+            starts.append(dict(position))
+            for name in STREAMS:
+                position[name] += 1
+            continue
+        for name in STREAMS:
+            if ranks[name] != target:
+                owners[name].append((len(starts), True))
+                position[name] += 1
+
+    # fields after the last start belong to the following fields in order
+    for name in STREAMS:
+        for offset in range(len(numbers[name]) - position[name]):
+            owners[name].append((len(starts) + offset, False))
+    return starts, owners
+
+
 # Whole case
 
 @dataclass
 class PeriodResult:
     index: int
+    number: int
     config: Config
     parities: tuple
     parity_error: bool
@@ -420,36 +482,42 @@ class CalwModel:
         self.predict_stale = predict_stale
 
     def run(self, streams, configs):
+        numbers = {name: [beat.period % PERIOD_NUMBERS for beat in streams[name] if beat.sof] for name in STREAMS}
+        starts, owners = align_fields(numbers)
         writers = {name: StreamWriter(name) for name in STREAMS}
         for name in STREAMS:
+            layout = [(configs[index] if index < len(configs) else None, discarded)
+                      for index, discarded in owners[name]]
             for beat in streams[name]:
-                writers[name].accept(beat, configs)
+                writers[name].accept(beat, layout)
 
-        # pair the k-th start of field of all five streams
-        count = min(len(writers[name].fields) for name in STREAMS)
+        # run each field that the engine starts on the five fields it pairs
         periods = []
         vout = []
         parity_errors = 0
-        for k in range(count):
+        for k, start in enumerate(starts):
             config = configs[k]
-            pictures = [writers[name].picture(k, self.predict_stale) for name in LINE_STREAMS]
-            temporal = writers["vin"].vectors(k, config.words, self.predict_stale)
-            parities = tuple(writers[name].fields[k].parity for name in LINE_STREAMS)
+            pictures = [writers[name].picture(start[name], self.predict_stale) for name in LINE_STREAMS]
+            temporal = writers["vin"].vectors(start["vin"], config.words, self.predict_stale)
+            parities = tuple(writers[name].fields[start[name]].parity for name in LINE_STREAMS)
             parity_n, parity_n1, parity_n2, parity_n3 = parities
             parity_error = parity_n2 != parity_n or parity_n1 == parity_n or parity_n3 == parity_n
             parity_errors += parity_error
-            bases = {name: writers[name].fields[k].base for name in STREAMS}
+            bases = {name: writers[name].fields[start[name]].base for name in STREAMS}
+            number = writers["n"].fields[start["n"]].number
 
             blocks = estimate_field(config, pictures, parities, temporal, self.cross_vectors)
             for block in blocks:
                 first = block.bx == 0 and block.by == 0
                 vout.append(VoutEntry(int(not block.tainted), int(first), block.word(parity_n)))
-            periods.append(PeriodResult(k, config, parities, parity_error, bases, blocks))
+            periods.append(PeriodResult(k, number, config, parities, parity_error, bases, blocks))
 
         early = pack_lanes(writers[name].early for name in LINE_STREAMS)
         extra = pack_lanes(writers[name].extra for name in LINE_STREAMS)
-        vin = pack_lanes((writers["vin"].early, writers["vin"].extra, parity_errors, count))
-        return CaseResult(periods, vout, (early, extra, vin), writers)
+        vin = pack_lanes((writers["vin"].early, writers["vin"].extra, parity_errors, len(starts)))
+        discard = pack_lanes(writers[name].discards for name in LINE_STREAMS)
+        discard_vin = pack_lanes((writers["vin"].discards,))
+        return CaseResult(periods, vout, (early, extra, vin, discard, discard_vin), writers)
 
 
 # Case files
@@ -482,21 +550,21 @@ def load_case(folder):
     streams = {}
     for position, name in enumerate(LINE_STREAMS):
         entries = read_hex(os.path.join(folder, f"{name}.hex"))
-        streams[name] = [Beat((e >> 65) & 1, (e >> 64) & 1, e & ((1 << 64) - 1)) for e in entries]
+        streams[name] = [Beat((e >> 65) & 1, (e >> 64) & 1, e & ((1 << 64) - 1), (e >> 66) & 3) for e in entries]
     entries = read_hex(os.path.join(folder, "vin.hex"))
-    streams["vin"] = [Beat((e >> 32) & 1, 0, e & 0xFFFFFFFF) for e in entries]
+    streams["vin"] = [Beat((e >> 32) & 1, 0, e & 0xFFFFFFFF, (e >> 33) & 3) for e in entries]
     vout = [VoutEntry((e >> 33) & 1, (e >> 32) & 1, e & 0xFFFFFFFF)
             for e in read_hex(os.path.join(folder, "vout.hex"))]
     words = read_hex(os.path.join(folder, "config.hex"))
     configs = [Config.from_registers(*words[i:i + 5]) for i in range(0, len(words), 5)]
-    status = tuple(read_hex(os.path.join(folder, "status.hex")))
+    status = tuple(read_hex(os.path.join(folder, "status.hex")) + read_hex(os.path.join(folder, "discard.hex")))
 
     # check the counts against the files
     actual = [len(streams[name]) for name in STREAMS] + [len(vout), len(words), len(configs)]
     if actual != counts:
         raise ValueError(f"{folder}: counts.hex {counts} does not match the files {actual}")
-    if len(words) % 5 or len(status) != 3:
-        raise ValueError(f"{folder}: config.hex or status.hex has the wrong length")
+    if len(words) % 5 or len(status) != len(STATUS_REGISTERS):
+        raise ValueError(f"{folder}: config.hex, status.hex or discard.hex has the wrong length")
     return CaseFiles(streams, configs, vout, status, counts[7])
 
 
@@ -530,7 +598,8 @@ def main():
 
     if arguments.dump:
         for period in result.periods:
-            print(f"period {period.index}: {period.config} parities {period.parities} bases {period.bases}"
+            print(f"period {period.index} number {period.number}: {period.config} parities {period.parities}"
+                  f" bases {period.bases}"
                   f"{' parity error' if period.parity_error else ''}")
             for block in period.blocks:
                 print(describe_block(period, block))

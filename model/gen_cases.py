@@ -15,7 +15,8 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from calw_model import (  # noqa: E402
     BUILD_CROSS_VECTORS,
-    Beat, CalwModel, Config, DEFAULT_REGISTERS, LINE_STREAMS, STREAMS, STREAM_LABELS, vector_halfword,
+    Beat, CalwModel, Config, DEFAULT_REGISTERS, LINE_STREAMS, PERIOD_NUMBERS, STATUS_REGISTERS, STREAMS,
+    STREAM_LABELS, vector_halfword,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -83,6 +84,9 @@ class CaseSpec:
     leading: dict = field(default_factory=dict)
     wrong_parity: set = field(default_factory=set)
     flat_periods: set = field(default_factory=set)
+    first_number: int = 0
+    discarded: set = field(default_factory=set)
+    tail: dict = field(default_factory=dict)
 
 
 CASES = [
@@ -166,6 +170,31 @@ CASES = [
         seed=606,
         registers=[registers(8, 3)] * 3,
         wrong_parity={("n1", 1)},
+    ),
+    CaseSpec(
+        "slip_n2",
+        "The streams as they arrive after a core reset that came when the n-2 writer had already accepted "
+        "the start of field of period number 3 and the other writers had not. Stream n-2 first sends the "
+        "last 48 beats of that field, which are extra beats, and then period 0. The other four streams "
+        "send a whole field of period 3, which is discarded, and then period 0. Three field periods on 8 "
+        "words by 3 block rows follow.",
+        seed=808,
+        registers=[registers(8, 3)] * 3,
+        discarded={"n", "n1", "n3", "vin"},
+        tail={"n2": 48},
+    ),
+    CaseSpec(
+        "slip_vin",
+        "The streams as they arrive after a core reset that came when the vin writer had already accepted "
+        "the start of field of period number 1 and the line writers had not. vin first sends the last 6 "
+        "beats of that field, which are extra beats, and then period 2. The four line streams send a whole "
+        "field of period 1, which is discarded, and then period 2. Three field periods on 8 words by 3 "
+        "block rows follow.",
+        seed=909,
+        registers=[registers(8, 3)] * 3,
+        first_number=2,
+        discarded={"n", "n1", "n2", "n3"},
+        tail={"vin": 6},
     ),
 ]
 
@@ -254,7 +283,7 @@ class Scene:
 
 # Streams
 
-def field_beats(samples, parity, rng):
+def field_beats(samples, parity, number, rng, filler):
     lines, width = samples.shape
     words = width // 8
     data = np.ascontiguousarray(samples).tobytes()
@@ -263,16 +292,17 @@ def field_beats(samples, parity, rng):
         word = int.from_bytes(data[8 * index:8 * index + 8], "little")
         first = index == 0
         bottom = parity if first else rng.getrandbits(1)
-        beats.append(Beat(int(first), bottom, word))
+        period = number if first else filler.getrandbits(2)
+        beats.append(Beat(int(first), bottom, word, period))
     return beats
 
 
-def junk_line_beats(rng, count):
-    return [Beat(0, rng.getrandbits(1), rng.getrandbits(64)) for _ in range(count)]
+def junk_line_beats(rng, count, filler):
+    return [Beat(0, rng.getrandbits(1), rng.getrandbits(64), filler.getrandbits(2)) for _ in range(count)]
 
 
-def junk_vin_beats(rng, count):
-    return [Beat(0, 0, rng.getrandbits(32)) for _ in range(count)]
+def junk_vin_beats(rng, count, filler):
+    return [Beat(0, 0, rng.getrandbits(32), filler.getrandbits(2)) for _ in range(count)]
 
 
 def vin_field(rng, scene, config, previous, wild, temporal_rows=0):
@@ -303,7 +333,7 @@ def vin_field(rng, scene, config, previous, wild, temporal_rows=0):
     return grid
 
 
-def vin_beats(rng, grid, config):
+def vin_beats(rng, grid, config, number, filler):
     beats = []
     for row in grid:
         for k in range((config.words + 1) // 2):
@@ -312,7 +342,8 @@ def vin_beats(rng, grid, config):
                 high = vector_halfword(row[2 * k + 1])
             else:
                 high = rng.getrandbits(16)
-            beats.append(Beat(int(not beats), 0, low | (high << 16)))
+            period = filler.getrandbits(2) if beats else number
+            beats.append(Beat(int(not beats), 0, low | (high << 16), period))
     return beats
 
 
@@ -320,6 +351,10 @@ def vin_beats(rng, grid, config):
 
 def field_parity(spec, t):
     return (t + spec.first_parity) % 2
+
+
+def period_number(spec, k):
+    return (spec.first_number + k) % PERIOD_NUMBERS
 
 
 def build_case(spec, cross_vectors):
@@ -336,9 +371,32 @@ def build_case(spec, cross_vectors):
     def scene_of(k):
         return flat if k in spec.flat_periods else scene
 
+    # Draw the period numbers of beats without start of field from a generator of their own, so that the
+    # scene and every other beat do not depend on them.
+    filler = random.Random(f"{spec.name} period numbers")
+
     streams = {name: [] for name in STREAMS}
     for name, count in spec.leading.items():
-        streams[name] += junk_vin_beats(rng, count) if name == "vin" else junk_line_beats(rng, count)
+        if name == "vin":
+            streams[name] += junk_vin_beats(rng, count, filler)
+        else:
+            streams[name] += junk_line_beats(rng, count, filler)
+
+    # send the field before period 0 whole, to be discarded, or its tail alone
+    for name in STREAMS:
+        if name not in spec.discarded and name not in spec.tail:
+            continue
+        config = configs[0]
+        number = period_number(spec, -1)
+        if name == "vin":
+            beats = vin_beats(rng, vin_field(rng, scene, config, None, spec.wild_vin), config, number, filler)
+        else:
+            t = 2 - LAG[name]
+            parity = field_parity(spec, t)
+            beats = field_beats(scene.field(t, parity, config.words, config.lines), parity, number, rng, filler)
+        if name in spec.tail:
+            beats = beats[-spec.tail[name]:]
+        streams[name] += beats
 
     # stream field k+3-lag on each line stream
     for k, config in enumerate(configs):
@@ -346,11 +404,12 @@ def build_case(spec, cross_vectors):
             t = k + 3 - LAG[name]
             parity = field_parity(spec, t)
             delivered = parity ^ 1 if (name, k) in spec.wrong_parity else parity
-            beats = field_beats(scene_of(k).field(t, parity, config.words, config.lines), delivered, rng)
+            beats = field_beats(scene_of(k).field(t, parity, config.words, config.lines), delivered,
+                                period_number(spec, k), rng, filler)
             if (name, k) in spec.short:
                 beats = beats[:spec.short[(name, k)]]
             if (name, k) in spec.long:
-                beats += junk_line_beats(rng, spec.long[(name, k)])
+                beats += junk_line_beats(rng, spec.long[(name, k)], filler)
             streams[name] += beats
 
     # build vin period by period, since it repeats the model's previous vectors where the geometry allows
@@ -358,7 +417,7 @@ def build_case(spec, cross_vectors):
     previous = None
     for k, config in enumerate(configs):
         grid = vin_field(rng, scene_of(k), config, previous, spec.wild_vin, spec.temporal_rows)
-        streams["vin"] += vin_beats(rng, grid, config)
+        streams["vin"] += vin_beats(rng, grid, config, period_number(spec, k), filler)
         previous = None
         if k + 1 < periods and configs[k + 1].words == config.words and configs[k + 1].rows == config.rows:
             partial = model.run(streams, configs)
@@ -408,13 +467,15 @@ def write_case(spec, streams, configs, result, cross_vectors):
 
     for name in LINE_STREAMS:
         write_lines(os.path.join(folder, f"{name}.hex"),
-                    ((b.sof << 65) | (b.bottom << 64) | b.data for b in streams[name]), 17)
-    write_lines(os.path.join(folder, "vin.hex"), ((b.sof << 32) | b.data for b in streams["vin"]), 9)
+                    ((b.period << 66) | (b.sof << 65) | (b.bottom << 64) | b.data for b in streams[name]), 17)
+    write_lines(os.path.join(folder, "vin.hex"),
+                ((b.period << 33) | (b.sof << 32) | b.data for b in streams["vin"]), 9)
     write_lines(os.path.join(folder, "vout.hex"),
                 ((e.check << 33) | (e.sof << 32) | e.data for e in result.vout), 9)
     config_words = [word for config in configs for word in config.registers()]
     write_lines(os.path.join(folder, "config.hex"), config_words, 8)
-    write_lines(os.path.join(folder, "status.hex"), result.status, 8)
+    write_lines(os.path.join(folder, "status.hex"), result.status[:3], 8)
+    write_lines(os.path.join(folder, "discard.hex"), result.status[3:], 8)
     counts = [len(streams[name]) for name in STREAMS] + [len(result.vout), len(config_words), len(configs)]
     write_lines(os.path.join(folder, "counts.hex"), counts, 8)
 
@@ -426,6 +487,12 @@ def write_case(spec, streams, configs, result, cross_vectors):
         notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} has {extra} extra beats")
     for name, k in spec.wrong_parity:
         notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} parity wrong")
+    ahead = [STREAM_LABELS[name] for name in STREAMS if name in spec.tail]
+    if ahead:
+        notes.setdefault(0, []).append("first field after discards on "
+                                       + ", ".join(STREAM_LABELS[name] for name in STREAMS
+                                                   if name in spec.discarded)
+                                       + "; " + ", ".join(ahead) + " ahead")
     unpredicted = sum(1 for entry in result.vout if not entry.check)
     lines = [
         f"Calw-ME test case {spec.name}",
@@ -437,19 +504,19 @@ def write_case(spec, streams, configs, result, cross_vectors):
         "",
         spec.summary,
         "",
-        "Period  W    R    Parity of n  Vectors  Notes",
+        "Period  Number  W    R    Parity of n  Vectors  Notes",
     ]
     for period in result.periods:
         config = period.config
         note = "; ".join(notes.get(period.index, []))
-        lines.append(f"{period.index:<7} {config.words:<4} {config.rows:<4} {period.parities[0]:<12} "
-                     f"{len(period.blocks):<8} {note}".rstrip())
+        lines.append(f"{period.index:<7} {period.number:<7} {config.words:<4} {config.rows:<4} "
+                     f"{period.parities[0]:<12} {len(period.blocks):<8} {note}".rstrip())
     lines += [
         "",
         "Beats: " + ", ".join(f"{STREAM_LABELS[name]} {len(streams[name])}" for name in STREAMS),
         f"Vectors: {len(result.vout)}, of which {unpredicted} are not predicted (check = 0)",
         "Status: " + ", ".join(f"{register} 0x{value:08x}" for register, value
-                               in zip(("STATUS_EARLY", "STATUS_EXTRA", "STATUS_VIN"), result.status)),
+                               in zip(STATUS_REGISTERS, result.status)),
         "",
     ]
     with open(os.path.join(folder, "README.txt"), "w") as handle:

@@ -8,12 +8,13 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from calw_model import (  # noqa: E402
-    Beat, CalwModel, Config, DEFAULT_REGISTERS, Picture, clamp_vector, cross_sad,
+    Beat, CalwModel, Config, DEFAULT_REGISTERS, Picture, align_fields, clamp_vector, cross_sad,
     estimate_block, estimate_field, interpolate, lfsr_next, load_case, match_sad, raw_candidates,
 )
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity")
+CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity", "slip_n2", "slip_vin")
+STREAM_NAMES = ("n", "n1", "n2", "n3", "vin")
 
 
 def flat_picture(lines, words, value):
@@ -24,17 +25,17 @@ def random_picture(rng, lines, words):
     return Picture([[rng.randrange(256) for _ in range(8 * words)] for _ in range(lines)])
 
 
-def constant_field_beats(lines, words, parity, value):
+def constant_field_beats(lines, words, parity, value, number=0):
     beats = []
     for y in range(lines):
         for w in range(words):
             word = ((value + y) & 0xFF) * 0x0101010101010101
-            beats.append(Beat(int(not beats), parity, word))
+            beats.append(Beat(int(not beats), parity, word, number if not beats else 3 - number))
     return beats
 
 
-def zero_vin_beats(rows, words):
-    return [Beat(int(i == 0), 0, 0) for i in range(rows * ((words + 1) // 2))]
+def zero_vin_beats(rows, words, number=0):
+    return [Beat(int(i == 0), 0, 0, number) for i in range(rows * ((words + 1) // 2))]
 
 
 class RegisterDecode(unittest.TestCase):
@@ -174,17 +175,18 @@ class Output(unittest.TestCase):
 
 
 class Streams(unittest.TestCase):
-    def run_case(self, words, rows, periods, edit, predict_stale=False):
+    def run_case(self, words, rows, periods, edit, predict_stale=False, first_number=0, started=None):
         config = Config.from_registers(words | (rows << 8), *DEFAULT_REGISTERS[1:])
-        streams = {name: [] for name in ("n", "n1", "n2", "n3", "vin")}
+        streams = {name: [] for name in STREAM_NAMES}
         for k in range(periods):
+            number = (first_number + k) % 4
             for lag, name in enumerate(("n", "n1", "n2", "n3")):
                 parity = (k + lag) % 2
-                streams[name].append(constant_field_beats(4 * rows, words, parity, 16 * k + lag))
-            streams["vin"].append(zero_vin_beats(rows, words))
+                streams[name].append(constant_field_beats(4 * rows, words, parity, 16 * k + lag, number))
+            streams["vin"].append(zero_vin_beats(rows, words, number))
         edit(streams)
         flat = {name: [beat for field in fields for beat in field] for name, fields in streams.items()}
-        return CalwModel(predict_stale=predict_stale).run(flat, [config] * periods)
+        return CalwModel(predict_stale=predict_stale).run(flat, [config] * (started or periods))
 
     def test_unknown_ring_content(self):
         def edit(streams):
@@ -196,7 +198,7 @@ class Streams(unittest.TestCase):
             result = self.run_case(1, 1, 3, edit, predict_stale)
             self.assertEqual([entry.check for entry in result.vout], [1, 0, 1])
             self.assertEqual([entry.sof for entry in result.vout], [1, 1, 1])
-            self.assertEqual(result.status, (0x00010000, 0x00000203, 0x03000000))
+            self.assertEqual(result.status, (0x00010000, 0x00000203, 0x03000000, 0, 0))
             self.assertEqual([period.bases["n2"] for period in result.periods], [0, 4, 8])
 
     def test_stale_ring_content(self):
@@ -228,6 +230,69 @@ class Streams(unittest.TestCase):
         result = self.run_case(1, 1, 2, edit)
         self.assertEqual([period.parity_error for period in result.periods], [False, True])
         self.assertEqual(result.status[2], 0x02010000)
+
+
+    def test_slip_discards_one_field(self):
+        normal = self.run_case(2, 2, 4, lambda streams: None, first_number=3)
+        after_first = len(normal.vout) // 4
+
+        # n-2 sends only the tail of period 0, as after a core reset that came once it had taken that start
+        def n2_ahead(streams):
+            streams["n2"][0] = streams["n2"][0][5:]
+
+        slipped = self.run_case(2, 2, 4, n2_ahead, first_number=3, started=3)
+        self.assertEqual(slipped.vout, normal.vout[after_first:])
+        self.assertEqual([period.number for period in slipped.periods], [0, 1, 2])
+        self.assertEqual(slipped.status, (0, 0x000B0000, 0x03000000, 0x01000101, 0x00000001))
+        self.assertEqual([period.bases["n"] for period in slipped.periods], [0, 8, 16])
+
+        # vin alone ahead: every line stream discards
+        def vin_ahead(streams):
+            streams["vin"][0] = streams["vin"][0][1:]
+
+        slipped = self.run_case(2, 2, 4, vin_ahead, first_number=3, started=3)
+        self.assertEqual(slipped.vout, normal.vout[after_first:])
+        self.assertEqual(slipped.status, (0, 0, 0x03000100, 0x01010101, 0))
+
+    def test_discarded_field_leaves_slots_unknown(self):
+        # n-1 starts one period late and its next field ends after two lines, so lines 2 and 3 are read
+        # from slots that the discarded field may have written
+        def n1_behind(streams):
+            late = [beat._replace(period=(beat.period - 1) % 4) if beat.sof else beat for beat in streams["n1"][0]]
+            streams["n1"][1] = streams["n1"][1][:2 * 2]
+            streams["n1"].insert(0, late)
+
+        result = self.run_case(2, 1, 3, n1_behind)
+        self.assertEqual(result.status[3], 0x00000100)
+        self.assertEqual(result.status[0], 0x00000100)
+        writer = result.writers["n1"]
+        self.assertTrue(writer.fields[0].discarded)
+        self.assertEqual([field.base for field in writer.fields], [0, 0, 4, 8])
+        picture = writer.picture(2, predict_stale=True)
+        self.assertEqual(picture.taint[1], None)
+        self.assertEqual(picture.taint[2], [True] * 16)
+
+
+class Alignment(unittest.TestCase):
+    @staticmethod
+    def plan(numbers):
+        starts, owners = align_fields({name: [number] + [(number + k) % 4 for k in range(1, 4)]
+                                       for name, number in zip(STREAM_NAMES, numbers)})
+        return starts[0], [sum(discarded for _, discarded in owners[name]) for name in STREAM_NAMES]
+
+    def test_level_numbers_start_at_once(self):
+        self.assertEqual(self.plan((2, 2, 2, 2, 2)), ({name: 0 for name in STREAM_NAMES}, [0] * 5))
+
+    def test_most_advanced_wins_across_the_wrap(self):
+        start, discards = self.plan((3, 3, 0, 3, 3))
+        self.assertEqual(discards, [1, 1, 0, 1, 1])
+        self.assertEqual(start, {"n": 1, "n1": 1, "n2": 0, "n3": 1, "vin": 1})
+        self.assertEqual(self.plan((0, 0, 0, 0, 3))[1], [0, 0, 0, 0, 1])
+
+    def test_difference_of_two_counts_as_ahead_of_n(self):
+        # vin two behind or two ahead cannot be told apart, so the other four catch up with it
+        self.assertEqual(self.plan((1, 1, 1, 1, 3))[1], [2, 2, 2, 2, 0])
+        self.assertEqual(self.plan((1, 2, 3, 2, 1))[1], [2, 1, 0, 1, 2])
 
 
 class CaseFiles(unittest.TestCase):
