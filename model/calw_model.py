@@ -12,7 +12,7 @@ STREAMS = LINE_STREAMS + ("vin",)
 STREAM_LABELS = {"n": "n", "n1": "n-1", "n2": "n-2", "n3": "n-3", "vin": "vin"}
 RING_LINES = {"n": 8, "n1": 16, "n2": 16, "n3": 16, "vin": 4}
 
-PERIOD_NUMBERS = 4
+PERIOD_NUMBERS = 8
 
 MAX_WORDS = 120
 MAX_ROWS = 135
@@ -416,8 +416,8 @@ def estimate_field(config, pictures, parities, temporal, cross_vectors=BUILD_CRO
 # Period alignment
 
 def period_rank(number, reference):
-    # rank against stream n: 0 one behind, 1 level, 2 one ahead, 3 two ahead
-    return (number - reference + 1) % PERIOD_NUMBERS
+    # rank against stream n: 0 to 2 behind, 3 level, 4 to 7 ahead, with a difference of 4 counted as ahead
+    return (number - reference + 3) % PERIOD_NUMBERS
 
 
 def align_fields(numbers):
@@ -550,9 +550,9 @@ def load_case(folder):
     streams = {}
     for position, name in enumerate(LINE_STREAMS):
         entries = read_hex(os.path.join(folder, f"{name}.hex"))
-        streams[name] = [Beat((e >> 65) & 1, (e >> 64) & 1, e & ((1 << 64) - 1), (e >> 66) & 3) for e in entries]
+        streams[name] = [Beat((e >> 65) & 1, (e >> 64) & 1, e & ((1 << 64) - 1), (e >> 66) & 7) for e in entries]
     entries = read_hex(os.path.join(folder, "vin.hex"))
-    streams["vin"] = [Beat((e >> 32) & 1, 0, e & 0xFFFFFFFF, (e >> 33) & 3) for e in entries]
+    streams["vin"] = [Beat((e >> 32) & 1, 0, e & 0xFFFFFFFF, (e >> 33) & 7) for e in entries]
     vout = [VoutEntry((e >> 33) & 1, (e >> 32) & 1, e & 0xFFFFFFFF)
             for e in read_hex(os.path.join(folder, "vout.hex"))]
     words = read_hex(os.path.join(folder, "config.hex"))

@@ -85,7 +85,7 @@ class CaseSpec:
     wrong_parity: set = field(default_factory=set)
     flat_periods: set = field(default_factory=set)
     first_number: int = 0
-    discarded: set = field(default_factory=set)
+    discarded: dict = field(default_factory=dict)
     tail: dict = field(default_factory=dict)
 
 
@@ -174,13 +174,13 @@ CASES = [
     CaseSpec(
         "slip_n2",
         "The streams as they arrive after a core reset that came when the n-2 writer had already accepted "
-        "the start of field of period number 3 and the other writers had not. Stream n-2 first sends the "
+        "the start of field of period number 7 and the other writers had not. Stream n-2 first sends the "
         "last 48 beats of that field, which are extra beats, and then period 0. The other four streams "
-        "send a whole field of period 3, which is discarded, and then period 0. Three field periods on 8 "
+        "send a whole field of period 7, which is discarded, and then period 0. Three field periods on 8 "
         "words by 3 block rows follow.",
         seed=808,
         registers=[registers(8, 3)] * 3,
-        discarded={"n", "n1", "n3", "vin"},
+        discarded={"n": 1, "n1": 1, "n3": 1, "vin": 1},
         tail={"n2": 48},
     ),
     CaseSpec(
@@ -193,8 +193,21 @@ CASES = [
         seed=909,
         registers=[registers(8, 3)] * 3,
         first_number=2,
-        discarded={"n", "n1", "n2", "n3"},
+        discarded={"n": 1, "n1": 1, "n2": 1, "n3": 1},
         tail={"vin": 6},
+    ),
+    CaseSpec(
+        "slip_two",
+        "The streams as they arrive after a core reset that came when stream n was two periods ahead. Field "
+        "n of period number 6 had ended early, and the start of field of period 7 with one more beat was "
+        "held in the skid buffer, because the writer still had period 6 waiting. The reset cleared both, "
+        "so stream n first sends the last 94 beats of period 7, which are extra beats, and then period 0. "
+        "The other four streams send whole fields of periods 6 and 7, which are both discarded, and then "
+        "period 0. Three field periods on 8 words by 3 block rows follow.",
+        seed=1010,
+        registers=[registers(8, 3)] * 3,
+        discarded={"n1": 2, "n2": 2, "n3": 2, "vin": 2},
+        tail={"n": 94},
     ),
 ]
 
@@ -292,17 +305,17 @@ def field_beats(samples, parity, number, rng, filler):
         word = int.from_bytes(data[8 * index:8 * index + 8], "little")
         first = index == 0
         bottom = parity if first else rng.getrandbits(1)
-        period = number if first else filler.getrandbits(2)
+        period = number if first else filler.getrandbits(3)
         beats.append(Beat(int(first), bottom, word, period))
     return beats
 
 
 def junk_line_beats(rng, count, filler):
-    return [Beat(0, rng.getrandbits(1), rng.getrandbits(64), filler.getrandbits(2)) for _ in range(count)]
+    return [Beat(0, rng.getrandbits(1), rng.getrandbits(64), filler.getrandbits(3)) for _ in range(count)]
 
 
 def junk_vin_beats(rng, count, filler):
-    return [Beat(0, 0, rng.getrandbits(32), filler.getrandbits(2)) for _ in range(count)]
+    return [Beat(0, 0, rng.getrandbits(32), filler.getrandbits(3)) for _ in range(count)]
 
 
 def vin_field(rng, scene, config, previous, wild, temporal_rows=0):
@@ -342,7 +355,7 @@ def vin_beats(rng, grid, config, number, filler):
                 high = vector_halfword(row[2 * k + 1])
             else:
                 high = rng.getrandbits(16)
-            period = filler.getrandbits(2) if beats else number
+            period = filler.getrandbits(3) if beats else number
             beats.append(Beat(int(not beats), 0, low | (high << 16), period))
     return beats
 
@@ -382,21 +395,21 @@ def build_case(spec, cross_vectors):
         else:
             streams[name] += junk_line_beats(rng, count, filler)
 
-    # send the field before period 0 whole, to be discarded, or its tail alone
+    # send the fields before period 0 whole, to be discarded, or the last one's tail alone
     for name in STREAMS:
-        if name not in spec.discarded and name not in spec.tail:
-            continue
         config = configs[0]
-        number = period_number(spec, -1)
-        if name == "vin":
-            beats = vin_beats(rng, vin_field(rng, scene, config, None, spec.wild_vin), config, number, filler)
-        else:
-            t = 2 - LAG[name]
-            parity = field_parity(spec, t)
-            beats = field_beats(scene.field(t, parity, config.words, config.lines), parity, number, rng, filler)
-        if name in spec.tail:
-            beats = beats[-spec.tail[name]:]
-        streams[name] += beats
+        for k in range(-max(spec.discarded.get(name, 0), int(name in spec.tail)), 0):
+            number = period_number(spec, k)
+            if name == "vin":
+                beats = vin_beats(rng, vin_field(rng, scene, config, None, spec.wild_vin), config, number, filler)
+            else:
+                t = k + 3 - LAG[name]
+                parity = field_parity(spec, t)
+                beats = field_beats(scene.field(t, parity, config.words, config.lines), parity, number, rng,
+                                    filler)
+            if name in spec.tail and k == -1:
+                beats = beats[-spec.tail[name]:]
+            streams[name] += beats
 
     # stream field k+3-lag on each line stream
     for k, config in enumerate(configs):
@@ -467,7 +480,7 @@ def write_case(spec, streams, configs, result, cross_vectors):
 
     for name in LINE_STREAMS:
         write_lines(os.path.join(folder, f"{name}.hex"),
-                    ((b.period << 66) | (b.sof << 65) | (b.bottom << 64) | b.data for b in streams[name]), 17)
+                    ((b.period << 66) | (b.sof << 65) | (b.bottom << 64) | b.data for b in streams[name]), 18)
     write_lines(os.path.join(folder, "vin.hex"),
                 ((b.period << 33) | (b.sof << 32) | b.data for b in streams["vin"]), 9)
     write_lines(os.path.join(folder, "vout.hex"),
@@ -489,10 +502,9 @@ def write_case(spec, streams, configs, result, cross_vectors):
         notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} parity wrong")
     ahead = [STREAM_LABELS[name] for name in STREAMS if name in spec.tail]
     if ahead:
-        notes.setdefault(0, []).append("first field after discards on "
-                                       + ", ".join(STREAM_LABELS[name] for name in STREAMS
-                                                   if name in spec.discarded)
-                                       + "; " + ", ".join(ahead) + " ahead")
+        discards = ", ".join(f"{spec.discarded[name]} on {STREAM_LABELS[name]}" for name in STREAMS
+                             if name in spec.discarded)
+        notes.setdefault(0, []).append(f"first field after discards ({discards}); {', '.join(ahead)} ahead")
     unpredicted = sum(1 for entry in result.vout if not entry.check)
     lines = [
         f"Calw-ME test case {spec.name}",

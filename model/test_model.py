@@ -13,7 +13,8 @@ from calw_model import (  # noqa: E402
 )
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity", "slip_n2", "slip_vin")
+CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity", "slip_n2", "slip_vin",
+              "slip_two")
 STREAM_NAMES = ("n", "n1", "n2", "n3", "vin")
 
 
@@ -30,7 +31,7 @@ def constant_field_beats(lines, words, parity, value, number=0):
     for y in range(lines):
         for w in range(words):
             word = ((value + y) & 0xFF) * 0x0101010101010101
-            beats.append(Beat(int(not beats), parity, word, number if not beats else 3 - number))
+            beats.append(Beat(int(not beats), parity, word, number if not beats else 7 - number))
     return beats
 
 
@@ -179,7 +180,7 @@ class Streams(unittest.TestCase):
         config = Config.from_registers(words | (rows << 8), *DEFAULT_REGISTERS[1:])
         streams = {name: [] for name in STREAM_NAMES}
         for k in range(periods):
-            number = (first_number + k) % 4
+            number = (first_number + k) % 8
             for lag, name in enumerate(("n", "n1", "n2", "n3")):
                 parity = (k + lag) % 2
                 streams[name].append(constant_field_beats(4 * rows, words, parity, 16 * k + lag, number))
@@ -233,14 +234,14 @@ class Streams(unittest.TestCase):
 
 
     def test_slip_discards_one_field(self):
-        normal = self.run_case(2, 2, 4, lambda streams: None, first_number=3)
+        normal = self.run_case(2, 2, 4, lambda streams: None, first_number=7)
         after_first = len(normal.vout) // 4
 
         # n-2 sends only the tail of period 0, as after a core reset that came once it had taken that start
         def n2_ahead(streams):
             streams["n2"][0] = streams["n2"][0][5:]
 
-        slipped = self.run_case(2, 2, 4, n2_ahead, first_number=3, started=3)
+        slipped = self.run_case(2, 2, 4, n2_ahead, first_number=7, started=3)
         self.assertEqual(slipped.vout, normal.vout[after_first:])
         self.assertEqual([period.number for period in slipped.periods], [0, 1, 2])
         self.assertEqual(slipped.status, (0, 0x000B0000, 0x03000000, 0x01000101, 0x00000001))
@@ -250,15 +251,30 @@ class Streams(unittest.TestCase):
         def vin_ahead(streams):
             streams["vin"][0] = streams["vin"][0][1:]
 
-        slipped = self.run_case(2, 2, 4, vin_ahead, first_number=3, started=3)
+        slipped = self.run_case(2, 2, 4, vin_ahead, first_number=7, started=3)
         self.assertEqual(slipped.vout, normal.vout[after_first:])
         self.assertEqual(slipped.status, (0, 0, 0x03000100, 0x01010101, 0))
+
+    def test_slip_of_two_periods(self):
+        normal = self.run_case(2, 2, 5, lambda streams: None, first_number=6)
+        after_second = 2 * len(normal.vout) // 5
+
+        # n lost a start of field and one beat in its skid buffer, and so sends the tail of period 1
+        def n_two_ahead(streams):
+            streams["n"][1] = streams["n"][1][2:]
+            del streams["n"][0]
+
+        slipped = self.run_case(2, 2, 5, n_two_ahead, first_number=6, started=3)
+        self.assertEqual(slipped.vout, normal.vout[after_second:])
+        self.assertEqual([period.number for period in slipped.periods], [0, 1, 2])
+        self.assertEqual(slipped.status, (0, 0x0000000E, 0x03000000, 0x02020200, 0x00000002))
+        self.assertEqual([period.bases["n1"] for period in slipped.periods], [0, 8, 16])
 
     def test_discarded_field_leaves_slots_unknown(self):
         # n-1 starts one period late and its next field ends after two lines, so lines 2 and 3 are read
         # from slots that the discarded field may have written
         def n1_behind(streams):
-            late = [beat._replace(period=(beat.period - 1) % 4) if beat.sof else beat for beat in streams["n1"][0]]
+            late = [beat._replace(period=(beat.period - 1) % 8) if beat.sof else beat for beat in streams["n1"][0]]
             streams["n1"][1] = streams["n1"][1][:2 * 2]
             streams["n1"].insert(0, late)
 
@@ -276,7 +292,7 @@ class Streams(unittest.TestCase):
 class Alignment(unittest.TestCase):
     @staticmethod
     def plan(numbers):
-        starts, owners = align_fields({name: [number] + [(number + k) % 4 for k in range(1, 4)]
+        starts, owners = align_fields({name: [(number + k) % 8 for k in range(6)]
                                        for name, number in zip(STREAM_NAMES, numbers)})
         return starts[0], [sum(discarded for _, discarded in owners[name]) for name in STREAM_NAMES]
 
@@ -284,15 +300,23 @@ class Alignment(unittest.TestCase):
         self.assertEqual(self.plan((2, 2, 2, 2, 2)), ({name: 0 for name in STREAM_NAMES}, [0] * 5))
 
     def test_most_advanced_wins_across_the_wrap(self):
-        start, discards = self.plan((3, 3, 0, 3, 3))
+        start, discards = self.plan((7, 7, 0, 7, 7))
         self.assertEqual(discards, [1, 1, 0, 1, 1])
         self.assertEqual(start, {"n": 1, "n1": 1, "n2": 0, "n3": 1, "vin": 1})
-        self.assertEqual(self.plan((0, 0, 0, 0, 3))[1], [0, 0, 0, 0, 1])
+        self.assertEqual(self.plan((0, 0, 0, 0, 7))[1], [0, 0, 0, 0, 1])
 
-    def test_difference_of_two_counts_as_ahead_of_n(self):
-        # vin two behind or two ahead cannot be told apart, so the other four catch up with it
+    def test_two_periods_apart(self):
+        # vin two ahead of n, or two behind, is told apart
         self.assertEqual(self.plan((1, 1, 1, 1, 3))[1], [2, 2, 2, 2, 0])
+        self.assertEqual(self.plan((1, 1, 1, 1, 7))[1], [0, 0, 0, 0, 2])
         self.assertEqual(self.plan((1, 2, 3, 2, 1))[1], [2, 1, 0, 1, 2])
+
+        # n two ahead across the wrap, after a reset cleared a start of field held in its skid buffer
+        self.assertEqual(self.plan((0, 6, 6, 6, 6))[1], [0, 2, 2, 2, 2])
+
+    def test_difference_of_four_counts_as_ahead(self):
+        self.assertEqual(self.plan((0, 0, 0, 0, 4))[1], [4, 4, 4, 4, 0])
+        self.assertEqual(self.plan((4, 0, 0, 0, 0))[1], [4, 0, 0, 0, 0])
 
 
 class CaseFiles(unittest.TestCase):
