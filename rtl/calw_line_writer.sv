@@ -14,6 +14,7 @@ module calw_line_writer #(
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_sof,
   input  logic             in_bottom,
+  input  logic [2:0]       in_period,
 
   input  logic [6:0]       words,
   input  logic [7:0]       rows,
@@ -23,6 +24,8 @@ module calw_line_writer #(
   output logic             pending,
   output logic [11:0]      base,
   output logic             parity,
+  output logic [2:0]       period,
+  input  logic             discard,
   output logic [11:0]      wr_ptr,
 
   output logic             wr_valid,
@@ -32,7 +35,8 @@ module calw_line_writer #(
   input  logic             wr_ready,
 
   output logic [7:0]       early_count,
-  output logic [7:0]       extra_count
+  output logic [7:0]       extra_count,
+  output logic [7:0]       discard_count
 );
 
   localparam logic [11:0] RING = 12'(2 ** RING_LOG2);
@@ -40,6 +44,7 @@ module calw_line_writer #(
   logic [1:0][WIDTH-1:0] entry_data;
   logic [1:0]            entry_sof;
   logic [1:0]            entry_bottom;
+  logic [1:0][2:0]       entry_period;
   logic                  push_index;
   logic                  pop_index;
   logic [1:0]            count;
@@ -50,6 +55,7 @@ module calw_line_writer #(
   logic                  head_valid;
   logic                  head_sof;
   logic                  sof_taken;
+  logic                  discarding;
   logic                  field_done;
   logic                  drop;
   logic                  space;
@@ -68,6 +74,7 @@ module calw_line_writer #(
       entry_data[push_index]   <= in_data;
       entry_sof[push_index]    <= in_sof;
       entry_bottom[push_index] <= in_bottom;
+      entry_period[push_index] <= in_period;
     end
   end
 
@@ -118,19 +125,23 @@ module calw_line_writer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_taken       <= 1'b0;
+      discarding      <= 1'b0;
       pending         <= 1'b0;
       parity          <= 1'b0;
+      period          <= 3'd0;
       base            <= 12'd0;
       field_end       <= 12'd0;
       wr_ptr          <= 12'd0;
       wr_word         <= 7'd0;
       last_word_index <= 7'd0;
     end else begin
-      pending <= sof_accept | (pending & ~field_start);
+      pending <= sof_accept | (pending & ~field_start & ~discard);
 
       if (sof_accept) begin
         sof_taken       <= 1'b1;
+        discarding      <= 1'b0;
         parity          <= entry_bottom[pop_index];
+        period          <= entry_period[pop_index];
         base            <= field_end;
         field_end       <= field_end + {2'b00, next_field_lines};
         wr_ptr          <= field_end;
@@ -148,20 +159,33 @@ module calw_line_writer #(
           wr_word <= wr_word + 7'd1;
         end
       end
+
+      // Roll back to the discarded field's base
+      // The writer may still write a line in the pulse cycle, so this comes last and wins.
+      if (discard) begin
+        discarding <= 1'b1;
+        field_end  <= base;
+        wr_ptr     <= base;
+        wr_word    <= 7'd0;
+      end
     end
   end
 
   // Error counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_count <= 8'd0;
-      extra_count <= 8'd0;
+      early_count   <= 8'd0;
+      extra_count   <= 8'd0;
+      discard_count <= 8'd0;
     end else begin
       if (sof_accept && !field_done && early_count != 8'hFF) begin
         early_count <= early_count + 8'd1;
       end
-      if (drop && extra_count != 8'hFF) begin
+      if (drop && !discarding && extra_count != 8'hFF) begin
         extra_count <= extra_count + 8'd1;
+      end
+      if (discard && discard_count != 8'hFF) begin
+        discard_count <= discard_count + 8'd1;
       end
     end
   end

@@ -15,29 +15,34 @@ module calw_me
   input  logic [63:0] line_n_data,
   input  logic        line_n_sof,
   input  logic        line_n_bottom,
+  input  logic [2:0]  line_n_period,
 
   input  logic        line_n1_valid,
   output logic        line_n1_ready,
   input  logic [63:0] line_n1_data,
   input  logic        line_n1_sof,
   input  logic        line_n1_bottom,
+  input  logic [2:0]  line_n1_period,
 
   input  logic        line_n2_valid,
   output logic        line_n2_ready,
   input  logic [63:0] line_n2_data,
   input  logic        line_n2_sof,
   input  logic        line_n2_bottom,
+  input  logic [2:0]  line_n2_period,
 
   input  logic        line_n3_valid,
   output logic        line_n3_ready,
   input  logic [63:0] line_n3_data,
   input  logic        line_n3_sof,
   input  logic        line_n3_bottom,
+  input  logic [2:0]  line_n3_period,
 
   input  logic        vin_valid,
   output logic        vin_ready,
   input  logic [31:0] vin_data,
   input  logic        vin_sof,
+  input  logic [2:0]  vin_period,
 
   output logic        vout_valid,
   input  logic        vout_ready,
@@ -133,6 +138,8 @@ module calw_me
   logic        n_pending;
   logic [11:0] n_base;
   logic        n_parity;
+  logic [2:0]  n_period;
+  logic        n_discard;
   logic [11:0] n_wr_ptr;
   logic [11:0] n_release;
 
@@ -140,6 +147,8 @@ module calw_me
   logic        n1_pending;
   logic [11:0] n1_base;
   logic        n1_parity;
+  logic [2:0]  n1_period;
+  logic        n1_discard;
   logic [11:0] n1_wr_ptr;
   logic [11:0] n1_release;
 
@@ -147,6 +156,8 @@ module calw_me
   logic        n2_pending;
   logic [11:0] n2_base;
   logic        n2_parity;
+  logic [2:0]  n2_period;
+  logic        n2_discard;
   logic [11:0] n2_wr_ptr;
   logic [11:0] n2_release;
 
@@ -154,12 +165,16 @@ module calw_me
   logic        n3_pending;
   logic [11:0] n3_base;
   logic        n3_parity;
+  logic [2:0]  n3_period;
+  logic        n3_discard;
   logic [11:0] n3_wr_ptr;
   logic [11:0] n3_release;
 
   logic        vin_sof_accept;
   logic        vin_pending;
   logic [11:0] vin_base;
+  logic [2:0]  vin_period_taken;
+  logic        vin_discard;
   logic [11:0] vin_wr_ptr;
   logic [11:0] vin_release;
 
@@ -222,121 +237,139 @@ module calw_me
   // Status counters
   logic [4:0][7:0] early_starts;
   logic [4:0][7:0] extra_beats;
+  logic [4:0][7:0] discards;
   logic [7:0]      parity_errors;
   logic [7:0]      fields;
 
   assign status.early_starts  = early_starts;
   assign status.extra_beats   = extra_beats;
+  assign status.discards      = discards;
   assign status.parity_errors = parity_errors;
   assign status.fields        = fields;
 
   // Line writers
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(3)) u_writer_n (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .enable      (configured),
-    .in_valid    (line_n_valid),
-    .in_ready    (line_n_ready),
-    .in_data     (line_n_data),
-    .in_sof      (line_n_sof),
-    .in_bottom   (line_n_bottom),
-    .words       (writer_words),
-    .rows        (writer_rows),
-    .sof_accept  (n_sof_accept),
-    .field_start (field_start),
-    .release_ptr (n_release),
-    .pending     (n_pending),
-    .base        (n_base),
-    .parity      (n_parity),
-    .wr_ptr      (n_wr_ptr),
-    .wr_valid    (n_wr_valid),
-    .wr_line     (n_wr_line),
-    .wr_word     (n_wr_word),
-    .wr_data     (n_wr_data),
-    .wr_ready    (n_wr_ready),
-    .early_count (early_starts[0]),
-    .extra_count (extra_beats[0])
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (configured),
+    .in_valid      (line_n_valid),
+    .in_ready      (line_n_ready),
+    .in_data       (line_n_data),
+    .in_sof        (line_n_sof),
+    .in_bottom     (line_n_bottom),
+    .in_period     (line_n_period),
+    .words         (writer_words),
+    .rows          (writer_rows),
+    .sof_accept    (n_sof_accept),
+    .field_start   (field_start),
+    .release_ptr   (n_release),
+    .pending       (n_pending),
+    .base          (n_base),
+    .parity        (n_parity),
+    .period        (n_period),
+    .discard       (n_discard),
+    .wr_ptr        (n_wr_ptr),
+    .wr_valid      (n_wr_valid),
+    .wr_line       (n_wr_line),
+    .wr_word       (n_wr_word),
+    .wr_data       (n_wr_data),
+    .wr_ready      (n_wr_ready),
+    .early_count   (early_starts[0]),
+    .extra_count   (extra_beats[0]),
+    .discard_count (discards[0])
   );
 
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n1 (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .enable      (configured),
-    .in_valid    (line_n1_valid),
-    .in_ready    (line_n1_ready),
-    .in_data     (line_n1_data),
-    .in_sof      (line_n1_sof),
-    .in_bottom   (line_n1_bottom),
-    .words       (writer_words),
-    .rows        (writer_rows),
-    .sof_accept  (n1_sof_accept),
-    .field_start (field_start),
-    .release_ptr (n1_release),
-    .pending     (n1_pending),
-    .base        (n1_base),
-    .parity      (n1_parity),
-    .wr_ptr      (n1_wr_ptr),
-    .wr_valid    (n1_wr_valid),
-    .wr_line     (n1_wr_line),
-    .wr_word     (n1_wr_word),
-    .wr_data     (n1_wr_data),
-    .wr_ready    (n1_wr_ready),
-    .early_count (early_starts[1]),
-    .extra_count (extra_beats[1])
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (configured),
+    .in_valid      (line_n1_valid),
+    .in_ready      (line_n1_ready),
+    .in_data       (line_n1_data),
+    .in_sof        (line_n1_sof),
+    .in_bottom     (line_n1_bottom),
+    .in_period     (line_n1_period),
+    .words         (writer_words),
+    .rows          (writer_rows),
+    .sof_accept    (n1_sof_accept),
+    .field_start   (field_start),
+    .release_ptr   (n1_release),
+    .pending       (n1_pending),
+    .base          (n1_base),
+    .parity        (n1_parity),
+    .period        (n1_period),
+    .discard       (n1_discard),
+    .wr_ptr        (n1_wr_ptr),
+    .wr_valid      (n1_wr_valid),
+    .wr_line       (n1_wr_line),
+    .wr_word       (n1_wr_word),
+    .wr_data       (n1_wr_data),
+    .wr_ready      (n1_wr_ready),
+    .early_count   (early_starts[1]),
+    .extra_count   (extra_beats[1]),
+    .discard_count (discards[1])
   );
 
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n2 (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .enable      (configured),
-    .in_valid    (line_n2_valid),
-    .in_ready    (line_n2_ready),
-    .in_data     (line_n2_data),
-    .in_sof      (line_n2_sof),
-    .in_bottom   (line_n2_bottom),
-    .words       (writer_words),
-    .rows        (writer_rows),
-    .sof_accept  (n2_sof_accept),
-    .field_start (field_start),
-    .release_ptr (n2_release),
-    .pending     (n2_pending),
-    .base        (n2_base),
-    .parity      (n2_parity),
-    .wr_ptr      (n2_wr_ptr),
-    .wr_valid    (n2_wr_valid),
-    .wr_line     (n2_wr_line),
-    .wr_word     (n2_wr_word),
-    .wr_data     (n2_wr_data),
-    .wr_ready    (n2_wr_ready),
-    .early_count (early_starts[2]),
-    .extra_count (extra_beats[2])
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (configured),
+    .in_valid      (line_n2_valid),
+    .in_ready      (line_n2_ready),
+    .in_data       (line_n2_data),
+    .in_sof        (line_n2_sof),
+    .in_bottom     (line_n2_bottom),
+    .in_period     (line_n2_period),
+    .words         (writer_words),
+    .rows          (writer_rows),
+    .sof_accept    (n2_sof_accept),
+    .field_start   (field_start),
+    .release_ptr   (n2_release),
+    .pending       (n2_pending),
+    .base          (n2_base),
+    .parity        (n2_parity),
+    .period        (n2_period),
+    .discard       (n2_discard),
+    .wr_ptr        (n2_wr_ptr),
+    .wr_valid      (n2_wr_valid),
+    .wr_line       (n2_wr_line),
+    .wr_word       (n2_wr_word),
+    .wr_data       (n2_wr_data),
+    .wr_ready      (n2_wr_ready),
+    .early_count   (early_starts[2]),
+    .extra_count   (extra_beats[2]),
+    .discard_count (discards[2])
   );
 
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n3 (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .enable      (configured),
-    .in_valid    (line_n3_valid),
-    .in_ready    (line_n3_ready),
-    .in_data     (line_n3_data),
-    .in_sof      (line_n3_sof),
-    .in_bottom   (line_n3_bottom),
-    .words       (writer_words),
-    .rows        (writer_rows),
-    .sof_accept  (n3_sof_accept),
-    .field_start (field_start),
-    .release_ptr (n3_release),
-    .pending     (n3_pending),
-    .base        (n3_base),
-    .parity      (n3_parity),
-    .wr_ptr      (n3_wr_ptr),
-    .wr_valid    (n3_wr_valid),
-    .wr_line     (n3_wr_line),
-    .wr_word     (n3_wr_word),
-    .wr_data     (n3_wr_data),
-    .wr_ready    (n3_wr_ready),
-    .early_count (early_starts[3]),
-    .extra_count (extra_beats[3])
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (configured),
+    .in_valid      (line_n3_valid),
+    .in_ready      (line_n3_ready),
+    .in_data       (line_n3_data),
+    .in_sof        (line_n3_sof),
+    .in_bottom     (line_n3_bottom),
+    .in_period     (line_n3_period),
+    .words         (writer_words),
+    .rows          (writer_rows),
+    .sof_accept    (n3_sof_accept),
+    .field_start   (field_start),
+    .release_ptr   (n3_release),
+    .pending       (n3_pending),
+    .base          (n3_base),
+    .parity        (n3_parity),
+    .period        (n3_period),
+    .discard       (n3_discard),
+    .wr_ptr        (n3_wr_ptr),
+    .wr_valid      (n3_wr_valid),
+    .wr_line       (n3_wr_line),
+    .wr_word       (n3_wr_word),
+    .wr_data       (n3_wr_data),
+    .wr_ready      (n3_wr_ready),
+    .early_count   (early_starts[3]),
+    .extra_count   (extra_beats[3]),
+    .discard_count (discards[3])
   );
 
   // Windows
@@ -406,26 +439,30 @@ module calw_me
 
   // Previous vector field
   calw_vector_band u_vector_band (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .enable      (configured),
-    .vin_valid   (vin_valid),
-    .vin_ready   (vin_ready),
-    .vin_data    (vin_data),
-    .vin_sof     (vin_sof),
-    .words       (writer_words),
-    .rows        (writer_rows),
-    .sof_accept  (vin_sof_accept),
-    .field_start (field_start),
-    .release_ptr (vin_release),
-    .pending     (vin_pending),
-    .base        (vin_base),
-    .wr_ptr      (vin_wr_ptr),
-    .early_count (early_starts[4]),
-    .extra_count (extra_beats[4]),
-    .rd_en       (band_rd_en),
-    .rd_addr     (band_rd_addr),
-    .rd_data     (band_rd_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (configured),
+    .vin_valid     (vin_valid),
+    .vin_ready     (vin_ready),
+    .vin_data      (vin_data),
+    .vin_sof       (vin_sof),
+    .vin_period    (vin_period),
+    .words         (writer_words),
+    .rows          (writer_rows),
+    .sof_accept    (vin_sof_accept),
+    .field_start   (field_start),
+    .release_ptr   (vin_release),
+    .pending       (vin_pending),
+    .base          (vin_base),
+    .period        (vin_period_taken),
+    .discard       (vin_discard),
+    .wr_ptr        (vin_wr_ptr),
+    .early_count   (early_starts[4]),
+    .extra_count   (extra_beats[4]),
+    .discard_count (discards[4]),
+    .rd_en         (band_rd_en),
+    .rd_addr       (band_rd_addr),
+    .rd_data       (band_rd_data)
   );
 
   // Engine control
@@ -471,31 +508,41 @@ module calw_me
     .n_pending             (n_pending),
     .n_base                (n_base),
     .n_parity              (n_parity),
+    .n_period              (n_period),
     .n_wr_ptr              (n_wr_ptr),
     .n_release             (n_release),
+    .n_discard             (n_discard),
     .n1_sof_accept         (n1_sof_accept),
     .n1_pending            (n1_pending),
     .n1_base               (n1_base),
     .n1_parity             (n1_parity),
+    .n1_period             (n1_period),
     .n1_wr_ptr             (n1_wr_ptr),
     .n1_release            (n1_release),
+    .n1_discard            (n1_discard),
     .n2_sof_accept         (n2_sof_accept),
     .n2_pending            (n2_pending),
     .n2_base               (n2_base),
     .n2_parity             (n2_parity),
+    .n2_period             (n2_period),
     .n2_wr_ptr             (n2_wr_ptr),
     .n2_release            (n2_release),
+    .n2_discard            (n2_discard),
     .n3_sof_accept         (n3_sof_accept),
     .n3_pending            (n3_pending),
     .n3_base               (n3_base),
     .n3_parity             (n3_parity),
+    .n3_period             (n3_period),
     .n3_wr_ptr             (n3_wr_ptr),
     .n3_release            (n3_release),
+    .n3_discard            (n3_discard),
     .vin_sof_accept        (vin_sof_accept),
     .vin_pending           (vin_pending),
     .vin_base              (vin_base),
+    .vin_period            (vin_period_taken),
     .vin_wr_ptr            (vin_wr_ptr),
     .vin_release           (vin_release),
+    .vin_discard           (vin_discard),
     .parity_errors         (parity_errors),
     .fields                (fields),
     .field_words           (field_words),

@@ -32,6 +32,7 @@ package calw_pkg;
 
   // Status counters returned to the register bank
   typedef struct packed {
+    logic [4:0][7:0] discards;
     logic [7:0]      fields;
     logic [7:0]      parity_errors;
     logic [4:0][7:0] extra_beats;

@@ -31,16 +31,18 @@ module calw_regs
 
   localparam logic [31:0] IDENTITY = 32'h4341_4C57;
 
-  localparam logic [3:0] ADDRESS_ID              = 4'h0;
-  localparam logic [3:0] ADDRESS_CONTROL         = 4'h1;
-  localparam logic [3:0] ADDRESS_GEOMETRY        = 4'h2;
-  localparam logic [3:0] ADDRESS_PENALTY_SPATIAL = 4'h3;
-  localparam logic [3:0] ADDRESS_PENALTY_OTHER   = 4'h4;
-  localparam logic [3:0] ADDRESS_THRESHOLD       = 4'h5;
-  localparam logic [3:0] ADDRESS_SEED            = 4'h6;
-  localparam logic [3:0] ADDRESS_STATUS_EARLY    = 4'h8;
-  localparam logic [3:0] ADDRESS_STATUS_EXTRA    = 4'h9;
-  localparam logic [3:0] ADDRESS_STATUS_VIN      = 4'hA;
+  localparam logic [3:0] ADDRESS_ID                 = 4'h0;
+  localparam logic [3:0] ADDRESS_CONTROL            = 4'h1;
+  localparam logic [3:0] ADDRESS_GEOMETRY           = 4'h2;
+  localparam logic [3:0] ADDRESS_PENALTY_SPATIAL    = 4'h3;
+  localparam logic [3:0] ADDRESS_PENALTY_OTHER      = 4'h4;
+  localparam logic [3:0] ADDRESS_THRESHOLD          = 4'h5;
+  localparam logic [3:0] ADDRESS_SEED               = 4'h6;
+  localparam logic [3:0] ADDRESS_STATUS_EARLY       = 4'h8;
+  localparam logic [3:0] ADDRESS_STATUS_EXTRA       = 4'h9;
+  localparam logic [3:0] ADDRESS_STATUS_VIN         = 4'hA;
+  localparam logic [3:0] ADDRESS_STATUS_DISCARD     = 4'hB;
+  localparam logic [3:0] ADDRESS_STATUS_DISCARD_VIN = 4'hC;
 
   logic        transfer;
   logic        mapped;
@@ -235,17 +237,19 @@ module calw_regs
     read_value = 32'd0;
     if (mapped) begin
       case (index)
-        ADDRESS_ID:              read_value = IDENTITY;
-        ADDRESS_CONTROL:         read_value = {30'd0, in_flight, pending | apply};
-        ADDRESS_GEOMETRY:        read_value = {16'd0, bank_next.rows, 1'b0, bank_next.words};
-        ADDRESS_PENALTY_SPATIAL: read_value = bank_next.penalty[3:0];
-        ADDRESS_PENALTY_OTHER:   read_value = {8'd0, bank_next.penalty[6:4]};
-        ADDRESS_THRESHOLD:       read_value = {3'd0, bank_next.cross_threshold, 3'd0, bank_next.match_threshold};
-        ADDRESS_SEED:            read_value = {16'd0, bank_next.seed};
-        ADDRESS_STATUS_EARLY:    read_value = status.early_starts[3:0];
-        ADDRESS_STATUS_EXTRA:    read_value = status.extra_beats[3:0];
-        ADDRESS_STATUS_VIN:      read_value = {status.fields, status.parity_errors, status.extra_beats[4], status.early_starts[4]};
-        default:                 read_value = 32'd0;
+        ADDRESS_ID:                 read_value = IDENTITY;
+        ADDRESS_CONTROL:            read_value = {30'd0, in_flight, pending | apply};
+        ADDRESS_GEOMETRY:           read_value = {16'd0, bank_next.rows, 1'b0, bank_next.words};
+        ADDRESS_PENALTY_SPATIAL:    read_value = bank_next.penalty[3:0];
+        ADDRESS_PENALTY_OTHER:      read_value = {8'd0, bank_next.penalty[6:4]};
+        ADDRESS_THRESHOLD:          read_value = {3'd0, bank_next.cross_threshold, 3'd0, bank_next.match_threshold};
+        ADDRESS_SEED:               read_value = {16'd0, bank_next.seed};
+        ADDRESS_STATUS_EARLY:       read_value = status.early_starts[3:0];
+        ADDRESS_STATUS_EXTRA:       read_value = status.extra_beats[3:0];
+        ADDRESS_STATUS_VIN:         read_value = {status.fields, status.parity_errors, status.extra_beats[4], status.early_starts[4]};
+        ADDRESS_STATUS_DISCARD:     read_value = status.discards[3:0];
+        ADDRESS_STATUS_DISCARD_VIN: read_value = {24'd0, status.discards[4]};
+        default:                    read_value = 32'd0;
       endcase
     end
   end

@@ -16,35 +16,45 @@ module calw_sequencer
   input  logic            n_pending,
   input  logic [11:0]     n_base,
   input  logic            n_parity,
+  input  logic [2:0]      n_period,
   input  logic [11:0]     n_wr_ptr,
   output logic [11:0]     n_release,
+  output logic            n_discard,
 
   input  logic            n1_sof_accept,
   input  logic            n1_pending,
   input  logic [11:0]     n1_base,
   input  logic            n1_parity,
+  input  logic [2:0]      n1_period,
   input  logic [11:0]     n1_wr_ptr,
   output logic [11:0]     n1_release,
+  output logic            n1_discard,
 
   input  logic            n2_sof_accept,
   input  logic            n2_pending,
   input  logic [11:0]     n2_base,
   input  logic            n2_parity,
+  input  logic [2:0]      n2_period,
   input  logic [11:0]     n2_wr_ptr,
   output logic [11:0]     n2_release,
+  output logic            n2_discard,
 
   input  logic            n3_sof_accept,
   input  logic            n3_pending,
   input  logic [11:0]     n3_base,
   input  logic            n3_parity,
+  input  logic [2:0]      n3_period,
   input  logic [11:0]     n3_wr_ptr,
   output logic [11:0]     n3_release,
+  output logic            n3_discard,
 
   input  logic            vin_sof_accept,
   input  logic            vin_pending,
   input  logic [11:0]     vin_base,
+  input  logic [2:0]      vin_period,
   input  logic [11:0]     vin_wr_ptr,
   output logic [11:0]     vin_release,
+  output logic            vin_discard,
 
   output logic [7:0]      parity_errors,
   output logic [7:0]      fields,
@@ -104,6 +114,13 @@ module calw_sequencer
   logic [11:0] base_vin;
   logic [9:0]  field_lines;
 
+  // Period alignment
+  logic            compare;
+  logic            aligned;
+  logic [4:0][2:0] rank;
+  logic [4:0]      behind;
+  logic [4:0]      discard;
+
   // Readiness of the next row
   logic [11:0] delivered_n;
   logic [11:0] delivered_n1;
@@ -159,6 +176,48 @@ module calw_sequencer
     end
   end
 
+  // Rank each waiting field against n
+  // Rank 0 is three periods behind n and rank 7 four ahead, so a difference of 4 counts as ahead.
+  assign rank[0] = 3'd3;
+  assign rank[1] = n1_period - n_period + 3'd3;
+  assign rank[2] = n2_period - n_period + 3'd3;
+  assign rank[3] = n3_period - n_period + 3'd3;
+  assign rank[4] = vin_period - n_period + 3'd3;
+
+  // Find the streams behind the furthest ahead
+  always_comb begin
+    behind = '0;
+    for (int stream = 0; stream < 5; stream++) begin
+      for (int other = 0; other < 5; other++) begin
+        if (rank[other] > rank[stream]) begin
+          behind[stream] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign compare = (state == IDLE) && configured && all_pending;
+  assign aligned = (n1_period == n_period) && (n2_period == n_period) && (n3_period == n_period) &&
+                   (vin_period == n_period);
+
+  // Discard the fields behind for one cycle
+  // A writer clears its waiting flag one cycle after the pulse, so the pulse cycle must not compare again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= '0;
+    end else if (compare && !aligned && discard == '0) begin
+      discard <= behind;
+    end else begin
+      discard <= '0;
+    end
+  end
+
+  assign n_discard   = discard[0];
+  assign n1_discard  = discard[1];
+  assign n2_discard  = discard[2];
+  assign n3_discard  = discard[3];
+  assign vin_discard = discard[4];
+
   // Check parities as delivered
   assign parity_error = (n2_parity != n_parity) || (n1_parity == n_parity) || (n3_parity == n_parity);
 
@@ -206,10 +265,10 @@ module calw_sequencer
       n3_release            <= '0;
       vin_release           <= '0;
     end else begin
-      field_start <= (state == IDLE) && configured && all_pending;
+      field_start <= compare && aligned;
       case (state)
         IDLE: begin
-          if (configured && all_pending) begin
+          if (configured && all_pending && aligned) begin
             state <= START;
           end
         end
