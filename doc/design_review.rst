@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements by readers who had no part in it. Each
 row gives the failing case that was shown, its severity, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are those of the top-level
-testbench (``+test=NAME``), and layout runs are those recorded in ``runs/``.
+testbench (``+test=NAME``), model cases and checks are those of the reference model, and
+layout runs are those recorded in ``runs/``.
 
 First review
 ------------
@@ -119,10 +120,9 @@ Second review
      - A core reset near a field boundary leaves the streams one field period apart, and the
        engine pairs the wrong fields from then on.
      - serious
-     - Not fixed. Parity counts an odd slip of a line stream, but not a slip of vin or of
-       two fields. A field period number on every stream would fix it and changes the
-       ports.
-     - open, listed in the README
+     - A three-bit period number on every stream's start of field. The writers behind the
+       stream furthest ahead discard whole fields until the numbers agree.
+     - ``slip_n2``, ``slip_vin``, and the model cases of the same names
    * - S4
      - A fabric reset during an open snapshot transfer makes the bank read defaults while
        the core runs on the interrupted values.
@@ -136,3 +136,75 @@ Second review
      - serious
      - Writes change only the bank, and a write to CONTROL applies the complete set.
      - ``config_change``
+
+Review of the period alignment
+------------------------------
+
+The period alignment that closes S3 was reviewed by a reader who had only the requirements and
+the changed parts of the specification and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S3.1
+     - With a two-bit number, stream n two periods ahead reads as two behind. Field ``p+1`` on
+       n is short, its start of field ``p+2`` waits in the skid buffer, and a core reset
+       clears both. n then presents ``p+3`` while the others present ``p+1``, so n discards
+       twice and pairs its field ``p+5`` with ``p+1`` from then on, with the parities still
+       matching.
+     - serious
+     - A three-bit number. A reset leaves the streams at most two periods apart, and three
+       bits tell that apart. The skid buffers are still cleared by ``rst_n``.
+     - model case ``slip_two`` and the model's alignment checks. No bench run drives the
+       skid buffer into a reset yet.
+   * - S3.2
+     - A sender that starts its numbers again at a core reset can make fields of different
+       periods carry the same number, which brings the fault back.
+     - moderate
+     - The numbers run on across ``rst_n`` and ``ahb_hresetn``. A new first number is allowed
+       only when all five streams restart together.
+     - A rule for the sender, which the block cannot check. The slip cases number on across
+       the reset.
+   * - S3.3
+     - A vin source that builds vin from vout waits for ever after a core reset lost the
+       vector field, and no field starts again.
+     - moderate
+     - vin is sent without waiting for vout, and for a lost vector field the source sends the
+       vectors it holds with the period's number. Correct vectors are those equal to the
+       reference model's output for the data sent.
+     - A rule for the sender. The bench sends vin from the case files and never waits for
+       vout.
+   * - S3.4
+     - When the discarded field's start of field was early, the rollback rule named two
+       different line pointers.
+     - minor
+     - The writer rolls back to the base that the discarded field's start of field set.
+     - model check ``test_rollback_after_early_start``
+   * - S3.5
+     - The state of the writers and the engine after ``rst_n`` was not given (early count at
+       the first start of field, base line, whether the engine counts as finished).
+     - minor
+     - The specification gives the state after ``rst_n`` as the RTL sets it.
+     - ``core_reset``, ``short_long`` (beats before the first start of field)
+   * - S3.6
+     - Whether ready stays high while a field waits to start was ambiguous.
+     - minor
+     - A writer keeps taking the waiting field's lines until its window is full. Ready falls
+       when the window is full or when the skid buffer holds a start of field that the
+       writer cannot accept yet.
+     - ``backpressure``
+   * - S3.7
+     - The crossing of STATUS_DISCARD to hclk, the values read after each reset, and whether
+       a discarded start of field chooses the configuration set were not given.
+     - minor
+     - The specification describes the status copy with its delay and the values after each
+       reset. The software rule for configuration changes counts a start of field that is
+       discarded later.
+     - ``fabric_reset`` (counts kept through the fabric reset), ``slip_n2`` and ``slip_vin``
+       (every STATUS register). No run reads STATUS within the copy delay after a reset.

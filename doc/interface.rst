@@ -31,7 +31,7 @@ Ports
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | line_S_bottom         | in  | 1     | clk    | field parity, read with sof               |
 +-----------------------+-----+-------+--------+-------------------------------------------+
-| line_S_period         | in  | 2     | clk    | period number, read with sof              |
+| line_S_period         | in  | 3     | clk    | period number, read with sof              |
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vin_valid             | in  | 1     | clk    | previous vector field beat offered        |
 +-----------------------+-----+-------+--------+-------------------------------------------+
@@ -41,7 +41,7 @@ Ports
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vin_sof               | in  | 1     | clk    | first beat of a vector field              |
 +-----------------------+-----+-------+--------+-------------------------------------------+
-| vin_period            | in  | 2     | clk    | period number, read with vin_sof          |
+| vin_period            | in  | 3     | clk    | period number, read with vin_sof          |
 +-----------------------+-----+-------+--------+-------------------------------------------+
 | vout_valid            | out | 1     | clk    | result offered                            |
 +-----------------------+-----+-------+--------+-------------------------------------------+
@@ -79,11 +79,28 @@ in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
 ``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
-to the field. Every start of field carries the number of its period, the same on all five
-streams for one period and 1 higher, modulo 4, in the next (see the specification's period
-numbers). Ready falls when the stream's window is full, when the stream has already started
-the next field and the engine has not, and while the core is in reset or waits for its first
-configuration. Ready stays high while a stream's writer drops a discarded field.
+to the field.
+
+Every start of field carries the number of its period, counted as the specification's period
+numbers section sets out. The numbers run on across ``rst_n`` and ``ahb_hresetn``. You may
+choose a new first number only when you restart all five streams together, because a stream
+renumbered alone would pair fields of different periods again. vin of a period carries the
+vector field of the period before, which the source holds when the period begins, and you
+send it without waiting for vout. When that vector field was never produced because a core
+reset lost it, you send the vectors that you hold (stale or zero) with the number of the
+period. A source that waited for vout would wait for ever after such a reset.
+
+Ready is 0 while the core is in reset or waits for its first configuration. After that it
+falls only when the stream's skid buffer is full, which happens when the oldest beat in it
+cannot be taken:
+
+- the stream's window is full (a writer whose field waits to start keeps taking that field's
+  lines until then),
+- the oldest beat is a start of field and the writer still has a field waiting,
+- an engine read holds the macro that the beat is written to.
+
+Ready stays high while a writer drops beats, such as the extra beats of a long field or the
+beats of a discarded field.
 
 vout sends one result per block in raster order, with ``vout_sof`` on block ``(0, 0)``.
 While ``vout_valid`` is 1 and ``vout_ready`` is 0, ``vout_data`` and ``vout_sof`` hold. The
@@ -118,7 +135,9 @@ Collisions and order
 | field                                  | the two events is free, because the clocks are |
 |                                        | asynchronous. Software that needs a given set  |
 |                                        | for a field polls CONTROL until bits 1 and 0   |
-|                                        | read 0 before that field's first start.        |
+|                                        | read 0 before that field's first start. A      |
+|                                        | start of field whose field is discarded later  |
+|                                        | counts as that first start.                    |
 +----------------------------------------+------------------------------------------------+
 | A line write and an engine read on one | The read takes the macro. The write waits in   |
 | macro                                  | the writer, and ready falls when the skid      |
@@ -165,27 +184,32 @@ Resets
 | Reset                 | Effect                                                           |
 +=======================+==================================================================+
 | ``rst_n``             | Every ready and ``vout_valid`` fall at once and stay 0 until the |
-|                       | core has the last applied configuration. Fields in progress are  |
-|                       | abandoned, queued results are lost, and each stream must start   |
-|                       | again with a start of field. Status counters clear. The register |
-|                       | bank is untouched. Streams left one period apart are realigned   |
-|                       | as described below.                                              |
+|                       | core has the last applied configuration. Fields in progress and  |
+|                       | waiting are abandoned, the skid buffers are emptied, queued      |
+|                       | results are lost, and each stream must start again with a start  |
+|                       | of field. Status counters clear, and the STATUS registers show   |
+|                       | the old counts until the first copy after the reset arrives. The |
+|                       | register bank is untouched. Streams left one or two periods      |
+|                       | apart are realigned as described below.                          |
 +-----------------------+------------------------------------------------------------------+
 | ``ahb_hresetn``       | The bank returns to its reset values, which are then offered to  |
 |                       | the core and apply from the next field set chosen after they     |
 |                       | arrive. The field in progress keeps its configuration, and the   |
 |                       | streams and vout continue. ``ahb_hreadyout`` stays 1. Period     |
-|                       | alignment and the core's status counters are not affected.       |
+|                       | alignment and the core's status counters are not affected. The   |
+|                       | STATUS registers read 0 until the first copy after the clear     |
+|                       | exchange arrives.                                                |
 +-----------------------+------------------------------------------------------------------+
 
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low.
 
-A core reset close to a field boundary can leave the streams one period apart, because a writer
-may already have accepted the next start of field on its stream while another has not. The
-period numbers realign them. When the five fields waiting to start do not carry the same
-number, every stream that is behind the one furthest ahead discards its field, and the engine
-starts only fields whose numbers agree. The comparison, the discard and the bound on the
-fields lost are set out in the specification's period alignment section. While the numbers
-are sent as described above, no vector from fields of different periods leaves vout. The
-discarded fields are counted in STATUS_DISCARD and STATUS_DISCARD_VIN.
+A core reset close to a field boundary can leave the streams one or two periods apart, because
+a writer may already have accepted the next start of field on its stream, and after a short
+field hold the one after it in its skid buffer, while another writer has neither. The period
+numbers realign them. When the five fields waiting to start do not carry the same number, every
+stream that is behind the one furthest ahead discards its field, and the engine starts only
+fields whose numbers agree. The comparison, the discard and the bound on the fields lost are
+set out in the specification's period alignment section. While the numbers and vin are sent as
+described under streams, no vector from fields of different periods leaves vout. The discarded
+fields are counted in STATUS_DISCARD and STATUS_DISCARD_VIN.

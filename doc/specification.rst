@@ -187,11 +187,12 @@ Period numbers
 
 A period is one estimation of field n, and it uses five fields: field n, the fields n-1, n-2
 and n-3 before it, and the vector field of the previous period on vin. Every start-of-field
-beat carries the two-bit number of the period that its field is sent for (``line_n_period``
+beat carries the three-bit number of the period that its field is sent for (``line_n_period``
 to ``line_n3_period`` and ``vin_period``). You send the same number on all five streams for
-the fields of one period, and add 1 modulo 4 from one period to the next. The first number
-after a reset can be any value. A picture field is sent again on the next older stream in each
-of the three following periods, and each time it carries the number of that period.
+the fields of one period, and add 1 modulo 8 from one period to the next. A picture field is
+sent again on the next older stream in each of the three following periods, and each time it
+carries the number of that period. What you send across resets and on vin is set out in the
+streams section of the interface description.
 
 The engine uses the numbers only to align the streams, as described under period alignment
 below, and they do not reach vout.
@@ -244,7 +245,9 @@ Start of field and stream errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A writer is at most one field ahead of the engine. It accepts a start-of-field beat only when
-it has no field waiting to start. On that beat it:
+it has no field waiting to start. While a field waits, the writer keeps writing that field's
+lines until its window is full, and a start of field that arrives in that time stays at the
+head of the skid buffer. On an accepted start-of-field beat the writer:
 
 - counts an early start of field if its current field had fewer than ``L`` complete lines,
   and marks the missing lines as delivered, so that the next field's base is the old base
@@ -268,59 +271,78 @@ One configuration set applies to a whole field. It is chosen at the first start-
 beat of that field on any of the five streams: the core copies its next configuration (the
 last snapshot received) into the field set. Every writer takes its geometry from that field
 set, and the engine takes the whole set when it starts the field. A snapshot that arrives
-later applies to the following field. Software therefore changes the configuration of field
-``k+1`` by applying it after field ``k`` has begun on some stream and before field ``k+1``
-begins on any stream.
+later applies to the following field.
 
 A discarded field does not close the set. The set chosen at the first start of field accepted
 after the previous field start, or after a core reset, applies to the next field that the
 engine starts, even when that start-of-field beat belongs to a field that is discarded later.
 A writer that has discarded a field takes the geometry of its next field from the same set.
 
+Software therefore changes the configuration of field ``k+1`` by applying it after field
+``k`` has begun on some stream and before the next start of field on any stream is accepted.
+That start of field counts even when its field is discarded later.
+
 Period alignment
 ~~~~~~~~~~~~~~~~
 
 The engine compares the five period numbers whenever all five writers have a field waiting
-and the previous field is finished. For each stream it forms ``d = (number - number of n) mod
-4``. A stream with ``d = 0`` is level with n, ``d = 3`` is one period behind n, and ``d = 1``
-or ``d = 2`` is ahead of n, so the order from behind to ahead is 3, 0, 1, 2. The target is the
-number of the stream that is furthest ahead, and a writer whose number differs from the target
-is behind. A difference of 2 counts as ahead because a writer can only move on to later
-fields, so the other streams catch up with that stream.
+and the previous field is finished. For each stream ``S`` it forms
+``d = (number of S - number of n) mod 8``:
 
-When every number equals the target, the field starts. Otherwise every writer that is behind
-discards its waiting field, the writers at the target keep theirs waiting, and no field
-starts. A writer that discards a field:
++-------------+-------------------------------------+
+| ``d``       | Stream ``S`` is                     |
++=============+=====================================+
+| 0           | level with n                        |
++-------------+-------------------------------------+
+| 1 to 3      | ahead of n                          |
++-------------+-------------------------------------+
+| 4           | ahead of n (cannot occur)           |
++-------------+-------------------------------------+
+| 5 to 7      | behind n                            |
++-------------+-------------------------------------+
+
+The order from behind to ahead is therefore 5, 6, 7, 0, 1, 2, 3, 4. The target is the number
+of the stream that is furthest ahead, and a writer whose number differs from the target is
+behind. When every number equals the target, the field starts. In normal operation this is
+always so, and the engine starts each field in the same cycle as it would without the
+comparison, so the cycle budget is unchanged.
+
+Otherwise every writer that is behind discards its waiting field, the writers at the target
+keep theirs waiting, and no field starts. A writer that discards a field:
 
 - clears its waiting flag, so that it accepts the next start of field on its stream,
-- sets its line pointer and field end back to the base of the discarded field, where they
-  stood before that field's start of field, so its next field starts at the same absolute
-  line and overwrites the lines already written (no field is in progress at that time, so
-  the engine reads none of these lines),
+- sets its line pointer and field end back to the base that the discarded field's start of
+  field set, so its next field starts at the same absolute line and overwrites the lines
+  already written (no field is in progress at that time, so the engine reads none of these
+  lines),
 - drops every beat up to its next start of field, also beyond the field's last line, with
   ``_ready`` high whenever its skid buffer has room, and counts none of them as extra beats,
 - counts one discarded field in its lane of STATUS_DISCARD, or in STATUS_DISCARD_VIN for vin,
 - counts no early start at its next start of field, because no line of the discarded field is
   expected.
 
-The numbers are compared again when all five writers have a field waiting once more. Only a
-waiting field can be discarded, so a field that the engine has started always runs to its
-end. If a later field ends early, its missing lines may hold what a discarded field wrote into
-their slots.
+If the discarded field's start of field was early, the lines that it marked as delivered stay
+marked, because the rollback stops at the base that this start of field set. The numbers are
+compared again when all five writers have a field waiting once more. Only a waiting field can
+be discarded, so a field that the engine has started always runs to its end. If a later field
+ends early, its missing lines may hold what a discarded field wrote into their slots.
 
-In normal operation the numbers agree, no field is discarded, and the engine starts each field
-in the same cycle as it would without the comparison, so the cycle budget is unchanged.
+With the numbers sent as the interface requires, only a core reset makes them differ. It clears
+every writer's waiting field and skid buffer, while the sources have already sent those starts
+of field. A writer that had accepted the start of field of period ``k+1`` leaves its stream one
+period ahead of a writer that had not. A writer that also held the start of field of ``k+2`` in
+its skid buffer, which is possible only when field ``k+1`` was short, leaves its stream two
+periods ahead. No writer holds more, so the streams leave a reset at most two periods apart.
+Three bits tell apart differences of up to three periods either way, so ``d`` is never misread.
 
-A core reset can leave the streams one period apart. If one writer had accepted the start of
-field of period ``k+1`` before ``rst_n`` and another had not, the first stream presents the
-rest of field ``k+1``, which is dropped as extra beats, and then period ``k+2``, while the
-second presents period ``k+1``. Every stream that is behind then discards exactly one field,
-and the first field that the engine starts after the reset belongs to period ``k+2``. This
-holds whichever streams slipped, vin included. Counted from the later of the release of
-``rst_n`` and the arrival of the first configuration in the core, the block returns to correct
-vectors within two fields. Its first field starts at the latest with the second start of field
-that each stream presents, and every vector of that field and of later fields comes from five
-fields of one period.
+After the reset the stream ahead presents the rest of its lost field, which is dropped as extra
+beats, and then its next period. Every stream behind discards one field for each period that
+it is behind, and the first field that the engine starts belongs to the period of the stream
+furthest ahead. This holds whichever streams slipped, vin included. Counted from the later of
+the release of ``rst_n`` and the arrival of the first configuration in the core, the first
+field starts at the latest with the third start of field that a stream presents. Every vector
+of that field and of later fields is correct, which means that it equals the reference model's
+output for the data sent on the five streams.
 
 Block schedule and recursion
 ----------------------------
@@ -406,8 +428,13 @@ while a transfer is in flight is kept, and an apply in that time stays pending f
 snapshot. The snapshot takes the bank as it is when it is copied, so software writes all
 registers of a change first and applies them with one write.
 
-Status counters travel the other way by the same kind of toggle handshake, refreshed
-continuously, so STATUS registers lag the core by a few cycles.
+Status counters travel the other way by a toggle handshake of the same kind, which runs
+continuously. The core copies every counter in one clk cycle into a hold register and toggles
+its request. When the request has passed its synchronizer, the bank copies the hold register
+into the status copy that the STATUS registers read, and returns the toggle. The core copies
+again when the return has passed its own synchronizer. A read therefore returns the counters of
+one core cycle, STATUS_DISCARD and STATUS_DISCARD_VIN included, and a count reaches the bank at
+most 8 hclk and 4 clk cycles (about 200 ns) after the core counted it.
 
 Resets
 ~~~~~~
@@ -419,9 +446,29 @@ the core asks for a configuration (its ``configured`` flag, low until a copy, th
 synchronizer) whether or not the bank is pending. The bank then offers the snapshot as it
 stands, which holds the last applied values, or a fresh copy of the bank if an apply is
 pending. The core's ``ack`` and ``clear_ack`` flops are not reset by ``rst_n``, so a core reset
-alone can never fake a toggle. Any field in progress is
-abandoned, and every writer waits for a new start of field. Streams that the reset leaves one
-period apart are realigned as described under period alignment.
+alone can never fake a toggle. Any field in progress is abandoned, and the core leaves the
+reset in this state:
+
++-----------------------+--------------------------------------------------------------------+
+| Part                  | State after ``rst_n``                                              |
++=======================+====================================================================+
+| Skid buffers          | empty                                                              |
++-----------------------+--------------------------------------------------------------------+
+| Writers               | no field waiting and no current field, so beats before the first   |
+|                       | start of field are dropped as extra beats and that start of field  |
+|                       | counts no early start                                              |
++-----------------------+--------------------------------------------------------------------+
+| Line pointers         | 0, so the first field's base is line 0                             |
++-----------------------+--------------------------------------------------------------------+
+| Engine                | idle, with its previous field counted as finished and every        |
+|                       | release pointer at 0                                               |
++-----------------------+--------------------------------------------------------------------+
+| Field set             | none chosen, so the first start of field accepted chooses it       |
++-----------------------+--------------------------------------------------------------------+
+| Status counters       | 0                                                                  |
++-----------------------+--------------------------------------------------------------------+
+
+Streams that the reset leaves apart are realigned as described under period alignment.
 
 ``ahb_hresetn`` resets the fabric domain and is timed as a synchronous input of hclk, so the
 bank uses it without a synchronizer. It returns the bank to its reset values and marks them
@@ -435,6 +482,23 @@ transfer in the first hclk cycle after release is accepted.
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low, so that the clear exchange aligns the core's unreset ``ack`` before the core leaves
 reset.
+
+The STATUS registers follow the status copy through both resets:
+
++-------------------+------------------------------------------------------------------------+
+| Reset             | STATUS registers read                                                  |
++===================+========================================================================+
+| ``rst_n``         | the counts from before the reset, because the core takes no copy while |
+|                   | it is in reset, until its first copy after the release arrives. From   |
+|                   | then on they read the counts since the reset.                          |
++-------------------+------------------------------------------------------------------------+
+| ``ahb_hresetn``   | 0 until the clear exchange has ended and the first copy after it       |
+|                   | arrives. From then on they read the core's counts, which the fabric    |
+|                   | reset does not clear.                                                  |
++-------------------+------------------------------------------------------------------------+
+
+Both waits end within the bound given above for a count, measured from the moment the core
+leaves reset or the clear exchange ends.
 
 Clocks, modes and test
 ----------------------

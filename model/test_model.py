@@ -270,6 +270,20 @@ class Streams(unittest.TestCase):
         self.assertEqual(slipped.status, (0, 0x0000000E, 0x03000000, 0x02020200, 0x00000002))
         self.assertEqual([period.bases["n1"] for period in slipped.periods], [0, 8, 16])
 
+    def test_rollback_after_early_start(self):
+        # n-1 ends field 0 after two lines and then repeats number 0, so the field that starts early is discarded
+        def n1_repeats(streams):
+            repeated = [beat._replace(period=0) if beat.sof else beat for beat in streams["n1"][1]]
+            streams["n1"][0] = streams["n1"][0][:2 * 2]
+            streams["n1"].insert(1, repeated)
+
+        result = self.run_case(2, 2, 3, n1_repeats)
+        writer = result.writers["n1"]
+        self.assertEqual([field.discarded for field in writer.fields], [False, True, False, False])
+        self.assertEqual([field.base for field in writer.fields], [0, 8, 8, 16])
+        self.assertEqual((result.status[0], result.status[3]), (0x00000100, 0x00000100))
+        self.assertEqual([period.bases["n1"] for period in result.periods], [0, 8, 16])
+
     def test_discarded_field_leaves_slots_unknown(self):
         # n-1 starts one period late and its next field ends after two lines, so lines 2 and 3 are read
         # from slots that the discarded field may have written
