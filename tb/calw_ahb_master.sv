@@ -17,16 +17,18 @@ module calw_ahb_master (
 );
 
   // Register offsets
-  localparam logic [11:0] ID              = 12'h000;
-  localparam logic [11:0] CONTROL         = 12'h004;
-  localparam logic [11:0] GEOMETRY        = 12'h008;
-  localparam logic [11:0] PENALTY_SPATIAL = 12'h00C;
-  localparam logic [11:0] PENALTY_OTHER   = 12'h010;
-  localparam logic [11:0] THRESHOLD       = 12'h014;
-  localparam logic [11:0] SEED            = 12'h018;
-  localparam logic [11:0] STATUS_EARLY    = 12'h020;
-  localparam logic [11:0] STATUS_EXTRA    = 12'h024;
-  localparam logic [11:0] STATUS_VIN      = 12'h028;
+  localparam logic [11:0] ID                 = 12'h000;
+  localparam logic [11:0] CONTROL            = 12'h004;
+  localparam logic [11:0] GEOMETRY           = 12'h008;
+  localparam logic [11:0] PENALTY_SPATIAL    = 12'h00C;
+  localparam logic [11:0] PENALTY_OTHER      = 12'h010;
+  localparam logic [11:0] THRESHOLD          = 12'h014;
+  localparam logic [11:0] SEED               = 12'h018;
+  localparam logic [11:0] STATUS_EARLY       = 12'h020;
+  localparam logic [11:0] STATUS_EXTRA       = 12'h024;
+  localparam logic [11:0] STATUS_VIN         = 12'h028;
+  localparam logic [11:0] STATUS_DISCARD     = 12'h02C;
+  localparam logic [11:0] STATUS_DISCARD_VIN = 12'h030;
 
   // Bus operation kinds
   localparam logic [2:0] OURS  = 3'd0;  // transfer to this slave
@@ -139,7 +141,7 @@ module calw_ahb_master (
       PENALTY_OTHER:   value = penalty_other;
       THRESHOLD:       value = threshold;
       SEED:            value = seed;
-      STATUS_EARLY, STATUS_EXTRA, STATUS_VIN: begin
+      STATUS_EARLY, STATUS_EXTRA, STATUS_VIN, STATUS_DISCARD, STATUS_DISCARD_VIN: begin
         value = 32'h0;
         if (!status_known)
           mask = 32'h0;

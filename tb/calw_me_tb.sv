@@ -10,6 +10,7 @@ module calw_me_tb;
   localparam int PERIOD_LIMIT = 256;
   localparam int STALL_LIMIT = 40000;
   localparam int ERROR_LIMIT = 10;
+  localparam int PERIOD_BITS = 3;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -21,6 +22,8 @@ module calw_me_tb;
   localparam logic [11:0] STATUS_EARLY = 12'h020;
   localparam logic [11:0] STATUS_EXTRA = 12'h024;
   localparam logic [11:0] STATUS_VIN = 12'h028;
+  localparam logic [11:0] STATUS_DISCARD = 12'h02C;
+  localparam logic [11:0] STATUS_DISCARD_VIN = 12'h030;
 
   // Clocks
   real  period_ns;
@@ -46,7 +49,9 @@ module calw_me_tb;
   logic [63:0] line_n_data, line_n1_data, line_n2_data, line_n3_data;
   logic        line_n_sof, line_n1_sof, line_n2_sof, line_n3_sof;
   logic        line_n_bottom, line_n1_bottom, line_n2_bottom, line_n3_bottom;
+  logic [PERIOD_BITS-1:0] line_n_period, line_n1_period, line_n2_period, line_n3_period;
   logic        vin_valid, vin_ready, vin_sof;
+  logic [PERIOD_BITS-1:0] vin_period;
   logic [31:0] vin_data;
   logic        vout_valid, vout_ready, vout_sof;
   logic [31:0] vout_data;
@@ -68,25 +73,30 @@ module calw_me_tb;
     .line_n_data    (line_n_data),
     .line_n_sof     (line_n_sof),
     .line_n_bottom  (line_n_bottom),
+    .line_n_period  (line_n_period),
     .line_n1_valid  (line_n1_valid),
     .line_n1_ready  (line_n1_ready),
     .line_n1_data   (line_n1_data),
     .line_n1_sof    (line_n1_sof),
     .line_n1_bottom (line_n1_bottom),
+    .line_n1_period (line_n1_period),
     .line_n2_valid  (line_n2_valid),
     .line_n2_ready  (line_n2_ready),
     .line_n2_data   (line_n2_data),
     .line_n2_sof    (line_n2_sof),
     .line_n2_bottom (line_n2_bottom),
+    .line_n2_period (line_n2_period),
     .line_n3_valid  (line_n3_valid),
     .line_n3_ready  (line_n3_ready),
     .line_n3_data   (line_n3_data),
     .line_n3_sof    (line_n3_sof),
     .line_n3_bottom (line_n3_bottom),
+    .line_n3_period (line_n3_period),
     .vin_valid      (vin_valid),
     .vin_ready      (vin_ready),
     .vin_data       (vin_data),
     .vin_sof        (vin_sof),
+    .vin_period     (vin_period),
     .vout_valid     (vout_valid),
     .vout_ready     (vout_ready),
     .vout_data      (vout_data),
@@ -108,25 +118,25 @@ module calw_me_tb;
   );
 
   // Stream sources
-  logic [65:0] beat_n, beat_n1, beat_n2, beat_n3;
-  logic [32:0] beat_vin;
+  logic [PERIOD_BITS+65:0] beat_n, beat_n1, beat_n2, beat_n3;
+  logic [PERIOD_BITS+32:0] beat_vin;
 
-  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n (
+  calw_stream_source #(.WIDTH(PERIOD_BITS + 66), .PERIOD_BITS(PERIOD_BITS), .DEPTH(LINE_DEPTH)) u_source_n (
     .clk(clk), .ready(line_n_ready), .valid(line_n_valid), .beat(beat_n));
-  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n1 (
+  calw_stream_source #(.WIDTH(PERIOD_BITS + 66), .PERIOD_BITS(PERIOD_BITS), .DEPTH(LINE_DEPTH)) u_source_n1 (
     .clk(clk), .ready(line_n1_ready), .valid(line_n1_valid), .beat(beat_n1));
-  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n2 (
+  calw_stream_source #(.WIDTH(PERIOD_BITS + 66), .PERIOD_BITS(PERIOD_BITS), .DEPTH(LINE_DEPTH)) u_source_n2 (
     .clk(clk), .ready(line_n2_ready), .valid(line_n2_valid), .beat(beat_n2));
-  calw_stream_source #(.WIDTH(66), .DEPTH(LINE_DEPTH)) u_source_n3 (
+  calw_stream_source #(.WIDTH(PERIOD_BITS + 66), .PERIOD_BITS(PERIOD_BITS), .DEPTH(LINE_DEPTH)) u_source_n3 (
     .clk(clk), .ready(line_n3_ready), .valid(line_n3_valid), .beat(beat_n3));
-  calw_stream_source #(.WIDTH(33), .DEPTH(VIN_DEPTH)) u_source_vin (
+  calw_stream_source #(.WIDTH(PERIOD_BITS + 33), .PERIOD_BITS(PERIOD_BITS), .DEPTH(VIN_DEPTH)) u_source_vin (
     .clk(clk), .ready(vin_ready), .valid(vin_valid), .beat(beat_vin));
 
-  assign {line_n_sof, line_n_bottom, line_n_data} = beat_n;
-  assign {line_n1_sof, line_n1_bottom, line_n1_data} = beat_n1;
-  assign {line_n2_sof, line_n2_bottom, line_n2_data} = beat_n2;
-  assign {line_n3_sof, line_n3_bottom, line_n3_data} = beat_n3;
-  assign {vin_sof, vin_data} = beat_vin;
+  assign {line_n_period, line_n_sof, line_n_bottom, line_n_data} = beat_n;
+  assign {line_n1_period, line_n1_sof, line_n1_bottom, line_n1_data} = beat_n1;
+  assign {line_n2_period, line_n2_sof, line_n2_bottom, line_n2_data} = beat_n2;
+  assign {line_n3_period, line_n3_sof, line_n3_bottom, line_n3_data} = beat_n3;
+  assign {vin_period, vin_sof, vin_data} = beat_vin;
 
   // Register port
   int ahb_errors;
@@ -190,6 +200,7 @@ module calw_me_tb;
   logic [33:0] expected [VECTOR_DEPTH];
   logic [31:0] config_words [5 * PERIOD_LIMIT];
   logic [31:0] status_words [3];
+  logic [31:0] discard_words [2];
   int          vectors;
   int          periods;
   int          vector_start [PERIOD_LIMIT + 1];
@@ -221,21 +232,26 @@ module calw_me_tb;
     if (counts[5] < 1 || counts[5] > VECTOR_DEPTH || counts[7] < 1 || counts[7] > PERIOD_LIMIT
         || counts[6] != 5 * counts[7])
       finish($sformatf("case %s has counts the bench cannot hold", name));
-    u_source_n.load({folder, "n.hex"}, counts[0], loaded[0]);
-    u_source_n1.load({folder, "n1.hex"}, counts[1], loaded[1]);
-    u_source_n2.load({folder, "n2.hex"}, counts[2], loaded[2]);
-    u_source_n3.load({folder, "n3.hex"}, counts[3], loaded[3]);
-    u_source_vin.load({folder, "vin.hex"}, counts[4], loaded[4]);
+    u_source_n.load({folder, "n.hex"}, counts[0], counts[7], loaded[0]);
+    u_source_n1.load({folder, "n1.hex"}, counts[1], counts[7], loaded[1]);
+    u_source_n2.load({folder, "n2.hex"}, counts[2], counts[7], loaded[2]);
+    u_source_n3.load({folder, "n3.hex"}, counts[3], counts[7], loaded[3]);
+    u_source_vin.load({folder, "vin.hex"}, counts[4], counts[7], loaded[4]);
     if (loaded != 5'b11111)
-      finish($sformatf("case %s: a stream file is missing, short or too long for the bench", name));
+      finish($sformatf({"case %s: a stream file is missing, short or too long for the bench, or does not hold ",
+                        "a start of field for each of the %0d periods"},
+                       name, counts[7]));
     expected[counts[5] - 1] = '1;
     config_words[counts[6] - 1] = '1;
     status_words[2] = '1;
+    discard_words[1] = '1;
     $readmemh({folder, "vout.hex"}, expected, 0, counts[5] - 1);
     $readmemh({folder, "config.hex"}, config_words, 0, counts[6] - 1);
     $readmemh({folder, "status.hex"}, status_words);
-    if (expected[counts[5] - 1] === '1 || config_words[counts[6] - 1] === '1 || status_words[2] === '1)
-      finish($sformatf("case %s: vout.hex, config.hex or status.hex is missing or short", name));
+    $readmemh({folder, "discard.hex"}, discard_words);
+    if (expected[counts[5] - 1] === '1 || config_words[counts[6] - 1] === '1 || status_words[2] === '1
+        || discard_words[1] === '1)
+      finish($sformatf("case %s: vout.hex, config.hex, status.hex or discard.hex is missing or short", name));
     vectors = counts[5];
     periods = counts[7];
 
@@ -249,10 +265,9 @@ module calw_me_tb;
     vector_start[periods] = vectors;
     if (found != periods)
       finish($sformatf("case %s: vout.hex has %0d starts of field for %0d periods", name, found, periods));
-    if (u_source_n.periods != periods || u_source_n1.periods != periods || u_source_n2.periods != periods
-        || u_source_n3.periods != periods || u_source_vin.periods != periods)
-      finish($sformatf("case %s: a stream file does not hold %0d starts of field", name, periods));
     $display("case %s: %0d periods, %0d vectors, %0d line beats per stream", name, periods, vectors, counts[0]);
+    $display("case %s: fields to discard n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", name, u_source_n.lead,
+             u_source_n1.lead, u_source_n2.lead, u_source_n3.lead, u_source_vin.lead);
   endtask
 
   // Vector output monitor
@@ -464,11 +479,11 @@ module calw_me_tb;
   // Wait until a writer has taken a start of field, which shows when three more beats of that stream have passed
   // its two-entry skid buffer
   task automatic wait_field_begun(input int period);
-    while (!(u_source_n.index > u_source_n.period_start[period] + 3
-             || u_source_n1.index > u_source_n1.period_start[period] + 3
-             || u_source_n2.index > u_source_n2.period_start[period] + 3
-             || u_source_n3.index > u_source_n3.period_start[period] + 3
-             || u_source_vin.index > u_source_vin.period_start[period] + 3))
+    while (!(u_source_n.index > u_source_n.start_of(period) + 3
+             || u_source_n1.index > u_source_n1.start_of(period) + 3
+             || u_source_n2.index > u_source_n2.start_of(period) + 3
+             || u_source_n3.index > u_source_n3.start_of(period) + 3
+             || u_source_vin.index > u_source_vin.start_of(period) + 3))
       @(negedge clk);
     $display("%t field %0d has begun on a stream", $realtime, period);
   endtask
@@ -548,9 +563,7 @@ module calw_me_tb;
 
   // Run the loaded case from a given period to the end and check the status
   task automatic wait_case_end(input int first_period);
-    logic [31:0] status [3];
-    logic [31:0] wanted [3];
-    int          waited;
+    int waited;
 
     wait (vout_index >= vectors);
     vout_expecting = 1'b0;
@@ -564,28 +577,36 @@ module calw_me_tb;
     wait (!config_busy);
     repeat (200)
       @(negedge hclk);
-
-    read_register(STATUS_EARLY, status[0]);
-    read_register(STATUS_EXTRA, status[1]);
-    read_register(STATUS_VIN, status[2]);
-    wanted = status_words;
-    if (first_period != 0) begin
-      if (wanted[0] != 0 || wanted[1] != 0 || wanted[2][23:0] != 0)
-        error("status of a restarted case with stream errors cannot be predicted");
-      wanted[2][31:24] = status_words[2][31:24] - 8'(first_period);
-    end
-    if (status[0] !== wanted[0])
-      error($sformatf("STATUS_EARLY 0x%08h, expected 0x%08h", status[0], wanted[0]));
-    if (status[1] !== wanted[1])
-      error($sformatf("STATUS_EXTRA 0x%08h, expected 0x%08h", status[1], wanted[1]));
-    if (status[2] !== wanted[2])
-      error($sformatf("STATUS_VIN 0x%08h, expected 0x%08h", status[2], wanted[2]));
-    $display("%t case %s: %0d vectors checked, status %08h %08h %08h", $realtime, case_name, vout_index,
-             status[0], status[1], status[2]);
+    check_status(first_period);
+    $display("%t case %s: %0d vectors checked", $realtime, case_name, vout_index);
 
     // Nothing may follow the last vector
     repeat (100)
       @(negedge clk);
+  endtask
+
+  // Compare the five status registers with the case, less the periods before a restart
+  task automatic check_status(input int first_period);
+    logic [31:0] status [5];
+    logic [31:0] wanted [5];
+    string       names [5];
+    names = '{"STATUS_EARLY", "STATUS_EXTRA", "STATUS_VIN", "STATUS_DISCARD", "STATUS_DISCARD_VIN"};
+    read_register(STATUS_EARLY, status[0]);
+    read_register(STATUS_EXTRA, status[1]);
+    read_register(STATUS_VIN, status[2]);
+    read_register(STATUS_DISCARD, status[3]);
+    read_register(STATUS_DISCARD_VIN, status[4]);
+    wanted = '{status_words[0], status_words[1], status_words[2], discard_words[0], discard_words[1]};
+    if (first_period != 0) begin
+      if (wanted[0] != 0 || wanted[1] != 0 || wanted[2][23:0] != 0 || wanted[3] != 0 || wanted[4] != 0)
+        error("status of a restarted case with stream errors or discards cannot be predicted");
+      wanted[2][31:24] = status_words[2][31:24] - 8'(first_period);
+    end
+    for (int i = 0; i < 5; i++)
+      if (status[i] !== wanted[i])
+        error($sformatf("%s 0x%08h, expected 0x%08h", names[i], status[i], wanted[i]));
+    $display("%t status %08h %08h %08h, discards %08h %08h", $realtime, status[0], status[1], status[2],
+             status[3], status[4]);
   endtask
 
   task automatic start_case(input string name, input int valid_percent = 100);
@@ -651,16 +672,16 @@ module calw_me_tb;
   task automatic check_fill_ahead(input int period, input int row);
     $display("%t checking the fill of every window with the engine held in period %0d block row %0d",
              $realtime, period, row);
-    check_fill("n", u_source_n.index, fill_limit(period, row, 8, 1'b0, u_source_n.period_start[period],
-                                                 u_source_n.period_start[period + 1]));
-    check_fill("n-1", u_source_n1.index, fill_limit(period, row, 16, 1'b0, u_source_n1.period_start[period],
-                                                    u_source_n1.period_start[period + 1]));
-    check_fill("n-2", u_source_n2.index, fill_limit(period, row, 16, 1'b0, u_source_n2.period_start[period],
-                                                    u_source_n2.period_start[period + 1]));
-    check_fill("n-3", u_source_n3.index, fill_limit(period, row, 16, 1'b0, u_source_n3.period_start[period],
-                                                    u_source_n3.period_start[period + 1]));
-    check_fill("vin", u_source_vin.index, fill_limit(period, row, 4, 1'b1, u_source_vin.period_start[period],
-                                                     u_source_vin.period_start[period + 1]));
+    check_fill("n", u_source_n.index, fill_limit(period, row, 8, 1'b0, u_source_n.start_of(period),
+                                                 u_source_n.start_of(period + 1)));
+    check_fill("n-1", u_source_n1.index, fill_limit(period, row, 16, 1'b0, u_source_n1.start_of(period),
+                                                    u_source_n1.start_of(period + 1)));
+    check_fill("n-2", u_source_n2.index, fill_limit(period, row, 16, 1'b0, u_source_n2.start_of(period),
+                                                    u_source_n2.start_of(period + 1)));
+    check_fill("n-3", u_source_n3.index, fill_limit(period, row, 16, 1'b0, u_source_n3.start_of(period),
+                                                    u_source_n3.start_of(period + 1)));
+    check_fill("vin", u_source_vin.index, fill_limit(period, row, 4, 1'b1, u_source_vin.start_of(period),
+                                                     u_source_vin.start_of(period + 1)));
   endtask
 
   task automatic run_backpressure();
@@ -708,19 +729,21 @@ module calw_me_tb;
     wait_case_end(0);
   endtask
 
+  longint released_at = 0;
+
   // Release rst_n between edges and expect no ready until the core can be out of reset. Through the
   // synchronizer that is three falling edges, in test mode only the first.
   task automatic release_core_reset();
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+    released_at = cycle;
     quiet_until = cycle + (test_mode ? 2 : 4);
   endtask
 
   // Reset the core alone in the middle of a field and restart the streams at that field
   task automatic core_reset_mid_field(input int period, input bit in_flight);
     int restart;
-    int waited;
 
     wait (vout_index >= (vector_start[period] + vector_start[period + 1]) / 2);
     config_pause = 1'b1;
@@ -743,6 +766,12 @@ module calw_me_tb;
              in_flight ? string'(" with a snapshot in flight") : string'(""), restart);
     rst_n = 1'b0;
     sources_restart(restart);
+    hold_core_reset(restart);
+  endtask
+
+  // Hold rst_n, then release it with every stream offering the given period, and resume the configuration
+  task automatic hold_core_reset(input int restart);
+    int waited;
     vout_index = vector_start[restart];
     field_base = restart;
     repeat (12)
@@ -764,7 +793,7 @@ module calw_me_tb;
       @(negedge clk);
       waited++;
       if (waited > 2000)
-        finish("core_reset: readies stayed low after rst_n, the core never took its configuration");
+        finish("readies stayed low after rst_n, the core never took its configuration");
     end
     $display("%t every ready high %0d cycles after rst_n release", $realtime, waited + 1);
     if (!same_set(restart, config_last)) begin
@@ -789,8 +818,104 @@ module calw_me_tb;
     wait_case_end(2);
   endtask
 
+  function automatic int head_beats(input int lead, input int tail, input int field_beats);
+    return (lead == 0 && tail > 0) ? field_beats - tail : 0;
+  endfunction
+
+  // Run a slip case, let the stream that it shows ahead take the start of the next field and as many beats
+  // as its tail lacks, then reset the core alone and send the case again from its first beat
+  task automatic run_slip(input string name);
+    int     heads [5];
+    int     line_beats;
+    int     vin_beats;
+    int     ahead;
+    int     shortest;
+    int     waited;
+
+    start_case(name);
+    line_beats = 4 * rows_of(0) * words_of(0);
+    vin_beats = rows_of(0) * ((words_of(0) + 1) / 2);
+    heads[0] = head_beats(u_source_n.lead, u_source_n.start_of(0), line_beats);
+    heads[1] = head_beats(u_source_n1.lead, u_source_n1.start_of(0), line_beats);
+    heads[2] = head_beats(u_source_n2.lead, u_source_n2.start_of(0), line_beats);
+    heads[3] = head_beats(u_source_n3.lead, u_source_n3.start_of(0), line_beats);
+    heads[4] = head_beats(u_source_vin.lead, u_source_vin.start_of(0), vin_beats);
+
+    // A head of four beats or more has pushed its start of field through the two-entry skid buffer
+    ahead = 0;
+    shortest = line_beats;
+    foreach (heads[i])
+      if (heads[i] > 0) begin
+        ahead++;
+        shortest = (heads[i] < shortest) ? heads[i] : shortest;
+      end
+    if (ahead != 1 || shortest < 4)
+      finish($sformatf("case %s shows no single stream ahead by at least 4 beats of a field", name));
+
+    // Vector 0 must come from the third start of field of a stream at the latest, the bound after a core reset
+    if (u_source_n.lead > 2 || u_source_n1.lead > 2 || u_source_n2.lead > 2 || u_source_n3.lead > 2
+        || u_source_vin.lead > 2)
+      finish($sformatf("case %s has more than two fields to discard on a stream", name));
+
+    // Number the first pass so that the head takes the number of the field whose tail the case begins with,
+    // because the numbers must run on across the reset
+    u_source_n.renumber(-(periods + 1));
+    u_source_n1.renumber(-(periods + 1));
+    u_source_n2.renumber(-(periods + 1));
+    u_source_n3.renumber(-(periods + 1));
+    u_source_vin.renumber(-(periods + 1));
+    $display("%t heads of the next field: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d beats", $realtime, heads[0],
+             heads[1], heads[2], heads[3], heads[4]);
+
+    // Append the head once the case has its last set, and let that stream present it
+    wait (config_next >= periods && !config_busy);
+    u_source_n.append_field(heads[0]);
+    u_source_n1.append_field(heads[1]);
+    u_source_n2.append_field(heads[2]);
+    u_source_n3.append_field(heads[3]);
+    u_source_vin.append_field(heads[4]);
+    sources_limit(periods + 1);
+    $display("%t last period numbers of the first pass: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime,
+             u_source_n.last_number(), u_source_n1.last_number(), u_source_n2.last_number(),
+             u_source_n3.last_number(), u_source_vin.last_number());
+
+    // Wait until the head is taken, while the other streams have no further start of field
+    waited = 0;
+    while (!(u_source_n.done() || heads[0] == 0) || !(u_source_n1.done() || heads[1] == 0)
+           || !(u_source_n2.done() || heads[2] == 0) || !(u_source_n3.done() || heads[3] == 0)
+           || !(u_source_vin.done() || heads[4] == 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish("watchdog: the head of the next field was not taken");
+    end
+    $display("%t head taken with vector %0d of %0d out, streams at n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d",
+             $realtime, vout_index, vectors, u_source_n.index, u_source_n1.index, u_source_n2.index,
+             u_source_n3.index, u_source_vin.index);
+
+    // Every counter of the first pass, just before the reset clears it
+    config_pause = 1'b1;
+    repeat (20)
+      @(negedge hclk);
+    check_status(0);
+
+    // Assert rst_n between edges, and have every stream start again from its first beat
+    @(posedge clk);
+    #(period_ns / 4.0);
+    $display("%t rst_n asserted at vector %0d of %0d", $realtime, vout_index, vectors);
+    rst_n = 1'b0;
+    load_case(name);
+    hold_core_reset(0);
+
+    // The first vector after release must be vector 0 of the case, from the first field started
+    wait (vout_index > 0);
+    $display("%t first vector %0d cycles after rst_n release", $realtime, measure_last - released_at);
+    wait_case_end(0);
+  endtask
+
   task automatic run_fabric_reset();
-    logic [31:0] status [3];
+    logic [31:0] status [5];
+    int          stops [5];
 
     // Reset the bank while field 0 runs, then apply period 1 again
     config_force = 1'b1;
@@ -807,9 +932,13 @@ module calw_me_tb;
 
     // Let field 1 finish and every stream stop at the next start of field
     wait (vout_index >= vector_start[2]);
-    wait (u_source_n.index == u_source_n.period_start[2] && u_source_n1.index == u_source_n1.period_start[2]
-          && u_source_n2.index == u_source_n2.period_start[2] && u_source_n3.index == u_source_n3.period_start[2]
-          && u_source_vin.index == u_source_vin.period_start[2]);
+    stops[0] = u_source_n.start_of(2);
+    stops[1] = u_source_n1.start_of(2);
+    stops[2] = u_source_n2.start_of(2);
+    stops[3] = u_source_n3.start_of(2);
+    stops[4] = u_source_vin.start_of(2);
+    wait (u_source_n.index == stops[0] && u_source_n1.index == stops[1] && u_source_n2.index == stops[2]
+          && u_source_n3.index == stops[3] && u_source_vin.index == stops[4]);
 
     // Run 17 block rows of a 120-word field on the defaults. Rows 0 to 2 read only the 16 lines and 4 vin
     // rows of workload period 0 and are checked against its vectors. The 56 random lines after them take
@@ -837,9 +966,12 @@ module calw_me_tb;
     read_register(STATUS_EARLY, status[0]);
     read_register(STATUS_EXTRA, status[1]);
     read_register(STATUS_VIN, status[2]);
-    if (status[0] !== 32'h0 || status[1] !== 32'h0 || status[2] !== 32'h0300_0000)
-      error($sformatf("status %08h %08h %08h, expected 00000000 00000000 03000000", status[0], status[1],
-                      status[2]));
+    read_register(STATUS_DISCARD, status[3]);
+    read_register(STATUS_DISCARD_VIN, status[4]);
+    if (status[0] !== 32'h0 || status[1] !== 32'h0 || status[2] !== 32'h0300_0000 || status[3] !== 32'h0
+        || status[4] !== 32'h0)
+      error($sformatf("status %08h %08h %08h, discards %08h %08h, expected 00000000 00000000 03000000 and none",
+                      status[0], status[1], status[2], status[3], status[4]));
     $display("%t %0d vectors of the default field received, the first 360 compared", $realtime, vout_index);
   endtask
 
@@ -1049,6 +1181,8 @@ module calw_me_tb;
       "backpressure":  run_backpressure();
       "ahb":           run_ahb();
       "core_reset":    run_core_reset();
+      "slip_n2":       run_slip("slip_n2");
+      "slip_vin":      run_slip("slip_vin");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

@@ -1,7 +1,8 @@
 // Valid/ready stream source
 
 module calw_stream_source #(
-  parameter int WIDTH = 66,
+  parameter int WIDTH = 69,
+  parameter int PERIOD_BITS = 3,
   parameter int DEPTH = 32768
 ) (
   input  logic             clk,
@@ -10,11 +11,15 @@ module calw_stream_source #(
   output logic [WIDTH-1:0] beat
 );
 
-  localparam int SOF = WIDTH - 1;
+  // The period number sits above the start of field, and a line beat carries its parity below it
+  localparam int SOF = WIDTH - PERIOD_BITS - 1;
+  localparam bit LINE = WIDTH > 64;
+  localparam int FIELD_LIMIT = 256;
 
   logic [WIDTH-1:0] memory [DEPTH];
-  int               period_start [256];
-  int               periods;
+  int               field_start [FIELD_LIMIT];
+  int               fields;
+  int               lead;
   int               count;
   int               index;
   int               sofs_sent;
@@ -27,7 +32,8 @@ module calw_stream_source #(
     valid = 1'b0;
     beat = '0;
     count = 0;
-    periods = 0;
+    fields = 0;
+    lead = 0;
     index = 0;
     sofs_sent = 0;
     sof_limit = 0;
@@ -36,8 +42,9 @@ module calw_stream_source #(
     taken = 1'b0;
   end
 
-  // Load a case file and index its starts of field
-  task automatic load(input string path, input int beats, output bit loaded);
+  // Load a case file and index its starts of field. Fields ahead of the case's first period are
+  // the ones that the core must discard.
+  task automatic load(input string path, input int beats, input int periods, output bit loaded);
     loaded = 1'b0;
     if (beats < 1 || beats > DEPTH)
       return;
@@ -45,15 +52,16 @@ module calw_stream_source #(
     // A missing or short file leaves the last entry at all ones, which no case beat can be
     memory[beats - 1] = '1;
     $readmemh(path, memory, 0, beats - 1);
-    loaded = memory[beats - 1] !== '1;
     count = beats;
-    periods = 0;
+    fields = 0;
     for (int i = 0; i < beats; i++) begin
-      if (memory[i][SOF] && periods < 256) begin
-        period_start[periods] = i;
-        periods++;
+      if (memory[i][SOF] && fields < FIELD_LIMIT) begin
+        field_start[fields] = i;
+        fields++;
       end
     end
+    lead = fields - periods;
+    loaded = memory[beats - 1] !== '1 && lead >= 0 && fields < FIELD_LIMIT;
     index = 0;
     sofs_sent = 0;
     sof_limit = 0;
@@ -61,23 +69,56 @@ module calw_stream_source #(
     valid = 1'b0;
   endtask
 
+  function automatic int start_of(input int period);
+    return (period + lead < fields) ? field_start[period + lead] : count;
+  endfunction
+
   // Move to the first beat of a field period
   task automatic restart(input int period);
-    index = (period < periods) ? period_start[period] : count;
-    sofs_sent = period;
+    index = start_of(period);
+    sofs_sent = period + lead;
     taken = 1'b0;
     valid = 1'b0;
   endtask
 
   // Keep the first field period and continue that field with random beats
   task automatic extend(input int beats);
-    for (int i = period_start[1]; i < beats && i < DEPTH; i++) begin
+    for (int i = start_of(1); i < beats && i < DEPTH; i++) begin
       memory[i] = WIDTH'({$urandom, $urandom, $urandom});
       memory[i][SOF] = 1'b0;
     end
     count = beats;
-    periods = 1;
+    fields = lead + 1;
   endtask
+
+  // Add an offset to the period number of every start of field
+  task automatic renumber(input int offset);
+    for (int i = 0; i < fields; i++)
+      memory[field_start[i]][WIDTH-1:SOF+1] += PERIOD_BITS'(offset);
+  endtask
+
+  // Append the first beats of one more field, numbered one period on and, on a line stream, of the
+  // other parity. The data is random.
+  task automatic append_field(input int beats);
+    logic [WIDTH-1:0] last;
+    if (beats < 1 || fields < 1 || fields >= FIELD_LIMIT || count + beats > DEPTH)
+      return;
+    last = memory[field_start[fields - 1]];
+    for (int i = count; i < count + beats; i++) begin
+      memory[i] = WIDTH'({$urandom, $urandom, $urandom});
+      memory[i][SOF] = 1'b0;
+    end
+    memory[count][WIDTH-1:SOF] = {last[WIDTH-1:SOF+1] + PERIOD_BITS'(1), 1'b1};
+    if (LINE)
+      memory[count][SOF-1] = !last[SOF-1];
+    field_start[fields] = count;
+    fields++;
+    count += beats;
+  endtask
+
+  function automatic int last_number();
+    return (fields > 0) ? int'(memory[field_start[fields - 1]][WIDTH-1:SOF+1]) : -1;
+  endfunction
 
   function automatic bit done();
     return index >= count;
@@ -85,14 +126,18 @@ module calw_stream_source #(
 
   // Drive at the falling edge so that the core samples settled values
   always @(negedge clk) begin
+    int period;
     if (taken) begin
       if (memory[index][SOF])
         sofs_sent++;
       index++;
     end
 
+    // Hold a field to be discarded with period 0, because its start of field chooses that period's set
+    period = (sofs_sent > lead) ? sofs_sent - lead : 0;
+
     // Valid may fall without a transfer, so every cycle draws it again
-    valid = running && index < count && !(memory[index][SOF] && sofs_sent >= sof_limit)
+    valid = running && index < count && !(memory[index][SOF] && period >= sof_limit)
             && $urandom_range(99) < valid_percent;
     if (valid)
       beat = memory[index];

@@ -4,12 +4,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Runs, as the sign-off configuration lists them
+# Runs, as the sign-off configuration lists them, and the two slip resets
 declare -A plusargs=(
   [workload]="+test=workload"
   [backpressure]="+test=backpressure"
   [ahb]="+test=ahb"
   [core_reset]="+test=core_reset"
+  [slip_n2]="+test=slip_n2"
+  [slip_vin]="+test=slip_vin"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -19,7 +21,8 @@ declare -A plusargs=(
   [random_stall]="+test=random_stall +seed=7"
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
-order=(workload backpressure ahb core_reset fabric_reset config_change short_long parity edges tall random_stall random_errors)
+order=(workload backpressure ahb core_reset slip_n2 slip_vin fabric_reset config_change short_long parity edges tall
+       random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
@@ -33,7 +36,7 @@ mkdir -p "$out"
 
 # Build the bench with the kit's cell and SRAM models
 echo "building calw_me_tb"
-verilator --binary --timing -Wno-fatal -j 3 --top-module calw_me_tb \
+verilator --binary --timing -Wno-fatal -j "${THREADS:-3}" --top-module calw_me_tb \
   -DFUNCTIONAL -Mdir "$out/obj" -o calw_me_tb \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
