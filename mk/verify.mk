@@ -45,7 +45,7 @@ early: build/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).odb -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-ci: rtl-list-check model-test cases-check xcheck recursion bench tb-slip flow-ci scan-shift early
+ci: rtl-list-check model-test cases-check xcheck recursion formal bench tb-slip flow-ci scan-shift early
 	@echo "ci: every check passed"
 
 # The flow's file list equals the design's

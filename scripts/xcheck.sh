@@ -14,6 +14,21 @@ if [ $# -eq 2 ]; then
   sources=${sources//$1/$2}
 fi
 
+# Require a connection for every port of calw_me, since Icarus leaves an unconnected input
+# floating without a warning
+ports=$(sed -n 's/^ *\(input\|output\) *logic *\(\[[^]]*\]\)\? *\([a-z_0-9]*\).*/\3/p' rtl/calw_me.sv)
+if [ -z "$ports" ]; then
+  echo "xcheck: FAIL, no ports read from rtl/calw_me.sv"
+  exit 1
+fi
+for port in $ports; do
+  if ! grep -q "\.$port\b" tests/xcheck/calw_me_xcheck_tb.sv; then
+    echo "xcheck: FAIL, port $port of calw_me is not connected in the testbench"
+    exit 1
+  fi
+done
+echo "xcheck: $(echo $ports | wc -w) ports of calw_me connected"
+
 # Compile the RTL with the kit's cell and SRAM models
 echo "xcheck: compiling with Icarus"
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/sim" -s calw_me_xcheck_tb \

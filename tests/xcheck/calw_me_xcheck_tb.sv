@@ -13,11 +13,13 @@ module calw_me_xcheck_tb;
   logic [3:0] line_ready;
   logic [3:0] line_sof = '0;
   logic [3:0] line_bottom = '0;
+  logic [3:0][2:0] line_period = '0;
   logic [63:0] line_data = '0;
   logic vin_valid = 0;
   logic vin_ready;
   logic [31:0] vin_data = '0;
   logic vin_sof = 0;
+  logic [2:0] vin_period = '0;
   logic vout_valid;
   logic vout_ready = 1;
   logic [31:0] vout_data;
@@ -44,13 +46,17 @@ module calw_me_xcheck_tb;
     .clk, .rst_n, .hclk, .ahb_hresetn,
     .line_n_valid(line_valid[0]), .line_n_ready(line_ready[0]), .line_n_data(line_data),
     .line_n_sof(line_sof[0]), .line_n_bottom(line_bottom[0]),
+    .line_n_period(line_period[0]),
     .line_n1_valid(line_valid[1]), .line_n1_ready(line_ready[1]), .line_n1_data(line_data),
     .line_n1_sof(line_sof[1]), .line_n1_bottom(line_bottom[1]),
+    .line_n1_period(line_period[1]),
     .line_n2_valid(line_valid[2]), .line_n2_ready(line_ready[2]), .line_n2_data(line_data),
     .line_n2_sof(line_sof[2]), .line_n2_bottom(line_bottom[2]),
+    .line_n2_period(line_period[2]),
     .line_n3_valid(line_valid[3]), .line_n3_ready(line_ready[3]), .line_n3_data(line_data),
     .line_n3_sof(line_sof[3]), .line_n3_bottom(line_bottom[3]),
-    .vin_valid, .vin_ready, .vin_data, .vin_sof,
+    .line_n3_period(line_period[3]),
+    .vin_valid, .vin_ready, .vin_data, .vin_sof, .vin_period,
     .vout_valid, .vout_ready, .vout_data, .vout_sof,
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata, .ahb_hready,
     .ahb_hreadyout, .ahb_hrdata, .ahb_hresp,

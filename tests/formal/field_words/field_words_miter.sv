@@ -15,6 +15,7 @@ module field_words_miter
   input logic [11:0] n3_base,
   input logic [11:0] vin_base,
   input logic [3:0]  parity,
+  input logic [4:0][2:0] period,
   input logic [11:0] n_wr_ptr,
   input logic [11:0] n1_wr_ptr,
   input logic [11:0] n2_wr_ptr,
@@ -27,7 +28,7 @@ module field_words_miter
 );
 
   localparam int OUTPUT_BITS = 7 + 8 + 1 + 5 * 12 + 8 + 8 + 8 + 56 + 13 + 13 + 4 + 12 + 12
-                             + 8 + 3 + 4 + 2 + 1 + 7 + 6 + 1 + 7 + 1 + 1 + 7 + 1 + 7;
+                             + 8 + 3 + 4 + 2 + 1 + 7 + 6 + 1 + 7 + 1 + 1 + 7 + 1 + 7 + 5;
 
   logic [OUTPUT_BITS-1:0] design_outputs;
   logic [OUTPUT_BITS-1:0] mutant_outputs;
@@ -38,15 +39,15 @@ module field_words_miter
   `define CALW_SEQUENCER_PORTS(outputs, words) \
     .clk (clk), .rst_n (rst_n), .cfg_next (cfg_next), .configured (configured), \
     .n_sof_accept (sof_accept[0]), .n_pending (pending[0]), .n_base (n_base), \
-    .n_parity (parity[0]), .n_wr_ptr (n_wr_ptr), .n_release (outputs[11:0]), \
+    .n_parity (parity[0]), .n_period (period[0]), .n_wr_ptr (n_wr_ptr), .n_discard (outputs[266]), .n_release (outputs[11:0]), \
     .n1_sof_accept (sof_accept[1]), .n1_pending (pending[1]), .n1_base (n1_base), \
-    .n1_parity (parity[1]), .n1_wr_ptr (n1_wr_ptr), .n1_release (outputs[23:12]), \
+    .n1_parity (parity[1]), .n1_period (period[1]), .n1_wr_ptr (n1_wr_ptr), .n1_discard (outputs[267]), .n1_release (outputs[23:12]), \
     .n2_sof_accept (sof_accept[2]), .n2_pending (pending[2]), .n2_base (n2_base), \
-    .n2_parity (parity[2]), .n2_wr_ptr (n2_wr_ptr), .n2_release (outputs[35:24]), \
+    .n2_parity (parity[2]), .n2_period (period[2]), .n2_wr_ptr (n2_wr_ptr), .n2_discard (outputs[268]), .n2_release (outputs[35:24]), \
     .n3_sof_accept (sof_accept[3]), .n3_pending (pending[3]), .n3_base (n3_base), \
-    .n3_parity (parity[3]), .n3_wr_ptr (n3_wr_ptr), .n3_release (outputs[47:36]), \
+    .n3_parity (parity[3]), .n3_period (period[3]), .n3_wr_ptr (n3_wr_ptr), .n3_discard (outputs[269]), .n3_release (outputs[47:36]), \
     .vin_sof_accept (sof_accept[4]), .vin_pending (pending[4]), .vin_base (vin_base), \
-    .vin_wr_ptr (vin_wr_ptr), .vin_release (outputs[59:48]), \
+    .vin_period (period[4]), .vin_wr_ptr (vin_wr_ptr), .vin_discard (outputs[270]), .vin_release (outputs[59:48]), \
     .writer_words (outputs[66:60]), .writer_rows (outputs[74:67]), .field_start (outputs[75]), \
     .parity_errors (outputs[83:76]), .fields (outputs[91:84]), .field_words (words), \
     .field_rows (outputs[99:92]), .field_penalty (outputs[155:100]), \
