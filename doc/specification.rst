@@ -327,6 +327,12 @@ compared again when all five writers have a field waiting once more. Only a wait
 be discarded, so a field that the engine has started always runs to its end. If a later field
 ends early, its missing lines may hold what a discarded field wrote into their slots.
 
+Note that beats that arrive after the last line of a waiting field, before that field is
+discarded, are dropped as extra beats and stay counted. This can happen only when a short
+field and a slip meet, and the count then depends on the cycle in which the last stream
+presents its start of field, so the reference model, which counts no beat of a discarded field,
+does not predict it and no test covers it.
+
 With the numbers sent as the interface requires, only a core reset makes them differ. It clears
 every writer's waiting field and skid buffer, while the sources have already sent those starts
 of field. A writer that had accepted the start of field of period ``k+1`` leaves its stream one
