@@ -208,3 +208,9 @@ the changed parts of the specification and interface.
        discarded later.
      - ``fabric_reset`` (counts kept through the fabric reset), ``slip_n2`` and ``slip_vin``
        (every STATUS register). No run reads STATUS within the copy delay after a reset.
+
+One weakness of the alignment was found while the RTL was written, and is left as it is. Extra
+beats that a writer drops after the last line of a waiting field stay counted when that field
+is discarded later, and whether they arrive before the discard depends on timing. This needs a
+short field and a slip at once. The reference model counts no beat of a discarded field, so no
+test covers the count in that case.
