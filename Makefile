@@ -40,7 +40,7 @@ STAMP_SOURCES_pdn := flow/pdn.tcl $(SETTINGS)
 STAMP_SOURCES_place := flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_cts := flow/cts.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_grt := flow/grt.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_route := flow/route.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_route := flow/route.tcl flow/trunk_route.tcl flow/trunks.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_final := flow/final.tcl $(SETTINGS) $(TIMING)
 .PHONY: FORCE
 build/stamps/%.sha256: FORCE
@@ -88,7 +88,7 @@ build/grt/$(DESIGN).odb: build/stamps/grt.sha256 build/mfg/rules.tcl build/cts/$
 # Detailed route
 build/route/$(DESIGN).odb: build/stamps/route.sha256 build/grt/$(DESIGN).odb
 	@mkdir -p build/route
-	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log | (grep -E '^(constraints|route|eco):|DRT-0(195|198|199)|^\[INFO DRT-0267|Number of violations|ANT-|ERROR|Error' || true)
+	$(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee build/route/route.log | (grep -E '^(constraints|route|eco|trunks):|DRT-0(195|198|199)|^\[INFO DRT-0267|Number of violations|ANT-|ERROR|Error' || true)
 
 # Fill, final database, netlist and extracted timing
 build/final/$(DESIGN).odb: build/stamps/final.sha256 build/route/$(DESIGN).odb

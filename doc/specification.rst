@@ -499,7 +499,8 @@ A script of the flow derives these rules from the kit's LEF and Liberty and appl
 the first placement:
 
 - Clock nets from the root to the last buffer level route on Metal4 and Metal5. Only leaf
-  nets use Metal2 and Metal3.
+  nets use Metal2 and Metal3. Below Metal4 such a trunk net may have only the via stack at
+  a cell or port pin, with its minimum-area patches, and no wire segment longer than 1 um.
 - Every cell with five or more Liberty inputs, and every clock gate, has one site of padding
   on each side. Every scan flip-flop is such a cell.
 - A quarter of the horizontal Metal5 tracks stay free over the full width, in four bands over

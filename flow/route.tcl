@@ -4,10 +4,17 @@ source flow/settings.tcl
 source build/mfg/rules.tcl
 set out build/route
 file mkdir $out
+
+# Route the clock trunks in a session of their own. The router keeps the obstructions that it
+# read at its first run for every later run in the same session, so the trunks' blockages of
+# Metal2 and Metal3 could not be lifted for the other nets here.
+exec openroad -no_init -exit flow/trunk_route.tcl >@ stdout 2>@ stderr
+
 set_thread_count $threads
 source flow/timing.tcl
 source flow/reroute.tcl
-read_db build/grt/$design.odb
+source flow/trunks.tcl
+read_db $out/${design}_trunks.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 set_corner_rc
@@ -17,8 +24,12 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
 
-# Route along the global guides
+# Route the other nets along the global guides, around the held trunks
+set trunks [trunk_nets]
+set locked [hold_trunks $trunks]
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+release_trunks $trunks
+check_trunks $trunks "all nets routed"
 write_db $out/${design}_first.odb
 
 # Repair antennas left by the router, legalize the diodes with the padding that repair_antennas
@@ -34,9 +45,15 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
+check_trunks $trunks "antennas repaired"
 write_db $out/${design}_antenna.odb
 
 # Repair what the extracted wires break, in this session
 source flow/eco.tcl
+check_trunks $trunks "ECO done"
 
+# Unlock the trunks' cells
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 write_db $out/$design.odb

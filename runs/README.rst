@@ -45,10 +45,16 @@ detailed router, and the sign-off decks' result is in its record.
 | 10  | Checkout 29c477c on run 9's | full sign-off | +0.675  | 0       | +0.083        | 0        | 0         | 0.859      | ``clean-rebuild.rst``       |
 |     | build, no stage rebuilt     | again         |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 11  | Clock trunks routed alone   | routed, final | +0.728  | 0       | +0.080        | 0        | 0         | 0.859      | ``clock-trunks.rst``        |
+|     | and held, on run 9's global | database,     |         |         |               |          |           |            |                             |
+|     | route                       | six sign-off  |         |         |               |          |           |            |                             |
+|     |                             | checks        |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 The timing of runs 6, 7 and 9 is that of their full sign-off runs; run 8's is the flow's own
-extraction, since its sign-off run was stopped. Run 9 is the database that the README's
-figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's
+extraction, since its sign-off run was stopped. Run 11's is that of a sign-off run of six
+checks (routing, antenna, parasitics, slack, clocks, electrical). Run 9 is the database that
+the README's figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's
 image, and ``make congestion-map`` writes ``calw_me_congestion.png``, both from run 9.
 ``signoff.csv`` holds the main figures of run 9, written by ``signoff run --record``
 (``make signoff SIGNOFF_FLAGS=--record``); later runs without ``--record`` are compared with it.

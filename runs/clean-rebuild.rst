@@ -115,6 +115,9 @@ The fix that remains is to route the trunks by the project's own means before th
 router (special wires from each buffer pin straight up to Metal4, and trunk wires on Metal4
 and Metal5), and to route the signals around them.
 
+Run 11 routes the trunks alone under blockages of Metal2 and Metal3 and holds them while the
+signals are routed, which leaves no segment (``clock-trunks.rst``).
+
 Sign-off of run 9
 -----------------
 

@@ -1,0 +1,75 @@
+# Calw-ME clock trunk route
+
+source flow/settings.tcl
+source build/mfg/rules.tcl
+source flow/trunks.tcl
+set out build/route
+file mkdir $out
+set_thread_count $threads
+read_db build/grt/$design.odb
+set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set trunks [trunk_nets]
+puts "trunks: [llength $trunks] trunk nets"
+
+# Set the other nets' guides aside, so that the router takes up the trunks alone
+set held {}
+foreach net $trunks {
+  dict set held [$net getName] 1
+}
+set guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $held [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    odb::dbGuide_destroy $guide
+  }
+}
+puts "trunks: [llength $guides] guides of other nets set aside"
+
+# Open a window of 1.6 um around each trunk access point and block Metal2 and Metal3
+# everywhere else. The window leaves room for the via stack and its minimum-area patches,
+# and holds no wire longer than 1 um at the 0.24 um spacing to the blockage. The ports get
+# 2 um, because the die edge leaves their patches only one side.
+set windows [odb::newSetFromRect 0 0 0 0]
+set points 0
+foreach net $trunks {
+  foreach point [net_access_points $net] {
+    lassign $point x y kind
+    set half [expr {$kind eq "port" ? 1000 : 800}]
+    set window [odb::newSetFromRect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set windows [odb::orSet $windows $window]
+    incr points
+  }
+}
+set die [$block getDieArea]
+set blocked [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+set obstructions {}
+foreach rect [odb::getRectangles $blocked] {
+  foreach layer {Metal2 Metal3} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+puts "trunks: $points access points, [llength $obstructions] obstructions on Metal2 and Metal3"
+
+# Route the trunks on the access points of the global-route stage, because pin access here
+# would judge every pin against the blockages and write the result back to the database
+detailed_route -no_pin_access -output_drc $out/trunks_drc.rpt -output_maze $out/trunks_maze.log -verbose 1
+check_trunks $trunks "routed alone"
+set antennas [check_antennas -report_file $out/trunks_antenna.rpt]
+puts "trunks: $antennas antenna violations on the trunks"
+
+# Lift the obstructions and give the other nets their guides back
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach guide $guides {
+  lassign $guide net layer via_layer box congested to_term jumper
+  set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $restored setIsConnectedToTerm $to_term
+  $restored setIsJumper $jumper
+}
+write_db $out/${design}_trunks.odb

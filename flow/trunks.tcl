@@ -1,0 +1,285 @@
+# Calw-ME clock trunk procedures
+
+# Clock nets from clk and hclk that drive only tree buffers and inverters
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set seen {}
+  set trunks {}
+  set pending [lmap port {clk hclk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        set output [$inst findITerm X]
+      } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match *lgcp* $master]} {
+        set output [$inst findITerm GCLK]
+        set leaf 1
+      } else {
+        set leaf 1
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Access points of a net's cell and port pins, in database units
+proc net_access_points {net} {
+  set points {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lassign [$inst getLocation] x y
+    set access [$term getPrefAccessPoints]
+    if {![llength $access]} {
+      foreach pin [[$term getMTerm] getMPins] {
+        lappend access {*}[lindex [$pin getPinAccess] [$inst getPinAccessIdx]]
+      }
+    }
+    if {![llength $access]} {
+      error "trunks: [$inst getName]/[[$term getMTerm] getName] has no access point"
+    }
+    # Access points are kept for each orientation of a master, so only the location moves them
+    foreach point $access {
+      lassign [$point getPoint] px py
+      lappend points [list [expr {$x + $px}] [expr {$y + $py}] cell]
+    }
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach point [$pin getAccessPoints] {
+        lappend points [list {*}[lrange [$point getPoint] 0 1] port]
+      }
+    }
+  }
+  return $points
+}
+
+# Wire segments over 1 um below Metal4, as the manufacturability report counts them
+proc trunk_stubs {nets} {
+  set limit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stubs 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last ""
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $layer ni {Metal4 Metal5}} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+            incr stubs
+          }
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      }
+    }
+  }
+  return $stubs
+}
+
+# Decode a router's wire into paths, points, vias and patches. The Tcl decoder gives no patch
+# corners, so they are read from the raw entries, where a patch is opcode 14 followed by its
+# four corner offsets.
+proc wire_items {wire} {
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend patches [lmap j {0 1 2 3} {$wire getData [expr {$i + $j}]}]
+    }
+  }
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lappend items [list path [$decoder getLayer] NULL]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lset items end 2 [$decoder getRule]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend items [list point {*}[lrange [$decoder getPoint] 0 1] ""]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list techvia [$decoder getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend items [list via [$decoder getVia]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend items [list rect {*}[lindex $patches 0]]
+      set patches [lrange $patches 1 end]
+    } else {
+      error "trunks: [[$wire getNet] getName] has wire opcode $op, which the hold cannot copy"
+    }
+  }
+  return $items
+}
+
+# Turn each trunk into a special net whose special wires copy its routed wire, so that the
+# router takes its shapes as fixed. The routed wire is written again as FIXED, because the
+# router deletes every other wire of every net when it writes its result, special nets too.
+# The pins' preferred access points are cleared, since the router skips the pins of special
+# nets in pin access and would write back access points that it has since freed. The guides
+# go, since the trunks are routed, and the trunks' cells are locked, since a moved cell would
+# need a trunk route.
+proc hold_trunks {nets} {
+  set cells {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      $term clearPrefAccessPoints
+    }
+    set items [wire_items [$net getWire]]
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set last ""
+    foreach item $items {
+      switch [lindex $item 0] {
+        path {
+          lassign $item kind layer rule
+          if {$rule eq "NULL"} {
+            $encoder newPath $layer FIXED
+            set width [$layer getWidth]
+          } else {
+            $encoder newPath $layer FIXED $rule
+            set width [$rule getWidth]
+          }
+          set last ""
+        }
+        point {
+          lassign $item kind x y ext
+          if {$ext eq ""} {
+            $encoder addPoint $x $y
+            set ext [expr {$width / 2}]
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+          if {$last ne ""} {
+            trunk_segment $swire $layer $width {*}$last $x $y $ext
+          }
+          set last [list $x $y $ext]
+        }
+        techvia - via {
+          set via [lindex $item 1]
+          if {[lindex $item 0] eq "techvia"} {
+            $encoder addTechVia $via
+          } else {
+            $encoder addVia $via
+          }
+          lassign $last x y
+          odb::dbSBox_create $swire $via $x $y COREWIRE
+          set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+          set width [$layer getWidth]
+        }
+        rect {
+          lassign $item kind x0 y0 x1 y1
+          $encoder addRect $x0 $y0 $x1 $y1
+          lassign $last x y
+          trunk_box $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        }
+      }
+    }
+    $encoder end
+    $net setSpecial
+    foreach term [$net getITerms] {
+      dict set cells [[$term getInst] getName] [$term getInst]
+    }
+  }
+  set locked {}
+  dict for {name inst} $cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend locked $inst
+    }
+  }
+  puts "trunks: [llength $nets] trunk nets held as special wires, [llength $locked] cells locked"
+  return $locked
+}
+
+# Copy one segment, with its end extensions, as a special wire box
+proc trunk_segment {swire layer width x0 y0 ext0 x1 y1 ext1} {
+  set half [expr {$width / 2}]
+  if {$y0 == $y1} {
+    if {$x0 > $x1} {
+      lassign [list $x1 $ext1 $x0 $ext0] x0 ext0 x1 ext1
+    }
+    trunk_box $swire $layer [expr {$x0 - $ext0}] [expr {$y0 - $half}] [expr {$x1 + $ext1}] [expr {$y0 + $half}]
+  } else {
+    if {$y0 > $y1} {
+      lassign [list $y1 $ext1 $y0 $ext0] y0 ext0 y1 ext1
+    }
+    trunk_box $swire $layer [expr {$x0 - $half}] [expr {$y0 - $ext0}] [expr {$x0 + $half}] [expr {$y1 + $ext1}]
+  }
+}
+
+# Give the router a box that it reads back exactly. It takes a special wire as a path along the
+# box's long side, whose width must be even in database units, so an odd width grows by one
+# manufacturing grid.
+proc trunk_box {swire layer x0 y0 x1 y1} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    if {($y1 - $y0) % 2} {
+      incr y1 $grid
+    }
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $odb::dbSBox_HORIZONTAL [expr {$y1 - $y0}]
+  } else {
+    if {($x1 - $x0) % 2} {
+      incr x1 $grid
+    }
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $odb::dbSBox_VERTICAL [expr {$x1 - $x0}]
+  }
+}
+
+# Take the special wires off again, so that the trunks are ordinary nets with their FIXED wires
+proc release_trunks {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  puts "trunks: [llength $nets] trunk nets released"
+}
+
+# Count the trunks without wire and their segments below Metal4, and stop if a wire is lost
+proc check_trunks {nets label} {
+  set bare [llength [lsearch -all -inline [lmap net $nets {$net getWire}] NULL]]
+  set stubs [trunk_stubs $nets]
+  puts "trunks: $label, [llength $nets] trunk nets, $bare without wire, $stubs segments over 1 um below Metal4"
+  if {$bare} {
+    error "trunks: $bare trunk nets lost their wires"
+  }
+  return $stubs
+}

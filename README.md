@@ -99,8 +99,10 @@ Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make c
 `make grt`, `make route`, `make final`, `make gds`, `make check-floorplan`,
 `make congestion`. A stage depends on its sources through a content stamp in `build/stamps`,
 so a fresh checkout with a kept build folder rebuilds only the stages whose sources changed.
-The route stage ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and
-fanout on the extracted routed design in the router's own session. `make signoff` rebuilds
+The route stage starts with the clock trunks, which `flow/trunk_route.tcl` routes alone
+on Metal4 and Metal5 in a session of its own, and holds them fixed while the other nets are
+routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
+the extracted routed design in the router's own session. `make signoff` rebuilds
 every stage to GDS and runs the full `signoff` run and the project's own checks (clock tree,
 manufacturability rules, utilization, four-state reset, recursion bound, scan shift of the
 final netlist). From an empty build folder it takes about two hours with eight threads
