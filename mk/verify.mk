@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/calw_me.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci rtl-list-check model-test cases-check xcheck recursion bench tb-slip scan-shift early
+.PHONY: ci rtl-list-check model-test cases-check xcheck recursion bench scan-shift early
 
 # Model self-checks
 model-test:
@@ -28,10 +28,6 @@ recursion:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
-# Core resets that leave one stream a period ahead, which the sign-off bench list has no room for
-tb-slip:
-	tb/run.sh slip_n2 slip_vin
-
 # Shift every scan chain of the placed netlist
 scan-shift: build/place/$(DESIGN).odb
 	scripts/scan_shift.sh
@@ -41,7 +37,7 @@ early: build/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).odb -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-ci: rtl-list-check model-test cases-check xcheck recursion bench tb-slip flow-ci scan-shift early
+ci: rtl-list-check model-test cases-check xcheck recursion bench flow-ci scan-shift early
 	@echo "ci: every check passed"
 
 # The flow's file list equals the design's

@@ -769,9 +769,20 @@ module calw_me_tb;
     hold_core_reset(restart);
   endtask
 
+  task automatic wait_all_ready();
+    int waited;
+    waited = 0;
+    while (!(line_n_ready && line_n1_ready && line_n2_ready && line_n3_ready && vin_ready)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000)
+        finish("readies stayed low after rst_n, the core never took its configuration");
+    end
+    $display("%t every ready high %0d cycles after rst_n release", $realtime, waited + 1);
+  endtask
+
   // Hold rst_n, then release it with every stream offering the given period, and resume the configuration
   task automatic hold_core_reset(input int restart);
-    int waited;
     vout_index = vector_start[restart];
     field_base = restart;
     repeat (12)
@@ -788,14 +799,7 @@ module calw_me_tb;
     sources_limit(same_set(restart, config_last) ? restart + 1 : restart);
     release_core_reset();
     idle_cycles = 0;
-    waited = 0;
-    while (!(line_n_ready && line_n1_ready && line_n2_ready && line_n3_ready && vin_ready)) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 2000)
-        finish("readies stayed low after rst_n, the core never took its configuration");
-    end
-    $display("%t every ready high %0d cycles after rst_n release", $realtime, waited + 1);
+    wait_all_ready();
     if (!same_set(restart, config_last)) begin
       apply_period(restart, 1'b0);
       config_last = restart;
@@ -809,6 +813,8 @@ module calw_me_tb;
       join_none
   endtask
 
+  string slip_cases [3] = '{"slip_n2", "slip_vin", "slip_two"};
+
   task automatic run_core_reset();
     start_case("small");
     core_reset_mid_field(1, 1'b0);
@@ -816,74 +822,204 @@ module calw_me_tb;
     if (vout_period(vout_index) != 2)
       error("core_reset: the second reset did not restart period 2");
     wait_case_end(2);
+
+    // Run on through the slip cases, each from a core reset with every stream idle
+    foreach (slip_cases[i]) begin
+      reset_idle_core();
+      run_slip(slip_cases[i]);
+    end
+  endtask
+
+  // Pulse rst_n alone between cases, which clears the status counters and lets every stream take a new
+  // first period number
+  task automatic reset_idle_core();
+    wait (!config_running && !config_busy);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    $display("%t rst_n asserted between cases", $realtime);
+    rst_n = 1'b0;
+    repeat (12)
+      @(negedge clk);
+    release_core_reset();
+    wait_all_ready();
   endtask
 
   function automatic int head_beats(input int lead, input int tail, input int field_beats);
     return (lead == 0 && tail > 0) ? field_beats - tail : 0;
   endfunction
 
-  // Run a slip case, let the stream that it shows ahead take the start of the next field and as many beats
-  // as its tail lacks, then reset the core alone and send the case again from its first beat
-  task automatic run_slip(input string name);
-    int     heads [5];
-    int     line_beats;
-    int     vin_beats;
-    int     ahead;
-    int     shortest;
-    int     waited;
+  // Streams by number, in the order n, n-1, n-2, n-3, vin
+  function automatic int stream_index(input int stream);
+    case (stream)
+      0:       return u_source_n.index;
+      1:       return u_source_n1.index;
+      2:       return u_source_n2.index;
+      3:       return u_source_n3.index;
+      default: return u_source_vin.index;
+    endcase
+  endfunction
 
+  function automatic int stream_count(input int stream);
+    case (stream)
+      0:       return u_source_n.count;
+      1:       return u_source_n1.count;
+      2:       return u_source_n2.count;
+      3:       return u_source_n3.count;
+      default: return u_source_vin.count;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] stream_handshake(input int stream);
+    case (stream)
+      0:       return {line_n_valid, line_n_ready};
+      1:       return {line_n1_valid, line_n1_ready};
+      2:       return {line_n2_valid, line_n2_ready};
+      3:       return {line_n3_valid, line_n3_ready};
+      default: return {vin_valid, vin_ready};
+    endcase
+  endfunction
+
+  task automatic stream_append(input int stream, input int beats);
+    case (stream)
+      0:       u_source_n.append_field(beats);
+      1:       u_source_n1.append_field(beats);
+      2:       u_source_n2.append_field(beats);
+      3:       u_source_n3.append_field(beats);
+      default: u_source_vin.append_field(beats);
+    endcase
+  endtask
+
+  // Show that the head's start of field waits in the skid buffer. The port must take no third beat, and the
+  // writer must count no early start, which it would on taking a start of field behind the short field.
+  task automatic check_skid_held(input int stream, input string name, input int cycles);
+    logic [1:0]  handshake;
+    logic [31:0] status;
+    int          early;
+    int          wanted;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      handshake = stream_handshake(stream);
+      if (handshake !== 2'b10 || stream_index(stream) != stream_count(stream) - 1) begin
+        error($sformatf({"stream %s: %0d of the head's %0d beats taken and ready %b, %0d cycles after the second, ",
+                         "so the skid buffer did not stop at the start of field"},
+                        name, stream_index(stream) - stream_count(stream) + 3, 3, handshake[0], i));
+        return;
+      end
+    end
+
+    // Read the stream's early-start lane
+    if (stream == 4) begin
+      read_register(STATUS_VIN, status);
+      early = int'(status[7:0]);
+      wanted = int'(status_words[2][7:0]);
+    end else begin
+      read_register(STATUS_EARLY, status);
+      early = int'(status[8 * stream +: 8]);
+      wanted = int'(status_words[0][8 * stream +: 8]);
+    end
+    if (early != wanted)
+      error($sformatf("stream %s counts %0d early starts, expected %0d, so its writer took the head's start of field",
+                      name, early, wanted));
+    else
+      $display("%t stream %s holds the head's start of field and one more beat in its skid buffer", $realtime,
+               name);
+  endtask
+
+  // Run a slip case, let the stream that it shows ahead take the start of the next field and as many beats
+  // as its tail lacks, then reset the core alone and send the case again from its first beat. When the
+  // others are two periods behind, the stream ahead first ends a field early, so that the head's start of
+  // field stays in the skid buffer until the reset.
+  task automatic run_slip(input string name);
+    string names [5];
+    int    leads [5];
+    int    tails [5];
+    int    heads [5];
+    int    line_beats;
+    int    vin_beats;
+    int    ahead;
+    int    found;
+    int    slip;
+    int    waited;
+
+    names = '{"n", "n-1", "n-2", "n-3", "vin"};
     start_case(name);
     line_beats = 4 * rows_of(0) * words_of(0);
     vin_beats = rows_of(0) * ((words_of(0) + 1) / 2);
-    heads[0] = head_beats(u_source_n.lead, u_source_n.start_of(0), line_beats);
-    heads[1] = head_beats(u_source_n1.lead, u_source_n1.start_of(0), line_beats);
-    heads[2] = head_beats(u_source_n2.lead, u_source_n2.start_of(0), line_beats);
-    heads[3] = head_beats(u_source_n3.lead, u_source_n3.start_of(0), line_beats);
-    heads[4] = head_beats(u_source_vin.lead, u_source_vin.start_of(0), vin_beats);
+    leads[0] = u_source_n.lead;
+    leads[1] = u_source_n1.lead;
+    leads[2] = u_source_n2.lead;
+    leads[3] = u_source_n3.lead;
+    leads[4] = u_source_vin.lead;
+    tails[0] = u_source_n.start_of(0);
+    tails[1] = u_source_n1.start_of(0);
+    tails[2] = u_source_n2.start_of(0);
+    tails[3] = u_source_n3.start_of(0);
+    tails[4] = u_source_vin.start_of(0);
 
-    // A head of four beats or more has pushed its start of field through the two-entry skid buffer
+    // Find the one stream ahead, and the periods by which every other stream is behind
     ahead = 0;
-    shortest = line_beats;
-    foreach (heads[i])
+    found = 0;
+    foreach (heads[i]) begin
+      heads[i] = head_beats(leads[i], tails[i], i == 4 ? vin_beats : line_beats);
       if (heads[i] > 0) begin
-        ahead++;
-        shortest = (heads[i] < shortest) ? heads[i] : shortest;
+        ahead = i;
+        found++;
       end
-    if (ahead != 1 || shortest < 4)
-      finish($sformatf("case %s shows no single stream ahead by at least 4 beats of a field", name));
+    end
+    if (found != 1)
+      finish($sformatf("case %s shows no single stream ahead", name));
+    slip = leads[(ahead + 1) % 5];
+    foreach (leads[i])
+      if (i != ahead && leads[i] != slip)
+        finish($sformatf("case %s: the streams behind are not all the same number of periods behind", name));
 
     // Vector 0 must come from the third start of field of a stream at the latest, the bound after a core reset
-    if (u_source_n.lead > 2 || u_source_n1.lead > 2 || u_source_n2.lead > 2 || u_source_n3.lead > 2
-        || u_source_vin.lead > 2)
-      finish($sformatf("case %s has more than two fields to discard on a stream", name));
+    if (slip < 1 || slip > 2)
+      finish($sformatf("case %s has %0d fields to discard on a stream, not one or two", name, slip));
 
-    // Number the first pass so that the head takes the number of the field whose tail the case begins with,
-    // because the numbers must run on across the reset
-    u_source_n.renumber(-(periods + 1));
-    u_source_n1.renumber(-(periods + 1));
-    u_source_n2.renumber(-(periods + 1));
-    u_source_n3.renumber(-(periods + 1));
-    u_source_vin.renumber(-(periods + 1));
-    $display("%t heads of the next field: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d beats", $realtime, heads[0],
-             heads[1], heads[2], heads[3], heads[4]);
+    // One period ahead, a head of four beats or more has pushed its start of field through the two-entry
+    // skid buffer. Two periods ahead, the head is its start of field and one more beat, which fill it.
+    if ((slip == 1 && heads[ahead] < 4) || (slip == 2 && heads[ahead] != 2))
+      finish($sformatf("case %s: a head of %0d beats on %s does not fit a slip of %0d periods", name,
+                       heads[ahead], names[ahead], slip));
 
-    // Append the head once the case has its last set, and let that stream present it
-    wait (config_next >= periods && !config_busy);
-    u_source_n.append_field(heads[0]);
-    u_source_n1.append_field(heads[1]);
-    u_source_n2.append_field(heads[2]);
-    u_source_n3.append_field(heads[3]);
-    u_source_vin.append_field(heads[4]);
-    sources_limit(periods + 1);
+    // Number the first pass so that the numbers run on across the reset into the case
+    u_source_n.renumber(-(periods + slip));
+    u_source_n1.renumber(-(periods + slip));
+    u_source_n2.renumber(-(periods + slip));
+    u_source_n3.renumber(-(periods + slip));
+    u_source_vin.renumber(-(periods + slip));
+    $display("%t stream %s is ahead with a head of %0d beats, every other stream discards %0d fields", $realtime,
+             names[ahead], heads[ahead], slip);
+
+    // Append the head once the case has its last set, and let the stream ahead present it
+    if (slip == 1) begin
+      wait (config_next >= periods && !config_busy);
+      stream_append(ahead, heads[ahead]);
+    end else begin
+      // Finish the first pass, then send one line of a short field and the head with one beat to spare
+      wait (vout_index >= vectors && !config_running);
+      waited = 0;
+      while (!sources_done()) begin
+        @(negedge clk);
+        waited++;
+        if (waited > STALL_LIMIT)
+          finish("watchdog: the streams were not all accepted after the last vector of the first pass");
+      end
+      $display("%t first pass ended with %0d vectors, %s sends a short field of one line", $realtime, vout_index,
+               names[ahead]);
+      stream_append(ahead, ahead == 4 ? (words_of(0) + 1) / 2 : words_of(0));
+      stream_append(ahead, heads[ahead] + 1);
+    end
+    sources_limit(periods + slip);
     $display("%t last period numbers of the first pass: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime,
              u_source_n.last_number(), u_source_n1.last_number(), u_source_n2.last_number(),
              u_source_n3.last_number(), u_source_vin.last_number());
 
     // Wait until the head is taken, while the other streams have no further start of field
     waited = 0;
-    while (!(u_source_n.done() || heads[0] == 0) || !(u_source_n1.done() || heads[1] == 0)
-           || !(u_source_n2.done() || heads[2] == 0) || !(u_source_n3.done() || heads[3] == 0)
-           || !(u_source_vin.done() || heads[4] == 0)) begin
+    while (stream_index(ahead) < stream_count(ahead) - (slip - 1)) begin
       @(negedge clk);
       waited++;
       if (waited > STALL_LIMIT)
@@ -892,6 +1028,8 @@ module calw_me_tb;
     $display("%t head taken with vector %0d of %0d out, streams at n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d",
              $realtime, vout_index, vectors, u_source_n.index, u_source_n1.index, u_source_n2.index,
              u_source_n3.index, u_source_vin.index);
+    if (slip == 2)
+      check_skid_held(ahead, names[ahead], 200);
 
     // Every counter of the first pass, just before the reset clears it
     config_pause = 1'b1;
@@ -1183,6 +1321,7 @@ module calw_me_tb;
       "core_reset":    run_core_reset();
       "slip_n2":       run_slip("slip_n2");
       "slip_vin":      run_slip("slip_vin");
+      "slip_two":      run_slip("slip_two");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Runs, as the sign-off configuration lists them, and the two slip resets
+# Runs, as the sign-off configuration lists them, and the slip cases of core_reset alone
 declare -A plusargs=(
   [workload]="+test=workload"
   [backpressure]="+test=backpressure"
@@ -12,6 +12,7 @@ declare -A plusargs=(
   [core_reset]="+test=core_reset"
   [slip_n2]="+test=slip_n2"
   [slip_vin]="+test=slip_vin"
+  [slip_two]="+test=slip_two"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -21,8 +22,8 @@ declare -A plusargs=(
   [random_stall]="+test=random_stall +seed=7"
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
-order=(workload backpressure ahb core_reset slip_n2 slip_vin fabric_reset config_change short_long parity edges tall
-       random_stall random_errors)
+order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two fabric_reset config_change short_long parity
+       edges tall random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
@@ -31,7 +32,7 @@ fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cells=$kit/sg13g2_stdcell/verilog
-out=build/tb
+out=${TB_OUT:-build/tb}
 mkdir -p "$out"
 
 # Build the bench with the kit's cell and SRAM models
