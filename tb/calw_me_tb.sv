@@ -238,8 +238,7 @@ module calw_me_tb;
     u_source_n3.load({folder, "n3.hex"}, counts[3], counts[7], loaded[3]);
     u_source_vin.load({folder, "vin.hex"}, counts[4], counts[7], loaded[4]);
     if (loaded != 5'b11111)
-      finish($sformatf({"case %s: a stream file is missing, short or too long for the bench, or does not hold ",
-                        "a start of field for each of the %0d periods"},
+      finish($sformatf("case %s: a stream file is missing or short, too long, or lacks a field for one of %0d periods",
                        name, counts[7]));
     expected[counts[5] - 1] = '1;
     config_words[counts[6] - 1] = '1;
@@ -901,9 +900,8 @@ module calw_me_tb;
       #(period_ns / 4.0);
       handshake = stream_handshake(stream);
       if (handshake !== 2'b10 || stream_index(stream) != stream_count(stream) - 1) begin
-        error($sformatf({"stream %s: %0d of the head's %0d beats taken and ready %b, %0d cycles after the second, ",
-                         "so the skid buffer did not stop at the start of field"},
-                        name, stream_index(stream) - stream_count(stream) + 3, 3, handshake[0], i));
+        error($sformatf("stream %s took %0d of the head's 3 beats, ready %b %0d cycles after the second",
+                        name, stream_index(stream) - stream_count(stream) + 3, handshake[0], i));
         return;
       end
     end
