@@ -122,7 +122,8 @@ Second review
      - serious
      - A three-bit period number on every stream's start of field. The writers behind the
        stream furthest ahead discard whole fields until the numbers agree.
-     - ``slip_n2``, ``slip_vin``, and the model cases of the same names
+     - ``core_reset`` (slip_n2, slip_vin and slip_two after its own case), and the model
+       cases of the same names
    * - S4
      - A fabric reset during an open snapshot transfer makes the bank read defaults while
        the core runs on the interrupted values.
@@ -161,8 +162,8 @@ the changed parts of the specification and interface.
      - serious
      - A three-bit number. A reset leaves the streams at most two periods apart, and three
        bits tell that apart. The skid buffers are still cleared by ``rst_n``.
-     - model case ``slip_two`` and the model's alignment checks. No bench run drives the
-       skid buffer into a reset yet.
+     - ``core_reset`` (slip_two: the start of field waits behind a short field when
+       ``rst_n`` is pulsed), the model case ``slip_two`` and the model's alignment checks
    * - S3.2
      - A sender that starts its numbers again at a core reset can make fields of different
        periods carry the same number, which brings the fault back.
@@ -206,8 +207,8 @@ the changed parts of the specification and interface.
      - The specification describes the status copy with its delay and the values after each
        reset. The software rule for configuration changes counts a start of field that is
        discarded later.
-     - ``fabric_reset`` (counts kept through the fabric reset), ``slip_n2`` and ``slip_vin``
-       (every STATUS register). No run reads STATUS within the copy delay after a reset.
+     - ``fabric_reset`` (counts kept through the fabric reset), ``core_reset`` (every STATUS
+       register after each slip). No run reads STATUS within the copy delay after a reset.
 
 One weakness of the alignment was found while the RTL was written, and is left as it is. Extra
 beats that a writer drops after the last line of a waiting field stay counted when that field
