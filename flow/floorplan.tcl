@@ -159,6 +159,16 @@ set_io_pin_constraint -pin_names {line_n2_*} -region top:[span [expr {$column_x(
 set_io_pin_constraint -pin_names {line_n3_*} -region top:[span [expr {$column_x(4) + $window_width + $margin}] [expr {$die_width - $margin}]]
 set_io_pin_constraint -pin_names {vout_*} -region bottom:[span [expr {$column_x(2) + $band_width + $margin}] [expr {$column_x(2) + $window_width - $margin}]]
 set_io_pin_constraint -pin_names {ahb_* hclk scan_* test_mode} -region left:[span $margin [expr {$die_height - $margin}]]
+
+# Put the clock ports on the trunk layers, so that the root nets leave them without a stub
+# below Metal4. hclk sits at mid-height on the west edge, about 27 um from the nearest Metal5
+# straps of the centre band and outside the reserved bands.
+set clock_width 0.2
+set clock_length 0.72
+place_pin -pin_name clk -layer Metal4 -location [list [expr {$centre + 4.8}] [expr {$die_height - $clock_length / 2}]] \
+  -pin_size [list $clock_width $clock_length]
+place_pin -pin_name hclk -layer Metal5 -location [list [expr {$clock_length / 2}] [expr {$die_height / 2}]] \
+  -pin_size [list $clock_length $clock_width]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # Give every constant input its own tie cell

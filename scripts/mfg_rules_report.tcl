@@ -105,7 +105,7 @@ while {[llength $pending]} {
 
 # Rule 1: trunk nets, which drive only tree buffers, carry wires on Metal4 and Metal5 alone.
 # Vias, their minimum-area patches and stubs of up to 1 um are allowed on the lower layers,
-# because every trunk ends on Metal1 cell pins and the clock ports lie on Metal2.
+# because every trunk ends on Metal1 cell pins.
 set trunk_layers {Metal4 Metal5}
 set stub_limit [expr {round(1.0 * $dbu)}]
 set trunks 0
