@@ -80,7 +80,7 @@ period apart, because no stream carries a field number (design review S3).
 ## Tools
 
 The project needs the installed `signoff` command, which is the project's sign-off, and
-Yosys (with `read_slang`), SymbiYosys, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+Yosys (with `read_slang`), SymbiYosys with Yices, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
 ImageMagick and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Use
