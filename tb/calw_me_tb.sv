@@ -827,6 +827,53 @@ module calw_me_tb;
       reset_idle_core();
       run_slip(slip_cases[i]);
     end
+    run_discard_saturation();
+  endtask
+
+  task automatic stream_fields(input int stream, input int number, input int beats);
+    case (stream)
+      0:       u_source_n.load_fields(number, beats);
+      1:       u_source_n1.load_fields(number, beats);
+      2:       u_source_n2.load_fields(number, beats);
+      3:       u_source_n3.load_fields(number, beats);
+      default: u_source_vin.load_fields(number, beats);
+    endcase
+  endtask
+
+  // Saturate each discard counter in turn. One stream presents 260 fields of one beat, numbered a
+  // period behind the single field that every other stream presents, so that it discards each of
+  // them, and its lane must stop at 255 while every other lane stays 0.
+  task automatic run_discard_saturation();
+    string       names [5];
+    logic [31:0] status [2];
+    logic [31:0] wanted [2];
+    names = '{"n", "n-1", "n-2", "n-3", "vin"};
+    vout_expecting = 1'b0;
+    for (int behind = 0; behind < 5; behind++) begin
+      reset_idle_core();
+      sources_running(1'b0);
+      for (int stream = 0; stream < 5; stream++)
+        stream_fields(stream, stream == behind ? 7 : 0, stream == behind ? 260 : 1);
+      sources_running(1'b1);
+      while (stream_index(behind) < 260)
+        @(negedge clk);
+      repeat (40)
+        @(negedge clk);
+      read_register(STATUS_DISCARD, status[0]);
+      read_register(STATUS_DISCARD_VIN, status[1]);
+      wanted = '{32'd0, 32'd0};
+      if (behind == 4)
+        wanted[1] = 32'h000000ff;
+      else
+        wanted[0][8 * behind +: 8] = 8'hff;
+      if (status[0] !== wanted[0] || status[1] !== wanted[1])
+        error($sformatf("%s behind for 260 fields: discards %08h %08h, expected %08h %08h", names[behind],
+                        status[0], status[1], wanted[0], wanted[1]));
+      else
+        $display("%t %s discarded 260 fields, its lane saturated at 255", $realtime, names[behind]);
+    end
+    sources_running(1'b0);
+    reset_idle_core();
   endtask
 
   // Pulse rst_n alone between cases, which clears the status counters and lets every stream take a new

@@ -116,6 +116,26 @@ module calw_stream_source #(
     count += beats;
   endtask
 
+  // Replace the stream by fields of one beat each, all with the same period number
+  task automatic load_fields(input int number, input int beats);
+    if (beats < 1 || beats > DEPTH)
+      return;
+    for (int i = 0; i < beats; i++) begin
+      memory[i] = WIDTH'({$urandom, $urandom, $urandom});
+      memory[i][WIDTH-1:SOF] = {PERIOD_BITS'(number), 1'b1};
+      if (i < FIELD_LIMIT)
+        field_start[i] = i;
+    end
+    count = beats;
+    fields = (beats < FIELD_LIMIT) ? beats : FIELD_LIMIT;
+    lead = 0;
+    index = 0;
+    sofs_sent = 0;
+    sof_limit = DEPTH;
+    taken = 1'b0;
+    valid = 1'b0;
+  endtask
+
   function automatic int last_number();
     return (fields > 0) ? int'(memory[field_start[fields - 1]][WIDTH-1:SOF+1]) : -1;
   endfunction
