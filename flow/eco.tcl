@@ -78,7 +78,7 @@ unroute_changed $state eco
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # Route the changed nets, and repair antennas on them
-detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+route_around_trunks $trunks -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
   set state [routed_state]
   repair_antennas $antenna_cell -iterations $antenna_iterations
@@ -87,7 +87,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.
   unroute_changed $state eco
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+  route_around_trunks $trunks -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 }
 check_antennas -report_file $out/eco_antenna.rpt
 

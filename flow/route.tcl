@@ -42,7 +42,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   unroute_changed $state route
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+  route_around_trunks $trunks -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
 check_trunks $trunks "antennas repaired"

@@ -279,7 +279,17 @@ proc check_trunks {nets label} {
   set stubs [trunk_stubs $nets]
   puts "trunks: $label, [llength $nets] trunk nets, $bare without wire, $stubs segments over 1 um below Metal4"
   if {$bare} {
-    error "trunks: $bare trunk nets lost their wires"
+    set names [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    error "trunks: $bare trunk nets lost their wires: [lrange $names 0 9]"
   }
   return $stubs
+}
+
+# Route again around the held trunks. The router keeps the trunks as special nets from its first
+# run in the session, and a trunk that is an ordinary net in the database at a later run lost its
+# wire there, so each run holds them again and releases them after.
+proc route_around_trunks {nets args} {
+  hold_trunks $nets
+  detailed_route {*}$args
+  release_trunks $nets
 }
