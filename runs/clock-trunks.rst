@@ -137,17 +137,40 @@ stops with ``trunks: 1 trunk nets lost their wires`` once a trunk's wire is take
 Open points
 -----------
 
-- The clk and hclk pins stay on Metal2 and Metal3 (``flow/floorplan.tcl`` is unchanged). Their
-  via stacks to Metal4 are within the rule, so a pin on a trunk layer is not needed for it.
-- The first trunk session ended with one Metal3 spacing marker between the clk net and a
-  blockage at the north edge, where the 1.6 um window left the patch room on one side only.
-  The 2 um port windows removed it. Markers against the temporary blockages say nothing of the
-  final layout, since the blockages are gone before the other nets are routed.
 - The clock nets' non-default rules applied when the trunks were routed alone. Whether the
   signals routed later keep the rule's spacing to the held trunks, rather than the default
   spacing, was not checked. Sign-off's routing check holds such nets to the LEF's spacing
   only, as its note says.
-- A trunk that an antenna repair or ECO touched would lose its wire for good, since the router
-  holds it as a special net; ``check_trunks`` would then stop the run. This run touched none.
-- The GDS was not written again, so sign-off's drc and lvs checks and the rest of a full
-  ``signoff run`` were not run on this database.
+- The first trunk session ended with one Metal3 spacing marker between the clk net and a
+  blockage at the north edge, where the 1.6 um window left the patch room on one side only.
+  The 2 um port windows removed it. Markers against the temporary blockages say nothing of the
+  final layout, since the blockages are gone before the other nets are routed.
+- A trunk whose own pins an antenna repair or the ECO changed would need a new trunk route,
+  which the route stage does not make. ``check_trunks`` stops the run in that case. No run so
+  far has put a diode or a buffer on a trunk.
+
+A trunk lost in an antenna round (run 12)
+-----------------------------------------
+
+The first route of the RTL with the period alignment (run 12 in the run table, 32,525 logic
+cells, the build of the main checkout at 0a3035e) routed 610 trunks alone with no segment
+below Metal4 and the other nets around them, and then stopped in the first antenna round::
+
+   trunks: all nets routed, 610 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+   [INFO ANT-0002] Found 13 net violations.
+   route: 25 cells new, moved or changed, 13 nets touched, 0 wires taken off
+   trunks: antennas repaired, 610 trunk nets, 1 without wire, 0 segments over 1 um below Metal4
+   Error: route.tcl, 48 trunks: 1 trunk nets lost their wires
+
+None of the 13 nets with antenna violations was a trunk (``check_antennas`` on the saved first
+route), and the round took no wire off, so the detailed router itself dropped the trunk's wire.
+The router holds the trunks as special nets from the first run of the session, while the
+database had them as ordinary nets again at the second run. The route stage now holds the
+trunks again around every later detailed route of the session, in the antenna rounds and the
+ECO (``route_around_trunks`` in ``flow/trunks.tcl``), and ``check_trunks`` names a trunk that
+loses its wire. The name of the trunk lost in run 12 was not printed, so the cause above is
+the diagnosis that the fix rests on, not a proof.
+
+The clock ports now lie on trunk layers as well: clk on Metal4 at the north edge and hclk on
+Metal5 at mid-height on the west edge, 27 um from the nearest Metal5 straps of the centre band
+and outside the reserved bands, so that the root nets leave them without a stub below Metal4.
