@@ -36,21 +36,20 @@ report_check_types -max_fanout -violators
 set fanout_misses [utl::teeStringEnd]
 set diode_held {}
 foreach {line driver limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+(\d+)\s+-\d+ \(VIOLATED\)$} $fanout_misses] {
-  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $driver]]]]
+  set net [get_nets -of_objects [get_pins $driver]]
   set diodes 0
   set named 0
-  foreach term [$net getITerms] {
-    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    if {[string first "\n$pin " "\n$wire_misses"] >= 0} {
+  foreach pin [get_pins -of_objects $net] {
+    if {[string first "\n[get_full_name $pin] " "\n$wire_misses"] >= 0} {
       set named 1
     }
-    if {[[[$term getInst] getMaster] getName] eq $antenna_cell} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $antenna_cell} {
       incr diodes
     }
   }
   if {!$named && $fanout - $diodes <= $limit} {
     lappend diode_held $net
-    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch $net
     incr misses -1
     puts [format "eco: %s drives %d loads, %d of them antenna diodes, so it is held" $driver $fanout $diodes]
   }
@@ -67,7 +66,7 @@ global_route -start_incremental
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach net $diode_held {
-  unset_dont_touch [get_nets [$net getName]]
+  unset_dont_touch $net
 }
 detailed_placement
 check_placement -verbose
