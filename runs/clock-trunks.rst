@@ -153,7 +153,7 @@ A trunk lost in an antenna round (run 12)
 -----------------------------------------
 
 The first route of the RTL with the period alignment (run 12 in the run table, 32,525 logic
-cells, the build of the main checkout at 0a3035e) routed 610 trunks alone with no segment
+cells, the main checkout with the flow of eaf6802) routed 610 trunks alone with no segment
 below Metal4 and the other nets around them, and then stopped in the first antenna round::
 
    trunks: all nets routed, 610 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
@@ -174,3 +174,17 @@ the diagnosis that the fix rests on, not a proof.
 The clock ports now lie on trunk layers as well: clk on Metal4 at the north edge and hclk on
 Metal5 at mid-height on the west edge, 27 um from the nearest Metal5 straps of the centre band
 and outside the reserved bands, so that the root nets leave them without a stub below Metal4.
+
+Run 13 repeated the route stage with the fix and the clock ports on trunk layers (commit
+``fcdb9bf``, six threads, on a global route built from the same netlist). Both antenna rounds
+and the ECO routed around the held trunks, and no trunk lost its wire::
+
+   trunks: routed alone, 598 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+   trunks: all nets routed, 598 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+   trunks: antennas repaired, 598 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+   eco: u_decision.decision_vy[2]_reg/Q drives 11 loads, 3 of them antenna diodes, so it is held
+   trunks: ECO done, 598 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+
+Run 13 stopped at the routed database. Run 14 then built the block from a clean checkout of the
+same commit (``release.rst``).
+
