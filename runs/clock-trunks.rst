@@ -186,5 +186,5 @@ and the ECO routed around the held trunks, and no trunk lost its wire::
    trunks: ECO done, 598 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
 
 Run 13 stopped at the routed database. Run 14 then built the block from a clean checkout of the
-same commit (``release.rst``).
+same commit (``closure.rst``).
 
