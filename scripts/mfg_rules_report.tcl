@@ -217,22 +217,26 @@ foreach net [$block getNets] {
   }
 }
 
-# Summarize, one line a rule
-close $report
+# Summarize, one line a rule. The lines also close the report, which the view check holds to
+# be non-empty, and which would otherwise stay empty on a clean database.
 set failures 0
 foreach {rule count detail} [list \
   clock_trunk_layers $trunk_violations "$trunks trunk nets, $leaves leaf nets, wires over 1 um off Metal4 and Metal5 ($trunk_vias vias, patches and stubs allowed)" \
   padding $padding_violations "$padded padded cells without one free site on each side" \
   reserved_metal5 $band_violations "wires and vias on $mfg_reserved_layer in the [llength $bands] reserved bands"] {
   if {$rule ni $judged} {
-    puts [format "%-5s %-20s %6d  %s" INFO $rule $count $detail]
-    continue
-  }
-  if {$count} {
+    set verdict INFO
+  } elseif {$count} {
+    set verdict FAIL
     incr failures
+  } else {
+    set verdict PASS
   }
-  puts [format "%-5s %-20s %6d  %s" [expr {$count ? "FAIL" : "PASS"}] $rule $count $detail]
+  set line [format "%-5s %-20s %6d  %s" $verdict $rule $count $detail]
+  puts $line
+  note $line
 }
+close $report
 puts "mfg_rules_report: violations listed in $report_file"
 if {$failures} {
   puts "mfg_rules_report: $failures rules violated"
