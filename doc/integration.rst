@@ -7,9 +7,9 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *current build* come from the build of ``build/final`` that the views below were
-written from (database SHA-256 ``bdb50a7c``). They will be refreshed from the release run, and
-each table names the command that regenerates it.
+Figures marked *run 14* come from run 14 (commit ``fcdb9bf``), a build from RTL to GDS in an
+empty build folder, from which the views below were written (database SHA-256 ``743e66f9``).
+Each table names the command that regenerates it.
 
 Views
 -----
@@ -21,7 +21,7 @@ ends with the view check. Nothing in that folder is edited by hand.
 | File                        | Contents                                                      |
 +=============================+===============================================================+
 | ``calw_me.gds``             | The stream that sign-off reads (``build/final/calw_me.gds``), |
-|                             | with 152,945 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
+|                             | with 151,599 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
 |                             | decap cells and no metal or Activ fill.                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me.lef``             | Abstract: outline, signal pins, TopMetal1 supply pins,        |
@@ -31,10 +31,10 @@ ends with the view check. Nothing in that folder is edited by hand.
 | ``calw_me_typical.lib``,    | (SRAMs at -55 C), func mode.                                  |
 | ``calw_me_fast.lib``        |                                                               |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me.v``               | Layout netlist, with every filler cell and the 51 antenna     |
+| ``calw_me.v``               | Layout netlist, with every filler cell and the 60 antenna     |
 |                             | diodes (``sg13g2_antennanp``).                                |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (49,004    |
+| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (50,847    |
 |                             | instances, the eight SRAMs among them).                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me_slow.spef``,      | Parasitics of the final database at each corner.              |
@@ -55,10 +55,10 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-Note that the manufacturability-rule report of the current build fails on 768 clock trunk
-segments on Metal2 and Metal3 (``FAIL clock_trunk_layers``), while padding and the reserved
-Metal5 bands pass. ``make handoff`` copies the report and prints its verdict, and the block is
-not closed until that rule passes.
+The manufacturability-rule report of run 14 passes all three rules on the final database. None
+of the 598 clock trunk nets has a wire over 1 um below Metal4, each of the 7,565 padded cells
+keeps a free site on either side, and no wire or via of the block lies on Metal5 in the reserved
+bands. ``make handoff`` copies the report and prints its verdict.
 
 Placement and outline
 ---------------------
@@ -81,7 +81,10 @@ Pin map
 -------
 
 The signal pins are 0.72 um deep at the die edge, on Metal2 on the north and south edges and on
-Metal3 on the west edge. The table below is generated from the LEF.
+Metal3 on the west edge. The two clock pins are placed on the trunk layers of the clock trees
+instead, so that the root nets leave them without a wire below Metal4. clk is on Metal4 at the
+north edge, and hclk is on Metal5 at mid-height of the west edge, away from the reserved bands.
+Connect your clock routes to them on those layers. The table below is generated from the LEF.
 
 .. include:: integration_pins.rst
 
@@ -111,7 +114,7 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, current build                     | 0.107% on VDD (1.29 mV), 0.072% on VSS      |
+| Static drop, build before run 14               | 0.107% on VDD (1.29 mV), 0.072% on VSS      |
 |                                                | (0.86 mV) at 53.23 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
@@ -119,8 +122,9 @@ You must join the straps with TopMetal2 straps at those places, or closer, becau
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) on the current
-build.
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) on the build
+before run 14 (database SHA-256 ``bdb50a7c``), because the sign-off of run 14 had not finished
+when the other figures of this guide were taken from it.
 
 Reserved Metal5 bands
 ---------------------
@@ -151,9 +155,9 @@ Clocks
 +-------+-------+-----------+-----------------+-----------------------------------+
 | Clock | Port  | Frequency | Edge of the pin | Domain                            |
 +=======+=======+===========+=================+===================================+
-| clk   | clk   | 106 MHz   | north, Metal2   | everything but the register bank  |
+| clk   | clk   | 106 MHz   | north, Metal4   | everything but the register bank  |
 +-------+-------+-----------+-----------------+-----------------------------------+
-| hclk  | hclk  | 50 MHz    | west, Metal3    | register bank, snapshot, offer    |
+| hclk  | hclk  | 50 MHz    | west, Metal5    | register bank, snapshot, offer    |
 +-------+-------+-----------+-----------------+-----------------------------------+
 
 clk and hclk are asynchronous to each other. In shift mode both pins carry the 25 MHz shift
@@ -162,40 +166,40 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (current build).
+pin (run 14).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.357           | 1.743           |
+| clk   | slow    | 1.475           | 1.926           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 0.886           | 1.146           |
+| clk   | typical | 0.967           | 1.250           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.620           | 0.828           |
+| clk   | fast    | 0.677           | 0.866           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 0.835           | 1.053           |
+| hclk  | slow    | 1.009           | 1.455           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.548           | 0.695           |
+| hclk  | typical | 0.672           | 0.974           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.388           | 0.472           |
+| hclk  | fast    | 0.476           | 0.664           |
 +-------+---------+-----------------+-----------------+
 
 The earliest clk sinks are the SRAM clock pins, which are placed up to 0.3 ns ahead of the mean
 register arrival to meet their hold time. ``make clock-report`` measures the tree with the
-block's own driver on the clock pins (``sg13g2_buf_8``), which adds about 0.17 ns at the slow
-corner:
+block's own driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow
+corner (run 14):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 1.952          | 0.402             | 0.169            |
+| clk   | slow   | 2.149          | 0.470             | 0.158            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 0.900          | 0.218             | 0.088            |
+| clk   | fast   | 0.942          | 0.198             | 0.077            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.241          | 0.221             |                  |
+| hclk  | slow   | 1.666          | 0.468             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.532          | 0.092             |                  |
+| hclk  | fast   | 0.736          | 0.201             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
 Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
@@ -217,13 +221,20 @@ configuration, the streams and vout continue, and ``ahb_hreadyout`` stays 1.
 At power-on both resets must be asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low. In test mode (``test_mode`` = 1) the reset synchronizer is bypassed.
 
+Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period`` and
+``vin_period``). Your sources must keep counting them across both resets, because a core reset
+can leave the streams one or two periods apart, and the block realigns them by their numbers.
+Send vin for a period without waiting for vout, because the vector field of a period that a core
+reset cut short is never produced, and a source that waited for it would stall. The rules for the
+numbers and for vin are given in the interface description (Calw-ME interface, section Streams).
+
 Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In the current build these
-are ``u_candidates.g_row[62].vector_q[10]_reg/CLK`` for clk and ``u_regs.rows[6]_reg/CLK``
-for hclk.
+expresses with ``-reference_pin`` on one register near that mean. In run 14 these are
+``u_window_n1.rd_data_even[8]_reg/CLK`` for clk and ``u_config_sync.snapshot[46]_reg/CLK`` for
+hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
 register to the port (outputs) or from the port to the clock (inputs).
 
@@ -243,9 +254,11 @@ register to the port (outputs) or from the port to the clock (inputs).
 | Every port in shift mode      | both  | 16.0            | 16.0             |
 +-------------------------------+-------+-----------------+------------------+
 
-Every minimum input and output delay is 0 ns. The block was timed with ``sg13g2_buf_2`` driving
-each input, ``sg13g2_buf_8`` driving each clock pin and 10 fF on each output. ``rst_n`` has no
-budget of its own: it is bounded to 9.433 ns without clock latency and has no hold check.
+The period number inputs are budgeted with their streams, as the parity inputs (``_bottom``)
+are. Every minimum input and output delay is 0 ns. The block was timed with ``sg13g2_buf_2``
+driving each input, ``sg13g2_buf_8`` driving each clock pin and 10 fF on each output.
+``rst_n`` has no budget of its own: it is bounded to 9.433 ns without clock latency and has no
+hold check.
 
 The timing models carry the block's side of each budget as setup and hold arcs against the
 clock pin, and clock-to-output arcs with a table over your load. They leave out the block's 5%
@@ -274,15 +287,16 @@ Test
 | ``scan_out[8:0]`` | west  | chain outputs                                    |
 +-------------------+-------+--------------------------------------------------+
 
-Chains 0 to 7 hold 829 flops each on clk, and chain 8 holds 372 flops on hclk. Shift at 25 MHz
-on both clock pins, with ``scan_en`` and ``test_mode`` at 1 and both resets released. A load of
-the longest chains then takes 829 cycles, 33.2 us.
+Chains 0 to 7 are on clk, with 850 flops in chain 0 and 851 in each of the others, and chain 8
+holds 412 flops on hclk (run 14). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. A load of the longest chains then takes 851
+cycles, 34.0 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 3.711 ns after it changes at the pin, and that flop needs 0.453 ns of setup, so
-allow at least 4.2 ns from the ``scan_en`` edge to the capture edge at the clock pins. The clock
-gates' test enables see it by 3.712 ns (current build). The arrival includes the 5% late derate.
+the last flop 5.321 ns after it changes at the pin, and that flop needs 0.449 ns of setup, so
+allow at least 5.8 ns from the ``scan_en`` edge to the capture edge at the clock pins. The clock
+gates' test enables see it by 5.055 ns (run 14). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views
