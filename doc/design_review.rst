@@ -123,7 +123,7 @@ Second review
      - A three-bit period number on every stream's start of field. The writers behind the
        stream furthest ahead discard whole fields until the numbers agree.
      - ``core_reset`` (slip_n2, slip_vin and slip_two after its own case), and the model
-       cases of the same names
+       cases of the same names. Fixed, and the run passed in the sign-off of run 14.
    * - S4
      - A fabric reset during an open snapshot transfer makes the bank read defaults while
        the core runs on the interrupted values.
@@ -163,7 +163,8 @@ the changed parts of the specification and interface.
      - A three-bit number. A reset leaves the streams at most two periods apart, and three
        bits tell that apart. The skid buffers are still cleared by ``rst_n``.
      - ``core_reset`` (slip_two: the start of field waits behind a short field when
-       ``rst_n`` is pulsed), the model case ``slip_two`` and the model's alignment checks
+       ``rst_n`` is pulsed), the model case ``slip_two`` and the model's alignment checks.
+       Passed in the sign-off of run 14.
    * - S3.2
      - A sender that starts its numbers again at a core reset can make fields of different
        periods carry the same number, which brings the fault back.
@@ -208,7 +209,8 @@ the changed parts of the specification and interface.
        reset. The software rule for configuration changes counts a start of field that is
        discarded later.
      - ``fabric_reset`` (counts kept through the fabric reset), ``core_reset`` (every STATUS
-       register after each slip). No run reads STATUS within the copy delay after a reset.
+       register after each slip), both passed in the sign-off of run 14. No run reads STATUS
+       within the copy delay after a reset.
 
 One weakness of the alignment was found while the RTL was written, and is left as it is. Extra
 beats that a writer drops after the last line of a waiting field stay counted when that field

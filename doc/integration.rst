@@ -114,17 +114,16 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, build before run 14               | 0.107% on VDD (1.29 mV), 0.072% on VSS      |
-|                                                | (0.86 mV) at 53.23 mW                       |
+| Static drop, run 14                            | 0.098% on VDD (1.17 mV), 0.081% on VSS      |
+|                                                | (0.97 mV) at 54.85 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) on the build
-before run 14 (database SHA-256 ``bdb50a7c``), because the sign-off of run 14 had not finished
-when the other figures of this guide were taken from it.
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 14, and
+the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands
 ---------------------

@@ -50,16 +50,29 @@ detailed router, and the sign-off decks' result is in its record.
 |     | route                       | six sign-off  |         |         |               |          |           |            |                             |
 |     |                             | checks        |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 12  | Period alignment (S3),      | detailed      | +0.131  | 0       | +0.102        | 0        | 0         | not        | ``clock-trunks.rst``        |
+|     | trunks held, main checkout  | route, first  | (global |         | (global       |          | (first    | measured   |                             |
+|     | with the flow of eaf6802    | antenna round | route)  |         | route)        |          | route)    |            |                             |
+|     |                             | stopped       |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 13  | Trunks held around every    | routed        | +0.321  | 0       | +0.100        | 0        | 0         | not        | ``clock-trunks.rst``        |
+|     | route, clock ports on trunk | database, six | (global |         | (global       |          |           | measured   |                             |
+|     | layers, fcdb9bf             | threads       | route)  |         | route)        |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 14  | Clean checkout fcdb9bf:     | routed, GDS,  | +0.834  | 0       | +0.063        | 0        | 0         | 0.889      | ``closure.rst``,            |
+|     | closure                     | full sign-off |         |         |               |          |           |            | ``mfg-rules.rst``           |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
-The timing of runs 6, 7 and 9 is that of their full sign-off runs; run 8's is the flow's own
-extraction, since its sign-off run was stopped. Run 11's is that of a sign-off run of six
-checks (routing, antenna, parasitics, slack, clocks, electrical). Run 9 is the database that
-the README's figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final stage's
-image, and ``make congestion-map`` writes ``calw_me_congestion.png``, both from run 9.
-``signoff.csv`` holds the main figures of run 9, written by ``signoff run --record``
+The timing of runs 6, 7, 9 and 14 is that of their full sign-off runs; run 8's is the flow's
+own extraction, since its sign-off run was stopped. Run 11's is that of a sign-off run of six
+checks (routing, antenna, parasitics, slack, clocks, electrical), and runs 12 and 13 give the
+global route's estimate, since neither reached the final stage. Run 14 is the database that the
+README's figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final
+stage's image (run 14), and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
+``signoff.csv`` holds the main figures of run 14, written by ``signoff run --record``
 (``make signoff SIGNOFF_FLAGS=--record``); later runs without ``--record`` are compared with it.
 
-Run 2 is the design of the README. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized at
-the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``
+Run 2 gave the outline that is now frozen. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized
+at the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``
 (4.7 ns of input delay) into the output queue of ``u_decision`` with +0.671 ns. The layout
 picture ``calw_me_placed.png`` is written from run 2 by ``make picture``.

@@ -10,11 +10,11 @@ verdict lines (commit ``e0a88a8``) on a copy of run 14's final stage.
 +------------------------+--------------------------------------------------------+-------+
 | Rule                   | What the report checks                                 | Count |
 +========================+========================================================+=======+
-| ``clock_trunk_layers`` | Clock nets from the root to the last buffer level carry | 0     |
+| ``clock_trunk_layers`` | Clock nets from the root to the last buffer level have | 0     |
 |                        | wires on Metal4 and Metal5 only. Below Metal4 a trunk  |       |
 |                        | may have the via stack at a cell or port pin with its  |       |
-|                        | minimum-area patches, and no segment over 1 um.        |       |
-|                        | 598 trunk nets and 1,220 leaf nets were found, with    |       |
+|                        | minimum-area patches, and no segment over 1 um. The    |       |
+|                        | report found 598 trunk nets and 1,220 leaf nets, with  |       |
 |                        | 15,523 vias, patches and stubs allowed.                |       |
 +------------------------+--------------------------------------------------------+-------+
 | ``padding``            | Every cell with five or more Liberty inputs, and every | 0     |

@@ -9,56 +9,86 @@ vector band SRAM and about 31,000 standard cells.
 
 ![Routed Calw-ME](runs/calw_me_routed.png)
 
-The picture is the routed block of run 9 in `runs/README.rst`: window macros along the north
+The picture is the routed block of run 14 in `runs/README.rst`: window macros along the north
 and south edges, the vector band macro in the south row of column 2, and the logic in the
 centre band. `make picture-routed` writes it from the final stage's image, and
 `make congestion-map` writes the global route's congestion map, `runs/calw_me_congestion.png`.
 
 ## Status
 
-`signoff run` on the design ends in **SIGNOFF PASS** (run 9, `make signoff` from a clean
-checkout of commit `f4079ee` with an empty build folder, record in `runs/clean-rebuild.rst`):
-timing in both modes at every corner, slew, capacitance and fanout, DRC, LVS, antennas,
-crossings, equivalence, gate-level simulation, power, IR drop and the fault entries pass, and
-`runs/signoff.csv` holds its figures. The design is **not closed**: the project's own
-manufacturability-rule report still fails on clock trunk wires on Metal2 and Metal3, which
-the `signoff` command does not measure. That miss and the open design item below are listed
-in `signoff/pending`.
+Run 14 built the block with `make signoff THREADS=8` from a clean checkout of commit `fcdb9bf`
+with an empty build folder, and `signoff run` on that build ends in **SIGNOFF PASS** (30 checks
+passed, both modes at the slow, typical and fast corners). The project's own checks pass as well, the manufacturability-rule report among them, so the
+block is **closed**: timing in both modes at every corner, slew, capacitance and fanout, DRC,
+LVS, antennas, crossings, equivalence, gate-level simulation, power, IR drop, the fault entries
+and the die-area goal pass, and the clock trunks route on Metal4 and Metal5 alone.
+`runs/signoff.csv` holds run 14's figures, and `runs/closure.rst` is its record.
+`signoff/pending` lists nothing.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | run 9, `signoff` bench `workload` |
-| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | run 9, `scripts/recursion.sh` |
-| Standard cells | about 31,000 (62,000 ceiling) | 31,499 logic cells (31,509 with ties and buffers) | run 9, synthesis |
-| Utilization | 50% at the floorplan | 50.70% at the floorplan, 53.59% routed | runs 2 and 9 |
-| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.675 ns, extracted | run 9, `signoff` |
-| Hold, slow and fast | 0 ns or better | +0.289 ns slow, +0.083 ns fast | run 9, `signoff` |
-| Scan shift mode, 25 MHz | 0 ns or better | setup +8.154 ns, hold +0.083 ns | run 9, `signoff` |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | 1.952 ns and 0.402 ns (clk, slow) | run 9, `scripts/clock_tree_report.tcl` |
-| Static IR drop | 3% per rail | 0.107% VDD, 0.072% VSS at 53.23 mW | run 9, `signoff` |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | run 9, `signoff` |
-| Slew, capacitance, fanout | Liberty limits | none over; worst slew 0.458 ns against 0.595 ns | run 9, `signoff` |
-| Manufacturability rules | zero violations routed | **open**: 768 clock trunk segments on Metal2 and Metal3; padding and reserved Metal5 bands clean | run 9, `scripts/mfg_rules_report.tcl` |
-| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20 | run 9, `signoff` |
-| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | run 9, `signoff`; CI |
-| Scan chains | every chain shifts | 9 chains (8 of 829 flops on clk, 372 on hclk), final netlist | run 9, `scripts/scan_shift.sh` |
+| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | run 14, `signoff` bench `workload` |
+| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | run 14, `scripts/recursion.sh` |
+| Standard cells | about 31,000 (62,000 ceiling) | 32,525 logic cells (32,535 with ties and buffers) | run 14, synthesis |
+| Outline | die 5,186,000 to 5,188,000 um2 | 4,543.68 by 1,141.56 um, 5,186,880 um2 | run 14, `signoff` goal |
+| Utilization | 50% at the floorplan | 51.12% at the floorplan, 54.17% routed | run 14 |
+| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.834 ns, extracted | run 14, `signoff` |
+| Hold, slow and fast | 0 ns or better | +0.272 ns slow, +0.063 ns fast | run 14, `signoff` |
+| Scan shift mode, 25 MHz | 0 ns or better | setup +8.039 ns, hold +0.063 ns | run 14, `signoff` |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | clk 2.149 ns and 0.470 ns, hclk 1.666 ns and 0.468 ns (slow) | run 14, `scripts/clock_tree_report.tcl` |
+| Static IR drop | 3% per rail | 0.098% VDD, 0.081% VSS at 54.85 mW | run 14, `signoff` |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | run 14, `signoff` |
+| Slew, capacitance, fanout | Liberty limits | none over; worst slew 0.544 ns against 0.595 ns | run 14, `signoff` |
+| Manufacturability rules | zero violations routed | 0: clock trunks on Metal4 and Metal5 only, padding and reserved Metal5 bands clean | run 14, `scripts/mfg_rules_report.tcl` |
+| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20; both survivors proved equivalent (`make formal`) | run 14, `signoff` |
+| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | run 14, `signoff`; CI |
+| Scan chains | every chain shifts | 9 chains (850 and 7 of 851 flops on clk, 412 on hclk), final netlist | run 14, `scripts/scan_shift.sh` |
 
-Figures come from commit `f4079ee` and the build of run 9. Run 9's `make` process was stopped
-by mistake while `signoff run` ran; the verdict came from that run, and the project's own
-checks were run afterwards in the same clone with the commands of `make signoff` (see the run
-record). Run 10 repeated `make signoff THREADS=8` on a fresh checkout of commit `29c477c` with
-run 9's build folder kept: the content stamps rebuilt no stage, `signoff run` ended in SIGNOFF
-PASS (31 checks passed, the record check among them) with the figures compared against
-`runs/signoff.csv`, and the four-state reset check, the recursion bound, the scan shift of the
-final netlist, the clock report and the utilization report passed, and the manufacturability-
-rule report failed on the 768 clock trunk segments alone (make exit 2).
+Figures come from commit `fcdb9bf` and the build of run 14. The first `make signoff` of run 14
+was started with `SIGNOFF_FLAGS="--record --release"`, which `signoff run` refuses (`SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of your own`), and
+was stopped by its own process id once the build was complete. `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` followed in the same clean clone on the same build: the content stamps
+rebuilt no stage, and the verdict and every figure above come from that second `make`. Its last
+step, `make handoff`, failed: on a clean database the manufacturability-rule report listed no
+violation and stayed empty, which the view check takes for a missing view. Commit `e0a88a8`
+closes the report with one verdict line a rule, and `make handoff` on run 14's build with that
+script then built every view and passed the view check. Apart from that script, later commits
+change only the documents, `runs/` and `tb/README.rst`.
 
-RTL freeze: the RTL is frozen at commit `b6e342f`. No RTL change has been made since.
-From here on an RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+RTL freeze: the RTL was frozen at commit `b6e342f`. One change has been made since, for design
+review S3: every stream's start of field carries a three-bit period number, and writers that
+are behind discard whole fields until the five numbers agree, so that a core reset close to a
+field boundary can no longer leave the streams one field period apart.
 
-Open design item: a core reset close to a field boundary can leave the streams one field
-period apart, because no stream carries a field number (design review S3).
+## Release
+
+Release 1.0 is not made yet, and the repository has no `v1.0` tag. The block is signed off by
+run 14 (SIGNOFF PASS, every own check passing), and nothing is open in `signoff/pending`. The
+views build and pass their check on run 14's database, and the integration guide gives run 14's
+figures, but the release run itself has not been made: one `make signoff THREADS=8` and
+`make handoff` from a clean checkout of the release commit with an empty build folder, then
+`signoff run signoff/calw_me.toml --release`. That run must follow the record that run 14 wrote,
+because `signoff run` does not take `--record` and `--release` together.
+
+## Hand-off
+
+`make handoff` writes the views for chip integration into `build/handoff` from the final
+database and GDS, one script a view in `flow/handoff/`, and ends with `make check-views`, which
+holds the views to the database. `make signoff` runs it last.
+
+| View | File in `build/handoff` |
+|---|---|
+| GDS, as sign-off reads it | `calw_me.gds` |
+| LEF abstract (pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5 with the reserved Metal5 bands open) | `calw_me.lef` |
+| Timing models at the slow, typical and fast corners, one session a corner | `calw_me_slow.lib`, `calw_me_typical.lib`, `calw_me_fast.lib` |
+| Layout netlist and simulation netlist without physical-only cells | `calw_me.v`, `calw_me_sim.v` |
+| SPEF at each corner | `calw_me_slow.spef`, `calw_me_typical.spef`, `calw_me_fast.spef` |
+| Plain SDC of each mode | `calw_me_func.sdc`, `calw_me_shift.sdc` |
+| Manufacturability-rule report | `calw_me.mfg.rpt`, `calw_me.mfg.log` |
+
+`doc/integration.rst` is the chip team's guide to the block, and `runs/mfg-rules.rst` keeps an
+excerpt of run 14's manufacturability-rule report.
 
 ## Layout of the repository
 
@@ -90,7 +120,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci THREADS=8
 
 It checks the file lists, runs the model's self-checks, regenerates the cases and compares
-them with the committed ones, runs the four-state reset check and the recursion bound,
+them with the committed ones, runs the four-state reset check, the recursion bound and the survivor proofs (`make formal`),
 runs `signoff run signoff/calw_me.toml --only lock,design,bench,coverage,mutants`, takes the
 flow through global and detailed placement with the floorplan and scan target checks, shifts
 every scan chain of the placed netlist (`make scan-shift`), and runs `signoff run --early` on
@@ -106,14 +136,8 @@ routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance 
 the extracted routed design in the router's own session. `make signoff` rebuilds
 every stage to GDS and runs the full `signoff` run and the project's own checks (clock tree,
 manufacturability rules, utilization, four-state reset, recursion bound, scan shift of the
-final netlist). From an empty build folder it takes about two hours with eight threads
-(35 minutes to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
+final netlist) and builds the hand-off views. From an empty build folder it takes about two
+hours with eight threads (41 minutes to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
 write the pictures in `runs/`.
-
-`make handoff` writes the views for chip integration into `build/handoff` from the final
-database and GDS (GDS, LEF abstract, timing models and SPEF at three corners, layout and
-simulation netlists, plain SDC of both modes and the manufacturability-rule report), and ends
-with `make check-views`, which holds them to the database. `make signoff` runs it last.
-`doc/integration.rst` is the chip team's guide to the block.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
