@@ -134,3 +134,50 @@ the limits of 2.7 and 0.6 ns. Its cause was not traced. The port moved only 27 u
 routes on Metal4 and Metal5 alone, which take longer ways round the held blockages than the
 mixed layers did, are the likely cause.
 
+Hand-off views
+--------------
+
+The last step of the second ``make``, ``make handoff``, built every view and then failed its
+view check::
+
+   FAIL  views            12 of 13 files present, missing calw_me.mfg.rpt
+
+On a clean database the manufacturability-rule report listed no violation, so its file stayed
+empty, and the view check counts an empty file as missing. Commit ``e0a88a8`` closes the report
+with one verdict line a rule. With that script, ``make handoff`` in the same clone and build
+wrote the report again and passed the view check (``check_views: all checks passed``): 467 pins
+against the database, the models' ports against both netlists, both SDC files plain, and 828
+setup, hold and clock-to-output arcs of the slow and fast models within 0.010 ns of the block
+(largest difference 0.0003 ns). Nothing else was rebuilt.
+
++---------------------------+--------------+
+| View                      | Size, bytes  |
++===========================+==============+
+| ``calw_me.gds``           | 61,003,270   |
++---------------------------+--------------+
+| ``calw_me.lef``           | 98,576       |
++---------------------------+--------------+
+| ``calw_me_slow.lib``      | 299,458      |
++---------------------------+--------------+
+| ``calw_me_typical.lib``   | 299,439      |
++---------------------------+--------------+
+| ``calw_me_fast.lib``      | 299,417      |
++---------------------------+--------------+
+| ``calw_me.v``             | 11,675,905   |
++---------------------------+--------------+
+| ``calw_me_sim.v``         | 6,465,888    |
++---------------------------+--------------+
+| ``calw_me_func.sdc``      | 206,490      |
++---------------------------+--------------+
+| ``calw_me_shift.sdc``     | 207,317      |
++---------------------------+--------------+
+
+What was not run
+----------------
+
+- The release run: ``signoff run --release`` after a clean ``make signoff`` and ``make
+  handoff`` of the release commit. It has to follow run 14's record, since ``signoff run``
+  takes ``--record`` and ``--release`` only in separate runs.
+- Metal density: sign-off's DRC notes that density was not checked, and the GDS holds no metal
+  or Activ fill.
+- The cause of the longer hclk tree was not traced.
