@@ -130,9 +130,27 @@ Own checks
 +------------------------------------------+------------------------------------------------------+
 
 The hclk tree grew from 1.241 ns and 0.221 ns of skew in run 9 to 1.666 ns and 0.468 ns, inside
-the limits of 2.7 and 0.6 ns. Its cause was not traced. The port moved only 27 um, so the trunk
-routes on Metal4 and Metal5 alone, which take longer ways round the held blockages than the
-mixed layers did, are the likely cause.
+the limits of 2.7 and 0.6 ns. A walk of the tree from the port in both final databases (each
+buffer, inverter and clock gate counted as a level) shows where it grew:
+
++--------------------------------------+------------------------------+------------------------------+
+|                                      | Run 9                        | Run 14                       |
++======================================+==============================+==============================+
+| hclk port                            | west edge, Metal3, y 597.56  | west edge, Metal5, y 570.68  |
++--------------------------------------+------------------------------+------------------------------+
+| hclk sinks, x range                  | 441.6 to 1,189.9 um          | 746.4 to 1,253.8 um          |
++--------------------------------------+------------------------------+------------------------------+
+| Delay buffers from the port to the   | 4                            | 5                            |
+| register bank's root buffer          |                              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| Sinks by level 5 / 6 / 7 / 8         | 208 / 98 / 66 / 0            | 136 / 112 / 58 / 106         |
++--------------------------------------+------------------------------+------------------------------+
+
+The placer put the register bank about 300 um further east (its 40 new registers hold the five
+eight-bit discard counts of design review S3 in the status snapshot), so the root runs about
+150 um further from the west port through one more delay buffer, and 106 sinks now hang one
+level deeper behind the gated branches. The port's move of 27 um and its layer are not the
+cause. The walk is a read of the databases only; no run was made to shorten the tree.
 
 Hand-off views
 --------------
