@@ -65,6 +65,11 @@ patch = "tests/faults/formal_left_bound_low.patch"
 command = "scripts/formal_mutants.sh left_bound"
 says = "formal: FAIL"
 
+[[fault]]
+patch = "tests/faults/formal_rank_self_pin_a.patch"
+command = "scripts/formal_mutants.sh rank_self"
+says = "formal: FAIL"
+
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"
