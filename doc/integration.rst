@@ -9,7 +9,10 @@ description, and the floorplan and clocking in the specification.
 
 Figures marked *run 14* come from run 14 (commit ``fcdb9bf``), a build from RTL to GDS in an
 empty build folder, from which the views below were written (database SHA-256 ``743e66f9``).
-Each table names the command that regenerates it.
+Release 1.0 is commit ``20c11b9``, which holds the same design, constraints and flow. Its
+release run, run 17, and the record run before it, run 15, each rebuilt that final database
+byte for byte from a clean checkout with an empty build folder, so every figure marked *run 14*
+is also theirs. Each table names the command that regenerates it.
 
 Views
 -----

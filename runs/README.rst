@@ -62,15 +62,32 @@ detailed router, and the sign-off decks' result is in its record.
 | 14  | Clean checkout fcdb9bf:     | routed, GDS,  | +0.834  | 0       | +0.063        | 0        | 0         | 0.889      | ``closure.rst``,            |
 |     | closure                     | full sign-off |         |         |               |          |           |            | ``mfg-rules.rst``           |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 15  | Clean checkout 20c11b9:     | routed, GDS,  | +0.834  | 0       | +0.063        | 0        | 0         | 0.889      | ``release-1.0.rst``         |
+|     | record run, the database of | full sign-off |         |         |               |          |           |            |                             |
+|     | run 14 byte for byte        | with record,  |         |         |               |          |           |            |                             |
+|     |                             | views         |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 16  | Clean checkout 20c11b9:     | routed, GDS,  | +0.869  | 0       | +0.061        | 0        | 0         | 0.889      | ``release-1.0.rst``         |
+|     | first release run           | sign-off cut  | (flow)  |         | (flow)        |          |           |            |                             |
+|     |                             | off in DRC    |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 17  | Clean checkout 20c11b9 on a | routed, GDS,  | +0.834  | 0       | +0.063        | 0        | 0         | 0.889      | ``release-1.0.rst``,        |
+|     | new machine: release 1.0,   | full sign-off,|         |         |               |          |           |            | ``mfg-rules.rst``           |
+|     | run 14's database byte for  | views,        |         |         |               |          |           |            |                             |
+|     | byte                        | release run   |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
-The timing of runs 6, 7, 9 and 14 is that of their full sign-off runs; run 8's is the flow's
-own extraction, since its sign-off run was stopped. Run 11's is that of a sign-off run of six
+The timing of runs 6, 7, 9, 14, 15 and 17 is that of their full sign-off runs; run 8's and run
+16's are the flow's own extraction, since run 8's sign-off run was stopped and run 16's was cut
+off by a machine shutdown. Run 11's is that of a sign-off run of six
 checks (routing, antenna, parasitics, slack, clocks, electrical), and runs 12 and 13 give the
-global route's estimate, since neither reached the final stage. Run 14 is the database that the
-README's figures come from. ``make picture-routed`` writes ``calw_me_routed.png`` from the final
+global route's estimate, since neither reached the final stage. Run 14 closed the block, and runs
+15 and 17 rebuilt its final database byte for byte from the release commit; run 17 is the release
+run that the README's figures name. ``make picture-routed`` writes ``calw_me_routed.png`` from the final
 stage's image (run 14), and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
 ``signoff.csv`` holds the main figures of run 14, written by ``signoff run --record``
-(``make signoff SIGNOFF_FLAGS=--record``); later runs without ``--record`` are compared with it.
+(``make signoff SIGNOFF_FLAGS=--record``) and written again byte for byte by run 15; later runs
+without ``--record`` are compared with it.
 
 Run 2 gave the outline that is now frozen. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized
 at the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

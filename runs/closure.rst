@@ -193,9 +193,8 @@ setup, hold and clock-to-output arcs of the slow and fast models within 0.010 ns
 What was not run
 ----------------
 
-- The release run: ``signoff run --release`` after a clean ``make signoff`` and ``make
-  handoff`` of the release commit. It has to follow run 14's record, since ``signoff run``
-  takes ``--record`` and ``--release`` only in separate runs.
+- The release run was not part of run 14. Runs 15 and 17 made it from commit ``20c11b9``, and
+  ``release-1.0.rst`` is their record.
 - Metal density: sign-off's DRC notes that density was not checked, and the GDS holds no metal
   or Activ fill.
-- The cause of the longer hclk tree was not traced.
+- No run was made to shorten the hclk tree; its growth since run 9 is traced above.

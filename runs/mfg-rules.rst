@@ -1,11 +1,12 @@
-Manufacturability rules of run 14
-=================================
+Manufacturability rules of the release run
+==========================================
 
 ``scripts/mfg_rules_report.tcl`` reads the final routed database and checks the three rules that
 the flow derives from the kit and applies (``build/mfg/rules.tcl``). ``make mfg-report`` runs it
 on ``build/final/calw_me.odb``, and ``make handoff`` puts its report beside the views. The figures
-below are from the report of run 14 (commit ``fcdb9bf``), written again with the report's closing
-verdict lines (commit ``e0a88a8``) on a copy of run 14's final stage.
+below are from the report that ``make handoff`` wrote in run 17, the release run of commit
+``20c11b9`` (``release-1.0.rst``). Run 15 wrote the same file, byte for byte, as the report on run
+14's final stage, and run 17's report has the same three lines.
 
 +------------------------+--------------------------------------------------------+-------+
 | Rule                   | What the report checks                                 | Count |

@@ -9,52 +9,55 @@ vector band SRAM and about 31,000 standard cells.
 
 ![Routed Calw-ME](runs/calw_me_routed.png)
 
-The picture is the routed block of run 14 in `runs/README.rst`: window macros along the north
-and south edges, the vector band macro in the south row of column 2, and the logic in the
-centre band. `make picture-routed` writes it from the final stage's image, and
-`make congestion-map` writes the global route's congestion map, `runs/calw_me_congestion.png`.
+The picture is the routed block of run 14 in `runs/README.rst`, whose final database the
+release run 17 rebuilt byte for byte: window macros along the north and south edges, the vector
+band macro in the south row of column 2, and the logic in the centre band. `make
+picture-routed` writes it from the final stage's image, and `make congestion-map` writes the
+global route's congestion map, `runs/calw_me_congestion.png`.
 
 ## Status
 
-Run 14 built the block with `make signoff THREADS=8` from a clean checkout of commit `fcdb9bf`
-with an empty build folder, and `signoff run` on that build ends in **SIGNOFF PASS** (30 checks
-passed, both modes at the slow, typical and fast corners). The project's own checks pass as well, the manufacturability-rule report among them, so the
-block is **closed**: timing in both modes at every corner, slew, capacitance and fanout, DRC,
-LVS, antennas, crossings, equivalence, gate-level simulation, power, IR drop, the fault entries
-and the die-area goal pass, and the clock trunks route on Metal4 and Metal5 alone.
-`runs/signoff.csv` holds run 14's figures, and `runs/closure.rst` is its record.
-`signoff/pending` lists nothing.
+Release 1.0 is built from commit `20c11b9`. Run 17, the release run, took a clean checkout of
+that commit with an empty build folder through `make signoff THREADS=8` and `make handoff`, and
+then `signoff run signoff/calw_me.toml --release`. Both `signoff run` on that build, the full
+run of `make signoff` and the release run, end in **SIGNOFF PASS** (31 checks passed, both
+modes at the slow, typical and fast corners, figures equal to the record in
+`runs/signoff.csv`). The project's own checks and the views' check pass as well, the
+manufacturability-rule report among them, so the block is **closed**: timing in both modes at
+every corner, slew, capacitance and fanout, DRC, LVS, antennas, crossings, equivalence,
+gate-level simulation, power, IR drop, the fault entries and the die-area goal pass, and the
+clock trunks route on Metal4 and Metal5 alone. `signoff/pending` lists nothing.
+
+Run 17's final database has the SHA-256 of run 14's (`743e66f9`, commit `fcdb9bf`, the closure
+run, `runs/closure.rst`) and of run 15's (commit `20c11b9`, the record run, which wrote
+`runs/signoff.csv` again byte for byte), so the figures below are the same in all three.
+`runs/release-1.0.rst` is the release record.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | run 14, `signoff` bench `workload` |
-| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | run 14, `scripts/recursion.sh` |
-| Standard cells | about 31,000 (62,000 ceiling) | 32,525 logic cells (32,535 with ties and buffers) | run 14, synthesis |
-| Outline | die 5,186,000 to 5,188,000 um2 | 4,543.68 by 1,141.56 um, 5,186,880 um2 | run 14, `signoff` goal |
-| Utilization | 50% at the floorplan | 51.12% at the floorplan, 54.17% routed | run 14 |
-| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.834 ns, extracted | run 14, `signoff` |
-| Hold, slow and fast | 0 ns or better | +0.272 ns slow, +0.063 ns fast | run 14, `signoff` |
-| Scan shift mode, 25 MHz | 0 ns or better | setup +8.039 ns, hold +0.063 ns | run 14, `signoff` |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | clk 2.149 ns and 0.470 ns, hclk 1.666 ns and 0.468 ns (slow) | run 14, `scripts/clock_tree_report.tcl` |
-| Static IR drop | 3% per rail | 0.098% VDD, 0.081% VSS at 54.85 mW | run 14, `signoff` |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | run 14, `signoff` |
-| Slew, capacitance, fanout | Liberty limits | none over; worst slew 0.544 ns against 0.595 ns | run 14, `signoff` |
-| Manufacturability rules | zero violations routed | 0: clock trunks on Metal4 and Metal5 only, padding and reserved Metal5 bands clean | run 14, `scripts/mfg_rules_report.tcl` |
-| Mutants | 85% all, 70% control | 29 of 30 and 19 of 20; both survivors proved equivalent (`make formal`) | run 14, `signoff` |
-| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | run 14, `signoff`; CI |
-| Scan chains | every chain shifts | 9 chains (850 and 7 of 851 flops on clk, 412 on hclk), final netlist | run 14, `scripts/scan_shift.sh` |
+| Sustained throughput | 88 cycles a vector or less | 45.2 (CROSS_VECTORS = 3) | run 17, `20c11b9`, `signoff` bench `workload` |
+| Recursion loop | 6 cycles or less | 2 cycles, longest of 952 loops | run 17, `20c11b9`, `scripts/recursion.sh` |
+| Standard cells | about 31,000 (62,000 ceiling) | 32,525 logic cells (32,535 with ties and buffers) | run 17, `20c11b9`, synthesis |
+| Outline | die 5,186,000 to 5,188,000 um2 | 4,543.68 by 1,141.56 um, 5,186,880 um2 | run 17, `20c11b9`, `signoff` goal |
+| Utilization | 50% at the floorplan | 51.12% at the floorplan, 54.17% routed | run 17, `20c11b9` |
+| Core clock setup | 106 MHz, slow corner, 5% OCV | +0.834 ns, extracted | run 17, `20c11b9`, `signoff` |
+| Hold, slow and fast | 0 ns or better | +0.272 ns slow, +0.063 ns fast | run 17, `20c11b9`, `signoff` |
+| Scan shift mode, 25 MHz | 0 ns or better | setup +8.039 ns, hold +0.063 ns | run 17, `20c11b9`, `signoff` |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns, macro pins counted | clk 2.149 ns and 0.470 ns, hclk 1.666 ns and 0.468 ns (slow) | run 17, `20c11b9`, `scripts/clock_tree_report.tcl` |
+| Static IR drop | 3% per rail | 0.098% VDD, 0.081% VSS at 54.85 mW | run 17, `20c11b9`, `signoff` |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | run 17, `20c11b9`, `signoff` |
+| Slew, capacitance, fanout | Liberty limits | none over; worst slew 0.544 ns against 0.595 ns | run 17, `20c11b9`, `signoff` |
+| Manufacturability rules | zero violations routed | 0: clock trunks on Metal4 and Metal5 only, padding and reserved Metal5 bands clean | run 17, `20c11b9`, `scripts/mfg_rules_report.tcl` |
+| Mutants | 85% all, 70% control | 28 of 30 and 19 of 20; the survivors 2, 23 and 102 each proved equivalent (`make formal`) | run 17, `20c11b9`, `signoff`; proof of survivor 2 from `c725bc7` |
+| Coverage | 90% of lines and branches | 100% and 100%, one unreachable default excluded | run 17, `20c11b9`, `signoff`; CI |
+| Scan chains | every chain shifts | 9 chains (850 and 7 of 851 flops on clk, 412 on hclk), final netlist | run 17, `20c11b9`, `scripts/scan_shift.sh` |
 
-Figures come from commit `fcdb9bf` and the build of run 14. The first `make signoff` of run 14
-was started with `SIGNOFF_FLAGS="--record --release"`, which `signoff run` refuses (`SIGNOFF
-ERROR: CI and releases compare figures with the record; write it in a run of your own`), and
-was stopped by its own process id once the build was complete. `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` followed in the same clean clone on the same build: the content stamps
-rebuilt no stage, and the verdict and every figure above come from that second `make`. Its last
-step, `make handoff`, failed: on a clean database the manufacturability-rule report listed no
-violation and stayed empty, which the view check takes for a missing view. Commit `e0a88a8`
-closes the report with one verdict line a rule, and `make handoff` on run 14's build with that
-script then built every view and passed the view check. Apart from that script, later commits
-change only the documents, `runs/` and `tb/README.rst`.
+Commit `20c11b9` holds the design, constraints and flow of commit `fcdb9bf` and the
+manufacturability-rule report script of commit `e0a88a8`. Later commits add the equivalence
+proof of mutation survivor 2 (`tests/formal/rank_self`, run by `make formal`) and its fault in
+the sign-off configuration, and change the documents and `runs/`; no design, constraint or flow
+file has changed since `20c11b9`. The record of how run 14 closed the block, with the figures
+before and after, is `runs/closure.rst`.
 
 RTL freeze: the RTL was frozen at commit `b6e342f`. One change has been made since, for design
 review S3: every stream's start of field carries a three-bit period number, and writers that
@@ -63,13 +66,29 @@ field boundary can no longer leave the streams one field period apart.
 
 ## Release
 
-Release 1.0 is not made yet, and the repository has no `v1.0` tag. The block is signed off by
-run 14 (SIGNOFF PASS, every own check passing), and nothing is open in `signoff/pending`. The
-views build and pass their check on run 14's database, and the integration guide gives run 14's
-figures, but the release run itself has not been made: one `make signoff THREADS=8` and
-`make handoff` from a clean checkout of the release commit with an empty build folder, then
-`signoff run signoff/calw_me.toml --release`. That run must follow the record that run 14 wrote,
-because `signoff run` does not take `--record` and `--release` together.
+Release 1.0 is commit `20c11b9`, built and judged by run 17 (`runs/release-1.0.rst`), and tag
+`v1.0` marks the commit that records it; the design, constraints and flow files at the tag are
+those of `20c11b9`. Run 17's `signoff run --release` ended in SIGNOFF PASS with nothing open,
+`make signoff` and `make handoff` passed every own check and the view check, and the views are
+the files that `make handoff` builds from that commit. The sign-off configuration at the tag
+holds one fault entry more than run 17's (the fault of the proof of survivor 2); the release
+run did not run it, and the check of that entry is recorded in `runs/release-1.0.rst`.
+
+Signed off: everything that `signoff run` checks (function, logic, timing, layout, the die-area
+goal and the fault entries) and the project's own checks listed in the target table. Open, and
+not signed off by any check here:
+
+- Metal density was not checked (sign-off's DRC says so in a note), and the GDS holds no metal
+  or Activ fill; its fill is the 151,599 filler cells of the rows. With `--release`, sign-off's
+  DRC ran 590 of the kit's rules and left the kit's extra rules out for a design of over 10,000
+  cells; the full run of `make signoff` ran 862 rules, the extra ones among them, on the same
+  GDS with no violation.
+- The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
+  check holds every wire to the technology's spacing only.
+- The fast-corner hold margin is +0.063 ns, small but met.
+- Extra beats that a writer drops after the last line of a waiting field stay counted when that
+  field is discarded later, where the reference model counts none. It needs a short field and a
+  slip at once, and no test covers it (design review, S3).
 
 ## Hand-off
 
@@ -88,7 +107,7 @@ holds the views to the database. `make signoff` runs it last.
 | Manufacturability-rule report | `calw_me.mfg.rpt`, `calw_me.mfg.log` |
 
 `doc/integration.rst` is the chip team's guide to the block, and `runs/mfg-rules.rst` keeps an
-excerpt of run 14's manufacturability-rule report.
+excerpt of the release run's manufacturability-rule report.
 
 ## Layout of the repository
 
@@ -136,8 +155,9 @@ routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance 
 the extracted routed design in the router's own session. `make signoff` rebuilds
 every stage to GDS and runs the full `signoff` run and the project's own checks (clock tree,
 manufacturability rules, utilization, four-state reset, recursion bound, scan shift of the
-final netlist) and builds the hand-off views. From an empty build folder it takes about two
-hours with eight threads (41 minutes to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
+final netlist) and builds the hand-off views. From an empty build folder it takes two to four
+hours with eight threads (run 15: 140 minutes, 42 of them to GDS; run 17, on a slower machine:
+231 minutes, 71 to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
 write the pictures in `runs/`.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
