@@ -10,10 +10,12 @@ vector band SRAM and about 31,000 standard cells.
 ![Routed Calw-ME](runs/calw_me_routed.png)
 
 The picture is the routed block of run 14 in `runs/README.rst`, whose final database the
-release run 17 rebuilt byte for byte: window macros along the north and south edges, the vector
-band macro in the south row of column 2, and the logic in the centre band. `make
-picture-routed` writes it from the final stage's image, and `make congestion-map` writes the
-global route's congestion map, `runs/calw_me_congestion.png`.
+release run 17 rebuilt byte for byte; `make picture-routed` on run 17's build gives the same
+picture, pixel for pixel (ImageMagick `compare -metric AE`: 0 pixels differ). It shows the
+window macros along the north and south edges, the vector band macro in the south row of column
+2, and the logic in the centre band. `make picture-routed` writes it from the final stage's
+image, and `make congestion-map` writes the global route's congestion map,
+`runs/calw_me_congestion.png`.
 
 ## Status
 
