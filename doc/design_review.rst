@@ -212,8 +212,82 @@ the changed parts of the specification and interface.
        register after each slip), both passed in the sign-off of run 14. No run reads STATUS
        within the copy delay after a reset.
 
-One weakness of the alignment was found while the RTL was written, and is left as it is. Extra
-beats that a writer drops after the last line of a waiting field stay counted when that field
-is discarded later, and whether they arrive before the discard depends on timing. This needs a
-short field and a slip at once. The reference model counts no beat of a discarded field, so no
-test covers the count in that case.
+One weakness of the alignment was found while the RTL was written and left in release 1.0.
+Extra beats that a writer dropped after the last line of a waiting field stayed counted when
+that field was discarded later, and whether they arrived before the discard depended on timing.
+This needs a short field and a slip at once. ECO 1 closes it, and the ``slip_long_n2``,
+``slip_long_n1`` and ``slip_long_vin`` cases of ``core_reset`` cover it (see below).
+
+Review of ECO 1
+---------------
+
+ECO 1 changes what STATUS_EXTRA and STATUS_VIN [15:8] report: a beat dropped after the last
+line of a waiting field counts only if that field starts. The changed parts of the specification
+and interface were reviewed, before the RTL patch was written, by a reader who had only the
+requirements and those parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1.1
+     - The held count was not said to clear when its field starts. With R = 1 a field of 4
+       lines on n-1 is delivered while it waits and 5 beats are held. It starts and the lane
+       rises by 5. A literal reading adds the 5 again at the next field's start.
+     - major
+     - The held count is added and then cleared in the cycle in which the field starts.
+     - ``core_reset`` (``slip_long_n1`` and ``slip_long_vin``, whose first field counts its
+       held beats once, read at the end of two passes)
+   * - E1.2
+     - A beat dropped in the cycle in which the engine starts its field had no stated outcome.
+       It could be lost, or left in the held count and added to the next field, or lost with
+       that field if it is discarded.
+     - major
+     - A beat dropped in the start cycle counts together with the held count. A beat dropped
+       in the cycle of a discard is not counted. Both are rows of the interface's collision
+       table.
+     - Not played by a run, since the bench cannot place a beat in the start cycle. The RTL
+       selects the sum with or without that beat, and sign-off's equivalence check holds the
+       ECO netlist to it.
+   * - E1.3
+     - The interface row named neither a field abandoned at a core reset nor vin's count in
+       STATUS_VIN [15:8].
+     - minor
+     - The row names both.
+     - ``core_reset`` (``slip_long_vin`` for vin, every slip case for the reset)
+   * - E1.4
+     - When the added count becomes visible was not tied to the field start. Software that
+       polls the fields-started count and then reads STATUS_EXTRA could see the start without
+       its beats if the add were pipelined.
+     - minor
+     - The held count is added in the cycle in which the fields-started count rises, so every
+       status copy that shows the start also shows the beats.
+     - Not played by a run. The RTL updates both counts at the same clock edge.
+   * - E1.5
+     - "Short enough to fit in the window" used "short" in a second sense, next to the short
+       field of an early start of field.
+     - minor
+     - The text says that all ``L`` lines of the waiting field fit in the free window.
+     - none needed
+   * - E1.6
+     - The rule and the saturation at 255 were given in three places, and the note on release
+       1.0 in two documents.
+     - editorial
+     - The rule is stated once, under period alignment, and the note on release 1.0 once.
+     - none needed
+   * - E1.7
+     - Wording that could be read two ways: "count only once", "beats after a waiting field",
+       "keeps these beats", an unbound "that cycle", and "as before".
+     - editorial
+     - Reworded.
+     - none needed
+
+The reader worked through saturation of the held count and of the sum, a field discarded twice
+in a row, the slip timing with the short field ahead or behind, both resets, the beats before
+the first start of field after a reset, early starts, the vin and line lanes, and the
+configuration set, and found no fault there.

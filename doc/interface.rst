@@ -161,7 +161,14 @@ Collisions and order
 |                                        | one for the stream.                            |
 +----------------------------------------+------------------------------------------------+
 | Beats after the last line (long field) | Accepted and dropped until the next start of   |
-|                                        | field. STATUS_EXTRA counts each beat.          |
+|                                        | field. STATUS_EXTRA, or STATUS_VIN [15:8] for  |
+|                                        | vin, counts each beat.                         |
++----------------------------------------+------------------------------------------------+
+| Beats after the last line of a field   | Counted in the cycle in which the engine       |
+| that waits to start                    | starts the field, also a beat dropped in that  |
+|                                        | cycle. They are not counted if the field is    |
+|                                        | discarded or abandoned at a core reset, nor is |
+|                                        | a beat dropped in the cycle of the discard.    |
 +----------------------------------------+------------------------------------------------+
 | Five fields waiting with period        | Every stream behind the one furthest ahead     |
 | numbers that differ                    | discards its field and counts it in            |

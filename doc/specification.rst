@@ -257,9 +257,10 @@ head of the skid buffer. On an accepted start-of-field beat the writer:
 - marks the field as waiting to start.
 
 Beats after the last line of a field, and beats before the first start of field after a
-reset, are dropped and counted as extra beats. The engine starts a field when all five
-writers have a field waiting, the previous field is finished, and the five period numbers
-agree, so a short or long field on one stream cannot deadlock the block. At that start it
+reset, are dropped and counted as extra beats, at the times that period alignment below
+gives. The engine starts a field when all five writers have a field waiting, the previous
+field is finished, and the five period numbers agree, so a short or long field on one stream
+cannot deadlock the block. At that start it
 takes each writer's base and parity, clears every waiting flag, and checks the parities. A
 field whose n-2 parity differs from n, or whose n-1 or n-3 parity equals n, counts one parity
 error and is processed with the parities as delivered.
@@ -327,11 +328,20 @@ compared again when all five writers have a field waiting once more. Only a wait
 be discarded, so a field that the engine has started always runs to its end. If a later field
 ends early, its missing lines may hold what a discarded field wrote into their slots.
 
-Note that beats that arrive after the last line of a waiting field, before that field is
-discarded, are dropped as extra beats and stay counted. This can happen only when a short
-field and a slip meet, and the count then depends on the cycle in which the last stream
-presents its start of field, so the reference model, which counts no beat of a discarded field,
-does not predict it and no test covers it.
+A waiting field can end before it starts, when all its ``L`` lines fit in the writer's free
+window, and the writer then drops the beats that follow its last line. Such a beat counts as an
+extra beat only if its field starts. The writer counts these beats in a held count of its own.
+In the cycle in which the engine starts the field, which is also the cycle in which the fields
+started count of STATUS_VIN rises, the held count is added to the writer's lane of STATUS_EXTRA
+(STATUS_VIN [15:8] for vin) and then cleared, so every status copy that shows the start also
+shows these beats. A beat dropped in that same cycle is counted together with the held count.
+When the field is discarded, or abandoned at a core reset, the held count is cleared, and a beat
+dropped in the cycle of the discard is not counted. No beat of a discarded field is therefore
+counted, whichever cycle the last stream presents its start of field in. Beats dropped after the
+last line of a field that has started are counted in the cycle in which they are dropped. Note
+that release 1.0 counted the beats of a waiting field as they were dropped, so that after a
+short field and a slip its count depended on the cycle in which the last start of field arrived,
+and could include beats of a discarded field.
 
 With the numbers sent as the interface requires, only a core reset makes them differ. It clears
 every writer's waiting field and skid buffer, while the sources have already sent those starts

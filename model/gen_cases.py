@@ -209,6 +209,48 @@ CASES = [
         discarded={"n1": 2, "n2": 2, "n3": 2, "vin": 2},
         tail={"n": 94},
     ),
+    CaseSpec(
+        "slip_long_n2",
+        "A slip of one period with n-2 ahead, where the field that vin discards carries 64 extra beats. Its 3 "
+        "rows fit in the vin window, so the field ends while it waits, and vin drops the extra beats while n-2 "
+        "still sends the last 92 beats of its lost field. n-2 presents its start of field last, and the discard "
+        "follows. No beat of the discarded field is counted. Three field periods on 8 words by 3 block rows "
+        "follow.",
+        seed=1111,
+        registers=[registers(8, 3)] * 3,
+        discarded={"n": 1, "n1": 1, "n3": 1, "vin": 1},
+        tail={"n2": 92},
+        long={("vin", -1): 64},
+    ),
+    CaseSpec(
+        "slip_long_n1",
+        "A slip of one period with n-1 ahead and the last 24 beats of its lost field, where n-3 presents its "
+        "start of field last, after 224 beats of a field that ran long before the reset. n-2 and vin end their "
+        "waiting fields and drop 96 and 64 extra beats before the discard, and none of them is counted. The "
+        "period 0 field of n-1 carries 32 extra beats, which it drops while that field waits to start, and they "
+        "are counted. Three field periods on 8 words by 3 block rows follow.",
+        seed=1212,
+        registers=[registers(8, 3)] * 3,
+        discarded={"n": 1, "n2": 1, "n3": 1, "vin": 1},
+        tail={"n1": 24},
+        leading={"n3": 224},
+        long={("n2", -1): 96, ("vin", -1): 64, ("n1", 0): 32},
+    ),
+    CaseSpec(
+        "slip_long_vin",
+        "A slip of one period with vin ahead and the last 8 beats of its lost field, where n presents its start "
+        "of field last, after 192 beats of a field that ran long before the reset. n-1, n-2 and n-3 end their "
+        "waiting fields and drop 48, 32 and 16 extra beats before the discard, and none of them is counted. The "
+        "period 0 field of vin carries 20 extra beats, which it drops while that field waits to start, and they "
+        "are counted. Three field periods on 8 words by 3 block rows follow.",
+        seed=1313,
+        registers=[registers(8, 3)] * 3,
+        first_number=5,
+        discarded={"n": 1, "n1": 1, "n2": 1, "n3": 1},
+        tail={"vin": 8},
+        leading={"n": 192},
+        long={("n1", -1): 48, ("n2", -1): 32, ("n3", -1): 16, ("vin", 0): 20},
+    ),
 ]
 
 
@@ -409,6 +451,9 @@ def build_case(spec, cross_vectors):
                                     filler)
             if name in spec.tail and k == -1:
                 beats = beats[-spec.tail[name]:]
+            if (name, k) in spec.long:
+                junk = junk_vin_beats if name == "vin" else junk_line_beats
+                beats += junk(rng, spec.long[(name, k)], filler)
             streams[name] += beats
 
     # stream field k+3-lag on each line stream
@@ -431,6 +476,8 @@ def build_case(spec, cross_vectors):
     for k, config in enumerate(configs):
         grid = vin_field(rng, scene_of(k), config, previous, spec.wild_vin, spec.temporal_rows)
         streams["vin"] += vin_beats(rng, grid, config, period_number(spec, k), filler)
+        if ("vin", k) in spec.long:
+            streams["vin"] += junk_vin_beats(rng, spec.long[("vin", k)], filler)
         previous = None
         if k + 1 < periods and configs[k + 1].words == config.words and configs[k + 1].rows == config.rows:
             partial = model.run(streams, configs)
@@ -497,7 +544,8 @@ def write_case(spec, streams, configs, result, cross_vectors):
     for (name, k), kept in spec.short.items():
         notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} ends after {kept} beats")
     for (name, k), extra in spec.long.items():
-        notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} has {extra} extra beats")
+        if k >= 0:
+            notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} has {extra} extra beats")
     for name, k in spec.wrong_parity:
         notes.setdefault(k, []).append(f"{STREAM_LABELS[name]} parity wrong")
     ahead = [STREAM_LABELS[name] for name in STREAMS if name in spec.tail]
@@ -505,6 +553,9 @@ def write_case(spec, streams, configs, result, cross_vectors):
         discards = ", ".join(f"{spec.discarded[name]} on {STREAM_LABELS[name]}" for name in STREAMS
                              if name in spec.discarded)
         notes.setdefault(0, []).append(f"first field after discards ({discards}); {', '.join(ahead)} ahead")
+        discarded_extra = [f"{extra} on {STREAM_LABELS[name]}" for (name, k), extra in spec.long.items() if k < 0]
+        if discarded_extra:
+            notes[0].append(f"extra beats after a discarded field ({', '.join(discarded_extra)})")
     unpredicted = sum(1 for entry in result.vout if not entry.check)
     lines = [
         f"Calw-ME test case {spec.name}",

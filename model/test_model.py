@@ -14,7 +14,7 @@ from calw_model import (  # noqa: E402
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity", "slip_n2", "slip_vin",
-              "slip_two")
+              "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin")
 STREAM_NAMES = ("n", "n1", "n2", "n3", "vin")
 
 
@@ -254,6 +254,17 @@ class Streams(unittest.TestCase):
         slipped = self.run_case(2, 2, 4, vin_ahead, first_number=7, started=3)
         self.assertEqual(slipped.vout, normal.vout[after_first:])
         self.assertEqual(slipped.status, (0, 0, 0x03000100, 0x01010101, 0))
+
+    def test_extra_beats_after_a_waiting_field(self):
+        # n-2 ahead, n-1 discards a field with 4 extra beats, and n-2's first field has 3
+        def edit(streams):
+            streams["n2"][0] = streams["n2"][0][5:]
+            streams["n2"][1] += [Beat(0, 0, 0x77)] * 3
+            streams["n1"][0] += [Beat(0, 0, 0x66)] * 4
+
+        slipped = self.run_case(2, 2, 4, edit, first_number=7, started=3)
+        self.assertEqual([field.discarded for field in slipped.writers["n1"].fields], [True, False, False, False])
+        self.assertEqual(slipped.status, (0, 0x000E0000, 0x03000000, 0x01000101, 0x00000001))
 
     def test_slip_of_two_periods(self):
         normal = self.run_case(2, 2, 5, lambda streams: None, first_number=6)
