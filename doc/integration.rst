@@ -17,8 +17,10 @@ is also theirs. Each table names the command that regenerates it.
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff`` from the final database and GDS, and
-ends with the view check. Nothing in that folder is edited by hand.
+``make handoff-1.0`` writes every view of release 1.0 into ``build/handoff`` from the final
+database and GDS, and ends with the view check. ``make handoff`` does the same for release 1.1,
+from the ECO database in ``build/eco1`` into ``build/handoff_1.1``. Nothing in these folders is
+edited by hand.
 
 +-----------------------------+---------------------------------------------------------------+
 | File                        | Contents                                                      |
@@ -91,7 +93,7 @@ Connect your clock routes to them on those layers. The table below is generated 
 
 .. include:: integration_pins.rst
 
-Regenerate it with ``make pin-table`` after ``make handoff``.
+Regenerate it with ``make pin-table`` after ``make handoff-1.0``.
 
 Power
 -----
@@ -204,7 +206,7 @@ corner (run 14):
 | hclk  | fast   | 0.736          | 0.201             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
-Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
+Regenerate the first table with ``make handoff-1.0`` (``grep -A8 'pin("clk")'`` in each model shows
 the arcs) and the second with ``make clock-report``.
 
 Resets
@@ -305,13 +307,16 @@ Rebuilding the block and its views
 ----------------------------------
 
 ``make signoff`` rebuilds the block from RTL to GDS, runs ``signoff`` and the project's own
-checks, and ends with ``make handoff``. Once ``build/final`` holds a routed database and its GDS,
-``make handoff`` rebuilds only the views:
+checks, and ends with the hand-off. Once ``build/final`` holds a routed database and its GDS,
+``make handoff-1.0`` rebuilds only the views of release 1.0:
 
 +-------------------------------+------------------------------------------------------+
 | Command                       | Result                                               |
 +===============================+======================================================+
-| ``make handoff``              | every view in ``build/handoff``, then the view check |
+| ``make handoff-1.0``          | every view in ``build/handoff``, then the view check |
++-------------------------------+------------------------------------------------------+
+| ``make handoff``              | every view of release 1.1 in ``build/handoff_1.1``,  |
+|                               | then the view check                                  |
 +-------------------------------+------------------------------------------------------+
 | ``make check-views``          | the view check alone                                 |
 +-------------------------------+------------------------------------------------------+
@@ -323,15 +328,39 @@ checks, and ends with ``make handoff``. Once ``build/final`` holds a routed data
 | ``make scan-enable-report``   | the arrival of ``scan_en`` in shift mode             |
 +-------------------------------+------------------------------------------------------+
 
+The last four act on release 1.0. The same names with ``-1.1`` appended (``make
+check-views-1.1``) act on release 1.1, and with ``-1.0`` on release 1.0. To write a set of views
+elsewhere, set its folder on the command line, for example ``make handoff-1.0
+HANDOFF_1_0_OUT=build/handoff_check``.
+
+The scripts take their sources and folder from the environment, and without it they read release
+1.0's files:
+
++---------------------+-----------------------------------+-------------------------------+
+| Variable            | Meaning                           | Default                       |
++=====================+===================================+===============================+
+| ``HANDOFF_DB``      | routed database                   | ``build/final/calw_me.odb``   |
++---------------------+-----------------------------------+-------------------------------+
+| ``HANDOFF_GDS``     | GDS that sign-off reads           | ``build/final/calw_me.gds``   |
++---------------------+-----------------------------------+-------------------------------+
+| ``HANDOFF_NETLIST`` | layout netlist                    | ``build/final/calw_me.v``     |
++---------------------+-----------------------------------+-------------------------------+
+| ``HANDOFF_SPEF``    | SPEF name up to the corner, read  | ``build/final/calw_me``       |
+|                     | as ``_slow.spef`` and             |                               |
+|                     | ``_fast.spef``                    |                               |
++---------------------+-----------------------------------+-------------------------------+
+| ``HANDOFF_OUT``     | folder of the views               | ``build/handoff``             |
++---------------------+-----------------------------------+-------------------------------+
+
 Each view has its own script in ``flow/handoff``. Each timing model is written in an OpenROAD
 session of its own with only its corner's Liberty loaded, from the built tree with propagated
 clocks and the extracted parasitics, because with several corners loaded the fast model gets the
 slow corner's delays. The typical SPEF is the kit's nominal extraction, and the slow and fast
 SPEF take its capacitance times 1.12 and 0.88, as sign-off does.
 
-The view check holds the views to the final database. It compares the LEF's outline and every
-pin's name, direction, layer and shape with the database, the supply pins with the TopMetal1
-straps, and the obstructions with the reserved bands. It reads each model with the timer and
+The view check holds the views to the database that they were written from. It compares the
+LEF's outline and every pin's name, direction, layer and shape with the database, the supply
+pins with the TopMetal1 straps, and the obstructions with the reserved bands. It reads each model with the timer and
 compares its ports with both netlists, holds both SDC files to plain SDC commands with a reason
 on every exception, and reads the func SDC without the project's procedures. At the slow and fast corners, each
 in a session of its own, it times every input against each clock and every output from it on the

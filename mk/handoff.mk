@@ -1,83 +1,115 @@
 # Calw-ME hand-off views
 
-.PHONY: handoff check-views check-views-fault pin-table scan-enable-report
-
 PYTHON_EXE ?= python3
-HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_sim.v \
-  $(HANDOFF_SPEF) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) \
-  $(HANDOFF)/$(DESIGN).mfg.rpt
+
+# Release 1.0 from the final database
+HANDOFF_1_0_DB := build/final/$(DESIGN).odb
+HANDOFF_1_0_GDS := build/final/$(DESIGN).gds
+HANDOFF_1_0_NETLIST := build/final/$(DESIGN).v
+HANDOFF_1_0_SPEF := build/final/$(DESIGN)
+HANDOFF_1_0_OUT := build/handoff
+
+# Release 1.1 from the ECO database
+HANDOFF_1_1_DB := build/eco1/$(DESIGN).odb
+HANDOFF_1_1_GDS := build/eco1/$(DESIGN).gds
+HANDOFF_1_1_NETLIST := build/eco1/$(DESIGN).v
+HANDOFF_1_1_SPEF := build/eco1/$(DESIGN)
+HANDOFF_1_1_OUT := build/handoff_1.1
+
+# Views of one release: name, database, GDS, netlist, SPEF prefix, views folder.
+# The SPEF prefix is the name up to the corner, so build/final/calw_me reads build/final/calw_me_slow.spef.
+define handoff_views
+handoff_files_$(1) := $(6)/$(DESIGN).gds $(6)/$(DESIGN).lef $(6)/$(DESIGN).v $(6)/$(DESIGN)_sim.v \
+  $(HANDOFF_CORNERS:%=$(6)/$(DESIGN)_%.spef) $(HANDOFF_CORNERS:%=$(6)/$(DESIGN)_%.lib) \
+  $(HANDOFF_MODES:%=$(6)/$(DESIGN)_%.sdc) $(6)/$(DESIGN).mfg.rpt
+
+.PHONY: handoff-$(1) check-views-$(1) check-views-fault-$(1) pin-table-$(1) scan-enable-report-$(1)
+
+# The netlist and SPEF have no rule of their own, since the step that writes the database writes
+# them too. Order them after it, so that make -n and a parallel make find them.
+$(4) $(5)_slow.spef $(5)_fast.spef: | $(2)
 
 # Every view, the view check, and a list of the files with their checksums
-handoff: $(HANDOFF_VIEWS)
-	@echo "handoff: check-views"
-	@$(REPORT_MAKE) --no-print-directory check-views
-	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) $(DESIGN).mfg.log > MANIFEST.sha256
-	@ls -l $(HANDOFF_VIEWS) | awk '{printf "handoff: %12d  %s\n", $$5, $$9}'
-	@echo "handoff: manufacturability rules: $$(tail -1 $(HANDOFF)/$(DESIGN).mfg.log)"
+handoff-$(1): $$(handoff_files_$(1))
+	@echo "handoff-$(1): check-views-$(1)"
+	@$$(REPORT_MAKE) --no-print-directory check-views-$(1)
+	@cd $(6) && sha256sum $$(notdir $$(handoff_files_$(1))) $(DESIGN).mfg.log > MANIFEST.sha256
+	@ls -l $$(handoff_files_$(1)) | awk '{printf "handoff-$(1): %12d  %s\n", $$$$5, $$$$9}'
+	@echo "handoff-$(1): manufacturability rules: $$$$(tail -1 $(6)/$(DESIGN).mfg.log)"
 
 # GDS as sign-off reads it
-$(HANDOFF)/$(DESIGN).gds: build/final/$(DESIGN).gds flow/handoff/gds.py
-	@mkdir -p $(HANDOFF)/logs
-	$(PYTHON_EXE) flow/handoff/gds.py 2>&1 | tee $(HANDOFF)/logs/gds.log
+$(6)/$(DESIGN).gds: $(3) flow/handoff/gds.py
+	@mkdir -p $(6)/logs
+	HANDOFF_GDS=$(3) HANDOFF_OUT=$(6) $$(PYTHON_EXE) flow/handoff/gds.py 2>&1 | tee $(6)/logs/gds.log
 
 # LEF abstract
-$(HANDOFF)/$(DESIGN).lef: build/final/$(DESIGN).odb build/mfg/rules.tcl flow/handoff/lef.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(OPENROAD) -no_init -exit flow/handoff/lef.tcl 2>&1 | tee $(HANDOFF)/logs/lef.log | (grep -E '^handoff_lef|ERROR|Error' || true)
+$(6)/$(DESIGN).lef: $(2) build/mfg/rules.tcl flow/handoff/lef.tcl
+	@mkdir -p $(6)/logs
+	HANDOFF_DB=$(2) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit flow/handoff/lef.tcl 2>&1 | tee $(6)/logs/lef.log | (grep -E '^handoff_lef|ERROR|Error' || true)
 
 # Layout netlist and simulation netlist
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_sim.v &: build/final/$(DESIGN).odb build/final/$(DESIGN).v flow/handoff/netlist.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(OPENROAD) -no_init -exit flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF)/logs/netlist.log | (grep -E '^handoff_netlist|ERROR|Error' || true)
-	@touch $(HANDOFF)/$(DESIGN).v
+$(6)/$(DESIGN).v $(6)/$(DESIGN)_sim.v &: $(2) $(4) flow/handoff/netlist.tcl
+	@mkdir -p $(6)/logs
+	HANDOFF_DB=$(2) HANDOFF_NETLIST=$(4) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit flow/handoff/netlist.tcl 2>&1 | tee $(6)/logs/netlist.log | (grep -E '^handoff_netlist|ERROR|Error' || true)
+	@touch $(6)/$(DESIGN).v
 
 # SPEF at every corner, from one extraction
-$(HANDOFF_SPEF) &: build/final/$(DESIGN).odb flow/handoff/spef.tcl flow/timing.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(OPENROAD) -no_init -exit flow/handoff/spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef.log | (grep -E '^handoff_spef|ERROR|Error' || true)
+$(HANDOFF_CORNERS:%=$(6)/$(DESIGN)_%.spef) &: $(2) flow/handoff/spef.tcl flow/timing.tcl
+	@mkdir -p $(6)/logs
+	HANDOFF_DB=$(2) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit flow/handoff/spef.tcl 2>&1 | tee $(6)/logs/spef.log | (grep -E '^handoff_spef|ERROR|Error' || true)
 
 # Plain SDC of each mode
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc build/final/$(DESIGN).odb flow/handoff/sdc.tcl
-	@mkdir -p $(HANDOFF)/logs
-	MODE=$* $(OPENROAD) -no_init -exit flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$*.log | (grep -E '^(handoff_sdc|constraints)|ERROR|Error' || true)
+$(6)/$(DESIGN)_%.sdc: constraints/%.sdc $(2) $(5)_slow.spef $(5)_fast.spef flow/handoff/sdc.tcl
+	@mkdir -p $(6)/logs
+	MODE=$$* HANDOFF_DB=$(2) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit flow/handoff/sdc.tcl 2>&1 | tee $(6)/logs/sdc_$$*.log | (grep -E '^(handoff_sdc|constraints)|ERROR|Error' || true)
 
 # Timing model of each corner, each in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc build/final/$(DESIGN).odb flow/handoff/liberty.tcl
-	@mkdir -p $(HANDOFF)/logs
-	CORNER=$* $(OPENROAD) -no_init -exit flow/handoff/liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$*.log | (grep -E '^handoff_liberty|ERROR|Error' || true)
+$(6)/$(DESIGN)_%.lib: $(6)/$(DESIGN)_%.spef $(6)/$(DESIGN)_func.sdc $(2) flow/handoff/liberty.tcl
+	@mkdir -p $(6)/logs
+	CORNER=$$* HANDOFF_DB=$(2) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit flow/handoff/liberty.tcl 2>&1 | tee $(6)/logs/liberty_$$*.log | (grep -E '^handoff_liberty|ERROR|Error' || true)
 
-# Manufacturability-rule report of the final database. Its verdict is kept and printed, and a
-# failing rule does not stop the hand-off, but a report that did not run does.
-$(HANDOFF)/$(DESIGN).mfg.rpt: build/final/$(DESIGN).odb build/mfg/rules.tcl scripts/mfg_rules_report.tcl
-	@mkdir -p $(HANDOFF)
-	MFG_DB=build/final/$(DESIGN).odb MFG_REPORT=$@ $(OPENROAD) -no_init -exit scripts/mfg_rules_report.tcl > $(HANDOFF)/$(DESIGN).mfg.log 2>&1 || true
-	@grep -E '^(PASS|FAIL|mfg_rules_report)' $(HANDOFF)/$(DESIGN).mfg.log
-	@grep -q '^mfg_rules_report: violations listed in' $(HANDOFF)/$(DESIGN).mfg.log || \
-	  { echo "handoff: the manufacturability-rule report did not run, see $(HANDOFF)/$(DESIGN).mfg.log"; rm -f $@; exit 1; }
+# Manufacturability-rule report of the database. Its verdict is kept and printed, and a failing
+# rule does not stop the hand-off, but a report that did not run does.
+$(6)/$(DESIGN).mfg.rpt: $(2) build/mfg/rules.tcl scripts/mfg_rules_report.tcl
+	@mkdir -p $(6)
+	MFG_DB=$(2) MFG_REPORT=$$@ $$(OPENROAD) -no_init -exit scripts/mfg_rules_report.tcl > $(6)/$(DESIGN).mfg.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|mfg_rules_report)' $(6)/$(DESIGN).mfg.log
+	@grep -q '^mfg_rules_report: violations listed in' $(6)/$(DESIGN).mfg.log || \
+	  { echo "handoff-$(1): the manufacturability-rule report did not run, see $(6)/$(DESIGN).mfg.log"; rm -f $$@; exit 1; }
 
-# Views against the final database; VIEWS names another folder of views
-check-views:
-	@mkdir -p $(HANDOFF)/logs
-	$(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(HANDOFF)/logs/check_views.log | (grep -E '^(PASS|FAIL|INFO|check_views)|ERROR|Error' || true)
+# Views against their database
+check-views-$(1):
+	@mkdir -p $(6)/logs
+	HANDOFF_DB=$(2) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(6)/logs/check_views.log | (grep -E '^(PASS|FAIL|INFO|check_views)|ERROR|Error' || true)
 
 # The view check fails on a LEF that lacks a pin
-check-views-fault:
-	tests/faults/lef_pin_dropped.sh
-	@if VIEWS=build/handoff_fault $(OPENROAD) -no_init -exit scripts/check_views.tcl > build/handoff_fault/check_views.log 2>&1; then \
-	  echo "check-views-fault: the check passed on the damaged LEF"; exit 1; fi
-	@grep -E '^(FAIL|check_views)' build/handoff_fault/check_views.log
-	@grep -q '^FAIL  lef_pins ' build/handoff_fault/check_views.log
-	@echo "check-views-fault: the check failed on the damaged LEF, as it must"
+check-views-fault-$(1):
+	HANDOFF_OUT=$(6) tests/faults/lef_pin_dropped.sh
+	@if HANDOFF_DB=$(2) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6)_fault $$(OPENROAD) -no_init -exit scripts/check_views.tcl > $(6)_fault/check_views.log 2>&1; then \
+	  echo "check-views-fault-$(1): the check passed on the damaged LEF"; exit 1; fi
+	@grep -E '^(FAIL|check_views)' $(6)_fault/check_views.log
+	@grep -q '^FAIL  lef_pins ' $(6)_fault/check_views.log
+	@echo "check-views-fault-$(1): the check failed on the damaged LEF, as it must"
 
 # Pin table of the integration guide, from the LEF
-pin-table: $(HANDOFF)/$(DESIGN).lef
-	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/integration_pins.rst
+pin-table-$(1): $(6)/$(DESIGN).lef
+	python3 scripts/pin_table.py $(6)/$(DESIGN).lef doc/integration_pins.rst
 
 # Arrival of scan_en at the scan flops and clock gates, shift mode at the slow corner
-scan-enable-report: $(HANDOFF)/$(DESIGN)_shift.sdc
-	@mkdir -p $(HANDOFF)/logs
-	$(OPENROAD) -no_init -exit scripts/scan_enable_arrival.tcl 2>&1 | tee $(HANDOFF)/logs/scan_enable_arrival.log | (grep -E '^scan_enable_arrival|ERROR|Error' || true)
+scan-enable-report-$(1): $(6)/$(DESIGN)_shift.sdc
+	@mkdir -p $(6)/logs
+	HANDOFF_DB=$(2) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit scripts/scan_enable_arrival.tcl 2>&1 | tee $(6)/logs/scan_enable_arrival.log | (grep -E '^scan_enable_arrival|ERROR|Error' || true)
+endef
+
+$(eval $(call handoff_views,1.0,$(HANDOFF_1_0_DB),$(HANDOFF_1_0_GDS),$(HANDOFF_1_0_NETLIST),$(HANDOFF_1_0_SPEF),$(HANDOFF_1_0_OUT)))
+$(eval $(call handoff_views,1.1,$(HANDOFF_1_1_DB),$(HANDOFF_1_1_GDS),$(HANDOFF_1_1_NETLIST),$(HANDOFF_1_1_SPEF),$(HANDOFF_1_1_OUT)))
+
+# The hand-off is release 1.1's, and the checks without a release stay on release 1.0
+.PHONY: handoff check-views check-views-fault pin-table scan-enable-report
+handoff: handoff-1.1
+check-views: check-views-1.0
+check-views-fault: check-views-fault-1.0
+pin-table: pin-table-1.0
+scan-enable-report: scan-enable-report-1.0

@@ -16,29 +16,15 @@ utilization-report: build/final/$(DESIGN).odb
 
 reports: clock-report mfg-report utilization-report
 
-# Full sign-off: every stage to GDS, the command, the project's own checks, and the hand-off
-# views with their check. A missing script counts as a failure. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Full sign-off: release 1.0 to GDS and ECO 1 on it, signoff run on both configurations side by
+# side, the project's own checks on both databases, and the hand-off views of both releases with
+# their checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The recipe calls make through REPORT_MAKE, not $(MAKE), because make -n runs every recipe
 # line that names $(MAKE), and would start the whole sign-off run.
 SIGNOFF_FLAGS ?=
 REPORT_MAKE := $(MAKE)
-signoff: build/final/$(DESIGN).gds
-	@failed=""; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
-	for check in scripts/xcheck.sh scripts/recursion.sh "scripts/scan_shift.sh build/final/$(DESIGN).odb"; do \
-	  echo "signoff: $$check"; \
-	  $$check || failed="$$failed $${check%% *}"; \
-	done; \
-	for report in clock-report mfg-report utilization-report; do \
-	  echo "signoff: make $$report"; \
-	  $(REPORT_MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
-	done; \
-	echo "signoff: make handoff"; \
-	$(REPORT_MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+signoff:
+	REPORT_MAKE="$(REPORT_MAKE)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 # Layout picture of the routed block, from the final stage's image
 picture-routed: build/final/$(DESIGN).odb

@@ -2,9 +2,10 @@
 
 source flow/settings.tcl
 source build/mfg/rules.tcl
-set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/handoff"}]
+set views [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
-set database build/final/$design.odb
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/final/$design.odb"}]
+set parasitics [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "build/final/$design"}]
 set tolerance_ns 0.010
 set failures 0
 set_thread_count $threads
@@ -260,7 +261,7 @@ if {$corner eq ""} {
     puts "check_views: $corner_name corner in a session of its own"
     set log $views/work/check_views_$corner_name.log
     file mkdir $views/work
-    catch {exec env CHECK_CORNER=$corner_name VIEWS=$views openroad -no_init -exit scripts/check_views.tcl > $log 2>@1}
+    catch {exec env CHECK_CORNER=$corner_name HANDOFF_OUT=$views HANDOFF_DB=$database HANDOFF_SPEF=$parasitics openroad -no_init -exit scripts/check_views.tcl > $log 2>@1}
     set lines [regexp -all -inline -line {^(?:PASS|FAIL|INFO) .*$} [read [open $log]]]
     puts [join $lines "\n"]
     if {![regexp -line {^check_views: \S+ corner done$} [read [open $log]]]} {
@@ -283,7 +284,7 @@ foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
 read_db $database
-read_spef build/final/${design}_$corner.spef
+read_spef ${parasitics}_$corner.spef
 
 # Read the clocks, cases and exceptions of the hand-off SDC, without port budgets, loads,
 # uncertainty, derates or the clock ports' driving cell, which the model leaves out

@@ -3,9 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/recursion
+design=${DESIGN_JSON:-design.json}
+out=${CHECK_OUT:-build/recursion}
 mkdir -p "$out"
-sources=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+sources=$(python3 -c "import json; d = json.load(open('$design')); print(' '.join(d['files'] + d['bench']['files']))")
 stubs=$out/cells.sv
 
 # Model the clock gate cell as its function, because Verilator takes no UDP

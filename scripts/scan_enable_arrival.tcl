@@ -1,7 +1,7 @@
 # Calw-ME scan enable arrival at the slow corner
 
 source flow/settings.tcl
-set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/handoff"}]
+set views [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set_thread_count $threads
 puts "scan_enable_arrival: slow corner, $views/${design}_shift.sdc without the case analysis on scan_en"
 
@@ -9,8 +9,10 @@ puts "scan_enable_arrival: slow corner, $views/${design}_shift.sdc without the c
 foreach lib $corner_libs(slow) {
   read_liberty $lib
 }
-read_db build/final/$design.odb
-read_spef build/final/${design}_slow.spef
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/final/$design.odb"}]
+set parasitics [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "build/final/$design"}]
+read_db $database
+read_spef ${parasitics}_slow.spef
 
 # Free scan_en and launch it at the clk edge from its port
 set lines [split [read [open $views/${design}_shift.sdc]] "\n"]

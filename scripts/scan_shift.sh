@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 odb=${1:-build/place/calw_me.odb}
 chains=${2:-build/place/scan_chains.txt}
-out=build/verif/scan_shift
+out=${CHECK_OUT:-build/verif/scan_shift}
 : "${PDK_ROOT:?PDK_ROOT must point at the PDK installation}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 

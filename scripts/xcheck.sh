@@ -3,10 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+design=${DESIGN_JSON:-design.json}
+out=${CHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # Let a caller swap one RTL file for another, to show the check failing
 if [ $# -eq 2 ]; then

@@ -1,16 +1,19 @@
 # Calw-ME GDS for the chip
 
 import filecmp
+import os
 import shutil
 import sys
 
 import klayout.db as db
 
 design = "calw_me"
-source = f"build/final/{design}.gds"
-output = f"build/handoff/{design}.gds"
+source = os.environ.get("HANDOFF_GDS", f"build/final/{design}.gds")
+out = os.environ.get("HANDOFF_OUT", "build/handoff")
+output = f"{out}/{design}.gds"
 
 # Copy the stream that sign-off reads
+os.makedirs(out, exist_ok=True)
 shutil.copyfile(source, output)
 if not filecmp.cmp(source, output, shallow=False):
     sys.exit(f"handoff_gds: {output} differs from {source}")

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set corner $::env(CORNER)
-set out build/handoff
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 set work $out/work
 file mkdir $work
 set_thread_count $threads
@@ -17,7 +17,8 @@ set corner_libs(typical) [list \
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
-read_db build/final/$design.odb
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/final/$design.odb"}]
+read_db $database
 read_spef $out/${design}_$corner.spef
 
 # Drop the clock ports' driving cell, which write_timing_model adds to every arc. Drop the output

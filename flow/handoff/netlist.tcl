@@ -1,15 +1,17 @@
 # Calw-ME netlists for the chip
 
 source flow/settings.tcl
-set out build/handoff
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 file mkdir $out
 
-# Copy the layout netlist, written from the final database with every fill cell and diode
-file copy -force build/final/$design.v $out/$design.v
-puts "handoff_netlist: copied build/final/$design.v to $out/$design.v"
+# Copy the layout netlist, written from the routed database with every fill cell and diode
+set netlist [expr {[info exists ::env(HANDOFF_NETLIST)] ? $::env(HANDOFF_NETLIST) : "build/final/$design.v"}]
+file copy -force $netlist $out/$design.v
+puts "handoff_netlist: copied $netlist to $out/$design.v"
 
 # Remove the physical-only cells for simulation
-read_db build/final/$design.odb
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/final/$design.odb"}]
+read_db $database
 set block [ord::get_db_block]
 set removed {}
 foreach inst [$block getInsts] {

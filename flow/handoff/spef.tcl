@@ -1,11 +1,13 @@
 # Calw-ME SPEF at every corner
 
 source flow/settings.tcl
-set out build/handoff
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "build/handoff"}]
 file mkdir $out
 set_thread_count $threads
 source flow/timing.tcl
-read_db build/final/$design.odb
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/final/$design.odb"}]
+read_db $database
+puts "handoff_spef: extracting $database"
 
 # Extract the kit's nominal patterns once
 define_process_corner -ext_model_index 0 X

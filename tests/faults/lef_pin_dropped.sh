@@ -2,8 +2,9 @@
 # Deliberate test bug: a hand-off LEF without the vout_valid pin
 
 set -euo pipefail
-views=build/handoff
-fault=build/handoff_fault
+views=${HANDOFF_OUT:-build/handoff}
+views=${views%/}
+fault=${views}_fault
 rm -rf $fault
 mkdir -p $fault
 

@@ -94,9 +94,11 @@ not signed off by any check here:
 
 ## Hand-off
 
-`make handoff` writes the views for chip integration into `build/handoff` from the final
-database and GDS, one script a view in `flow/handoff/`, and ends with `make check-views`, which
-holds the views to the database. `make signoff` runs it last.
+`make handoff-1.0` writes release 1.0's views for chip integration into `build/handoff` from the
+final database and GDS, one script a view in `flow/handoff/`, and ends with `make check-views`,
+which holds the views to the database. `make handoff` writes release 1.1's views from the ECO
+database in `build/eco1` into `build/handoff_1.1` and checks them with `make check-views-1.1`.
+`make signoff` runs the hand-off last.
 
 | View | File in `build/handoff` |
 |---|---|
