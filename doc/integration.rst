@@ -14,6 +14,44 @@ release run, run 17, and the record run before it, run 15, each rebuilt that fin
 byte for byte from a clean checkout with an empty build folder, so every figure marked *run 14*
 is also theirs. Each table names the command that regenerates it.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, made on release 1.0's routed database
+without a new layout of the block. It changes what STATUS_EXTRA and the vin extra-beat byte of
+STATUS_VIN (bits 15 to 8) report. A beat that a writer drops after the last line of a field that
+still waits to start now counts only if that field starts, and it is added in the cycle in which
+the field starts. A beat of a field that is discarded, or abandoned at a core reset, is never
+counted. Release 1.0 counted these beats as they were dropped, so that after a short field and a
+slip its count depended on timing and could include beats of a discarded field. The interface
+description gives the rule. Nothing else at the ports or registers changes.
+
+The outline, pins, pin shapes, supply grid and clock trunks are release 1.0's. The ECO adds 40
+scan flops, the held counts of the five writers, which are stitched into chains 4 and 5. The
+chains of release 1.1 hold these flops:
+
++-------+-------------+-------------+
+| Chain | Release 1.0 | Release 1.1 |
++=======+=============+=============+
+| 0     | 850         | 850         |
++-------+-------------+-------------+
+| 1 - 3 | 851         | 851         |
++-------+-------------+-------------+
+| 4     | 851         | 875         |
++-------+-------------+-------------+
+| 5     | 851         | 867         |
++-------+-------------+-------------+
+| 6 - 7 | 851         | 851         |
++-------+-------------+-------------+
+| 8     | 412         | 412         |
++-------+-------------+-------------+
+
+A load of the longest chain of release 1.1 therefore takes 875 shift cycles. The chain order of
+release 1.1 is ``build/eco1/scan_chains.txt``, written by the ECO.
+
+The block's GDS has no metal or Activ fill in either release, only filler cells in the rows.
+Your chip's fill step must fill the block's area, and the block's SPEF holds no fill.
+
 Views
 -----
 

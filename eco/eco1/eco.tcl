@@ -41,7 +41,7 @@ proc distance {a b} {
 proc loads {net} {
   set count 0
   foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_cell} {
+    if {[$term getIoType] eq "INPUT"} {
       incr count
     }
   }
@@ -57,12 +57,20 @@ proc driver_point {net} {
   return {}
 }
 
+# Equal nets nearest a point first, those that no buffer drives ahead of the rest, since a
+# buffered copy may sit behind hold delay buffers
 proc nearest_first {nets point} {
   set ranked {}
   foreach net $nets {
     set at [driver_point $net]
     if {$at eq ""} continue
-    lappend ranked [list [distance $at $point] $net]
+    set buffered 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    lappend ranked [list [expr {$buffered * 1000000000 + [distance $at $point]}] $net]
   }
   return [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
 }
@@ -749,8 +757,9 @@ unset_dont_touch [get_cells *.held_extra*]
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-# Repair setup and hold on the new paths. The released nets that got new loads may be buffered,
-# but no released cell changes, and clock and scan enable nets stay as they are.
+# Repair setup on the new paths, with a margin for the routes that the placement estimate cannot
+# see (routed slack came out 0.47 ns below the estimate). The released nets that got new loads
+# may be buffered, but no released cell changes, and clock and scan enable nets stay as they are.
 foreach inst [get_cells eco1_*] {
   foreach pin [get_pins -of_objects $inst] {
     set net [get_nets -quiet -of_objects $pin]
@@ -760,7 +769,8 @@ foreach inst [get_cells eco1_*] {
   }
 }
 report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+set eco_setup_margin 0.6
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

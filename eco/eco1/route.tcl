@@ -7,6 +7,7 @@ set_thread_count $threads
 source flow/timing.tcl
 source flow/reroute.tcl
 source flow/trunks.tcl
+source eco/eco1/procs.tcl
 read_db $out/${design}_placed.odb
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -27,77 +28,9 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 
-# Route the changed nets, with every other net held as special wires, trunks included, so that
-# the router neither re-reads nor moves a released wire
-set end_iteration 20
-proc route_changed {label} {
-  global out end_iteration
-  set block [ord::get_db_block]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      lappend held $net
-    } else {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-    }
-  }
-  set locked [hold_trunks $held]
-  global_route -congestion_report_file $out/${label}_congestion.rpt -verbose
-  detailed_route -output_drc $out/${label}_drc.rpt -output_maze $out/${label}_maze.log \
-    -droute_end_iter $end_iteration -verbose 1
-  release_trunks $held
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set bare 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr bare
-    }
-  }
-  puts "eco1: $label, [llength $held] nets held, $bare connected nets without wire"
-  if {$bare} {
-    error "eco1: $bare nets were left unrouted"
-  }
-}
-
-# Read the router's violations and the nets that they name
-proc route_violations {report} {
-  set count 0
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^(\w+):(.*)$} $source -> kind name]} {
-          if {$kind eq "net"} {
-            dict set nets $name 1
-          }
-        } else {
-          dict set nets $source 1
-        }
-      }
-    }
-  }
-  close $file
-  return [list $count [dict keys $nets]]
-}
-
 # Take up the released wires that run over a new cell on Metal1 or Metal2, or land a via
 # there, since a new cell under a held wire may have no way to its pins
-set start {}
-set handle [open $out/start_cells.txt]
-foreach line [split [read $handle] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set space [string last " " $line]
-  dict set start [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
-}
-close $handle
+set start [start_cells $out/start_cells.txt]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set new_boxes {}
 foreach inst [$block getInsts] {
@@ -186,84 +119,4 @@ for {set round 1} {$round <= 3} {incr round} {
 if {$violations} {
   puts "eco1: $violations routing violations left after $round rounds"
 }
-
-# Repair antennas on the new wires
-for {set round 1} {$round <= 3 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
-  set before [routed_state]
-  repair_antennas $antenna_cell -iterations $antenna_iterations
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  unroute_changed $before antenna
-  route_changed antenna_$round
-  lassign [route_violations $out/antenna_${round}_drc.rpt] violations names
-  puts "eco1: antenna round $round, $violations routing violations"
-}
-set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "eco1: $antennas antenna violations left"
-check_trunks [trunk_nets] "ECO routed"
-
-# Fill the rows again and unlock the released cells
-filler_placement -prefix ECO1_FILL_ $fill_cells
-global_connect
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# List what the ECO added and removed, for the frozen comparison
-set start {}
-set handle [open $out/start_cells.txt]
-foreach line [split [read $handle] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set space [string last " " $line]
-  dict set start [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
-}
-close $handle
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]]} {
-    lappend added [list [$inst getName] [[$inst getMaster] getName]]
-  }
-}
-set removed {}
-dict for {name master} $start {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed [list $name $master]
-  }
-}
-foreach {file list} [list added.txt $added removed.txt $removed] {
-  set handle [open $out/$file w]
-  puts $handle "# Cells that ECO 1 [file rootname $file], written by eco/eco1/route.tcl: instance master"
-  foreach item [lsort -index 0 $list] {
-    puts $handle [join $item " "]
-  }
-  close $handle
-}
-set kinds {}
-foreach item [concat $added $removed] {
-  dict incr kinds [expr {[string match sg13g2_fill_* [lindex $item 1]] ? "fill" : [string match sg13g2_antenna* [lindex $item 1]] ? "antenna" : "logic"}]
-}
-puts "eco1: cells added [llength $added], removed [llength $removed], by kind $kinds"
-
-# Write the database, the DEF for stream-out and the netlist
-write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog $out/$design.v
-
-# Report timing on extracted wires at both corners, extracted in a process of its own
-read_extracted_parasitics $out/$design.odb $out/$design
-report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-set summary [open $out/eco1.rpt w]
-puts $summary [format "setup_wns_ns      %.3f" [sta::worst_slack -max -corner slow]]
-puts $summary [format "setup_tns_ns      %.3f" [sta::total_negative_slack -max -corner slow]]
-puts $summary [format "hold_wns_slow_ns  %.3f" [sta::worst_slack -min -corner slow]]
-puts $summary [format "hold_wns_fast_ns  %.3f" [sta::worst_slack -min -corner fast]]
-close $summary
-puts [read [open $out/eco1.rpt]]
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png
+write_db $out/${design}_routed.odb
