@@ -757,9 +757,19 @@ unset_dont_touch [get_cells *.held_extra*]
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-# Repair setup on the new cells and nets only, with a margin for the routes that the placement
-# estimate cannot see (routed slack came out 0.47 ns below the estimate). Released nets stay
-# untouched, since the repair strung 21 buffers on one of them and then missed by 0.157 ns.
+# Repair setup on the new paths, with a margin for the routes that the placement estimate cannot
+# see (routed slack came out 0.47 ns below the estimate). The released nets that got new loads
+# may be buffered, but no released cell changes, and clock and scan enable nets stay as they are.
+# Without buffers on released nets the repair reached only -0.378 ns. It may string a chain of
+# buffers on one net, which fix.tcl takes out again after routing.
+foreach inst [get_cells eco1_*] {
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [string match eco1_* [get_full_name $net]]} continue
+    if {[get_property $pin name] in {SCE SCD CLK RESET_B}} continue
+    unset_dont_touch $net
+  }
+}
 report_worst_slack -max -digits 3
 set eco_setup_margin 0.6
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
