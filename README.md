@@ -19,6 +19,11 @@ image, and `make congestion-map` writes the global route's congestion map,
 
 ## Status
 
+Release 1.0 is signed off (below). Release 1.1, release 1.0 with ECO 1, is built but **not
+signed off**: its sign-off run has not been made from a clean checkout, its DRC has run only on
+an earlier try of the ECO, no `--release` run has been made, and one of the ECO's own targets
+(cells removed) misses; see the ECO section and `signoff/pending`.
+
 Release 1.0 is built from commit `20c11b9`. Run 17, the release run, took a clean checkout of
 that commit with an empty build folder through `make signoff THREADS=8` and `make handoff`, and
 then `signoff run signoff/calw_me.toml --release`. Both `signoff run` on that build, the full
@@ -68,13 +73,13 @@ field boundary can no longer leave the streams one field period apart.
 
 ## Release
 
-Release 1.0 is commit `20c11b9`, built and judged by run 17 (`runs/release-1.0.rst`), and tag
-`v1.0` marks the commit that records it; the design, constraints and flow files at the tag are
-those of `20c11b9`. Run 17's `signoff run --release` ended in SIGNOFF PASS with nothing open,
-`make signoff` and `make handoff` passed every own check and the view check, and the views are
-the files that `make handoff` builds from that commit. The sign-off configuration at the tag
-holds one fault entry more than run 17's (the fault of the proof of survivor 2); the release
-run did not run it, and the check of that entry is recorded in `runs/release-1.0.rst`.
+Release 1.0 is commit `20c11b9`, built and judged by run 17 (`runs/release-1.0.rst`); commit
+`d1bd697` records it, with the design, constraints and flow files of `20c11b9`. Run 17's
+`signoff run --release` ended in SIGNOFF PASS with nothing open, `make signoff` and `make
+handoff` (now `make handoff-1.0`) passed every own check and the view check, and the views are
+the files that `make handoff-1.0` builds from that commit. The sign-off configuration of
+`d1bd697` holds one fault entry more than run 17's (the fault of the proof of survivor 2); the
+release run did not run it, and the check of that entry is recorded in `runs/release-1.0.rst`.
 
 Signed off: everything that `signoff run` checks (function, logic, timing, layout, the die-area
 goal and the fault entries) and the project's own checks listed in the target table. Open, and
@@ -88,9 +93,63 @@ not signed off by any check here:
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
 - The fast-corner hold margin is +0.063 ns, small but met.
-- Extra beats that a writer drops after the last line of a waiting field stay counted when that
-  field is discarded later, where the reference model counts none. It needs a short field and a
-  slip at once, and no test covers it (design review, S3).
+- In release 1.0, extra beats that a writer drops after the last line of a waiting field stay
+  counted when that field is discarded later, where the reference model counts none (design
+  review, S3). ECO 1 changes this rule for release 1.1, below.
+
+## ECO 1 and release 1.1
+
+Release 1.1 is release 1.0 with ECO 1: a beat that a writer drops after the last line of a
+waiting field counts in STATUS_EXTRA (STATUS_VIN [15:8] for vin) only if that field starts, as the
+specification's period alignment section and the interface's collision table give. Three slip
+cases with long fields (`tests/cases/slip_long_*`) fail on release 1.0 and pass on the patched
+RTL. `runs/eco1.rst` is the record.
+
+Release 1.0's RTL, testbench, constraints and flow are unchanged, so `make final` still
+rebuilds run 17's database. The ECO's changes are patches that make applies to a copy:
+
+| Command | Result |
+|---|---|
+| `make eco1-src` | `build/eco1/src`: release 1.0's `rtl/` and `tb/` with `eco/eco1/rtl.patch` and `eco/eco1/tb.patch` applied |
+| `make eco1-synth` | the patched copy synthesized, for equivalence and the cell count |
+| `make eco1` | `eco/eco1/cones.py` finds the changed logic; `eco/eco1/eco.tcl` edits and places it on release 1.0's final database, with every released cell locked; `eco/eco1/route.tcl`, `antenna.tcl` and `finish.tcl` route the changed nets with every other net held, repair antennas, fill and extract |
+| `make eco1-gds` | `build/eco1/calw_me.gds` |
+| `make handoff` | release 1.1's views in `build/handoff_1.1`, with their check |
+| `make handoff-1.0` | release 1.0's views in `build/handoff`, with their check |
+
+`signoff/calw_me_eco1.toml` judges the ECO with the block's limits, a `[frozen]` table against
+release 1.0's final database and the ECO's own targets. `make signoff` builds both releases and
+runs `signoff run` on both configurations side by side.
+
+The figures below come from run 18 (`runs/eco1.rst`): `make eco1` with the scripts of commit
+`8fddc3b` on run 17's build folder (release 1.0's final database, SHA-256 `743e66f9`), not from a
+clean checkout, and `signoff run signoff/calw_me_eco1.toml` with every check but DRC
+(`-D eco=eco1d`, out `build/signoff/eco1_d`).
+
+| Target | Requirement | Release 1.1 (run 18) | Release 1.0 (run 17) |
+|---|---|---|---|
+| STATUS_EXTRA and STATUS_VIN after a short field and a slip | as the model | `core_reset` passes with the three `slip_long` cases | fails with 8 errors |
+| Core clock setup, slow corner | 0 ns or better | +0.503 ns (ECO extraction) | +0.834 ns |
+| Hold, slow and fast | 0 ns or better | +0.258 ns slow, +0.061 ns fast (ECO extraction) | +0.272 ns, +0.063 ns |
+| Frozen outline, pins, pin order, placement, clock tree | unchanged but the listed cells | `frozen` passes: 0 cells moved, 40 flops added to the tree, 88 cells removed | |
+| ECO targets | 0 moved, at most 1,400 added, 80 removed, 1,720 nets rerouted | FROZEN_FIGURES | |
+| Equivalence with the patched RTL | proved | `equiv` passes | |
+| Scan chains | every chain shifts | 9 chains, chains 4 and 5 now 875 and 867 flops, `scripts/scan_shift.sh` with the ECO's chain order | 850, 851, 412 |
+| Clock insertion and skew, slow | 2.7 ns and 0.6 ns | clk 2.171 ns and 0.492 ns, hclk 1.674 ns and 0.467 ns | clk 2.149 and 0.470 ns |
+| Manufacturability rules | zero violations | 0 | 0 |
+| Utilization | | 54.35% | 54.17% |
+| Four-state reset check, recursion bound | pass | pass on the patched copy | pass |
+| DRC | clean | not run on run 18's GDS; run 18's try C (same scripts, another placement) OTHER_DRC | clean |
+
+Open for release 1.1:
+
+- The sign-off run was not made from a clean checkout with `make signoff`, and no
+  `signoff run signoff/calw_me_eco1.toml --release` was made.
+- DRC was not run on the GDS of run 18.
+- `cells_removed` is 88 against at most 80, twice the 40 estimated before the ECO script's first
+  full run (`signoff/pending`).
+- The release run of release 1.0 from the same clean run, with the new `make signoff`, was not
+  made either; release 1.0's sign-off stands on run 17.
 
 ## Hand-off
 
@@ -144,7 +203,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the file lists, runs the model's self-checks, regenerates the cases and compares
 them with the committed ones, runs the four-state reset check, the recursion bound and the survivor proofs (`make formal`),
-runs `signoff run signoff/calw_me.toml --only lock,design,bench,coverage,mutants`, takes the
+runs `signoff run signoff/calw_me.toml --only lock,design,bench,coverage,mutants` and, on ECO
+1's patched copy, `signoff run signoff/calw_me_eco1.toml --only lock,design,bench`, takes the
 flow through global and detailed placement with the floorplan and scan target checks, shifts
 every scan chain of the placed netlist (`make scan-shift`), and runs `signoff run --early` on
 the placed database.
@@ -157,11 +217,13 @@ The route stage starts with the clock trunks, which `flow/trunk_route.tcl` route
 on Metal4 and Metal5 in a session of its own, and holds them fixed while the other nets are
 routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
 the extracted routed design in the router's own session. `make signoff` rebuilds
-every stage to GDS and runs the full `signoff` run and the project's own checks (clock tree,
-manufacturability rules, utilization, four-state reset, recursion bound, scan shift of the
-final netlist) and builds the hand-off views. From an empty build folder it takes two to four
-hours with eight threads (run 15: 140 minutes, 42 of them to GDS; run 17, on a slower machine:
-231 minutes, 71 to GDS), so it runs outside CI. `make congestion-map` and `make picture-routed`
+every stage to GDS, builds ECO 1 on the final database, runs `signoff run` on both
+configurations side by side at half the threads each (`scripts/signoff.sh`), runs the project's
+own checks on both databases (clock tree, manufacturability rules, utilization, four-state
+reset, recursion bound, scan shift of the final netlist) and builds the hand-off views of both
+releases. Release 1.0's part took two to four hours from an empty build folder with eight
+threads (run 15: 140 minutes, 42 of them to GDS; run 17, on a slower machine: 231 minutes, 71 to
+GDS); the whole of the new `make signoff` has not been timed, so it runs outside CI. `make congestion-map` and `make picture-routed`
 write the pictures in `runs/`.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
