@@ -76,13 +76,13 @@ detailed router, and the sign-off decks' result is in its record.
 |     | run 14's database byte for  | views,        |         |         |               |          |           |            |                             |
 |     | byte                        | release run   |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
-| 18  | ECO 1 on run 17's build,    | ECO routed,   | +0.503  | 0       | +0.061        | 0        | 0         | 0.889      | ``eco1.rst``                |
-|     | try D with the buffer       | sign-off      |         |         |               |          |           | (ECO 1     |                             |
-|     | chains taken out, 8fddc3b   | without DRC   |         |         |               |          |           | adds 0.2%) |                             |
+| 18  | ECO 1 on run 17's build,    | ECO routed,   | +0.503  | 0       | +0.062        | 0        | 0         | 0.899      | ``eco1.rst``                |
+|     | try D with the buffer       | sign-off      |         |         |               |          | (router)  |            |                             |
+|     | chains taken out, 8fddc3b   | without DRC   |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
-Run 18's timing is the ECO's own extraction, which its sign-off run without DRC confirmed (see
-``eco1.rst``). The timing of runs 6, 7, 9, 14, 15 and 17 is that of their full sign-off runs; run 8's and run
+Run 18's timing is that of its sign-off run without DRC, and its DRC count is the router's
+(``eco1.rst``). The timing of runs 6, 7, 9, 14, 15 and 17 is that of their full sign-off runs; run 8's and run
 16's are the flow's own extraction, since run 8's sign-off run was stopped and run 16's was cut
 off by a machine shutdown. Run 11's is that of a sign-off run of six
 checks (routing, antenna, parasitics, slack, clocks, electrical), and runs 12 and 13 give the

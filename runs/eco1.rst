@@ -140,14 +140,15 @@ try D are the ECO's own extraction (``build/eco1d/eco1.rpt``) and its sign-off r
 +----------------------------------+-------------------+-------------------+-------------------+
 | Utilization                      | 54.17%            | not run           | 54.35%            |
 +----------------------------------+-------------------+-------------------+-------------------+
-| cells_added / removed / moved    |                   | 886 / 88 / 0      | FIG_D             |
+| cells_added / removed / moved    |                   | 886 / 88 / 0      | 897 / 88 / 0      |
 +----------------------------------+-------------------+-------------------+-------------------+
-| nets_rerouted                    |                   | 1,369             | FIG_NETS          |
+| nets_rerouted                    |                   | 1,369             | 1,403             |
 +----------------------------------+-------------------+-------------------+-------------------+
 
-Try D's timing is the ECO's own extraction (``build/eco1d/eco1.rpt``); its sign-off run without
-DRC passed ``slack`` in both modes at every corner (36 of 36 items). Hold at the fast corner is
-the same path as in release 1.0, at +0.061 ns instead of +0.063 ns.
+Try D's timing is the ECO's own extraction (``build/eco1d/eco1.rpt``). Its sign-off run without
+DRC read setup +0.503 ns at the slow corner and hold +0.272 ns slow and +0.062 ns fast, and passed
+``slack`` in both modes at every corner (36 of 36 items). The fast-corner hold path is release
+1.0's.
 
 The estimate of the ECO's size was written before the script's first full run finished, while
 it was in global route, from the first cone copy (600 logic cells, 40 flops), the fanout and
@@ -160,7 +161,40 @@ cells are removed, over the goal of 80, and the item stands in ``signoff/pending
 Sign-off runs
 -------------
 
-SIGNOFF_RUNS
+Two runs of ``signoff run signoff/calw_me_eco1.toml`` were made on run 17's build.
+
+Try C, the full run (out ``build/signoff/eco1_c``, before the ``[frozen]`` exceptions and the
+ECO's goals were written), passed equivalence, RTL comparison, gate-level simulation, bench,
+coverage, mutants, structure, crossings, placement, routing, antennas, grid, power, IR drop,
+LVS, electrical and corners. It failed ``slack``::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.23127 ns (at least 0), u_writer_n1.extra_count[1]_reg/Q to u_writer_n1.extra_count[4]_reg/D; 2 of 15246 endpoints miss
+
+and ``frozen`` on the then missing exceptions (88 removed cells, 40 added flops). Its DRC
+TRY_C_DRC
+
+Try D with the chains taken out (run 18, out ``build/signoff/eco1_d``, ``-D eco=eco1d``) ran every
+check but DRC, ``rebuilt`` and ``record``::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  goals        6 of 7 items passed
+            fail cells_removed: 88 (at most 80) [open: ...]
+    PASS  faults       1 of 1 items passed
+    SIGNOFF PARTIAL calw_me_eco1 (not signed off): 29 passed; open: goals; not applicable: levels; not run: drc, rebuilt, record
+
+The fault ``eco1_fix_removed``, which puts release 1.0's counting back into the patched copy,
+passed (``core_reset`` passes on the clean copy and fails with the fault). The own checks passed
+on try D's database: ``scripts/scan_shift.sh`` with the ECO's chain order (0 wrong bits in every
+chain), the clock report (clk 2.171 ns insertion and 0.492 ns skew at the slow corner, macros
+counted), the manufacturability-rule report (0 violations) and utilization (54.35%). The
+four-state reset check and the recursion bound passed on the patched copy. ``make handoff-1.1``
+wrote release 1.1's views from try D into ``build/handoff_1.1`` and the view check passed;
+release 1.0's views rebuilt with ``make handoff-1.0`` into a scratch folder equal run 17's
+byte for byte but for the SPEF date lines, and their view check passed too.
 
 Not run
 -------
@@ -171,4 +205,3 @@ Not run
 - DRC on try D's GDS. It was started and stopped, since it could not end before the session had
   to stop.
 - ``signoff run signoff/calw_me_eco1.toml --release`` and ``--record``.
-- The fault of the ECO configuration (``eco1_fix_removed``) was run only in try C's full run.

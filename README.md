@@ -112,7 +112,7 @@ rebuilds run 17's database. The ECO's changes are patches that make applies to a
 |---|---|
 | `make eco1-src` | `build/eco1/src`: release 1.0's `rtl/` and `tb/` with `eco/eco1/rtl.patch` and `eco/eco1/tb.patch` applied |
 | `make eco1-synth` | the patched copy synthesized, for equivalence and the cell count |
-| `make eco1` | `eco/eco1/cones.py` finds the changed logic; `eco/eco1/eco.tcl` edits and places it on release 1.0's final database, with every released cell locked; `eco/eco1/route.tcl`, `antenna.tcl` and `finish.tcl` route the changed nets with every other net held, repair antennas, fill and extract |
+| `make eco1` | `eco/eco1/cones.py` finds the changed logic; `eco/eco1/eco.tcl` edits and places it on release 1.0's final database, with every released cell locked; `eco/eco1/route.tcl`, `antenna.tcl`, `finish.tcl` and `fix.tcl` route the changed nets with every other net held, repair antennas, fill, extract, and take out the repair's buffer chains |
 | `make eco1-gds` | `build/eco1/calw_me.gds` |
 | `make handoff` | release 1.1's views in `build/handoff_1.1`, with their check |
 | `make handoff-1.0` | release 1.0's views in `build/handoff`, with their check |
@@ -121,23 +121,29 @@ rebuilds run 17's database. The ECO's changes are patches that make applies to a
 release 1.0's final database and the ECO's own targets. `make signoff` builds both releases and
 runs `signoff run` on both configurations side by side.
 
-The figures below come from run 18 (`runs/eco1.rst`): `make eco1` with the scripts of commit
-`8fddc3b` on run 17's build folder (release 1.0's final database, SHA-256 `743e66f9`), not from a
-clean checkout, and `signoff run signoff/calw_me_eco1.toml` with every check but DRC
-(`-D eco=eco1d`, out `build/signoff/eco1_d`).
+The figures below come from run 18 (`runs/eco1.rst`): the ECO's steps, run by hand in the order
+of `make eco1` with the scripts of commit `8fddc3b` and `ECO1_OUT=build/eco1d`, on run 17's build
+folder (release 1.0's final database, SHA-256 `743e66f9`), not from a clean checkout, and
+`signoff run signoff/calw_me_eco1.toml -D eco=eco1d` with every check but DRC (out
+`build/signoff/eco1_d`).
 
 | Target | Requirement | Release 1.1 (run 18) | Release 1.0 (run 17) |
 |---|---|---|---|
 | STATUS_EXTRA and STATUS_VIN after a short field and a slip | as the model | `core_reset` passes with the three `slip_long` cases | fails with 8 errors |
-| Core clock setup, slow corner | 0 ns or better | +0.503 ns (ECO extraction) | +0.834 ns |
-| Hold, slow and fast | 0 ns or better | +0.258 ns slow, +0.061 ns fast (ECO extraction) | +0.272 ns, +0.063 ns |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.503 ns, extracted | +0.834 ns |
+| Hold, slow and fast | 0 ns or better | +0.272 ns slow, +0.062 ns fast | +0.272 ns, +0.063 ns |
+| Scan shift mode | 0 ns or better | setup +7.925 ns, hold +0.062 ns | +8.039 ns, +0.063 ns |
 | Frozen outline, pins, pin order, placement, clock tree | unchanged but the listed cells | `frozen` passes: 0 cells moved, 40 flops added to the tree, 88 cells removed | |
-| ECO targets | 0 moved, at most 1,400 added, 80 removed, 1,720 nets rerouted | FROZEN_FIGURES | |
+| ECO targets | 0 moved, at most 1,400 added, 80 removed, 1,720 nets rerouted | 0 moved, 897 added, **88 removed**, 1,403 nets rerouted | |
+| Standard-cell area, cells | | 898,527 um2, 33,227 logic cells synthesized | 889,225 um2, 32,525 |
+| Static IR drop, power | 3% per rail | 0.098%, 55.32 mW | 0.098%, 54.85 mW |
+| Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; lines 100%, branches 98.9% | 93.3% and 95%; 100% and 100% |
 | Equivalence with the patched RTL | proved | `equiv` passes | |
 | Scan chains | every chain shifts | 9 chains, chains 4 and 5 now 875 and 867 flops, `scripts/scan_shift.sh` with the ECO's chain order | 850, 851, 412 |
 | Clock insertion and skew, slow | 2.7 ns and 0.6 ns | clk 2.171 ns and 0.492 ns, hclk 1.674 ns and 0.467 ns | clk 2.149 and 0.470 ns |
 | Manufacturability rules | zero violations | 0 | 0 |
 | Utilization | | 54.35% | 54.17% |
+| Every other check of `signoff run` but DRC | pass | pass (29 checks, `goals` open on the removed cells) | pass |
 | Four-state reset check, recursion bound | pass | pass on the patched copy | pass |
 | DRC | clean | not run on run 18's GDS; run 18's try C (same scripts, another placement) OTHER_DRC | clean |
 
