@@ -171,8 +171,11 @@ LVS, electrical and corners. It failed ``slack``::
     FAIL  slack        35 of 36 items passed
             fail setup/func/slow_1p08V_125C: -0.23127 ns (at least 0), u_writer_n1.extra_count[1]_reg/Q to u_writer_n1.extra_count[4]_reg/D; 2 of 15246 endpoints miss
 
-and ``frozen`` on the then missing exceptions (88 removed cells, 40 added flops). Its DRC
-TRY_C_DRC
+and ``frozen`` on the then missing exceptions (88 removed cells, 40 added flops). Its DRC passed
+on try C's GDS, with the kit's extra rules, in 7,778 s::
+
+    PASS  drc          3 of 3 items passed, 7778 s
+            note: density was not checked
 
 Try D with the chains taken out (run 18, out ``build/signoff/eco1_d``, ``-D eco=eco1d``) ran every
 check but DRC, ``rebuilt`` and ``record``::
@@ -202,6 +205,11 @@ Not run
 - ``make signoff`` from a clean checkout with an empty build folder, which builds release 1.0,
   the ECO, both sign-off runs side by side and every own check on both databases. Run 18 ran the
   ECO's make steps by hand, with ``ECO1_OUT`` set to a try folder, on run 17's build.
-- DRC on try D's GDS. It was started and stopped, since it could not end before the session had
-  to stop.
+- DRC on try D's GDS. It was started and then stopped, since it could not end in the time
+  that was left for the run record.
 - ``signoff run signoff/calw_me_eco1.toml --release`` and ``--record``.
+- ``scripts/signoff.sh``, the new recipe of ``make signoff``, has not run end to end. Run 18's
+  edit step ran at six threads and its routing at eight, where ``make signoff`` runs the ECO at
+  half its threads, so a clean run may route some nets differently.
+- The layout picture of the ECO: ``save_image`` stopped for want of a Qt platform when the ECO
+  sessions ran outside make, which sets ``QT_QPA_PLATFORM=offscreen``.

@@ -145,7 +145,7 @@ folder (release 1.0's final database, SHA-256 `743e66f9`), not from a clean chec
 | Utilization | | 54.35% | 54.17% |
 | Every other check of `signoff run` but DRC | pass | pass (29 checks, `goals` open on the removed cells) | pass |
 | Four-state reset check, recursion bound | pass | pass on the patched copy | pass |
-| DRC | clean | not run on run 18's GDS; run 18's try C (same scripts, another placement) OTHER_DRC | clean |
+| DRC | clean | not run on run 18's GDS; clean on try C's GDS (the same method, another placement, whose setup missed by 0.231 ns), in its full sign-off run | clean |
 
 Open for release 1.1:
 
