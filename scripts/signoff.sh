@@ -8,6 +8,7 @@ threads=${THREADS:-8}
 half=$(( threads > 1 ? threads / 2 : 1 ))
 make=${REPORT_MAKE:-make}
 flags=${SIGNOFF_FLAGS:-}
+eco_flags=${ECO_SIGNOFF_FLAGS:-$flags}
 failed=""
 mkdir -p build/signoff
 
@@ -29,11 +30,14 @@ echo "signoff: signoff run signoff/calw_me.toml -j $half, log in build/signoff/f
 signoff run signoff/calw_me.toml -j "$half" $flags --out build/signoff/full > build/signoff/full.log 2>&1 &
 block_run=$!
 
+# The ECO takes every thread too, since that sign-off run spends most of its time in DRC on one
+# thread; ECO_SIGNOFF_FLAGS (default SIGNOFF_FLAGS) go to the ECO's sign-off run alone, so that it
+# can be the ECO's --record run
 echo "signoff: make eco1-gds"
 eco_run=""
-if $make --no-print-directory THREADS="$half" eco1-gds; then
-  echo "signoff: signoff run signoff/calw_me_eco1.toml -j $half, log in build/signoff/eco1.log"
-  signoff run signoff/calw_me_eco1.toml -j "$half" $flags --out build/signoff/eco1 > build/signoff/eco1.log 2>&1 &
+if $make --no-print-directory THREADS="$threads" eco1-gds; then
+  echo "signoff: signoff run signoff/calw_me_eco1.toml -j $half $eco_flags, log in build/signoff/eco1.log"
+  signoff run signoff/calw_me_eco1.toml -j "$half" $eco_flags --out build/signoff/eco1 > build/signoff/eco1.log 2>&1 &
   eco_run=$!
 else
   failed="$failed eco1"

@@ -367,8 +367,12 @@ dict for {chain members} $chains {
 }
 close $chain_file
 
-# Sweep the logic that only the old extra-beat counters read
+# The logic that only the old extra-beat counters read drives nothing now. It stays in place,
+# unloaded, since the change does not need its removal: sweeping it would take 88 start cells
+# out and reroute the nets that feed them. ECO1_SWEEP=1 sweeps it, as run 18 did.
+set sweep [expr {[info exists ::env(ECO1_SWEEP)] && $::env(ECO1_SWEEP) eq "1"}]
 set removed {}
+set unloaded {}
 set work $old_inputs
 while {[llength $work]} {
   set net [lindex $work 0]
@@ -383,12 +387,23 @@ while {[llength $work]} {
       set driver $inst
     } elseif {[[$inst getMaster] getName] eq $antenna_cell} {
       lappend diodes $inst
-    } elseif {[$term isInputSignal]} {
+    } elseif {[$term isInputSignal] && [lsearch -exact $unloaded $inst] < 0} {
       set live 1
     }
   }
   if {$live || $driver eq "" || [string match eco1_* [$driver getName]]} continue
   if {![regexp {^sg13g2_(a2|o2|nand|nor|and|or|xor|xnor|inv|buf|mux)} [[$driver getMaster] getName]]} continue
+  if {!$sweep} {
+    # Left in place: a driver is unloaded once every cell that it feeds is
+    if {[lsearch -exact $unloaded $driver] >= 0} continue
+    lappend unloaded $driver
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+        lappend work [$term getNet]
+      }
+    }
+    continue
+  }
   foreach term [$driver getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
       lappend work [$term getNet]
@@ -400,7 +415,11 @@ while {[llength $work]} {
   }
   odb::dbNet_destroy $net
 }
-puts "eco1: [llength $removed] cells removed with the logic that no register reads"
+if {$sweep} {
+  puts "eco1: [llength $removed] cells removed with the logic that no register reads"
+} else {
+  puts "eco1: [llength $unloaded] cells of the logic that no register reads left in place, unloaded"
+}
 
 # Pull each new cell towards the cells that it connects to, starting from its writer, so that
 # legalization puts it next to the logic that it joins. Clock, reset and scan enable nets
