@@ -647,6 +647,7 @@ proc take_span {kind index left width y} {
       }
       set x1 $cx1
       lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr fill_removed
     }
@@ -767,6 +768,10 @@ detailed_placement
 check_placement -verbose
 
 # Repair slew, capacitance and fanout on the new nets only
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 estimate_parasitics -placement
 set_dont_touch [get_nets *]
 set_dont_touch [get_cells *]
@@ -792,6 +797,36 @@ foreach inst [get_cells eco1_*] {
 report_worst_slack -max -digits 3
 set eco_setup_margin 0.6
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+
+# Give each cell that the repairs added or resized a place of its own near where the repair put
+# it, as the new cells got theirs: between the locked cells the legalizer alone found no room
+# for some of them (DPL-0036)
+set repaired 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $masters_before $name]} {
+    set old_master [dict get $masters_before $name]
+    if {$old_master eq [$master getName]} continue
+    # A resized cell leaves its old place free
+    set box [$inst getBBox]
+    lappend gaps [list [$box xMin] [expr {[$box xMin] + [[$db findMaster $old_master] getWidth]}] [$box yMin]]
+  }
+  set pad [expr {[lsearch -exact $mfg_padded_masters [$master getName]] >= 0 ? $padded_sites : 0}]
+  set width [expr {[$master getWidth] + 2 * $pad}]
+  set best [best_place [center $inst] $width [$master getHeight]]
+  if {$best eq ""} {
+    incr unplaced
+    continue
+  }
+  lassign $best cost kind index left y
+  take_span $kind $index $left $width $y
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation [expr {$left + $pad}] $y
+  incr repaired
+}
+puts "eco1: $repaired cells that the repairs added or resized placed, $unplaced left to the legalizer"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
