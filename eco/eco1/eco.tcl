@@ -647,7 +647,6 @@ proc take_span {kind index left width y} {
       }
       set x1 $cx1
       lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr fill_removed
     }
@@ -797,6 +796,8 @@ foreach inst [get_cells eco1_*] {
 report_worst_slack -max -digits 3
 set eco_setup_margin 0.6
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
 
 # Give each cell that the repairs added or resized a place of its own near where the repair put
 # it, as the new cells got theirs: between the locked cells the legalizer alone found no room
