@@ -804,12 +804,23 @@ unset_dont_touch [get_cells *]
 # for some of them (DPL-0036)
 set repaired 0
 set unplaced 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed [list $inst ""]
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed [list $inst [dict get $masters_before $name]]
+  }
+}
+foreach entry $changed {
+  lassign $entry inst old_master
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    incr unplaced
+    continue
+  }
   set master [$inst getMaster]
-  if {[dict exists $masters_before $name]} {
-    set old_master [dict get $masters_before $name]
-    if {$old_master eq [$master getName]} continue
+  if {$old_master ne ""} {
     # A resized cell leaves its old place free
     set box [$inst getBBox]
     lappend gaps [list [$box xMin] [expr {[$box xMin] + [[$db findMaster $old_master] getWidth]}] [$box yMin]]
