@@ -15,7 +15,7 @@ eco1-gds: $(ECO1)/$(DESIGN).gds
 STAMP_SOURCES_eco1_src := $(ECO1_SOURCES)
 STAMP_SOURCES_eco1_synth := flow/synth.tcl $(SETTINGS)
 STAMP_SOURCES_eco1_edit := eco/eco1/eco.tcl eco/eco1/cones.py flow/reroute.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_eco1_route := eco/eco1/route.tcl eco/eco1/antenna.tcl eco/eco1/finish.tcl eco/eco1/fix.tcl eco/eco1/outputs.tcl eco/eco1/procs.tcl flow/trunks.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_eco1_route := eco/eco1/route.tcl eco/eco1/antenna.tcl eco/eco1/finish.tcl eco/eco1/fix.tcl eco/eco1/size.tcl eco/eco1/outputs.tcl eco/eco1/procs.tcl flow/trunks.tcl flow/reroute.tcl $(SETTINGS) $(TIMING)
 
 # Patched copy of the RTL and testbench
 $(ECO1)/src/design.json: build/stamps/eco1_src.sha256
@@ -33,7 +33,8 @@ $(ECO1)/$(DESIGN)_placed.odb: build/stamps/eco1_edit.sha256 $(ECO1)/synth/$(DESI
 	$(OPENROAD) -no_init -exit eco/eco1/eco.tcl 2>&1 | tee $(ECO1)/eco.log | (grep -E '^(eco1|constraints)|ERROR|Error' | grep -v -E 'clocked from' || true)
 
 # Route the changed nets, repair antennas in up to three sessions of their own, fill and extract,
-# then take out the timing repair's buffer chains on the routed database
+# then take out the timing repair's buffer chains on the routed database, and size up the ECO's
+# cells on paths that still miss setup on the extracted wires
 $(ECO1)/$(DESIGN).odb: build/stamps/eco1_route.sha256 $(ECO1)/$(DESIGN)_placed.odb
 	$(OPENROAD) -no_init -exit eco/eco1/route.tcl 2>&1 | tee $(ECO1)/route.log | (grep -E '^(eco1|trunks)|Number of violations|ERROR|Error' || true)
 	for round in 1 2 3; do \
@@ -41,6 +42,7 @@ $(ECO1)/$(DESIGN).odb: build/stamps/eco1_route.sha256 $(ECO1)/$(DESIGN)_placed.o
 	done
 	$(OPENROAD) -no_init -exit eco/eco1/finish.tcl 2>&1 | tee $(ECO1)/finish.log | (grep -E '^(eco1|trunks|setup|hold)|ERROR|Error' || true)
 	$(OPENROAD) -no_init -exit eco/eco1/fix.tcl 2>&1 | tee $(ECO1)/fix.log | (grep -E '^(eco1|trunks|setup|hold)|ERROR|Error' || true)
+	$(OPENROAD) -no_init -exit eco/eco1/size.tcl 2>&1 | tee $(ECO1)/size.log | (grep -E '^(eco1|trunks|setup|hold)|ERROR|Error' || true)
 
 # Stream out as the block's GDS is streamed
 $(ECO1)/$(DESIGN).gds: $(ECO1)/$(DESIGN).odb

@@ -24,18 +24,19 @@ if ! $make --no-print-directory THREADS="$threads" gds; then
   exit 1
 fi
 
-# Judge release 1.0 while the ECO is built and judged beside it, because DRC runs on one
-# thread for over two hours
-echo "signoff: signoff run signoff/calw_me.toml -j $half, log in build/signoff/full.log"
+# Release 1.0's views, then its sign-off run, which goes on while the ECO is built and judged
+# beside it, since DRC runs on one thread for most of a run
+run $make --no-print-directory THREADS="$threads" handoff-1.0
+echo "signoff: signoff run signoff/calw_me.toml -j $half $flags, log in build/signoff/full.log"
 signoff run signoff/calw_me.toml -j "$half" $flags --out build/signoff/full > build/signoff/full.log 2>&1 &
 block_run=$!
 
-# The ECO takes every thread too, since that sign-off run spends most of its time in DRC on one
-# thread; ECO_SIGNOFF_FLAGS (default SIGNOFF_FLAGS) go to the ECO's sign-off run alone, so that it
-# can be the ECO's --record run
+# The ECO takes every thread too. Release 1.1's views come before the ECO's sign-off run, which
+# gets ECO_SIGNOFF_FLAGS (default SIGNOFF_FLAGS) alone, so that it can be the ECO's --record run.
 echo "signoff: make eco1-gds"
 eco_run=""
 if $make --no-print-directory THREADS="$threads" eco1-gds; then
+  run $make --no-print-directory THREADS="$threads" handoff
   echo "signoff: signoff run signoff/calw_me_eco1.toml -j $half $eco_flags, log in build/signoff/eco1.log"
   signoff run signoff/calw_me_eco1.toml -j "$half" $eco_flags --out build/signoff/eco1 > build/signoff/eco1.log 2>&1 &
   eco_run=$!
@@ -57,12 +58,6 @@ if [ -n "$eco_run" ]; then
   run env DESIGN_JSON=build/eco1/src/design.json CHECK_OUT=build/eco1/recursion scripts/recursion.sh
   run env CHECK_OUT=build/eco1/scan_shift scripts/scan_shift.sh build/eco1/calw_me.odb build/eco1/scan_chains.txt
   run $make --no-print-directory THREADS="$half" eco1-reports
-fi
-
-# Hand-off views of both releases
-run $make --no-print-directory THREADS="$half" handoff-1.0
-if [ -n "$eco_run" ]; then
-  run $make --no-print-directory THREADS="$half" handoff
 fi
 
 # Wait for the sign-off runs

@@ -121,3 +121,76 @@ proc start_cells {file} {
   close $handle
   return $start
 }
+
+# Take the wires off the released nets that run over one of the given cells on Metal1 or Metal2,
+# or land a via there, trunks aside, so that the router can reach those cells' pins. Returns the
+# number of wires taken up.
+proc take_up_wires_over {cells} {
+  global new_boxes row_height
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set new_boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    dict lappend new_boxes [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+  set reach [expr {[$block getDbUnitsPerMicron] / 4}]
+  set trunk_names {}
+  foreach net [trunk_nets] {
+    dict set trunk_names [$net getName] 1
+  }
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_names [$net getName]]} continue
+    set layer ""
+    set last ""
+    set over 0
+    foreach item [wire_items [$net getWire]] {
+      switch [lindex $item 0] {
+        path {
+          set layer [[lindex $item 1] getName]
+          set last ""
+        }
+        point {
+          lassign $item kind x y
+          if {$last ne "" && $layer in {Metal1 Metal2}} {
+            lassign $last x0 y0
+            if {[over_new_cell [expr {min($x, $x0) - $reach}] [expr {min($y, $y0) - $reach}] [expr {max($x, $x0) + $reach}] [expr {max($y, $y0) + $reach}]]} {
+              set over 1
+              break
+            }
+          }
+          set last [list $x $y]
+        }
+        techvia - via {
+          set via [lindex $item 1]
+          if {$last ne "" && [[$via getBottomLayer] getName] in {Metal1 Metal2}} {
+            lassign $last x y
+            if {[over_new_cell [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]} {
+              set over 1
+              break
+            }
+          }
+          set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        }
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  return $taken
+}
+proc over_new_cell {x0 y0 x1 y1} {
+  global new_boxes row_height
+  for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+    if {![dict exists $new_boxes $row]} continue
+    foreach span [dict get $new_boxes $row] {
+      if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
