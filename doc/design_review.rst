@@ -217,8 +217,8 @@ Extra beats that a writer dropped after the last line of a waiting field stayed 
 that field was discarded later, and whether they arrived before the discard depended on timing.
 This needs a short field and a slip at once. ECO 1 closes it for release 1.1. The
 ``slip_long_n2``, ``slip_long_n1`` and ``slip_long_vin`` cases of ``core_reset`` cover it: they
-fail on release 1.0's RTL and pass in the bench of run 18's sign-off run on the ECO (see below
-and the ECO 1 run record).
+fail on release 1.0's RTL and pass in the bench of run 18's sign-off run on the ECO and of run
+19's release run (see below and the ECO 1 run record).
 
 Review of ECO 1
 ---------------

@@ -26,9 +26,12 @@ counted. Release 1.0 counted these beats as they were dropped, so that after a s
 slip its count depended on timing and could include beats of a discarded field. The interface
 description gives the rule. Nothing else at the ports or registers changes.
 
-The outline, pins, pin shapes, supply grid and clock trunks are release 1.0's. The ECO adds 40
-scan flops, the held counts of the five writers, which are stitched into chains 4 and 5. The
-chains of release 1.1 hold these flops:
+The outline, pins, pin shapes, supply grid and clock trunks are release 1.0's, and no cell of
+release 1.0 moved or was removed. The ECO adds 40 scan flops, the held counts of the five
+writers, which are stitched into chains 4 and 5, and 869 other cells. The 88 gates that formed
+release 1.0's extra-beat next state stay in the layout, unloaded: they drive no register or port,
+and their inputs load the same nets as in release 1.0. The chains of release 1.1 hold these
+flops:
 
 +-------+-------------+-------------+
 | Chain | Release 1.0 | Release 1.1 |

@@ -1,6 +1,6 @@
 # Calw-ME ECO 1: held extra-beat counts, on release 1.0's routed database
 
-.PHONY: eco1 eco1-src eco1-synth eco1-gds eco1-reports eco1-bench
+.PHONY: eco1 eco1-src eco1-synth eco1-gds eco1-reports eco1-bench picture-eco1
 
 ECO1 := build/eco1
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
@@ -65,3 +65,8 @@ eco1-reports: $(ECO1)/$(DESIGN).odb
 ECO1_RUNS ?=
 eco1-bench: $(ECO1)/src/design.json
 	TB_OUT=out $(ECO1)/src/tb/run.sh $(ECO1_RUNS)
+
+# Layout picture of the ECO, from the image that its last step writes
+picture-eco1: $(ECO1)/$(DESIGN).odb
+	convert $(ECO1)/$(DESIGN).png -resize 1200x -colors 64 runs/$(DESIGN)_eco1.png
+	@echo "picture-eco1: runs/$(DESIGN)_eco1.png from $(ECO1)/$(DESIGN).png"
