@@ -80,9 +80,20 @@ detailed router, and the sign-off decks' result is in its record.
 |     | try D with the buffer       | sign-off      |         |         |               |          | (router)  |            |                             |
 |     | chains taken out, 8fddc3b   | without DRC   |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 19  | ECO 1 on run 17's build,    | ECO routed,   | +0.143  | 0       | +0.062        | 0        | 0         | 0.900      | ``eco1.rst``                |
+|     | try G: unloaded logic kept, | GDS, record,  |         |         |               |          |           |            |                             |
+|     | sizing on the routed        | views,        |         |         |               |          |           |            |                             |
+|     | database, f65cb81           | release run   |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 20  | Clean checkout 2738180:     | routed, GDS,  | +0.834  | 0       | +0.063        | 0        | 0         | 0.889      | ``eco1.rst``                |
+|     | make signoff with           | views, both   | and     |         | and           |          |           | and        |                             |
+|     | --release, release 1.0 and  | release runs  | +0.143  |         | +0.062        |          |           | 0.900      |                             |
+|     | the ECO byte for byte       |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 Run 18's timing is that of its sign-off run without DRC, and its DRC count is the router's
-(``eco1.rst``). The timing of runs 6, 7, 9, 14, 15 and 17 is that of their full sign-off runs; run 8's and run
+(``eco1.rst``). Run 19's is that of the ECO's release run, whose DRC ran the kit's 590 rules, and run 20's
+that of its two release runs, release 1.0's first and the ECO's second. The timing of runs 6, 7, 9, 14, 15 and 17 is that of their full sign-off runs; run 8's and run
 16's are the flow's own extraction, since run 8's sign-off run was stopped and run 16's was cut
 off by a machine shutdown. Run 11's is that of a sign-off run of six
 checks (routing, antenna, parasitics, slack, clocks, electrical), and runs 12 and 13 give the

@@ -19,10 +19,15 @@ image, and `make congestion-map` writes the global route's congestion map,
 
 ## Status
 
-Release 1.0 is signed off (below). Release 1.1, release 1.0 with ECO 1, is built but **not
-signed off**: its sign-off run has not been made from a clean checkout, its DRC has run only on
-an earlier try of the ECO, no `--release` run has been made, and one of the ECO's own targets
-(cells removed) misses; see the ECO section and `signoff/pending`.
+Release 1.0 is signed off (below). Release 1.1, release 1.0 with ECO 1, ended in **SIGNOFF
+PASS** in its release run (`signoff run signoff/calw_me_eco1.toml --release`, run 19, with the
+`[frozen]` checks and the ECO's own targets), and every own check and the view check passed on
+its database; see the ECO section. A clean run of `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from commit `2738180` (run 20) rebuilt release 1.0's final database
+byte for byte (SHA-256 `743e66f9`) and built the ECO's final database with the same bytes as run
+19's (SHA-256 `71207349`). The block's release run in it ended in SIGNOFF PASS, as did the ECO's
+release run, and every own check and both view checks passed. Release 1.1 is commit `2738180`,
+and it is **signed off**; `signoff/pending` lists nothing.
 
 Release 1.0 is built from commit `20c11b9`. Run 17, the release run, took a clean checkout of
 that commit with an empty build folder through `make signoff THREADS=8` and `make handoff`, and
@@ -112,7 +117,7 @@ rebuilds run 17's database. The ECO's changes are patches that make applies to a
 |---|---|
 | `make eco1-src` | `build/eco1/src`: release 1.0's `rtl/` and `tb/` with `eco/eco1/rtl.patch` and `eco/eco1/tb.patch` applied |
 | `make eco1-synth` | the patched copy synthesized, for equivalence and the cell count |
-| `make eco1` | `eco/eco1/cones.py` finds the changed logic; `eco/eco1/eco.tcl` edits and places it on release 1.0's final database, with every released cell locked; `eco/eco1/route.tcl`, `antenna.tcl`, `finish.tcl` and `fix.tcl` route the changed nets with every other net held, repair antennas, fill, extract, and take out the repair's buffer chains |
+| `make eco1` | `eco/eco1/cones.py` finds the changed logic; `eco/eco1/eco.tcl` edits and places it on release 1.0's final database, with every released cell locked and the old counters' unloaded logic left in place; `eco/eco1/route.tcl`, `antenna.tcl`, `finish.tcl` and `fix.tcl` route the changed nets with every other net held, repair antennas, fill, extract, and take out the repair's buffer chains; `eco/eco1/size.tcl` sizes up the ECO's cells on paths that still miss setup on the extracted wires and routes their nets again |
 | `make eco1-gds` | `build/eco1/calw_me.gds` |
 | `make handoff` | release 1.1's views in `build/handoff_1.1`, with their check |
 | `make handoff-1.0` | release 1.0's views in `build/handoff`, with their check |
@@ -121,41 +126,61 @@ rebuilds run 17's database. The ECO's changes are patches that make applies to a
 release 1.0's final database and the ECO's own targets. `make signoff` builds both releases and
 runs `signoff run` on both configurations side by side.
 
-The figures below come from run 18 (`runs/eco1.rst`): the ECO's steps, run by hand in the order
-of `make eco1` with the scripts of commit `8fddc3b` and `ECO1_OUT=build/eco1d`, on run 17's build
-folder (release 1.0's final database, SHA-256 `743e66f9`), not from a clean checkout, and
-`signoff run signoff/calw_me_eco1.toml -D eco=eco1d` with every check but DRC (out
-`build/signoff/eco1_d`).
+The figures below come from run 19 (`runs/eco1.rst`): the ECO's steps with the scripts of commits
+`5d95593` and `f65cb81` (the sizing step), run by hand in the order of `make eco1` at eight threads
+with `ECO1_OUT` set to a try folder, on run 17's build folder (release 1.0's final database, SHA-256 `743e66f9`), then
+`signoff run signoff/calw_me_eco1.toml -D eco=eco1g_base --record` with the checks that give the
+main figures (commit `2738180` holds them), `make handoff` into a folder of its own and
+`signoff run signoff/calw_me_eco1.toml -D eco=eco1g_base --release`, which ended in **SIGNOFF
+PASS** (32 checks passed; out `build/signoff/eco1_g_release`).
 
-| Target | Requirement | Release 1.1 (run 18) | Release 1.0 (run 17) |
+| Target | Requirement | Release 1.1 (run 19) | Release 1.0 (run 17) |
 |---|---|---|---|
 | STATUS_EXTRA and STATUS_VIN after a short field and a slip | as the model | `core_reset` passes with the three `slip_long` cases | fails with 8 errors |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.503 ns, extracted | +0.834 ns |
-| Hold, slow and fast | 0 ns or better | +0.272 ns slow, +0.062 ns fast | +0.272 ns, +0.063 ns |
-| Scan shift mode | 0 ns or better | setup +7.925 ns, hold +0.062 ns | +8.039 ns, +0.063 ns |
-| Frozen outline, pins, pin order, placement, clock tree | unchanged but the listed cells | `frozen` passes: 0 cells moved, 40 flops added to the tree, 88 cells removed | |
-| ECO targets | 0 moved, at most 1,400 added, 80 removed, 1,720 nets rerouted | 0 moved, 897 added, **88 removed**, 1,403 nets rerouted | |
-| Standard-cell area, cells | | 898,527 um2, 33,227 logic cells synthesized | 889,225 um2, 32,525 |
-| Static IR drop, power | 3% per rail | 0.098%, 55.32 mW | 0.098%, 54.85 mW |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.143 ns, extracted | +0.834 ns |
+| Hold, slow and fast | 0 ns or better | +0.271 ns slow, +0.062 ns fast | +0.272 ns, +0.063 ns |
+| Scan shift mode | 0 ns or better | setup +7.974 ns, hold +0.062 ns | +8.039 ns, +0.063 ns |
+| Frozen outline, pins, pin order, placement, clock tree | unchanged but the listed cells | `frozen` passes: 0 cells moved or removed, 40 flops added to the tree | |
+| ECO targets | 0 moved, at most 1,400 added, 80 removed, 1,720 nets rerouted | 0 moved, 909 added, 0 removed, 1,333 nets rerouted | |
+| Standard-cell area, cells | | 899,799 um2, 33,227 logic cells synthesized | 889,225 um2, 32,525 |
+| Static IR drop, power | 3% per rail | 0.098%, 55.35 mW | 0.098%, 54.85 mW |
 | Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; lines 100%, branches 98.9% | 93.3% and 95%; 100% and 100% |
 | Equivalence with the patched RTL | proved | `equiv` passes | |
 | Scan chains | every chain shifts | 9 chains, chains 4 and 5 now 875 and 867 flops, `scripts/scan_shift.sh` with the ECO's chain order | 850, 851, 412 |
-| Clock insertion and skew, slow | 2.7 ns and 0.6 ns | clk 2.171 ns and 0.492 ns, hclk 1.674 ns and 0.467 ns | clk 2.149 and 0.470 ns |
+| Clock insertion and skew, slow | 2.7 ns and 0.6 ns | clk 2.180 ns and 0.502 ns, hclk 1.707 ns and 0.501 ns | clk 2.149 and 0.470 ns |
 | Manufacturability rules | zero violations | 0 | 0 |
-| Utilization | | 54.35% | 54.17% |
-| Every other check of `signoff run` but DRC | pass | pass (29 checks, `goals` open on the removed cells) | pass |
-| Four-state reset check, recursion bound | pass | pass on the patched copy | pass |
-| DRC | clean | not run on run 18's GDS; clean on try C's GDS (the same method, another placement, whose setup missed by 0.231 ns), in its full sign-off run | clean |
+| Utilization | | 54.37% | 54.17% |
+| DRC and LVS | clean | clean (590 rules of the release run; SRAMs as black boxes) | clean |
+| Every check of `signoff run --release` | pass | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks |
+| Four-state reset check, recursion bound | pass | pass on the patched copy (run 18) | pass |
+
+![Routed Calw-ME after ECO 1](runs/calw_me_eco1.png)
+
+The picture is the ECO's routed database of run 20, written by `make picture-eco1` from the image
+that the ECO's last step saves.
+
+Run 20 (`runs/eco1.rst`), the clean run of `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from
+commit `2738180` with an empty build folder, built the ECO database that run 19 judged, byte for
+byte, and the same release 1.1 views but for time stamps and path headers. Its two release runs,
+the block's on release 1.0's database and the ECO's after `make handoff`, each ended in SIGNOFF
+PASS (31 and 32 checks), every own check passed on both databases, and `make signoff` ended with
+`signoff: every check passed` after 166 minutes.
 
 Open for release 1.1:
 
-- The sign-off run was not made from a clean checkout with `make signoff`, and no
-  `signoff run signoff/calw_me_eco1.toml --release` was made.
-- DRC was not run on the GDS of run 18.
-- `cells_removed` is 88 against at most 80, twice the 40 estimated before the ECO script's first
-  full run (`signoff/pending`).
-- The release run of release 1.0 from the same clean run, with the new `make signoff`, was not
-  made either; release 1.0's sign-off stands on run 17.
+- Metal density was not checked, and the GDS holds no metal or Activ fill, as in release 1.0.
+- The release runs' DRC ran the kit's 590 rules and left its extra rules out, as sign-off does
+  for a release of over 10,000 cells. A run of sign-off's DRC alone with every rule, the extra ones too, on try G's
+  GDS (the ECO's database of runs 19 and 20) was running when this was written; on try C's GDS
+  those rules passed.
+- The clock trunks' non-default spacing to signal wires was not checked, as in release 1.0.
+- The fast-corner hold margin is +0.062 ns, release 1.0's path (+0.063 ns there).
+- The 88 gates that formed release 1.0's extra-beat next state stay in the layout, unloaded
+  (882 um2). The sweep that took them out (run 18) removed 88 start cells against the ECO's goal
+  of at most 80.
+- The mutation check of the patched copy names survivors 2, 24 and 103, release 1.0's survivors
+  2, 23 and 102 under new numbers, and counts them as proved equivalent; the project's own proofs
+  in `tests/formal` name release 1.0's RTL.
 
 ## Hand-off
 
@@ -163,7 +188,7 @@ Open for release 1.1:
 final database and GDS, one script a view in `flow/handoff/`, and ends with `make check-views`,
 which holds the views to the database. `make handoff` writes release 1.1's views from the ECO
 database in `build/eco1` into `build/handoff_1.1` and checks them with `make check-views-1.1`.
-`make signoff` runs the hand-off last.
+`make signoff` writes each release's views before that release's sign-off run.
 
 | View | File in `build/handoff` |
 |---|---|
@@ -223,13 +248,18 @@ The route stage starts with the clock trunks, which `flow/trunk_route.tcl` route
 on Metal4 and Metal5 in a session of its own, and holds them fixed while the other nets are
 routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
 the extracted routed design in the router's own session. `make signoff` rebuilds
-every stage to GDS, builds ECO 1 on the final database, runs `signoff run` on both
-configurations side by side at half the threads each (`scripts/signoff.sh`), runs the project's
-own checks on both databases (clock tree, manufacturability rules, utilization, four-state
-reset, recursion bound, scan shift of the final netlist) and builds the hand-off views of both
-releases. Release 1.0's part took two to four hours from an empty build folder with eight
-threads (run 15: 140 minutes, 42 of them to GDS; run 17, on a slower machine: 231 minutes, 71 to
-GDS); the whole of the new `make signoff` has not been timed, so it runs outside CI. `make congestion-map` and `make picture-routed`
+every stage to GDS, writes release 1.0's views (`make handoff-1.0`) and starts `signoff run
+signoff/calw_me.toml` at half the threads; it then builds ECO 1 on the final database with every
+thread, writes release 1.1's views (`make handoff`) and starts `signoff run
+signoff/calw_me_eco1.toml` beside the first at half the threads (`scripts/signoff.sh`), and runs
+the project's own checks on both databases (clock tree, manufacturability rules, utilization,
+four-state reset, recursion bound, scan shift of the final netlist with each release's chain
+order). `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs; `ECO_SIGNOFF_FLAGS`, if
+set, goes to the ECO's run alone. Run 20, from an empty build folder with eight threads and
+`SIGNOFF_FLAGS=--release`, took 166 minutes: 68 to release 1.0's GDS, 31 for the ECO, and the two
+release runs side by side (release 1.0's part alone took 140 minutes in run 15 and 231 in run 17,
+without `--release` and its shorter DRC). It runs outside CI. `make picture-eco1`
+writes the ECO's layout picture, and `make congestion-map` and `make picture-routed`
 write the pictures in `runs/`.
 
 Calw-ME is one flat level, so flat timing across a hierarchy does not apply.
