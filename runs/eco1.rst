@@ -313,8 +313,8 @@ Not run
   figures with it.
 - The release runs' DRC ran the kit's 590 rules; sign-off leaves the extra rules out of a release
   of over 10,000 cells. A run of sign-off's DRC alone with every rule, the extra ones
-  too, on try G's GDS (``--only drc``, out ``build/signoff/eco1_g_drc``) was running when this
-  was written; on try C's GDS those rules passed.
+  too, on try G's GDS (``--only drc``, out ``build/signoff/eco1_g_drc``, started at 04:56) was
+  stopped unfinished at 07:23, for want of time; on try C's GDS those rules passed.
 - Metal density: sign-off's DRC notes that it was not checked, and the GDS holds no metal or
   Activ fill.
 - The four-state reset check and the recursion bound simulate the patched RTL, not the ECO's

@@ -171,8 +171,8 @@ Open for release 1.1:
 - Metal density was not checked, and the GDS holds no metal or Activ fill, as in release 1.0.
 - The release runs' DRC ran the kit's 590 rules and left its extra rules out, as sign-off does
   for a release of over 10,000 cells. A run of sign-off's DRC alone with every rule, the extra ones too, on try G's
-  GDS (the ECO's database of runs 19 and 20) was running when this was written; on try C's GDS
-  those rules passed.
+  GDS (the ECO's database of runs 19 and 20) was stopped unfinished after two and a half hours,
+  for want of time; on try C's GDS those rules passed.
 - The clock trunks' non-default spacing to signal wires was not checked, as in release 1.0.
 - The fast-corner hold margin is +0.062 ns, release 1.0's path (+0.063 ns there).
 - The 88 gates that formed release 1.0's extra-beat next state stay in the layout, unloaded
