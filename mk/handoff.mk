@@ -4,19 +4,12 @@ PYTHON_EXE ?= python3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Release 1.0 from the final database
-HANDOFF_1_0_DB := build/final/$(DESIGN).odb
-HANDOFF_1_0_GDS := build/final/$(DESIGN).gds
-HANDOFF_1_0_NETLIST := build/final/$(DESIGN).v
-HANDOFF_1_0_SPEF := build/final/$(DESIGN)
-HANDOFF_1_0_OUT := build/handoff
-
-# Release 1.1 from the ECO database
-HANDOFF_1_1_DB := build/eco1/$(DESIGN).odb
-HANDOFF_1_1_GDS := build/eco1/$(DESIGN).gds
-HANDOFF_1_1_NETLIST := build/eco1/$(DESIGN).v
-HANDOFF_1_1_SPEF := build/eco1/$(DESIGN)
-HANDOFF_1_1_OUT := build/handoff_1.1
+# The release from the final database
+HANDOFF_DB := build/final/$(DESIGN).odb
+HANDOFF_GDS := build/final/$(DESIGN).gds
+HANDOFF_NETLIST := build/final/$(DESIGN).v
+HANDOFF_SPEF := build/final/$(DESIGN)
+HANDOFF_OUT := build/handoff
 
 # Views of one release: name, database, GDS, netlist, SPEF prefix, views folder.
 # The SPEF prefix is the name up to the corner, so build/final/calw_me reads build/final/calw_me_slow.spef.
@@ -103,13 +96,11 @@ scan-enable-report-$(1): $(6)/$(DESIGN)_shift.sdc
 	HANDOFF_DB=$(2) HANDOFF_SPEF=$(5) HANDOFF_OUT=$(6) $$(OPENROAD) -no_init -exit scripts/scan_enable_arrival.tcl 2>&1 | tee $(6)/logs/scan_enable_arrival.log | (grep -E '^scan_enable_arrival|ERROR|Error' || true)
 endef
 
-$(eval $(call handoff_views,1.0,$(HANDOFF_1_0_DB),$(HANDOFF_1_0_GDS),$(HANDOFF_1_0_NETLIST),$(HANDOFF_1_0_SPEF),$(HANDOFF_1_0_OUT)))
-$(eval $(call handoff_views,1.1,$(HANDOFF_1_1_DB),$(HANDOFF_1_1_GDS),$(HANDOFF_1_1_NETLIST),$(HANDOFF_1_1_SPEF),$(HANDOFF_1_1_OUT)))
+$(eval $(call handoff_views,block,$(HANDOFF_DB),$(HANDOFF_GDS),$(HANDOFF_NETLIST),$(HANDOFF_SPEF),$(HANDOFF_OUT)))
 
-# The hand-off is release 1.1's, and the checks without a release stay on release 1.0
 .PHONY: handoff check-views check-views-fault pin-table scan-enable-report
-handoff: handoff-1.1
-check-views: check-views-1.0
-check-views-fault: check-views-fault-1.0
-pin-table: pin-table-1.0
-scan-enable-report: scan-enable-report-1.0
+handoff: handoff-block
+check-views: check-views-block
+check-views-fault: check-views-fault-block
+pin-table: pin-table-block
+scan-enable-report: scan-enable-report-block

@@ -16,9 +16,8 @@ utilization-report: build/final/$(DESIGN).odb
 
 reports: clock-report mfg-report utilization-report
 
-# Full sign-off: release 1.0 to GDS and ECO 1 on it, signoff run on both configurations side by
-# side, the project's own checks on both databases, and the hand-off views of both releases with
-# their checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Full sign-off: the block to GDS, its hand-off views with their check, signoff run, and the
+# project's own checks on the final database. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The recipe calls make through REPORT_MAKE, not $(MAKE), because make -n runs every recipe
 # line that names $(MAKE), and would start the whole sign-off run.
 SIGNOFF_FLAGS ?=

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/calw_me.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci rtl-list-check model-test cases-check xcheck recursion formal bench bench-eco1 scan-shift early
+.PHONY: ci rtl-list-check model-test cases-check xcheck recursion formal bench scan-shift early
 
 # Model self-checks
 model-test:
@@ -32,10 +32,6 @@ formal:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 
-# Sign-off function checks on the patched copy of ECO 1
-bench-eco1: $(ECO1)/src/design.json
-	$(SIGNOFF) run signoff/calw_me_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco1
-
 # Shift every scan chain of the placed netlist
 scan-shift: build/place/$(DESIGN).odb
 	scripts/scan_shift.sh
@@ -45,7 +41,7 @@ early: build/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).odb -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-ci: rtl-list-check model-test cases-check xcheck recursion formal bench bench-eco1 flow-ci scan-shift early
+ci: rtl-list-check model-test cases-check xcheck recursion formal bench flow-ci scan-shift early
 	@echo "ci: every check passed"
 
 # The flow's file list equals the design's

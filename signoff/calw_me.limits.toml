@@ -90,3 +90,8 @@ max = 88
 figure = "die_area_um2"
 min = 5186000
 max = 5188000
+
+# Power budget of release 2.0 at the workload, 20% under release 1.1's 55.35 mW
+[[goal]]
+figure = "power_mw"
+max = 44.0

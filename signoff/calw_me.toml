@@ -55,6 +55,11 @@ patch = "tests/faults/recursion_late_left.patch"
 command = "scripts/recursion.sh"
 says = "recursion: FAIL"
 
+# Release 1.0's extra-beat counting put back: the long-field slip cases of core_reset fail
+[[fault]]
+patch = "tests/faults/held_extra_never_taken.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/formal_field_words_decode.patch"
 command = "scripts/formal_mutants.sh field_words"

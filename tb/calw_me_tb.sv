@@ -812,7 +812,7 @@ module calw_me_tb;
       join_none
   endtask
 
-  string slip_cases [3] = '{"slip_n2", "slip_vin", "slip_two"};
+  string slip_cases [6] = '{"slip_n2", "slip_vin", "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin"};
 
   task automatic run_core_reset();
     start_case("small");
@@ -1367,6 +1367,9 @@ module calw_me_tb;
       "slip_n2":       run_slip("slip_n2");
       "slip_vin":      run_slip("slip_vin");
       "slip_two":      run_slip("slip_two");
+      "slip_long_n2":  run_slip("slip_long_n2");
+      "slip_long_n1":  run_slip("slip_long_n1");
+      "slip_long_vin": run_slip("slip_long_vin");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

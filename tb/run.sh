@@ -13,6 +13,9 @@ declare -A plusargs=(
   [slip_n2]="+test=slip_n2"
   [slip_vin]="+test=slip_vin"
   [slip_two]="+test=slip_two"
+  [slip_long_n2]="+test=slip_long_n2"
+  [slip_long_n1]="+test=slip_long_n1"
+  [slip_long_vin]="+test=slip_long_vin"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -22,8 +25,8 @@ declare -A plusargs=(
   [random_stall]="+test=random_stall +seed=7"
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
-order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two fabric_reset config_change short_long parity
-       edges tall random_stall random_errors)
+order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two slip_long_n2 slip_long_n1 slip_long_vin
+       fabric_reset config_change short_long parity edges tall random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
