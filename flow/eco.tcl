@@ -79,14 +79,18 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 # Route the changed nets, and repair antennas on them
 route_around_trunks $trunks -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
+  # Hold the trunks through the repair, because in the session that had routed them a released
+  # trunk lost its wire during the repair and its incremental global route
+  hold_trunks $trunks
   set state [routed_state]
-  repair_antennas $antenna_cell -iterations $antenna_iterations
+  repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
   global_route -start_incremental
   detailed_placement
   unroute_changed $state eco
   global_route -end_incremental
   global_connect
-  route_around_trunks $trunks -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+  detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+  release_trunks $trunks
 }
 check_antennas -report_file $out/eco_antenna.rpt
 

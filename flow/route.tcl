@@ -35,14 +35,18 @@ write_db $out/${design}_first.odb
 # Repair antennas left by the router, legalize the diodes with the padding that repair_antennas
 # ignores, and route the touched nets again
 for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+  # Hold the trunks through the repair, because in the session that had routed them a released
+  # trunk lost its wire during the repair and its incremental global route
+  hold_trunks $trunks
   set state [routed_state]
-  repair_antennas $antenna_cell -iterations $antenna_iterations
+  repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
   global_route -start_incremental
   detailed_placement
   unroute_changed $state route
   global_route -end_incremental
   global_connect
-  route_around_trunks $trunks -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+  detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+  release_trunks $trunks
 }
 check_antennas -report_file $out/antenna.rpt
 check_trunks $trunks "antennas repaired"
