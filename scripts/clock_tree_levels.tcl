@@ -17,7 +17,24 @@ proc net_length_um {net} {
   global dbu
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    return [expr {[$wire getLength] / double($dbu)}]
+    set length 0
+    set last ""
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne ""} {
+          incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+    }
+    return [expr {$length / double($dbu)}]
   }
   set xs {}
   set ys {}

@@ -34,8 +34,8 @@ def read_power(path):
     header = rows[0]
     name = column(header, "instance", "name")
     master = column(header, "master", "cell", "ref_name")
-    total = column(header, "total_mw", "total", "power_mw")
-    scale = 1e3 if header[total] in ("total",) else 1.0
+    total = column(header, "total_mw", "total_w")
+    scale = 1e3 if header[total].endswith("_w") else 1.0
     power = {}
     for row in rows[1:]:
         try:
