@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -balance_levels -repair_clock_nets
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer -balance_levels -repair_clock_nets
 
 # Split the roots of the small gated trees, which the tree builder leaves with up to 16 loads.
 # Each further group of eight loads gets a copy of the root buffer on the same input net, so
@@ -97,6 +97,106 @@ proc clock_arrival {pin} {
   }
   $paths finish
   return $latest
+}
+
+# Give registers that hang on a net of the tree's upper levels a leaf buffer of their own, since
+# they otherwise take the clock a level early
+set split_master [[ord::get_db] findMaster $cts_sink_buffer]
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set branches 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set load [$term getInst]
+    set load_master [$load getMaster]
+    if {[$load_master isBlock] || [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_|lgcp} [$load_master getName]]} {
+      if {![string match clkload* [$load getName]]} {
+        incr branches
+      }
+    } else {
+      lappend registers $term
+    }
+  }
+  if {!$branches || ![llength $registers]} continue
+  set buffer [odb::dbInst_create $block $split_master clkbuf_split_[incr split_index]]
+  set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  set xs {}
+  set ys {}
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $term disconnect
+    $term connect $buffer_net
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+}
+puts "cts: $split_index register groups on upper tree nets moved behind a leaf buffer"
+global_connect
+estimate_parasitics -placement
+
+# Size each leaf buffer of clk for its place in the arrival window. The tree builder gives
+# every leaf the same sink buffer, and light or near leaves then arrive early while gated
+# branches, built from the tree buffer, land at both ends. A leaf that arrives early takes the
+# next smaller buffer, which saves its power, and one that arrives late the next larger.
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= $cts_leaf_rounds} {incr round} {
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $time
+    }
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $leaf_sizes $master] < 0} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set latest ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set load [[$term getInst] getName]
+      if {![dict exists $arrivals $load]} {
+        if {[string match clkload* $load]} continue
+        set latest ""
+        break
+      }
+      set time [dict get $arrivals $load]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    if {$latest ne ""} {
+      lappend leaves [list $inst $master $latest]
+    }
+  }
+  set times [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+  set middle [lindex $times [expr {[llength $times] / 2}]]
+  set smaller 0
+  set larger 0
+  foreach leaf $leaves {
+    lassign $leaf inst master time
+    set size [lsearch -exact $leaf_sizes $master]
+    if {$time < $middle - $cts_leaf_window_ns / 2 && $size > 0} {
+      replace_cell [$inst getName] [lindex $leaf_sizes [expr {$size - 1}]]
+      incr smaller
+    } elseif {$time > $middle + $cts_leaf_window_ns / 2 && $size < [llength $leaf_sizes] - 1} {
+      replace_cell [$inst getName] [lindex $leaf_sizes [expr {$size + 1}]]
+      incr larger
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: leaf round %d, %d leaves from %.3f to %.3f ns, middle %.3f ns, %d made smaller, %d larger" \
+    $round [llength $leaves] [lindex $times 0] [lindex $times end] $middle $smaller $larger]
 }
 
 # Find the mean register arrival of clk

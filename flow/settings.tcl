@@ -55,6 +55,12 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 250
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# Leaves get the small sink buffer, then three rounds of sizing by arrival that take a leaf more
+# than 0.2 ns before the middle leaf one size down and one more than 0.2 ns after one size up.
+# With buf_16 leaves the tree took 14.9 mW of the workload's 52.8 mW at this stage.
+set cts_sink_buffer sg13g2_buf_4
+set cts_leaf_rounds 3
+set cts_leaf_window_ns 0.4
 set clock_wire_layer Metal4
 set macro_lead_ns 0.2
 set macro_reach_um 800

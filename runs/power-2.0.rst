@@ -3,17 +3,166 @@ Release 2.0: power at the workload
 
 Release 2.0 takes release 1.1's function, pins and outline and rebuilds the block from the RTL
 with the goal of at most 44.0 mW at the workload (``power_mw`` in the sign-off limits), 20%
-under release 1.1's 55.35 mW (run 19).
+under release 1.1's 55.35 mW (run 19). Power is sign-off's figure: the workload run on the final
+netlist, typical corner, extracted parasitics.
 
 Run 21: releases 1.0 and 1.1 rebuilt from commit 13dce58
 --------------------------------------------------------
 
-A clean clone of commit ``13dce58`` in a folder where ``signoff lock`` finds no locked copy,
-with an empty build folder and an empty HOME, ``make signoff THREADS=8``. Started
-2026-12-22 18:13 UTC; its result is recorded here when it ends.
+A clean clone of commit ``13dce58`` in a folder where ``signoff lock`` finds no locked copy (so
+the lock check reads N/A), with an empty build folder and an empty HOME, ``make signoff
+THREADS=8``, from 18:13 to 20:42 UTC on 2026-12-22 (149 minutes), ended with ``signoff: every
+check passed`` and exit 0. Both releases still build from that commit:
 
-Baseline of 2.0
----------------
+- Release 1.0: final database SHA-256 ``743e66f9``, the bytes of runs 14, 15, 17 and 20;
+  ``SIGNOFF PASS calw_me: 30 passed; not applicable: lock, frozen, rebuilt, levels``, with
+  power 54.853 mW, setup +0.834 ns and hold +0.0625 ns as recorded.
+- Release 1.1: ECO database SHA-256 ``71207349``, the bytes of runs 19 and 20;
+  ``SIGNOFF PASS calw_me_eco1: 31 passed; not applicable: lock, rebuilt, levels``.
+- Sign-off's DRC ran every rule of the kit, the extra rules too, on both GDS files and passed
+  (4,238 s and 4,320 s). This closes the open item of release 1.1 that its extra rules had not
+  finished on the ECO's GDS.
+- Every own check passed on both databases, and both view checks passed. Release 1.1's LEF
+  from this run is the reference for release 2.0's outline and pins.
 
-The unchanged flow on the folded RTL, ``make gds THREADS=6``, then sign-off's power check on the
-final database. Its figures are recorded here when it ends.
+Run 22: baseline of 2.0
+-----------------------
+
+The folded RTL (release 1.1's function) through the flow of release 1.1, ``make gds THREADS=6``
+then ``THREADS=8`` for the final stage, and ``signoff run signoff/calw_me.toml --only
+power,slack,clocks``. The flow needed one change to get there. The route stage's first antenna
+round left a released clock trunk without its wire, and ``route.tcl`` stopped in ``hold_trunks``
+twice (``invalid command name "NULL"`` from ``wire_items``, once after the repair had placed a
+jumper). The repair now uses diodes alone and the trunks stay held through each round
+(commit ``501e58e``); the stage then ended with 0 antenna violations and every trunk wired.
+
+====================================  ============  ===================
+Figure                                Run 22        Release 1.1 (run 19)
+====================================  ============  ===================
+Power at the workload                 55.31 mW      55.35 mW
+Setup, slow corner                    +0.798 ns     +0.143 ns
+Hold, worst corner                    +0.074 ns     +0.062 ns
+clk insertion and skew, slow          2.089 ns, 0.405 ns  2.180 ns, 0.502 ns
+hclk insertion and skew, slow         1.613 ns, 0.447 ns  1.707 ns, 0.501 ns
+====================================  ============  ===================
+
+Sign-off's ``clocks`` check failed on run 22 at one pin: a clock slew of 163.74 ps at the typical
+corner against 150 ps, at ``u_cross_check.u_path_b.block_y_q[0]_reg/CLK``. Release 1.1's tree
+passed it. Release 2.0 builds a new tree, so this is judged again there.
+
+Where the power goes
+--------------------
+
+``scripts/power_breakdown.py`` on sign-off's ``power/instances.tsv`` of run 22, with the clock
+loads of ``scripts/clock_tree_levels.tcl`` and the workload's pin activity:
+
+================================  ======  =======  =====
+Group                             Cells   mW       Share
+================================  ======  =======  =====
+Scan flip-flops                   7,255   17.95    32.5%
+Clock tree, free-running          826     17.23    31.2%
+SRAMs                             8       12.99    23.5%
+Other logic                       37,704  3.84     6.9%
+Clock tree behind clock gates     1,232   2.76     5.0%
+Hold buffers                      4,553   0.30     0.5%
+Clock gates                       147     0.25     0.4%
+================================  ======  =======  =====
+
+By cell type, sg13g2_buf_16 takes 19.65 mW (1,730 cells), sg13g2_sdfrbpq_1 17.94 mW (7,252),
+the 1024x64 SRAMs 12.98 mW (7) and sg13g2_buf_1 1.35 mW (9,397). By unit, the clock tree and the
+repair cells at the top level take 24.14 mW, u_window_n2 8.64 mW, u_cross_check 3.44 mW,
+u_match 3.40 mW, u_window_n1 and n3 2.97 mW each, u_sequencer 2.18 mW, u_decision 1.22 mW, each
+line writer about 0.97 mW and every other unit under 0.9 mW.
+
+By clock domain, the free-running clk tree drives 3,193 registers and 140 gates (tree 16.99 mW,
+registers 14.01 mW). The two cross-check data gates each drive about 100 tree buffers and 442
+registers (2.4 mW and 3.0 mW for both paths together); every other gate's tree and registers
+take under 0.2 mW.
+
+The clock tree of clk, level by level from the port:
+
+==========  ===========================  ==============  =============  ===========
+Levels      Buffers                      Loads a buffer  Register loads  Wire
+==========  ===========================  ==============  =============  ===========
+1 to 8      87 buf_16                    1.8             0              17.0 mm
+9 to 11     470 buf_16                   5.2             1,694          77.7 mm
+12 to 14    1,016 buf_16, 8 buf_8        6.0             5,157          132.1 mm
+==========  ===========================  ==============  =============  ===========
+
+Levels 1 to 8 are the trunk, on Metal4, with a buffer every 250 um. Below it every buffer is a
+buf_16 (17 fF of input) driving about six flop clock pins (2 fF each) and 60 um of wire, where a
+buf_4 (3.7 fF) would do; the 609 free-running leaves took 11.0 mW at the tree stage. The 147
+clock gates each drive one tree buffer; they sit 10 to 75 um from the centroid of their sinks,
+the configuration and status gates up to 150 um.
+
+Flip-flops: a flop clocked at every edge of clk takes 4.5 uW whether its output changes or not
+(1,068 such flops whose output never changes average 4.5 uW, 714 whose output changes often
+4.9 uW). Of the 3,193 flops on the free-running clk, 2,285 are in register groups whose outputs
+change at under 2% of the edges (9.53 mW). ``scripts/register_activity.sh`` counts the same on
+the RTL: over the workload's 44,417 clk edges, 79% of all clocked bit-edges keep their value,
+and gating each free-running group with its own load condition removes 55% of them. The
+largest groups:
+
+=======================================  ====  ======================================  ===========
+Register group                           Bits  Load condition                          Loads
+=======================================  ====  ======================================  ===========
+u_sequencer field copies and field_set   290   start of field                          2
+Skid entries of the four line writers    552   push                                    3,840 each
+u_decision entry registers               118   cross_start                             960
+u_match hold_even/odd, aligned_row0/1    256   capture on alternate steps              13,440
+Skid entries of the vector band          74    push                                    480
+u_match, u_decision held and total       102   block_issue, cross_done                 960
+u_sequencer release pointers             60    row start and end                       10
+=======================================  ====  ======================================  ===========
+
+SRAMs: a macro's power follows its enable duty, and every enabled cycle is a read or a write.
+Per vector the n-2 pair is read 28 times each (3.96 mW each), the n-1 and n-3 macros 13.9 times
+(1.17 mW each), field n 4 times (0.36 mW) and the vector band once (0.005 mW). Of the reads,
+22.7 of 28 per n-2 macro and 12.0 of 13.9 per n-1 and n-3 macro are used: the second word of an
+aligned candidate and the right word of a cross-check line that no tap needs are read anyway.
+Leaving them out would remove 14% of the enabled cycles, at most about 1.8 mW, and needs an
+alignment decode on the SRAM enables at the end of the recursion loop.
+
+Plan
+----
+
+================================================  =============  ==========================
+Cause and fix                                     Expected       Stage that judges it
+================================================  =============  ==========================
+Tree leaves sized for their load (sink buffer     -6 to -7 mW    clock tree, estimate
+buf_4, leaves sized by arrival)
+Clock gates on register groups that keep their    -5 to -7 mW    clock tree, estimate of the
+value (RTL, gate enable = the group's load                       gated netlist
+condition, release 1.1's next state kept in D)
+Unused SRAM reads                                 at most -1.8   not done in release 2.0
+Hold buffers, tie cells                           under 0.3      dropped
+================================================  =============  ==========================
+
+The plan went through one reviewer who had the requirements, the plan and the breakdown at the
+tree stage; the findings P1 to P7 and what was done are in the design review.
+
+Tree-stage experiments
+----------------------
+
+Each from run 22's placed database, ``flow/cts.tcl`` with one change, at four threads, judged by
+``scripts/power_estimate.tcl`` (typical corner, placement parasitics, the workload's pin
+activity of sign-off's gate-level run of the same placed netlist) and
+``scripts/clock_tree_report.tcl`` (placement estimate, slow corner). Run 22's own tree read
+52.75 mW, insertion 2.191 ns and skew 0.473 ns on the same estimate.
+
+===  ================================================  ========  =========  ========
+Try  Change                                            Power     Insertion  Skew
+===  ================================================  ========  =========  ========
+A    sink buffer buf_4, tree buffer buf_8              44.83 mW  2.624 ns   0.668 ns
+B    sink buffer buf_4                                 45.50 mW  2.419 ns   0.582 ns
+C    sink buffer buf_8                                 47.88 mW  2.219 ns   0.447 ns
+G    B, registers on upper tree nets behind a leaf     45.52 mW  2.419 ns   0.473 ns
+     buffer of their own, leaves sized by arrival
+===  ================================================  ========  =========  ========
+
+In B the skew came from the gated branches at both ends: registers that the tree builder hung
+directly on an upper-level net of a cross-check data gate arrived at 1.837 ns, and the
+cross-check SAD branch at 2.419 ns. Tries D to F sized only the leaves whose sinks all had an
+arrival; the tree's dummy loads (``clkload*``) kept the gated leaves out until F, and the early
+registers hung on non-leaf nets until G gave each such group a leaf buffer (19 groups). G keeps
+release 1.1's skew at the tree stage with try B's power, and is the tree of release 2.0.
