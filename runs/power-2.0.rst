@@ -166,3 +166,24 @@ cross-check SAD branch at 2.419 ns. Tries D to F sized only the leaves whose sin
 arrival; the tree's dummy loads (``clkload*``) kept the gated leaves out until F, and the early
 registers hung on non-leaf nets until G gave each such group a leaf buffer (19 groups). G keeps
 release 1.1's skew at the tree stage with try B's power, and is the tree of release 2.0.
+
+Run 23: the new tree on the baseline RTL
+----------------------------------------
+
+Commit ``6241760`` (try G's tree in ``flow/cts.tcl``) with release 1.1's RTL, from an empty build
+folder, ``make gds THREADS=8``, then ``signoff run signoff/calw_me.toml --only
+power,slack,clocks,electrical``, ``scripts/clock_tree_report.tcl`` and
+``scripts/mfg_rules_report.tcl``. The tree stage repeated try G exactly. Routed and extracted,
+the tree alone took 7.3 mW off the workload, and the clock slew miss of run 22 is gone:
+
+================================  ==================  ==================
+Figure                            Run 23              Run 22
+================================  ==================  ==================
+Power at the workload             48.03 mW            55.31 mW
+Setup, slow corner                +0.696 ns           +0.798 ns
+Hold, worst corner                +0.065 ns           +0.074 ns
+clk insertion and skew, slow      2.417 ns, 0.501 ns  2.089 ns, 0.405 ns
+hclk insertion and skew, slow     1.558 ns, 0.377 ns  1.613 ns, 0.447 ns
+Sign-off clocks, electrical       pass                clocks failed
+Manufacturability rules           0                   not run
+================================  ==================  ==================
