@@ -536,6 +536,52 @@ reference block registers, the cross-check datapath and the register bank. Chain
 the core domain and chain 8 the fabric domain, and no chain ends on a synchronizer's first
 stage.
 
+The core also gates the register groups below, which keep their value in most cycles. Each
+enable is the OR of every condition under which its group loads, so a group sees the same
+values as on a free-running clock. The gates with a reset also open while the core is in reset,
+because a simulation that starts in reset applies the reset values only on a clock edge. An
+assertion in the owning module checks, in every cycle with the gate closed, that the group's
+next value equals its present value. Bit counts are for ``CROSS_VECTORS`` = 3.
+
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| Gate                               | Registers                                    | Bits | Open when                                |
++====================================+==============================================+======+==========================================+
+| ``u_writer_*.g_entry[i].u_gate``   | skid entry i: data, sof, bottom, period      | 69   | a beat is pushed into entry i            |
+|                                    | (37 on the vin writer)                       |      |                                          |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_writer_*.u_gate_field``        | parity, period, base, field_end, wr_ptr,     | 47   | start of field taken, discard, or the    |
+|                                    | last_word_index                              |      | last word of a line written              |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_sequencer.u_gate_field_set``   | field_set                                    | 113  | first start of field of a set            |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_sequencer.u_gate_start``       | field geometry, penalties, thresholds,       | 177  | state START                              |
+|                                    | parities, bases, field and parity counts     |      |                                          |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_sequencer.u_gate_setup``       | row_line_*, need_*                           | 37   | state SETUP                              |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_sequencer.u_gate_release``     | row_y, release pointers                      | 68   | state START or WAIT, or a row end in RUN |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_sequencer.u_gate_lfsr``        | lfsr                                         | 16   | state START or prepare_start             |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_match.u_gate_block``           | held_vector, block_x                         | 51   | block_issue                              |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_match.u_gate_hold``            | hold_even, hold_odd                          | 128  | capture of an even read step             |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_match.u_gate_aligned``         | aligned_row0, aligned_row1                   | 128  | capture of an odd read step              |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_match.u_gate_cost``            | cost_q, sad_q, cost_index                    | 30   | last step of a candidate                 |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_match.u_gate_list``            | K best list, inserted, set_ready             | 127  | cross_start or cost_valid                |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_decision.u_gate_entry``        | entries under cross-check                    | 118  | cross_start                              |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+| ``u_decision.u_gate_total``        | total, cross_a_ok, cross_b_ok                | 51   | cross_done                               |
++------------------------------------+----------------------------------------------+------+------------------------------------------+
+
+The release gate stays open through WAIT and the list gate on every cost_valid, because the
+compares that pick the exact cycle (row_ready, and the cost against each list entry) settle too
+late in the cycle for a gate enable.
+
 Memories
 --------
 

@@ -5,6 +5,7 @@ module calw_decision #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [12:0]                 field_match_threshold,
   input  logic [12:0]                 field_cross_threshold,
@@ -52,6 +53,21 @@ module calw_decision #(
   logic [1:0]         select_confidence;
   logic               push;
 
+  // Gated groups
+  logic [K-1:0][10:0] entry_vector_next;
+  logic [K-1:0][13:0] entry_cost_next;
+  logic [K-1:0][12:0] entry_sad_next;
+  logic [K-1:0]       entry_match_ok_next;
+  logic               entry_first_next;
+  logic               entry_enable;
+  logic               entry_unchanged;
+  logic               entry_clk;
+  logic [K-1:0][14:0] total_next;
+  logic [K-1:0]       cross_a_ok_next;
+  logic [K-1:0]       cross_b_ok_next;
+  logic               total_enable;
+  logic               total_clk;
+
   // Output queue, entry 0 drives the port
   logic [DEPTH-1:0]        queue_valid;
   logic [DEPTH-1:0][32:0]  queue_data;
@@ -62,21 +78,49 @@ module calw_decision #(
   logic [32:0]             push_data;
 
   // Capture the list when the cross-check starts
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates below also open during reset. A simulation that starts in reset sees no reset
+  // edge, so the gated flops take their reset values only from a clock edge.
+  assign entry_enable     = cross_start || !rst_n;
+  assign entry_first_next = cross_start ? cross_first : entry_first;
+
+  always_comb begin
+    for (int k = 0; k < K; k++) begin
+      entry_vector_next[k]   = cross_start ? {best_vy[4*k +: 4], best_vx[7*k +: 7]} : entry_vector[k];
+      entry_cost_next[k]     = cross_start ? best_cost[14*k +: 14] : entry_cost[k];
+      entry_sad_next[k]      = cross_start ? best_sad[13*k +: 13] : entry_sad[k];
+      entry_match_ok_next[k] = cross_start ? best_sad[13*k +: 13] <= field_match_threshold : entry_match_ok[k];
+    end
+  end
+
+  calw_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_vector   <= '0;
       entry_cost     <= '0;
       entry_sad      <= '0;
       entry_match_ok <= '0;
       entry_first    <= 1'b0;
-    end else if (cross_start) begin
-      entry_first <= cross_first;
-      for (int k = 0; k < K; k++) begin
-        entry_vector[k]   <= {best_vy[4*k +: 4], best_vx[7*k +: 7]};
-        entry_cost[k]     <= best_cost[14*k +: 14];
-        entry_sad[k]      <= best_sad[13*k +: 13];
-        entry_match_ok[k] <= best_sad[13*k +: 13] <= field_match_threshold;
-      end
+    end else begin
+      entry_vector   <= entry_vector_next;
+      entry_cost     <= entry_cost_next;
+      entry_sad      <= entry_sad_next;
+      entry_match_ok <= entry_match_ok_next;
+      entry_first    <= entry_first_next;
+    end
+  end
+
+  assign entry_unchanged = {entry_vector_next, entry_cost_next, entry_sad_next, entry_match_ok_next, entry_first_next} ===
+                           {entry_vector, entry_cost, entry_sad, entry_match_ok, entry_first};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !entry_enable) begin
+      assert (entry_unchanged);
     end
   end
 
@@ -84,22 +128,48 @@ module calw_decision #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_valid <= 1'b0;
-      total       <= '0;
-      cross_a_ok  <= '0;
-      cross_b_ok  <= '0;
     end else begin
       if (cross_done) begin
         total_valid <= 1'b1;
       end else if (push) begin
         total_valid <= 1'b0;
       end
-      if (cross_done) begin
-        for (int k = 0; k < K; k++) begin
-          total[k]      <= 15'(entry_cost[k]) + 15'(cross_sad_a[13*k +: 13]) + 15'(cross_sad_b[13*k +: 13]);
-          cross_a_ok[k] <= cross_sad_a[13*k +: 13] <= field_cross_threshold;
-          cross_b_ok[k] <= cross_sad_b[13*k +: 13] <= field_cross_threshold;
-        end
-      end
+    end
+  end
+
+  assign total_enable = cross_done || !rst_n;
+
+  always_comb begin
+    for (int k = 0; k < K; k++) begin
+      total_next[k]      = cross_done ? 15'(entry_cost[k]) + 15'(cross_sad_a[13*k +: 13]) + 15'(cross_sad_b[13*k +: 13]) :
+                           total[k];
+      cross_a_ok_next[k] = cross_done ? cross_sad_a[13*k +: 13] <= field_cross_threshold : cross_a_ok[k];
+      cross_b_ok_next[k] = cross_done ? cross_sad_b[13*k +: 13] <= field_cross_threshold : cross_b_ok[k];
+    end
+  end
+
+  calw_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (total_enable),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total      <= '0;
+      cross_a_ok <= '0;
+      cross_b_ok <= '0;
+    end else begin
+      total      <= total_next;
+      cross_a_ok <= cross_a_ok_next;
+      cross_b_ok <= cross_b_ok_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !total_enable) begin
+      assert ({total_next, cross_a_ok_next, cross_b_ok_next} === {total, cross_a_ok, cross_b_ok});
     end
   end
 

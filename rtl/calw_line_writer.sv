@@ -7,6 +7,7 @@ module calw_line_writer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
 
   input  logic             in_valid,
@@ -72,16 +73,64 @@ module calw_line_writer #(
   logic [6:0]            next_last_word_index;
   logic [9:0]            next_field_lines;
 
+  // Field pointers
+  logic                  field_enable;
+  logic                  field_unchanged;
+  logic                  field_clk;
+  logic                  parity_next;
+  logic [2:0]            period_next;
+  logic [11:0]           base_next;
+  logic [11:0]           field_end_next;
+  logic [11:0]           wr_ptr_next;
+  logic [6:0]            last_word_index_next;
+
   // Skid buffer
   assign push = in_valid & in_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[push_index]   <= in_data;
-      entry_sof[push_index]    <= in_sof;
-      entry_bottom[push_index] <= in_bottom;
-      entry_period[push_index] <= in_period;
+  // Skid entries, one clock gate each
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic             entry_enable;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data_next;
+    logic             sof_next;
+    logic             bottom_next;
+    logic [2:0]       entry_period_next;
+    logic [WIDTH-1:0] data_q;
+    logic             sof_q;
+    logic             bottom_q;
+    logic [2:0]       period_q;
+
+    assign entry_enable = push && push_index == 1'(i);
+
+    assign data_next         = (push && push_index == 1'(i)) ? in_data : data_q;
+    assign sof_next          = (push && push_index == 1'(i)) ? in_sof : sof_q;
+    assign bottom_next       = (push && push_index == 1'(i)) ? in_bottom : bottom_q;
+    assign entry_period_next = (push && push_index == 1'(i)) ? in_period : period_q;
+
+    calw_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_enable),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q   <= data_next;
+      sof_q    <= sof_next;
+      bottom_q <= bottom_next;
+      period_q <= entry_period_next;
     end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !entry_enable) begin
+        assert ({data_next, sof_next, bottom_next, entry_period_next} === {data_q, sof_q, bottom_q, period_q});
+      end
+    end
+
+    assign entry_data[i]   = data_q;
+    assign entry_sof[i]    = sof_q;
+    assign entry_bottom[i] = bottom_q;
+    assign entry_period[i] = period_q;
   end
 
   assign count_next = count + {1'b0, push} - {1'b0, pop};
@@ -130,29 +179,17 @@ module calw_line_writer #(
   // Field and line counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sof_taken       <= 1'b0;
-      discarding      <= 1'b0;
-      pending         <= 1'b0;
-      parity          <= 1'b0;
-      period          <= 3'd0;
-      base            <= 12'd0;
-      field_end       <= 12'd0;
-      wr_ptr          <= 12'd0;
-      wr_word         <= 7'd0;
-      last_word_index <= 7'd0;
+      sof_taken  <= 1'b0;
+      discarding <= 1'b0;
+      pending    <= 1'b0;
+      wr_word    <= 7'd0;
     end else begin
       pending <= sof_accept | (pending & ~field_start & ~discard);
 
       if (sof_accept) begin
-        sof_taken       <= 1'b1;
-        discarding      <= 1'b0;
-        parity          <= entry_bottom[pop_index];
-        period          <= entry_period[pop_index];
-        base            <= field_end;
-        field_end       <= field_end + {2'b00, next_field_lines};
-        wr_ptr          <= field_end;
-        wr_word         <= 7'd0;
-        last_word_index <= next_last_word_index;
+        sof_taken  <= 1'b1;
+        discarding <= 1'b0;
+        wr_word    <= 7'd0;
       end else if (pop) begin
         sof_taken <= 1'b0;
       end
@@ -160,20 +197,65 @@ module calw_line_writer #(
       if (wr_valid && wr_ready) begin
         if (last_word) begin
           wr_word <= 7'd0;
-          wr_ptr  <= wr_ptr + 12'd1;
         end else begin
           wr_word <= wr_word + 7'd1;
         end
       end
 
-      // Roll back to the discarded field's base
-      // The writer may still write a line in the pulse cycle, so this comes last and wins.
+      // Roll back on a discard
       if (discard) begin
         discarding <= 1'b1;
-        field_end  <= base;
-        wr_ptr     <= base;
         wr_word    <= 7'd0;
       end
+    end
+  end
+
+  // Field pointers behind one clock gate
+  // The writer may still write a line in the discard pulse cycle, so the roll back to the
+  // discarded field's base wins over the line step. The gate also opens during reset, because a
+  // simulation that starts in reset sees no reset edge and takes the reset values only from a
+  // clock edge.
+  assign field_enable = sof_accept || discard || (wr_valid && wr_ready && last_word) || !rst_n;
+
+  assign parity_next          = sof_accept ? entry_bottom[pop_index] : parity;
+  assign period_next          = sof_accept ? entry_period[pop_index] : period;
+  assign base_next            = sof_accept ? field_end : base;
+  assign last_word_index_next = sof_accept ? next_last_word_index : last_word_index;
+  assign field_end_next       = discard ? base : (sof_accept ? field_end + {2'b00, next_field_lines} : field_end);
+  assign wr_ptr_next          = discard ? base : ((wr_valid && wr_ready && last_word) ? wr_ptr + 12'd1 :
+                                                  (sof_accept ? field_end : wr_ptr));
+
+  calw_clock_gate u_gate_field (
+    .clk         (clk),
+    .enable      (field_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity          <= 1'b0;
+      period          <= 3'd0;
+      base            <= 12'd0;
+      field_end       <= 12'd0;
+      wr_ptr          <= 12'd0;
+      last_word_index <= 7'd0;
+    end else begin
+      parity          <= parity_next;
+      period          <= period_next;
+      base            <= base_next;
+      field_end       <= field_end_next;
+      wr_ptr          <= wr_ptr_next;
+      last_word_index <= last_word_index_next;
+    end
+  end
+
+  assign field_unchanged = {parity_next, period_next, base_next, field_end_next, wr_ptr_next, last_word_index_next} ===
+                           {parity, period, base, field_end, wr_ptr, last_word_index};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !field_enable) begin
+      assert (field_unchanged);
     end
   end
 

@@ -155,16 +155,66 @@ module calw_match #(
   logic [2:0]         inserted;
   logic               set_ready;
 
+  // Gated groups
+  logic [3:0][10:0]   held_vector_next;
+  logic [6:0]         block_x_next;
+  logic               block_enable;
+  logic               block_clk;
+  logic [63:0]        hold_even_next;
+  logic [63:0]        hold_odd_next;
+  logic               hold_enable;
+  logic               hold_clk;
+  logic [63:0]        aligned_row0_next;
+  logic [63:0]        aligned_row1_next;
+  logic               aligned_enable;
+  logic               aligned_clk;
+  logic [2:0]         cost_index_next;
+  logic [13:0]        cost_next;
+  logic [12:0]        sad_next;
+  logic               cost_enable;
+  logic               cost_clk;
+  logic [K-1:0][13:0] entry_cost_next;
+  logic [K-1:0][2:0]  entry_index_next;
+  logic [K-1:0][10:0] entry_vector_next;
+  logic [K-1:0][12:0] entry_sad_next;
+  logic [2:0]         inserted_next;
+  logic               set_ready_next;
+  logic               list_enable;
+  logic               list_unchanged;
+  logic               list_clk;
+
   // Collect the candidates of the block
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates below also open during reset. A simulation that starts in reset sees no reset
+  // edge, so the gated flops take their reset values only from a clock edge.
+  assign block_enable = block_issue || !rst_n;
+  assign block_x_next = block_issue ? issue_x : block_x;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      held_vector_next[c] = block_issue ? {issue_vy[4*c +: 4], issue_vx[7*c +: 7]} : held_vector[c];
+    end
+  end
+
+  calw_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (block_enable),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_vector <= '0;
       block_x     <= '0;
-    end else if (block_issue) begin
-      block_x <= issue_x;
-      for (int c = 0; c < 4; c++) begin
-        held_vector[c] <= {issue_vy[4*c +: 4], issue_vx[7*c +: 7]};
-      end
+    end else begin
+      held_vector <= held_vector_next;
+      block_x     <= block_x_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !block_enable) begin
+      assert ({held_vector_next, block_x_next} === {held_vector, block_x});
     end
   end
 
@@ -307,25 +357,71 @@ module calw_match #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_even    <= '0;
-      hold_odd     <= '0;
-      aligned_row0 <= '0;
-      aligned_row1 <= '0;
-      aligned_tag  <= '0;
-      select_tag   <= '0;
+      aligned_tag <= '0;
+      select_tag  <= '0;
     end else begin
       aligned_tag.valid <= capture_tag.valid;
       aligned_tag.step  <= capture_tag.step;
       aligned_tag.index <= capture_tag.index;
       select_tag        <= aligned_tag;
-      if (capture_tag.valid && !capture_tag.step[0]) begin
-        hold_even <= n2_rd_data_even;
-        hold_odd  <= n2_rd_data_odd;
-      end
-      if (capture_tag.valid && capture_tag.step[0]) begin
-        aligned_row0 <= capture_tag.swap ? aligned_odd : aligned_even;
-        aligned_row1 <= capture_tag.swap ? aligned_even : aligned_odd;
-      end
+    end
+  end
+
+  // First words, held on even steps
+  assign hold_enable    = (capture_tag.valid && !capture_tag.step[0]) || !rst_n;
+  assign hold_even_next = (capture_tag.valid && !capture_tag.step[0]) ? n2_rd_data_even : hold_even;
+  assign hold_odd_next  = (capture_tag.valid && !capture_tag.step[0]) ? n2_rd_data_odd : hold_odd;
+
+  calw_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_even <= '0;
+      hold_odd  <= '0;
+    end else begin
+      hold_even <= hold_even_next;
+      hold_odd  <= hold_odd_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !hold_enable) begin
+      assert ({hold_even_next, hold_odd_next} === {hold_even, hold_odd});
+    end
+  end
+
+  // Aligned line pair, taken on odd steps
+  assign aligned_enable    = (capture_tag.valid && capture_tag.step[0]) || !rst_n;
+  assign aligned_row0_next = (capture_tag.valid && capture_tag.step[0]) ?
+                             (capture_tag.swap ? aligned_odd : aligned_even) : aligned_row0;
+  assign aligned_row1_next = (capture_tag.valid && capture_tag.step[0]) ?
+                             (capture_tag.swap ? aligned_even : aligned_odd) : aligned_row1;
+
+  calw_clock_gate u_gate_aligned (
+    .clk         (clk),
+    .enable      (aligned_enable),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_row0 <= '0;
+      aligned_row1 <= '0;
+    end else begin
+      aligned_row0 <= aligned_row0_next;
+      aligned_row1 <= aligned_row1_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !aligned_enable) begin
+      assert ({aligned_row0_next, aligned_row1_next} === {aligned_row0, aligned_row1});
     end
   end
 
@@ -413,16 +509,39 @@ module calw_match #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= accum_tag.valid && accum_tag.step == 2'd3;
+    end
+  end
+
+  assign cost_enable     = (accum_tag.valid && accum_tag.step == 2'd3) || !rst_n;
+  assign cost_index_next = (accum_tag.valid && accum_tag.step == 2'd3) ? accum_tag.index : cost_index;
+  assign cost_next       = (accum_tag.valid && accum_tag.step == 2'd3) ?
+                           14'(accum) + 14'(field_penalty[accum_tag.index]) : cost_q;
+  assign sad_next        = (accum_tag.valid && accum_tag.step == 2'd3) ? accum : sad_q;
+
+  calw_clock_gate u_gate_cost (
+    .clk         (clk),
+    .enable      (cost_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cost_index <= '0;
       cost_q     <= '0;
       sad_q      <= '0;
     end else begin
-      cost_valid <= accum_tag.valid && accum_tag.step == 2'd3;
-      if (accum_tag.valid && accum_tag.step == 2'd3) begin
-        cost_index <= accum_tag.index;
-        cost_q     <= 14'(accum) + 14'(field_penalty[accum_tag.index]);
-        sad_q      <= accum;
-      end
+      cost_index <= cost_index_next;
+      cost_q     <= cost_next;
+      sad_q      <= sad_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !cost_enable) begin
+      assert ({cost_index_next, cost_next, sad_next} === {cost_index, cost_q, sad_q});
     end
   end
 
@@ -437,7 +556,52 @@ module calw_match #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    entry_cost_next   = entry_cost;
+    entry_index_next  = entry_index;
+    entry_vector_next = entry_vector;
+    entry_sad_next    = entry_sad;
+    inserted_next     = inserted;
+    set_ready_next    = set_ready;
+    if (cross_start) begin
+      entry_cost_next  = '1;
+      entry_index_next = '1;
+      set_ready_next   = 1'b0;
+    end else if (cost_valid) begin
+      for (int k = 0; k < K; k++) begin
+        if (entry_shift[k]) begin
+          entry_cost_next[k]   = entry_cost[k-1];
+          entry_index_next[k]  = entry_index[k-1];
+          entry_vector_next[k] = entry_vector[k-1];
+          entry_sad_next[k]    = entry_sad[k-1];
+        end else if (entry_less[k]) begin
+          entry_cost_next[k]   = cost_q;
+          entry_index_next[k]  = cost_index;
+          entry_vector_next[k] = vector[cost_index];
+          entry_sad_next[k]    = sad_q;
+        end
+      end
+      if (inserted == 3'd6) begin
+        inserted_next  = '0;
+        set_ready_next = 1'b1;
+      end else begin
+        inserted_next = inserted + 3'd1;
+      end
+    end
+  end
+
+  // The list clock follows both strobes, since the compare that picks an entry is too late
+  // for a gate enable.
+  assign list_enable = cross_start || cost_valid || !rst_n;
+
+  calw_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_cost   <= '1;
       entry_index  <= '1;
@@ -445,30 +609,22 @@ module calw_match #(
       entry_sad    <= '0;
       inserted     <= '0;
       set_ready    <= 1'b0;
-    end else if (cross_start) begin
-      entry_cost  <= '1;
-      entry_index <= '1;
-      set_ready   <= 1'b0;
-    end else if (cost_valid) begin
-      for (int k = 0; k < K; k++) begin
-        if (entry_shift[k]) begin
-          entry_cost[k]   <= entry_cost[k-1];
-          entry_index[k]  <= entry_index[k-1];
-          entry_vector[k] <= entry_vector[k-1];
-          entry_sad[k]    <= entry_sad[k-1];
-        end else if (entry_less[k]) begin
-          entry_cost[k]   <= cost_q;
-          entry_index[k]  <= cost_index;
-          entry_vector[k] <= vector[cost_index];
-          entry_sad[k]    <= sad_q;
-        end
-      end
-      if (inserted == 3'd6) begin
-        inserted  <= '0;
-        set_ready <= 1'b1;
-      end else begin
-        inserted <= inserted + 3'd1;
-      end
+    end else begin
+      entry_cost   <= entry_cost_next;
+      entry_index  <= entry_index_next;
+      entry_vector <= entry_vector_next;
+      entry_sad    <= entry_sad_next;
+      inserted     <= inserted_next;
+      set_ready    <= set_ready_next;
+    end
+  end
+
+  assign list_unchanged = {entry_cost_next, entry_index_next, entry_vector_next, entry_sad_next, inserted_next, set_ready_next} ===
+                          {entry_cost, entry_index, entry_vector, entry_sad, inserted, set_ready};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !list_enable) begin
+      assert (list_unchanged);
     end
   end
 

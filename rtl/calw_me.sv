@@ -251,6 +251,7 @@ module calw_me
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(3)) u_writer_n (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (configured),
     .in_valid      (line_n_valid),
     .in_ready      (line_n_ready),
@@ -282,6 +283,7 @@ module calw_me
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (configured),
     .in_valid      (line_n1_valid),
     .in_ready      (line_n1_ready),
@@ -313,6 +315,7 @@ module calw_me
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (configured),
     .in_valid      (line_n2_valid),
     .in_ready      (line_n2_ready),
@@ -344,6 +347,7 @@ module calw_me
   calw_line_writer #(.WIDTH(64), .VECTOR(1'b0), .RING_LOG2(4)) u_writer_n3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (configured),
     .in_valid      (line_n3_valid),
     .in_ready      (line_n3_ready),
@@ -441,6 +445,7 @@ module calw_me
   calw_vector_band u_vector_band (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (configured),
     .vin_valid     (vin_valid),
     .vin_ready     (vin_ready),
@@ -499,6 +504,7 @@ module calw_me
   calw_sequencer u_sequencer (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .cfg_next              (cfg_next),
     .configured            (configured),
     .writer_words          (writer_words),
@@ -703,6 +709,7 @@ module calw_me
   calw_decision #(.CROSS_VECTORS(CROSS_VECTORS)) u_decision (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .field_match_threshold (field_match_threshold),
     .field_cross_threshold (field_cross_threshold),
     .field_parity_n        (field_parity_n),

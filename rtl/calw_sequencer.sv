@@ -5,6 +5,7 @@ module calw_sequencer
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  config_t         cfg_next,
   input  logic            configured,
 
@@ -148,6 +149,52 @@ module calw_sequencer
   logic        row_done;
   logic        last_row;
 
+  // Next values of the gated groups
+  state_t          state_next;
+  config_t         field_set_next;
+  logic            field_set_enable;
+  logic            field_set_clk;
+  logic [6:0]      field_words_next;
+  logic [7:0]      field_rows_next;
+  logic [6:0][7:0] field_penalty_next;
+  logic [12:0]     field_match_threshold_next;
+  logic [12:0]     field_cross_threshold_next;
+  logic            field_parity_n_next;
+  logic            field_parity_n1_next;
+  logic            field_parity_n2_next;
+  logic            field_parity_n3_next;
+  logic [11:0]     base_n_next;
+  logic [11:0]     field_base_n1_next;
+  logic [11:0]     base_n2_next;
+  logic [11:0]     field_base_n3_next;
+  logic [11:0]     base_vin_next;
+  logic [7:0]      parity_errors_next;
+  logic [7:0]      fields_next;
+  logic            start_enable;
+  logic            start_unchanged;
+  logic            start_clk;
+  logic [2:0]      row_line_n_next;
+  logic [3:0]      row_line_n2_next;
+  logic [1:0]      row_line_vin_next;
+  logic [9:0]      need_n_next;
+  logic [9:0]      need_older_next;
+  logic [7:0]      need_vin_next;
+  logic            setup_enable;
+  logic            setup_unchanged;
+  logic            setup_clk;
+  logic [7:0]      row_y_next;
+  logic [11:0]     n_release_next;
+  logic [11:0]     n1_release_next;
+  logic [11:0]     n2_release_next;
+  logic [11:0]     n3_release_next;
+  logic [11:0]     vin_release_next;
+  logic            release_enable;
+  logic            release_unchanged;
+  logic            release_clk;
+  logic [15:0]     lfsr_next;
+  logic            lfsr_enable;
+  logic            lfsr_clk;
+
   // Recursion loop measurement
   logic        loop_open;
   logic [3:0]  loop_count;
@@ -162,17 +209,40 @@ module calw_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_open  <= 1'b0;
-      field_set <= '0;
+      set_open <= 1'b0;
     end else begin
       if (field_start) begin
         set_open <= 1'b0;
       end else if (sof_any) begin
         set_open <= 1'b1;
       end
-      if (sof_any && !set_open) begin
-        field_set <= cfg_next;
-      end
+    end
+  end
+
+  // Field set behind its clock gate
+  // The gates below also open during reset. A simulation that starts in reset sees no reset
+  // edge, so the gated flops take their reset values only from a clock edge.
+  assign field_set_enable = (sof_any && !set_open) || !rst_n;
+  assign field_set_next   = (sof_any && !set_open) ? cfg_next : field_set;
+
+  calw_clock_gate u_gate_field_set (
+    .clk         (clk),
+    .enable      (field_set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_set_clk)
+  );
+
+  always_ff @(posedge field_set_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_set <= '0;
+    end else begin
+      field_set <= field_set_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !field_set_enable) begin
+      assert (field_set_next === field_set);
     end
   end
 
@@ -232,10 +302,135 @@ module calw_sequencer
                          (delivered_vin >= 12'(need_vin));
   assign row_done      = decision_valid && !decision_has_next;
 
+  // Next state and field values
+  always_comb begin
+    state_next                 = state;
+    field_words_next           = field_words;
+    field_rows_next            = field_rows;
+    field_penalty_next         = field_penalty;
+    field_match_threshold_next = field_match_threshold;
+    field_cross_threshold_next = field_cross_threshold;
+    field_parity_n_next        = field_parity_n;
+    field_parity_n1_next       = field_parity_n1;
+    field_parity_n2_next       = field_parity_n2;
+    field_parity_n3_next       = field_parity_n3;
+    base_n_next                = base_n;
+    field_base_n1_next         = field_base_n1;
+    base_n2_next               = base_n2;
+    field_base_n3_next         = field_base_n3;
+    base_vin_next              = base_vin;
+    parity_errors_next         = parity_errors;
+    fields_next                = fields;
+    row_y_next                 = row_y;
+    row_line_n_next            = row_line_n;
+    row_line_n2_next           = row_line_n2;
+    row_line_vin_next          = row_line_vin;
+    need_n_next                = need_n;
+    need_older_next            = need_older;
+    need_vin_next              = need_vin;
+    n_release_next             = n_release;
+    n1_release_next            = n1_release;
+    n2_release_next            = n2_release;
+    n3_release_next            = n3_release;
+    vin_release_next           = vin_release;
+    case (state)
+      IDLE: begin
+        if (configured && all_pending && aligned) begin
+          state_next = START;
+        end
+      end
+
+      // Take the field set, bases and parities
+      START: begin
+        state_next                 = SETUP;
+        field_words_next           = field_set.words;
+        field_rows_next            = field_set.rows;
+        field_penalty_next         = field_set.penalty;
+        field_match_threshold_next = field_set.match_threshold;
+        field_cross_threshold_next = field_set.cross_threshold;
+        field_parity_n_next        = n_parity;
+        field_parity_n1_next       = n1_parity;
+        field_parity_n2_next       = n2_parity;
+        field_parity_n3_next       = n3_parity;
+        base_n_next                = n_base;
+        field_base_n1_next         = n1_base;
+        base_n2_next               = n2_base;
+        field_base_n3_next         = n3_base;
+        base_vin_next              = vin_base;
+        row_y_next                 = '0;
+        fields_next                = fields + 8'(fields != 8'hFF);
+        parity_errors_next         = parity_errors + 8'(parity_error && parity_errors != 8'hFF);
+      end
+
+      // Set the lines needed by this row
+      SETUP: begin
+        state_next        = WAIT;
+        row_line_n_next   = base_n[2:0] + row_line[2:0];
+        row_line_n2_next  = base_n2[3:0] + row_line[3:0];
+        row_line_vin_next = base_vin[1:0] + temporal_row[1:0];
+        need_n_next       = row_line_next;
+        need_older_next   = (row_line_next + 10'd4 > field_lines) ? field_lines : row_line_next + 10'd4;
+        need_vin_next     = temporal_row + 8'd1;
+      end
+
+      // Release below this row once it can start
+      // The band releases vector row 0 during block row 0. A pointer moved before the row is
+      // ready could pass a writer that has not written that row yet and stall it for good.
+      WAIT: begin
+        if (row_ready) begin
+          state_next       = RUN;
+          n_release_next   = base_n + 12'(row_line);
+          n1_release_next  = field_base_n1 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
+          n2_release_next  = base_n2 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
+          n3_release_next  = field_base_n3 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
+          vin_release_next = base_vin + 12'(temporal_row);
+        end
+      end
+
+      // Release the whole field after its last decision
+      RUN: begin
+        if (row_done && last_row) begin
+          state_next       = IDLE;
+          n_release_next   = base_n + 12'(field_lines);
+          n1_release_next  = field_base_n1 + 12'(field_lines);
+          n2_release_next  = base_n2 + 12'(field_lines);
+          n3_release_next  = field_base_n3 + 12'(field_lines);
+          vin_release_next = base_vin + 12'(field_rows);
+        end else if (row_done) begin
+          state_next = SETUP;
+          row_y_next = row_y + 8'd1;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // Step the state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                 <= IDLE;
-      field_start           <= 1'b0;
+      state       <= IDLE;
+      field_start <= 1'b0;
+    end else begin
+      state       <= state_next;
+      field_start <= compare && aligned;
+    end
+  end
+
+  // Field copy, taken in START
+  assign start_enable = (state == START) || !rst_n;
+
+  calw_clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_enable),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       field_words           <= '0;
       field_rows            <= '0;
       field_penalty         <= '0;
@@ -252,93 +447,114 @@ module calw_sequencer
       base_vin              <= '0;
       parity_errors         <= '0;
       fields                <= '0;
-      row_y                 <= '0;
-      row_line_n            <= '0;
-      row_line_n2           <= '0;
-      row_line_vin          <= '0;
-      need_n                <= '0;
-      need_older            <= '0;
-      need_vin              <= '0;
-      n_release             <= '0;
-      n1_release            <= '0;
-      n2_release            <= '0;
-      n3_release            <= '0;
-      vin_release           <= '0;
     end else begin
-      field_start <= compare && aligned;
-      case (state)
-        IDLE: begin
-          if (configured && all_pending && aligned) begin
-            state <= START;
-          end
-        end
+      field_words           <= field_words_next;
+      field_rows            <= field_rows_next;
+      field_penalty         <= field_penalty_next;
+      field_match_threshold <= field_match_threshold_next;
+      field_cross_threshold <= field_cross_threshold_next;
+      field_parity_n        <= field_parity_n_next;
+      field_parity_n1       <= field_parity_n1_next;
+      field_parity_n2       <= field_parity_n2_next;
+      field_parity_n3       <= field_parity_n3_next;
+      base_n                <= base_n_next;
+      field_base_n1         <= field_base_n1_next;
+      base_n2               <= base_n2_next;
+      field_base_n3         <= field_base_n3_next;
+      base_vin              <= base_vin_next;
+      parity_errors         <= parity_errors_next;
+      fields                <= fields_next;
+    end
+  end
 
-        // Take the field set, bases and parities
-        START: begin
-          state                 <= SETUP;
-          field_words           <= field_set.words;
-          field_rows            <= field_set.rows;
-          field_penalty         <= field_set.penalty;
-          field_match_threshold <= field_set.match_threshold;
-          field_cross_threshold <= field_set.cross_threshold;
-          field_parity_n        <= n_parity;
-          field_parity_n1       <= n1_parity;
-          field_parity_n2       <= n2_parity;
-          field_parity_n3       <= n3_parity;
-          base_n                <= n_base;
-          field_base_n1         <= n1_base;
-          base_n2               <= n2_base;
-          field_base_n3         <= n3_base;
-          base_vin              <= vin_base;
-          row_y                 <= '0;
-          fields                <= fields + 8'(fields != 8'hFF);
-          parity_errors         <= parity_errors + 8'(parity_error && parity_errors != 8'hFF);
-        end
+  assign start_unchanged = {field_words_next, field_rows_next, field_penalty_next, field_match_threshold_next,
+                            field_cross_threshold_next, field_parity_n_next, field_parity_n1_next,
+                            field_parity_n2_next, field_parity_n3_next, base_n_next, field_base_n1_next,
+                            base_n2_next, field_base_n3_next, base_vin_next, parity_errors_next, fields_next} ===
+                           {field_words, field_rows, field_penalty, field_match_threshold,
+                            field_cross_threshold, field_parity_n, field_parity_n1,
+                            field_parity_n2, field_parity_n3, base_n, field_base_n1,
+                            base_n2, field_base_n3, base_vin, parity_errors, fields};
 
-        // Set the lines needed by this row
-        SETUP: begin
-          state        <= WAIT;
-          row_line_n   <= base_n[2:0] + row_line[2:0];
-          row_line_n2  <= base_n2[3:0] + row_line[3:0];
-          row_line_vin <= base_vin[1:0] + temporal_row[1:0];
-          need_n       <= row_line_next;
-          need_older   <= (row_line_next + 10'd4 > field_lines) ? field_lines : row_line_next + 10'd4;
-          need_vin     <= temporal_row + 8'd1;
-        end
+  always_ff @(posedge clk) begin
+    if (rst_n && !start_enable) begin
+      assert (start_unchanged);
+    end
+  end
 
-        // Release below this row once it can start
-        // The band releases vector row 0 during block row 0. A pointer moved before the row is
-        // ready could pass a writer that has not written that row yet and stall it for good.
-        WAIT: begin
-          if (row_ready) begin
-            state       <= RUN;
-            n_release   <= base_n + 12'(row_line);
-            n1_release  <= field_base_n1 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
-            n2_release  <= base_n2 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
-            n3_release  <= field_base_n3 + ((row_y == 8'd0) ? 12'd0 : 12'(row_line) - 12'd4);
-            vin_release <= base_vin + 12'(temporal_row);
-          end
-        end
+  // Row needs, set in SETUP
+  assign setup_enable = (state == SETUP) || !rst_n;
 
-        // Release the whole field after its last decision
-        RUN: begin
-          if (row_done && last_row) begin
-            state       <= IDLE;
-            n_release   <= base_n + 12'(field_lines);
-            n1_release  <= field_base_n1 + 12'(field_lines);
-            n2_release  <= base_n2 + 12'(field_lines);
-            n3_release  <= field_base_n3 + 12'(field_lines);
-            vin_release <= base_vin + 12'(field_rows);
-          end else if (row_done) begin
-            state <= SETUP;
-            row_y <= row_y + 8'd1;
-          end
-        end
+  calw_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (setup_enable),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_line_n   <= '0;
+      row_line_n2  <= '0;
+      row_line_vin <= '0;
+      need_n       <= '0;
+      need_older   <= '0;
+      need_vin     <= '0;
+    end else begin
+      row_line_n   <= row_line_n_next;
+      row_line_n2  <= row_line_n2_next;
+      row_line_vin <= row_line_vin_next;
+      need_n       <= need_n_next;
+      need_older   <= need_older_next;
+      need_vin     <= need_vin_next;
+    end
+  end
+
+  assign setup_unchanged = {row_line_n_next, row_line_n2_next, row_line_vin_next, need_n_next, need_older_next, need_vin_next} ===
+                           {row_line_n, row_line_n2, row_line_vin, need_n, need_older, need_vin};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !setup_enable) begin
+      assert (setup_unchanged);
+    end
+  end
+
+  // Row counter and release pointers
+  // The gate opens for the whole of WAIT and at every row end, because row_ready comes late
+  // from the five delivered-line compares.
+  assign release_enable = (state == START) || (state == WAIT) || (state == RUN && row_done) || !rst_n;
+
+  calw_clock_gate u_gate_release (
+    .clk         (clk),
+    .enable      (release_enable),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_y       <= '0;
+      n_release   <= '0;
+      n1_release  <= '0;
+      n2_release  <= '0;
+      n3_release  <= '0;
+      vin_release <= '0;
+    end else begin
+      row_y       <= row_y_next;
+      n_release   <= n_release_next;
+      n1_release  <= n1_release_next;
+      n2_release  <= n2_release_next;
+      n3_release  <= n3_release_next;
+      vin_release <= vin_release_next;
+    end
+  end
+
+  assign release_unchanged = {row_y_next, n_release_next, n1_release_next, n2_release_next, n3_release_next, vin_release_next} ===
+                             {row_y, n_release, n1_release, n2_release, n3_release, vin_release};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !release_enable) begin
+      assert (release_unchanged);
     end
   end
 
@@ -372,7 +588,6 @@ module calw_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lfsr              <= '0;
       prepare_count     <= '0;
       context_busy      <= 1'b0;
       context_x         <= '0;
@@ -384,13 +599,6 @@ module calw_sequencer
       left_waiting      <= 1'b0;
     end else begin
       left_zero <= block_issue && context_x == 7'd0;
-
-      // Restart the LFSR at each field
-      if (state == START) begin
-        lfsr <= field_set.seed | 16'd1;
-      end else if (prepare_start) begin
-        lfsr <= {1'b0, lfsr[15:1]} ^ (lfsr[0] ? 16'hB400 : 16'h0000);
-      end
 
       // Open a row
       if (state == WAIT && row_ready) begin
@@ -424,6 +632,32 @@ module calw_sequencer
         decision_block    <= match_x;
         decision_has_next <= match_x != field_words - 7'd1;
       end
+    end
+  end
+
+  // Restart the LFSR at each field
+  assign lfsr_enable = (state == START) || prepare_start || !rst_n;
+  assign lfsr_next   = (state == START) ? (field_set.seed | 16'd1) :
+                       (prepare_start ? {1'b0, lfsr[15:1]} ^ (lfsr[0] ? 16'hB400 : 16'h0000) : lfsr);
+
+  calw_clock_gate u_gate_lfsr (
+    .clk         (clk),
+    .enable      (lfsr_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr <= '0;
+    end else begin
+      lfsr <= lfsr_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !lfsr_enable) begin
+      assert (lfsr_next === lfsr);
     end
   end
 

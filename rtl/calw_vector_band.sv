@@ -3,6 +3,7 @@
 module calw_vector_band (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   input  logic        vin_valid,
@@ -50,6 +51,7 @@ module calw_vector_band (
   ) u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enable        (enable),
     .in_valid      (vin_valid),
     .in_ready      (vin_ready),

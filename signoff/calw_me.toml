@@ -60,6 +60,11 @@ says = "recursion: FAIL"
 patch = "tests/faults/held_extra_never_taken.patch"
 fails = "bench"
 
+# A skid entry's gate closed when a start-of-field beat loads it: the entry's assertion fails
+[[fault]]
+patch = "tests/faults/clock_gate_closed_on_load.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/formal_field_words_decode.patch"
 command = "scripts/formal_mutants.sh field_words"
