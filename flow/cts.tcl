@@ -141,6 +141,78 @@ puts "cts: $split_index register groups on upper tree nets moved behind a leaf b
 global_connect
 estimate_parasitics -placement
 
+# Hang a clock gate whose branch arrives late one tree level higher: its clock input moves from
+# its leaf net to the input net of that net's buffer, where that net has room for one more load
+proc branch_registers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[branch_registers $next]
+      }
+    } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master] || [string match *lgcp* $master]} {
+      continue
+    } else {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+for {set round 1} {$round <= $cts_gate_rounds} {incr round} {
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $time
+    }
+  }
+  set times [lsort -real [dict values $arrivals]]
+  set middle [lindex $times [expr {[llength $times] / 2}]]
+  set raised 0
+  set removed 0
+  set late 0
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set latest ""
+    foreach name [branch_registers $output] {
+      if {[dict exists $arrivals $name]} {
+        set time [dict get $arrivals $name]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    if {$latest eq "" || $latest <= $middle + $cts_leaf_window_ns / 2} continue
+    incr late
+    set clock_term [$gate findITerm CLK]
+    set net [$clock_term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] > $cts_cluster_size} continue
+    $clock_term disconnect
+    $clock_term connect $upper
+    incr raised
+
+    # Take out the buffer that the gate leaves without a load
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: gate round %d, middle %.3f ns, %d gates with late branches, %d raised a level, %d buffers left without load removed" \
+    $round $middle $late $raised $removed]
+}
+
 # Size each leaf buffer of clk for its place in the arrival window. The tree builder gives
 # every leaf the same sink buffer, and light or near leaves then arrive early while gated
 # branches, built from the tree buffer, land at both ends. A leaf that arrives early takes the

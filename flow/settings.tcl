@@ -52,7 +52,9 @@ set signal_layers Metal2-Metal5
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 250
+# Trunk buffers every 600 um: with 250 um the tree of the gated RTL had 20 levels and 2.975 ns
+# of insertion at the tree stage, with 600 um 2.485 ns
+set cts_buffer_distance 600
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 # Leaves get the small sink buffer, then three rounds of sizing by arrival that take a leaf more
@@ -61,6 +63,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_sink_buffer sg13g2_buf_4
 set cts_leaf_rounds 3
 set cts_leaf_window_ns 0.4
+# Clock gates whose branch lands after that window move up a tree level, up to three times
+set cts_gate_rounds 3
 set clock_wire_layer Metal4
 set macro_lead_ns 0.2
 set macro_reach_um 800
