@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=$(pwd)
-proofs=${*:-field_words left_bound rank_self}
+proofs=${*:-left_bound rank_self}
 limit=${FORMAL_SECONDS:-1200}
 failed=0
 

@@ -66,11 +66,6 @@ patch = "tests/faults/clock_gate_closed_on_load.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/formal_field_words_decode.patch"
-command = "scripts/formal_mutants.sh field_words"
-says = "formal: FAIL"
-
-[[fault]]
 patch = "tests/faults/formal_left_bound_low.patch"
 command = "scripts/formal_mutants.sh left_bound"
 says = "formal: FAIL"

@@ -44,7 +44,7 @@ module left_bound_miter
 
   // Sequencer driven by the design's candidate generator
   calw_sequencer u_sequencer (
-    .clk (clk), .rst_n (rst_n), .cfg_next (cfg_next), .configured (configured),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .cfg_next (cfg_next), .configured (configured),
     .writer_words (), .writer_rows (), .field_start (),
     .n_sof_accept (sof_accept[0]), .n_pending (pending[0]), .n_base (n_base),
     .n_parity (parity[0]), .n_wr_ptr (n_wr_ptr), .n_release (),

@@ -1,4 +1,4 @@
-# Survivor 102, left_x_high hold and load swapped
+# Survivor 101, left_x_high hold and load swapped
 read_slang --top calw_candidates --ignore-assertions calw_clock_gate.sv sg13g2_slgcp_1.v calw_candidates.sv
 proc
 opt_clean

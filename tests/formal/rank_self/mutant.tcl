@@ -1,6 +1,6 @@
 # Survivor 2 of the sign-off mutation check (calw_sequencer.sv:192): in 'rank[other] > rank[stream]',
 # the comparison of rank[1] with itself gets bit 2 of its B input stuck at 1.
-yosys read_slang --top calw_sequencer --ignore-assertions calw_pkg.sv calw_sequencer.sv
+yosys read_slang --top calw_sequencer --ignore-assertions calw_pkg.sv calw_clock_gate.sv sg13g2_slgcp_1.v calw_sequencer.sv
 yosys proc
 yosys opt_clean
 

@@ -37,7 +37,7 @@ module rank_self_miter
 
   // Instantiate both sequencers on the same inputs
   `define CALW_SEQUENCER_PORTS(outputs, words) \
-    .clk (clk), .rst_n (rst_n), .cfg_next (cfg_next), .configured (configured), \
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .cfg_next (cfg_next), .configured (configured), \
     .n_sof_accept (sof_accept[0]), .n_pending (pending[0]), .n_base (n_base), \
     .n_parity (parity[0]), .n_period (period[0]), .n_wr_ptr (n_wr_ptr), .n_discard (outputs[266]), .n_release (outputs[11:0]), \
     .n1_sof_accept (sof_accept[1]), .n1_pending (pending[1]), .n1_base (n1_base), \
