@@ -293,3 +293,85 @@ The reader worked through saturation of the held count and of the sum, a field d
 in a row, the slip timing with the short field ahead or behind, both resets, the beats before
 the first start of field after a reset, early starts, the vin and line lanes, and the
 configuration set, and found no fault there.
+
+Review of the power plan of release 2.0
+---------------------------------------
+
+Release 2.0 cuts power at the workload from 55.35 mW to at most 44.0 mW. Its plan (smaller
+leaf buffers in the clock tree, sized by arrival; clock gates on register groups that keep
+their value; fewer SRAM reads) was reviewed by a reader who had only the requirements, the plan
+and its power breakdown at the clock tree stage. The rows give the reader's failing cases and
+what was done. ``runs/power-2.0.rst`` records the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The saving was taken from sg13g2_buf_4 leaves (-7.25 mW) but the skew from sg13g2_buf_8
+       leaves. With buf_4 leaves the skew read 0.582 ns at the placement estimate against 0.6 ns,
+       set by gated branches at both ends (a cross-check data register at 1.837 ns, the
+       cross-check SAD branch at 2.419 ns), and sizing free-running leaves moves neither end.
+     - high
+     - Registers that the tree builder hangs on an upper-level net get a leaf buffer of their
+       own, every leaf of clk, gated branches included, is sized by its arrival, and a clock
+       gate whose branch still lands late moves up a tree level. With the 27 new gates the tree
+       first reached 2.975 ns of insertion; trunk buffers every 600 um in place of 250 um brought
+       it to 2.485 ns with 0.481 ns of skew at the tree stage.
+     - Tree-stage tries A to M in the run record; ``scripts/clock_tree_report.tcl`` on the
+       routed run.
+   * - P2
+     - An enable that misses one of the release 1.1 assignments (a clear, a transfer between
+       skid entries) closes the gate in a cycle in which the group loads, and an assertion
+       written on the gated RTL alone cannot see it.
+     - medium
+     - Each gated group keeps release 1.1's next-state expression, hold term included, as its
+       D input. The enable is the OR of every condition under which release 1.1 assigns the
+       group, and an assertion in the owning module checks at every clk edge that, with the
+       enable low, release 1.1's next value equals the present value.
+     - Every bench run evaluates the assertions; the fault
+       ``tests/faults/clock_gate_closed_on_load.patch`` fails the bench.
+   * - P3
+     - A mutant that widens an enable (stuck at 1) changes no port, so it survives.
+     - medium
+     - With the hold term kept in D, such a mutant is equivalent to the design, and sign-off's
+       mutant check proves it so. A survivor in the new logic gets a better test.
+     - Sign-off's mutant check on the gated RTL.
+   * - P4
+     - An enable that comes late in the cycle, such as a cost compare on the recursion loop,
+       loses the clock lead of a gate that sits several tree levels above its flops.
+     - medium
+     - Groups whose exact load cycle comes from a late compare take an earlier, wider strobe as
+       enable: the release pointers stay open through WAIT, and the candidate list opens on
+       every cost_valid. The decision unit's output queue and the SRAM read captures, which
+       load at every edge, stay on the free-running clock.
+     - Setup at the slow corner with OCV to every clock gate enable pin, at the tree stage and
+       after routing.
+   * - P5
+     - Scan chains stitched by location can link a flop on a late branch to one on an early
+       branch, and hold repair of those links adds buffers.
+     - low
+     - Hold in shift mode is repaired after the tree, as before, and the scan shift check runs
+       through every chain of the final netlist.
+     - Hold in both modes at the slow and fast corners; ``scripts/scan_shift.sh``.
+   * - P6
+     - The listed register groups sum to 4.92 mW, so a saving of 6 mW from gating needs the
+       pointers and counters as well.
+     - low
+     - The writers' field pointers, the sequencer's release, setup and LFSR registers and the
+       match engine's cost registers were gated too (27 gates, 1,905 bits); the clocked
+       bit-edges of the workload fell by 46%.
+     - ``scripts/register_activity.sh`` before and after; sign-off's power check on the routed
+       run.
+   * - P7
+     - Skipping the second SRAM word of an aligned candidate puts an alignment decode on the
+       SRAM enable, at the end of the recursion loop.
+     - low
+     - No SRAM read is removed in release 2.0 unless the decode comes from a register a stage
+       earlier.
+     - Setup at the SRAM enable pins.

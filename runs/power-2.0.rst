@@ -187,3 +187,114 @@ hclk insertion and skew, slow     1.558 ns, 0.377 ns  1.613 ns, 0.447 ns
 Sign-off clocks, electrical       pass                clocks failed
 Manufacturability rules           0                   not run
 ================================  ==================  ==================
+
+Clock gates in the RTL
+----------------------
+
+27 clock gates now sit on 1,905 flop bits of the line writers, sequencer, match engine and
+decision unit (the table in the specification's clocking section). Each gated group keeps
+release 1.1's next-state expression, hold term included, as its D input, so an open gate gives
+release 1.1's function. The enable is the OR of every condition under which the group loads,
+with ``!rst_n`` added because a simulation that starts in reset applies the reset values only
+on a clock edge. An assertion in the owning module checks at every clk edge that, with the
+enable low, release 1.1's next value equals the present value; it compares with ``===`` so that
+the four-state reset check (``scripts/xcheck.sh``), whose skid entries hold X until their first
+beat, does not read an unknown as a miss. The fault
+``tests/faults/clock_gate_closed_on_load.patch`` keeps a skid entry's gate closed on a
+start-of-field beat, and the workload then stops on that entry's assertion at 515 ns.
+
+On the workload, ``scripts/register_activity.sh`` counts 92.4 million clocked bit-edges against
+171.1 million before (-46%), and 1,379 bits on the free-running clk against 3,284. Synthesis
+gives 33,409 cells, 7,264 flip-flops (+9: two registers that synthesis merged before are now on
+different clocks) and 174 clock gates (+27). Sign-off's lock, design and bench checks pass with
+45.2 cycles a vector, and its coverage and mutant checks pass.
+
+Tree stage with the gated RTL
+-----------------------------
+
+The first routed run of the gated RTL (run 24 below was the second) read 39.20 mW, but the tree
+builder had grown the tree of clk to 20 levels, and its insertion to 2.975 ns at the tree stage
+(2.907 ns routed, against 2.7 ns) with 0.658 ns of skew. The branches of the new gates with 118
+to 136 registers landed last. Tries from that run's placement, with the latest and earliest
+leaf arrival of the last leaf-sizing round (slow corner, placement estimate):
+
+===  ===================================================  ========  ========
+Try  Change                                               Latest    Spread
+===  ===================================================  ========  ========
+H    no -balance_levels                                   2.975 ns  0.648 ns
+I    sink buffer buf_8                                    2.797 ns  0.542 ns
+J    -no_insertion_delay, late gates raised a level       2.841 ns  1.279 ns
+K    late gates raised a level                            2.802 ns  0.475 ns
+L    K, trunk buffers every 400 um in place of 250 um     2.582 ns  0.538 ns
+M    K, trunk buffers every 600 um                        2.485 ns  0.483 ns
+===  ===================================================  ========  ========
+
+H gave the tree of the first run exactly, so the flag changed nothing here. With
+``scripts/clock_tree_report.tcl``, macro pins counted, L read 2.582 ns and 0.538 ns and M
+2.485 ns and 0.481 ns.
+
+Try M is the tree of release 2.0. Its first route stopped in the trunk route, because two
+buffers that a raised gate had left without a load drove nets with no sink
+(``trunks: 2 trunk nets lost their wires: delaynet_81_clk clknet_leaf_15_clk``). The step now
+takes out such a buffer with its net.
+
+Run 24: release 2.0 candidate
+-----------------------------
+
+Commit ``105796f`` with the gated RTL of ``0e55778`` (the four-state compares of the assertions
+were already in the RTL; synthesis, floorplan and placement came from the first routed run of
+the gated RTL, whose netlist differs only in logic that feeds no output), from the tree stage,
+``make gds THREADS=8`` in 29 minutes, then ``signoff run signoff/calw_me.toml --only
+power,slack,clocks,electrical,antenna,routing,placement`` (7 checks passed) and the project's
+clock, manufacturability and utilization reports. The route stage's trunk route, antenna rounds
+and ECO ended with every trunk wired and 0 antenna violations.
+
+Power by group, sign-off's ``power/instances.tsv``:
+
+==============================  ===========  ===========  ========
+Group                           Run 22 (mW)  Run 24 (mW)  Change
+==============================  ===========  ===========  ========
+Clock tree, free-running        17.23        7.25         -9.98
+Clock tree behind gates         2.76         2.52         -0.24
+Clock gates                     0.25         0.32         +0.07
+Flip-flops                      17.95        10.95        -7.00
+SRAMs                           12.99        12.99        0
+Other logic                     3.84         3.86         +0.02
+Hold buffers                    0.30         0.30         0
+Total                           55.31        38.19        -17.12
+==============================  ===========  ===========  ========
+
+==============================  ==========================  ==========================
+Figure                          Run 24                      Run 22
+==============================  ==========================  ==========================
+Power at the workload           38.19 mW                    55.31 mW
+Setup, slow corner              +0.763 ns                   +0.798 ns
+Hold, worst corner and mode     +0.050 ns                   +0.074 ns
+clk insertion and skew, slow    2.592 ns, 0.636 ns (fails)  2.089 ns, 0.405 ns
+hclk insertion and skew, slow   1.566 ns, 0.427 ns          1.613 ns, 0.447 ns
+Manufacturability rules         0                           not run
+Utilization                     54.41%                      54.36%
+Cell area                       901,398 um2                 889,225 um2 (run 17)
+Cells: sg13g2_buf_16            1,418                       1,730
+Cells: sg13g2_buf_4, buf_2      757, 283                    331, 303
+Cells: sg13g2_buf_1             10,638                      9,397
+Clock gates, flip-flops         174, 7,264                  147, 7,255
+==============================  ==========================  ==========================
+
+The LEF of run 24 (``make build/handoff/calw_me.lef``) has release 1.1's outline, 4,543.680 by
+1,141.560 um, and all 469 pins with the same names, directions, layers and shapes
+(``scripts/compare_lef_pins.py`` against run 21's release 1.1 LEF: PASS). One pin,
+``ahb_hresetn``, has another antenna area. The script failed, as it must, on a copy of release
+1.1's LEF with ``vout_valid`` moved by one track.
+
+The clk skew missed. It was 0.481 ns at the tree stage and 0.636 ns routed, from 1.956 ns at
+registers behind the leaf buffers that the tree step adds on upper tree nets (2.004 ns at the
+tree stage) to 2.592 ns at the reference-row branches of ``u_match`` (2.453 ns at the tree
+stage). The routed trunks on Metal4 made most branches earlier than the placement estimate,
+while those two gated branches grew later. This is open, and the next step is to judge the leaf
+and gate sizing on the routed arrivals, by an ECO on the routed database.
+
+Not run on release 2.0: DRC, LVS, IR drop, equivalence, gate-level simulation, crossings, the
+fault entries (the two new ones were seen to fail by hand) and ``make handoff``'s other views.
+Open in the new logic: mutation survivors 24 (``u_match.entry_vector`` without its reset) and
+30 (bit 8 of a writer's ``wr_ptr + 1``), which have neither a test nor a proof yet.

@@ -7,21 +7,49 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Routed Calw-ME, release 1.1](runs/calw_me_eco1.png)
+![Routed Calw-ME, release 2.0 candidate](runs/calw_me_routed.png)
 
-The picture is release 1.1's routed database of run 20 in `runs/README.rst` (written by commit
-`13dce58`'s `make picture-eco1`). It shows the window macros along the north and south edges,
-the vector band macro in the south row of column 2, and the logic in the centre band. `make
-picture-routed` writes the main line's picture from the final stage's image, and `make
-congestion-map` the global route's congestion map, `runs/calw_me_congestion.png` (run 14).
+The picture is the routed database of run 24 (commit `105796f` with the RTL of `0e55778`), the
+release 2.0 candidate, written by `make picture-routed` from the final stage's image. It shows
+the window macros along the north and south edges, the vector band macro in the south row of
+column 2, and the logic in the centre band. `make congestion-map` writes the global route's
+congestion map, `runs/calw_me_congestion.png` (run 14).
 
 ## Status
 
-The main line is release 2.0 in progress: release 1.1's function (release 1.0 with ECO 1, whose
-RTL and testbench changes are now part of `rtl/` and `tb/`), built from the RTL by the flow, with
-the goal of at most 44.0 mW at the workload (`power_mw` in the sign-off limits), 20% under
-release 1.1's 55.35 mW. Release 2.0 is **not signed off**: `signoff/pending` lists the power goal
-with its figure. `runs/power-2.0.rst` is the record of the power work.
+The main line is release 2.0: release 1.1's function, pins and outline (release 1.0 with ECO 1,
+whose RTL and testbench changes are now part of `rtl/` and `tb/`), rebuilt from the RTL for
+power, with the goal of at most 44.0 mW at the workload (`power_mw` in the sign-off limits), 20%
+under release 1.1's 55.35 mW. Two changes took the power there (`runs/power-2.0.rst`): clock
+tree leaves of sg13g2_buf_4 sized by arrival in place of sg13g2_buf_16 throughout, and 27 clock
+gates on register groups that keep their value in most cycles.
+
+Release 2.0 is **not signed off**. Run 24, the release candidate, meets the power goal at
+38.19 mW and passes sign-off's placement, antenna, electrical, slack, routing, power and clocks
+checks, but its clk skew is 0.636 ns against 0.6 ns (`scripts/clock_tree_report.tcl`), and no
+full `make signoff` of release 2.0 has run. `signoff/pending` lists what is open.
+
+| Target | Requirement | Release 2.0 candidate (run 24) | Release 1.1 (run 19) |
+|---|---|---|---|
+| Power at the workload | 44.0 mW or less | 38.19 mW | 55.35 mW |
+| Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.763 ns, extracted | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.050 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.592 ns and **0.636 ns (missed)** | 2.180 and 0.502 ns |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.566 ns and 0.427 ns | 1.707 and 0.501 ns |
+| Manufacturability rules | zero violations | 0 | 0 |
+| Utilization | 50% at the floorplan | 54.41% routed | 54.37% routed |
+| Standard-cell area | | 901,398 um2 | 899,799 um2 |
+| Outline and pins | release 1.1's | LEF outline and every pin's shapes equal (`scripts/compare_lef_pins.py`) | |
+| Bench, coverage, mutants | pass; 90%; 85% and 70% | pass; pass; pass, survivors 24 and 30 open | pass |
+| Clock gates, flip-flops | | 174, 7,264 | 147, 7,255 |
+
+Figures of run 24 come from `signoff run signoff/calw_me.toml --only
+power,slack,clocks,electrical,antenna,routing,placement` and the project's clock, manufacturability
+and utilization reports on its final database; the bench, coverage and mutant figures from
+sign-off runs of the same RTL (`--only lock,design,bench,coverage,mutants`). DRC, LVS, IR drop,
+equivalence, gate-level simulation, crossings and the fault entries were not run on release
+2.0.
 
 ## Releases
 
@@ -29,14 +57,16 @@ with its figure. `runs/power-2.0.rst` is the record of the power work.
 |---|---|---|---|
 | 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
 | 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8`, `make handoff` | in progress, not signed off |
+| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8`, `make handoff` | not signed off: clk skew missed, full sign-off not run |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
 so that commit's lock check fails against it, and with no locked copy it reads N/A. Commit
 `13dce58` holds ECO 1's scripts (`eco/eco1/`), its configuration `signoff/calw_me_eco1.toml` and
-its make targets; the main line no longer does. Run 21 (`runs/power-2.0.rst`) rebuilds both
-releases so from a clean clone of that commit.
+its make targets; the main line no longer does. Run 21 (`runs/power-2.0.rst`) rebuilt both
+releases so from a clean clone of that commit in 149 minutes: both final databases had the bytes
+of their release runs, both configurations ended in SIGNOFF PASS, every own check and both view
+checks passed, and sign-off's DRC ran the kit's extra rules on both GDS files with no violation.
 
 Release 1.0 and 1.1 figures, each with its run and commit, are in `runs/release-1.0.rst` and
 `runs/eco1.rst`; the main ones:
@@ -56,13 +86,14 @@ Release 1.0 and 1.1 figures, each with its run and commit, are in `runs/release-
 | Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; 100% and 98.9% | 93.3% and 95%; 100% and 100% |
 | Every check of `signoff run --release` | pass | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks |
 
-Open in releases 1.0 and 1.1, and still open in the main line:
+Open in releases 1.0 and 1.1, and still open in the main line (the extra DRC rules on release
+1.1's GDS, open until run 21, passed there):
 
 - Metal density was not checked, and the GDS holds no metal or Activ fill; its fill is the
   filler cells of the rows.
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
-- The fast-corner hold margin is small: +0.062 ns in release 1.1.
+- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.050 ns in run 24.
 
 RTL freeze: the RTL was frozen at commit `b6e342f`. Changes since: design review S3 (a three-bit
 period number on every start of field), ECO 1 (held extra-beat counts in the five writers), and
