@@ -324,7 +324,7 @@ what was done. ``runs/power-2.0.rst`` records the runs.
        first reached 2.975 ns of insertion; trunk buffers every 600 um in place of 250 um brought
        it to 2.485 ns with 0.481 ns of skew at the tree stage.
      - Tree-stage tries A to M in the run record; ``scripts/clock_tree_report.tcl`` on the
-       routed run.
+       routed run 24, which read 0.636 ns of skew: still open.
    * - P2
      - An enable that misses one of the release 1.1 assignments (a clear, a transfer between
        skid entries) closes the gate in a cycle in which the group loads, and an assertion
