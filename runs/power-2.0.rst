@@ -298,3 +298,8 @@ Not run on release 2.0: DRC, LVS, IR drop, equivalence, gate-level simulation, c
 fault entries (the two new ones were seen to fail by hand) and ``make handoff``'s other views.
 Open in the new logic: mutation survivors 24 (``u_match.entry_vector`` without its reset) and
 30 (bit 8 of a writer's ``wr_ptr + 1``), which have neither a test nor a proof yet.
+
+A try at the skew from run 24's placement, with the leaf and gate window narrowed from 0.4 to
+0.25 ns, raised 44 gates over three rounds and made the spread worse at the tree stage (leaves
+from 1.839 to 2.506 ns, against 2.002 to 2.485 ns); it was stopped in the route stage and the
+window stays 0.4 ns.
