@@ -127,10 +127,11 @@ excerpt of the release run's manufacturability-rule report.
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
+| `tests/activity/` | trace top of the register and SRAM activity count (`scripts/register_activity.sh`) |
 | `tests/formal/` | equivalence proofs of the mutants that no port can show (`make formal`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and one a hand-off view in `flow/handoff/` |
-| `scripts/` | own checks: floorplan targets, four-state reset, recursion bound, scan shift, survivor proofs |
+| `scripts/` | own checks (floorplan targets, four-state reset, recursion bound, scan shift, survivor proofs, LEF pins) and the power analysis (activity, clock tree levels, estimate, breakdown) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration guide |
 | `runs/` | run table, run records and the layout picture |
