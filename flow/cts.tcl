@@ -31,11 +31,13 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer -balance_levels -repair_clock_nets
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer -balance_levels -repair_clock_nets -no_insertion_delay
 
 # Split the roots of the small gated trees, which the tree builder leaves with up to 16 loads.
 # Each further group of eight loads gets a copy of the root buffer on the same input net, so
-# that every sink keeps its depth and the skew does not grow.
+# that every sink keeps its depth and the skew does not grow. The copy stands beside the root,
+# because a copy at its loads left the clock gate, the weakest driver of the tree, with up to
+# 255 um of wire, and those branches landed up to 0.26 ns later routed than estimated.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -67,9 +69,7 @@ foreach inst [$block getInsts] {
       $term disconnect
       $term connect $copy_net
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    $copy setLocation $x $y
+    $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
   }
   puts "cts: split [$net getName], [llength $loads] loads under $groups copies of its root buffer"
@@ -83,14 +83,14 @@ write_db $out/${design}_tree.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
-# Latest arrival of clk at a pin at the slow corner, in ns
-proc clock_arrival {pin} {
+# Latest arrival of a clock at a pin at the slow corner, in ns
+proc clock_arrival {pin {clock clk}} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} continue
-    set time [expr {([$path arrival] - [[sta::find_clock clk] time rise]) * 1e9}]
+    if {![regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop" [$path tag]]} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
     if {$latest eq "" || $time > $latest} {
       set latest $time
     }
@@ -162,11 +162,12 @@ proc branch_registers {net} {
   }
   return $found
 }
+foreach clock {clk hclk} {
 for {set round 1} {$round <= $cts_gate_rounds} {incr round} {
   sta::worst_slack -max
   set arrivals [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    set time [clock_arrival $pin]
+    set time [clock_arrival $pin $clock]
     if {$time ne ""} {
       dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $time
     }
@@ -189,7 +190,7 @@ for {set round 1} {$round <= $cts_gate_rounds} {incr round} {
         }
       }
     }
-    if {$latest eq "" || $latest <= $middle + $cts_leaf_window_ns / 2} continue
+    if {$latest eq "" || $latest <= $middle + $cts_gate_margin_ns} continue
     incr late
     set clock_term [$gate findITerm CLK]
     set net [$clock_term getNet]
@@ -209,8 +210,103 @@ for {set round 1} {$round <= $cts_gate_rounds} {incr round} {
     }
   }
   estimate_parasitics -placement
-  puts [format "cts: gate round %d, middle %.3f ns, %d gates with late branches, %d raised a level, %d buffers left without load removed" \
-    $round $middle $late $raised $removed]
+  puts [format "cts: %s gate round %d, middle %.3f ns, %d gates with late branches, %d raised a level, %d buffers left without load removed" \
+    $clock $round $middle $late $raised $removed]
+}
+}
+
+# Delay the early parts of each tree. Built without insertion delay, the tree of clk lands its
+# ungated registers about 0.5 ns before the gated branches, even with the gates raised. Each
+# round finds the highest buffers and gates whose whole branch lands at least the window before
+# the latest register, and puts one small buffer in front of each, so that the branch moves
+# later as a whole and no register moves past the latest.
+proc branch_latest {inst arrivals} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+    set output [[$inst findITerm X] getNet]
+  } elseif {[string match *lgcp* $master]} {
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[dict exists $arrivals [$inst getName]]} {
+    return [dict get $arrivals [$inst getName]]
+  } else {
+    return ""
+  }
+  set latest ""
+  if {$output eq "NULL"} {
+    return ""
+  }
+  foreach term [$output getITerms] {
+    if {[$term isOutputSignal]} continue
+    set time [branch_latest [$term getInst] $arrivals]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
+set delay_index 0
+foreach clock {clk hclk} {
+for {set round 1} {$round <= $cts_delay_rounds} {incr round} {
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set time [clock_arrival $pin $clock]
+    if {$time ne ""} {
+      dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+
+  # Walk down from the port, and stop at the first buffer or gate with room to move later
+  set candidates {}
+  set pending [list [[$block findBTerm $clock] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkload* [$inst getName]]} continue
+      if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match *lgcp* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      set time [branch_latest $inst $arrivals]
+      if {$time eq ""} continue
+      if {$time <= $latest - $cts_delay_window_ns} {
+        lappend candidates [list $inst $term]
+      } elseif {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+
+  # Put a buffer in front of each
+  foreach candidate $candidates {
+    lassign $candidate inst term
+    set net [$term getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_[incr delay_index]]
+    set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+    $buffer_net setSigType CLOCK
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $term connect $buffer_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts [format "cts: %s delay round %d, registers from %.3f to %.3f ns, %d branches delayed by a buffer" \
+    $clock $round $earliest $latest [llength $candidates]]
+  if {![llength $candidates]} break
+}
 }
 
 # Size each leaf buffer of clk for its place in the arrival window. The tree builder gives
@@ -302,9 +398,10 @@ while {[llength $pending]} {
   }
 }
 
-# Hang each macro clock pin on its own buffer at the tap whose arrival, with 0.1 ns for that
-# buffer and 0.1 ps a micron of wire, lands nearest the target. The buffer keeps the long wire
-# to the macro off the tap, whose other sinks would arrive late.
+# Hang each macro clock pin on its own buffer at the tap whose arrival, with 0.13 ns for that
+# buffer and 0.27 ps a micron of wire, lands nearest the target. The buffer keeps the long wire
+# to the macro off the tap, whose other sinks would arrive late. The delays fit the eight macro
+# pins of a tree built so, 150 to 743 um from their taps, within 0.03 ns.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set macro_index 0
@@ -318,7 +415,7 @@ foreach pin $macro_clocks {
     if {$time eq ""} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $macro_reach_um} continue
-    set cost [expr {abs($time + 0.1 + 0.0001 * $distance - $target)}]
+    set cost [expr {abs($time + 0.13 + 0.00027 * $distance - $target)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $time $distance $x $y]
     }

@@ -63,8 +63,16 @@ set cts_root_buffer sg13g2_buf_16
 set cts_sink_buffer sg13g2_buf_4
 set cts_leaf_rounds 3
 set cts_leaf_window_ns 0.4
-# Clock gates whose branch lands after that window move up a tree level, up to three times
+# Clock gates whose branch lands more than 0.1 ns after the middle register move up a tree
+# level, up to three times. The margin is tighter than the leaves' because gated branches of
+# run 24 landed up to 0.07 ns later routed than at this stage, and free leaves did not.
 set cts_gate_rounds 3
+set cts_gate_margin_ns 0.1
+# The tree is built without insertion delay, and then up to eight rounds put a buffer in front
+# of each highest branch that lands 0.15 ns or more before the latest register of clk
+set cts_delay_buffer sg13g2_buf_2
+set cts_delay_rounds 8
+set cts_delay_window_ns 0.15
 set clock_wire_layer Metal4
 set macro_lead_ns 0.2
 set macro_reach_um 800
