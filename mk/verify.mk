@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/calw_me.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci rtl-list-check model-test cases-check xcheck recursion formal bench scan-shift early
+.PHONY: ci rtl-list-check model-test cases-check xcheck recursion formal unit bench scan-shift early
 
 # Model self-checks
 model-test:
@@ -28,6 +28,10 @@ recursion:
 formal:
 	scripts/formal_mutants.sh
 
+# Unit tests that catch mutation survivors, each also run on its mutant
+unit:
+	tests/unit/line_pointer/run.sh
+
 # Sign-off function checks on the RTL
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
@@ -41,7 +45,7 @@ early: build/place/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).odb -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-ci: rtl-list-check model-test cases-check xcheck recursion formal bench flow-ci scan-shift early
+ci: rtl-list-check model-test cases-check xcheck recursion formal unit bench flow-ci scan-shift early
 	@echo "ci: every check passed"
 
 # The flow's file list equals the design's
