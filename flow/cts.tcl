@@ -287,10 +287,27 @@ for {set round 1} {$round <= $cts_delay_rounds} {incr round} {
     }
   }
 
-  # Put a buffer in front of each
+  # Put a buffer in front of each, a step towards the driver. A buffer that abutted its load
+  # left the trunk router room for Metal2 wires of over 1 um between the two pins.
+  set step [expr {$cts_delay_spacing_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   foreach candidate $candidates {
     lassign $candidate inst term
     set net [$term getNet]
+    lassign [$inst getLocation] x y
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver_x $x
+      set driver_y $y
+    } else {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > 2 * $step} {
+      set x [expr {round($x + $step * ($driver_x - $x) / double($distance))}]
+      set y [expr {round($y + $step * ($driver_y - $y) / double($distance))}]
+    } else {
+      set x [expr {$x + ($driver_x < $x ? -$step : $step)}]
+    }
     set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_[incr delay_index]]
     set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
     $buffer_net setSigType CLOCK
@@ -298,7 +315,7 @@ for {set round 1} {$round <= $cts_delay_rounds} {incr round} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffer_net
     $term connect $buffer_net
-    $buffer setLocation {*}[$inst getLocation]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
   global_connect

@@ -73,6 +73,9 @@ set cts_gate_margin_ns 0.1
 set cts_delay_buffer sg13g2_buf_2
 set cts_delay_rounds 8
 set cts_delay_window_ns 0.15
+# Each such buffer stands 10 um from its load towards the driver, so that the trunk route
+# reaches both pins from Metal4
+set cts_delay_spacing_um 10
 set clock_wire_layer Metal4
 set macro_lead_ns 0.2
 set macro_reach_um 800

@@ -75,6 +75,11 @@ patch = "tests/faults/formal_rank_self_pin_a.patch"
 command = "scripts/formal_mutants.sh rank_self"
 says = "formal: FAIL"
 
+[[fault]]
+patch = "tests/faults/formal_entry_reset_data.patch"
+command = "scripts/formal_mutants.sh entry_reset"
+says = "formal: FAIL"
+
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"
