@@ -486,7 +486,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 set_dont_use $dont_use_cells
 
-# Legalize the new cells
+# Legalize the new cells, with room beside each delay buffer. Two delay buffers side by side
+# put their pins within one trunk access window, where the trunk router joined them on Metal2.
+set_placement_padding -instances [get_cells clkbuf_delay_*] -left $cts_delay_padding_sites -right $cts_delay_padding_sites
 detailed_placement
 check_placement -verbose
 global_connect

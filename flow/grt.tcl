@@ -12,6 +12,7 @@ read_constraints $sdc
 set_corner_rc
 set_dont_use $dont_use_cells
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
+set_placement_padding -instances [get_cells clkbuf_delay_*] -left $cts_delay_padding_sites -right $cts_delay_padding_sites
 
 # Route trunks on Metal4 and Metal5, leaves and signals on Metal2 to Metal5
 set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers

@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_corner_rc
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
+set_placement_padding -instances [get_cells clkbuf_delay_*] -left $cts_delay_padding_sites -right $cts_delay_padding_sites
 set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)

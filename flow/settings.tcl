@@ -76,6 +76,7 @@ set cts_delay_window_ns 0.15
 # Each such buffer stands 10 um from its load towards the driver, so that the trunk route
 # reaches both pins from Metal4
 set cts_delay_spacing_um 10
+set cts_delay_padding_sites 4
 set clock_wire_layer Metal4
 # The macro clock pins are hung 0.1 ns ahead of the mean register. Their routed arrivals came
 # 0.04 to 0.13 ns further ahead of the registers than the tree stage's estimate (run 25, target
