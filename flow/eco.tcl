@@ -65,6 +65,34 @@ set state [routed_state]
 global_route -start_incremental
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Buffer each macro output that repair_design leaves over its capacitance limit, beside the pin,
+# because repair_design does not buffer a net that a macro drives
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set cap_misses [utl::teeStringEnd]
+set macro_buffers 0
+set buffered [dict create]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $cap_misses] {
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  set inst [$pin getInst]
+  if {![[$inst getMaster] isBlock] || ![$pin isOutputSignal] || [dict exists $buffered $name]} continue
+  dict set buffered $name 1
+  set box [$pin getBBox]
+  set macro [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset [expr {4 * [$block getDbUnitsPerMicron]}]
+  if {$y - [$macro yMin] < [$macro yMax] - $y} {
+    set y [expr {[$macro yMin] - $offset}]
+  } else {
+    set y [expr {[$macro yMax] + $offset}]
+  }
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell $eco_macro_buffer -net [get_nets -of_objects [get_pins $name]] \
+    -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name eco_macro_buffer_[incr macro_buffers]
+  puts "eco: $name buffered beside its pin"
+}
 foreach net $diode_held {
   unset_dont_touch $net
 }

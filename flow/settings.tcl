@@ -100,3 +100,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # new nets' routes, which the repair can only estimate, stay inside them
 set eco_slew_margin 5
 set eco_cap_margin 5
+# Macro outputs over their capacitance limit after the repair get this buffer beside the pin
+set eco_macro_buffer sg13g2_buf_4
