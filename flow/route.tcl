@@ -19,7 +19,6 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_corner_rc
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
-set_placement_padding -instances [get_cells clkbuf_delay_*] -left $cts_delay_padding_sites -right $cts_delay_padding_sites
 set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
@@ -28,6 +27,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 # Route the other nets along the global guides, around the held trunks
 set trunks [trunk_nets]
 set locked [hold_trunks $trunks]
+set trunk_places [lmap inst $locked {list $inst [$inst getLocation] [$inst getOrient]}]
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
 release_trunks $trunks
 check_trunks $trunks "all nets routed"
@@ -56,6 +56,15 @@ write_db $out/${design}_antenna.odb
 # Repair what the extracted wires break, in this session
 source flow/eco.tcl
 check_trunks $trunks "ECO done"
+
+# Stop if a trunk's cell moved, since its held wire would no longer reach the pin. With the
+# delay buffers' padding set in this session, a legalization moved a locked clock gate a row.
+foreach entry $trunk_places {
+  lassign $entry inst place orient
+  if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient} {
+    error "route: trunk cell [$inst getName] moved from $place to [$inst getLocation]"
+  }
+}
 
 # Unlock the trunks' cells
 foreach inst $locked {
