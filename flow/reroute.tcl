@@ -38,17 +38,8 @@ proc unroute_changed {state label} {
     incr moved
     foreach term [[$block findInst $name] getITerms] {
       set net [$term getNet]
-      if {$net eq "NULL"} continue
-      if {![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] 1
-      } elseif {[$net getSigType] eq "CLOCK"} {
-        # Release a held trunk whose cell moved, since its held wire no longer reaches the pin
-        foreach swire [$net getSWires] {
-          odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        dict set touched [$net getName] 1
-        puts "$label: trunk [$net getName] released, since [[$block findInst $name] getName] moved"
       }
     }
   }

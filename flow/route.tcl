@@ -57,17 +57,14 @@ write_db $out/${design}_antenna.odb
 source flow/eco.tcl
 check_trunks $trunks "ECO done"
 
-# Report the trunks' cells that a legalization moved. Their trunks were routed again with the
-# other nets, and the manufacturability report judges their wires.
-set moved 0
+# Stop if a trunk's cell moved, since its held wire would no longer reach the pin. With the
+# delay buffers' padding set in this session, a legalization moved a locked clock gate a row.
 foreach entry $trunk_places {
   lassign $entry inst place orient
   if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient} {
-    puts "route: trunk cell [$inst getName] moved from $place to [$inst getLocation]"
-    incr moved
+    error "route: trunk cell [$inst getName] moved from $place to [$inst getLocation]"
   }
 }
-check_trunks $trunks "$moved trunk cells moved"
 
 # Unlock the trunks' cells
 foreach inst $locked {

@@ -153,12 +153,6 @@ proc wire_items {wire} {
 proc hold_trunks {nets} {
   set cells {}
   foreach net $nets {
-    # A trunk whose cell moved has lost its wire, and the next route takes it up as an
-    # ordinary clock net within its global guides on Metal4 and Metal5
-    if {[$net getWire] eq "NULL"} {
-      puts "trunks: [$net getName] has no wire and is routed with the other nets"
-      continue
-    }
     foreach term [$net getITerms] {
       $term clearPrefAccessPoints
     }
