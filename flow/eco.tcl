@@ -97,6 +97,7 @@ foreach net $diode_held {
   unset_dont_touch $net
 }
 detailed_placement
+restore_trunk_cells $trunk_places
 check_placement -verbose
 global_connect
 
@@ -114,6 +115,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.
   repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
   global_route -start_incremental
   detailed_placement
+  restore_trunk_cells $trunk_places
   unroute_changed $state eco
   global_route -end_incremental
   global_connect

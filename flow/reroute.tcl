@@ -56,3 +56,23 @@ proc unroute_changed {state label} {
   puts "$label: $moved cells new, moved or changed, [dict size $touched] nets touched, $unrouted wires taken off"
   return $unrouted
 }
+
+# Put back each locked trunk cell that a legalization moved, lock it harder and legalize the
+# rest around it, since its held trunk wire stays where the cell was. Returns the number put back.
+proc restore_trunk_cells {places} {
+  set restored 0
+  foreach entry $places {
+    lassign $entry inst place orient
+    if {[$inst getLocation] eq $place && [$inst getOrient] eq $orient} continue
+    puts "trunks: [$inst getName] moved to [$inst getLocation], put back at $place"
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$place
+    $inst setOrient $orient
+    $inst setPlacementStatus LOCKED
+    incr restored
+  }
+  if {$restored} {
+    detailed_placement
+  }
+  return $restored
+}

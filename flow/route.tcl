@@ -43,6 +43,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
   global_route -start_incremental
   detailed_placement
+  restore_trunk_cells $trunk_places
   unroute_changed $state route
   global_route -end_incremental
   global_connect
