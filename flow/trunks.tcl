@@ -153,6 +153,12 @@ proc wire_items {wire} {
 proc hold_trunks {nets} {
   set cells {}
   foreach net $nets {
+    # A trunk that the ECO took its wire off, because a cell of it moved, is routed with the
+    # other changed nets
+    if {[$net getWire] eq "NULL"} {
+      puts "trunks: [$net getName] has no wire and is routed with the other nets"
+      continue
+    }
     foreach term [$net getITerms] {
       $term clearPrefAccessPoints
     }
