@@ -322,9 +322,12 @@ what was done. ``runs/power-2.0.rst`` records the runs.
        own, every leaf of clk, gated branches included, is sized by its arrival, and a clock
        gate whose branch still lands late moves up a tree level. With the 27 new gates the tree
        first reached 2.975 ns of insertion; trunk buffers every 600 um in place of 250 um brought
-       it to 2.485 ns with 0.481 ns of skew at the tree stage.
-     - Tree-stage tries A to M in the run record; ``scripts/clock_tree_report.tcl`` on the
-       routed run 24, which read 0.636 ns of skew: still open.
+       it to 2.485 ns with 0.481 ns of skew at the tree stage, but 0.636 ns routed (run 24), and
+       a clean build padded the tree to 2.81 ns. The tree is now built without the tree
+       builder's insertion delay, and small delay buffers move the early branches later until
+       every register of a clock lands within 0.15 ns of the latest.
+     - Tree-stage tries A to M and runs 24 to 29 in the run record;
+       ``scripts/clock_tree_report.tcl`` on run 29.
    * - P2
      - An enable that misses one of the release 1.1 assignments (a clear, a transfer between
        skid entries) closes the gate in a cycle in which the group loads, and an assertion

@@ -7,67 +7,52 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *run 14* come from run 14 (commit ``fcdb9bf``), a build from RTL to GDS in an
-empty build folder, from which the views below were written (database SHA-256 ``743e66f9``).
-Release 1.0 is commit ``20c11b9``, which holds the same design, constraints and flow. Its
-release run, run 17, and the record run before it, run 15, each rebuilt that final database
-byte for byte from a clean checkout with an empty build folder, so every figure marked *run 14*
-is also theirs. Each table names the command that regenerates it.
+Figures marked *run 28* come from run 28 (commit ``27b0db8``), the build of the release 2.0
+candidate from RTL to GDS in a clean checkout with an empty build folder, from which the views
+below were written. Each table names the command that regenerates it. Release 2.0 is not signed
+off yet: run 28's layout has one open clock net (``u_cross_check.u_path_a.data_clk``), so its
+views serve for planning and timing, not for tape-out. The open items are listed in
+``signoff/pending``.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with one functional ECO, made on release 1.0's routed database
-without a new layout of the block. It changes what STATUS_EXTRA and the vin extra-beat byte of
-STATUS_VIN (bits 15 to 8) report. A beat that a writer drops after the last line of a field that
-still waits to start now counts only if that field starts, and it is added in the cycle in which
-the field starts. A beat of a field that is discarded, or abandoned at a core reset, is never
-counted. Release 1.0 counted these beats as they were dropped, so that after a short field and a
-slip its count depended on timing and could include beats of a discarded field. The interface
-description gives the rule. Nothing else at the ports or registers changes.
+Release 2.0 has the function of release 1.1, cycle for cycle at the ports, and release 1.1's
+outline, pin names, pin positions, layers and shapes. The LEF abstract's outline and PIN
+sections equal release 1.1's, apart from the antenna area behind one input (``ahb_hresetn``).
+What changed is the layout inside the outline, which was rebuilt from the RTL to cut the power at
+the workload:
 
-The outline, pins, pin shapes, supply grid and clock trunks are release 1.0's, and no cell of
-release 1.0 moved or was removed. The ECO adds 40 scan flops, the held counts of the five
-writers, which are stitched into chains 4 and 5, and 869 other cells. The 88 gates that formed
-release 1.0's extra-beat next state stay in the layout, unloaded: they drive no register or port,
-and their inputs load the same nets as in release 1.0. The chains of release 1.1 hold these
-flops:
+- 27 clock gates on register groups that keep their value in most cycles (1,905 flops in the
+  line writers, sequencer, match engine and decision unit), 174 gates in all,
+- a new clock tree, with small leaf buffers and short delay buffers in place of the tree
+  builder's sg13g2_buf_16 chains,
+- a new placement, so the scan chains hold other flops in another order.
 
-+-------+-------------+-------------+
-| Chain | Release 1.0 | Release 1.1 |
-+=======+=============+=============+
-| 0     | 850         | 850         |
-+-------+-------------+-------------+
-| 1 - 3 | 851         | 851         |
-+-------+-------------+-------------+
-| 4     | 851         | 875         |
-+-------+-------------+-------------+
-| 5     | 851         | 867         |
-+-------+-------------+-------------+
-| 6 - 7 | 851         | 851         |
-+-------+-------------+-------------+
-| 8     | 412         | 412         |
-+-------+-------------+-------------+
+The power at the workload is 38.99 mW at the typical corner, against 55.35 mW in release 1.1
+(run 19), and the limit of the chip's budget is 44.0 mW. Every view below is new: the GDS, the
+netlists, the SPEF and the timing models must replace release 1.1's, and the clock insertion
+delays in the section Clocks changed. Your floorplan, pin connections, supply straps and the
+reserved Metal5 bands stay as they were.
 
-A load of the longest chain of release 1.1 therefore takes 875 shift cycles. The chain order of
-release 1.1 is ``build/eco1/scan_chains.txt``, written by the ECO.
+Release 1.1 was release 1.0 with one functional ECO (what STATUS_EXTRA and the vin extra-beat
+byte of STATUS_VIN report, as the interface description gives it). Release 2.0 keeps that
+function. Both earlier releases are built from commit ``13dce58`` (see the README).
 
-The block's GDS has no metal or Activ fill in either release, only filler cells in the rows.
-Your chip's fill step must fill the block's area, and the block's SPEF holds no fill.
+The block's GDS has no metal or Activ fill, only filler cells in the rows, as in the earlier
+releases. Your chip's fill step must fill the block's area, and the block's SPEF holds no fill.
 
 Views
 -----
 
-``make handoff-1.0`` writes every view of release 1.0 into ``build/handoff`` from the final
-database and GDS, and ends with the view check. ``make handoff`` does the same for release 1.1,
-from the ECO database in ``build/eco1`` into ``build/handoff_1.1``. Nothing in these folders is
-edited by hand.
+``make handoff`` writes every view of the release into ``build/handoff`` from the final
+database and GDS, and ends with the view check. Nothing in the folder is edited by hand.
 
 +-----------------------------+---------------------------------------------------------------+
 | File                        | Contents                                                      |
 +=============================+===============================================================+
 | ``calw_me.gds``             | The stream that sign-off reads (``build/final/calw_me.gds``), |
-|                             | with 151,599 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
+|                             | with 151,459 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
 |                             | decap cells and no metal or Activ fill.                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me.lef``             | Abstract: outline, signal pins, TopMetal1 supply pins,        |
@@ -77,10 +62,10 @@ edited by hand.
 | ``calw_me_typical.lib``,    | (SRAMs at -55 C), func mode.                                  |
 | ``calw_me_fast.lib``        |                                                               |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me.v``               | Layout netlist, with every filler cell and the 60 antenna     |
+| ``calw_me.v``               | Layout netlist, with every filler cell and the 55 antenna     |
 |                             | diodes (``sg13g2_antennanp``).                                |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (50,847    |
+| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (53,832    |
 |                             | instances, the eight SRAMs among them).                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me_slow.spef``,      | Parasitics of the final database at each corner.              |
@@ -101,8 +86,8 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-The manufacturability-rule report of run 14 passes all three rules on the final database. None
-of the 598 clock trunk nets has a wire over 1 um below Metal4, each of the 7,565 padded cells
+The manufacturability-rule report of run 28 passes all three rules on the final database. None
+of the 1,723 clock trunk nets has a wire over 1 um below Metal4, each of the 7,688 padded cells
 keeps a free site on either side, and no wire or via of the block lies on Metal5 in the reserved
 bands. ``make handoff`` copies the report and prints its verdict.
 
@@ -134,7 +119,7 @@ Connect your clock routes to them on those layers. The table below is generated 
 
 .. include:: integration_pins.rst
 
-Regenerate it with ``make pin-table`` after ``make handoff-1.0``.
+Regenerate it with ``make pin-table`` after ``make handoff``.
 
 Power
 -----
@@ -160,15 +145,15 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, run 14                            | 0.098% on VDD (1.17 mV), 0.081% on VSS      |
-|                                                | (0.97 mV) at 54.85 mW                       |
+| Static drop, run 28                            | 0.104% on VDD (1.25 mV), 0.069% on VSS      |
+|                                                | (0.83 mV) at 38.99 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 14, and
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 28, and
 the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands
@@ -211,43 +196,43 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (run 14).
+pin (run 28).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.475           | 1.926           |
+| clk   | slow    | 1.463           | 1.832           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 0.967           | 1.250           |
+| clk   | typical | 0.951           | 1.204           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.677           | 0.866           |
+| clk   | fast    | 0.649           | 0.844           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 1.009           | 1.455           |
+| hclk  | slow    | 1.047           | 1.196           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.672           | 0.974           |
+| hclk  | typical | 0.668           | 0.805           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.476           | 0.664           |
+| hclk  | fast    | 0.456           | 0.559           |
 +-------+---------+-----------------+-----------------+
 
-The earliest clk sinks are the SRAM clock pins, which are placed up to 0.3 ns ahead of the mean
-register arrival to meet their hold time. ``make clock-report`` measures the tree with the
+The earliest clk sinks are the SRAM clock pins, which are placed ahead of the mean register
+arrival, by at most 0.3 ns, to meet their hold time. ``make clock-report`` measures the tree with the
 block's own driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow
-corner (run 14):
+corner (run 28):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 2.149          | 0.470             | 0.158            |
+| clk   | slow   | 2.019          | 0.388             | 0.132            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 0.942          | 0.198             | 0.077            |
+| clk   | fast   | 0.909          | 0.205             | 0.050            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.666          | 0.468             |                  |
+| hclk  | slow   | 1.360          | 0.156             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.736          | 0.201             |                  |
+| hclk  | fast   | 0.612          | 0.108             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
-Regenerate the first table with ``make handoff-1.0`` (``grep -A8 'pin("clk")'`` in each model shows
+Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
 the arcs) and the second with ``make clock-report``.
 
 Resets
@@ -277,8 +262,8 @@ Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In run 14 these are
-``u_window_n1.rd_data_even[8]_reg/CLK`` for clk and ``u_config_sync.snapshot[46]_reg/CLK`` for
+expresses with ``-reference_pin`` on one register near that mean. In run 28 these are
+``u_window_n3.rd_data_even[59]_reg/CLK`` for clk and ``u_regs.penalty_spatial[5]_reg/CLK`` for
 hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
 register to the port (outputs) or from the port to the clock (inputs).
@@ -332,32 +317,29 @@ Test
 | ``scan_out[8:0]`` | west  | chain outputs                                    |
 +-------------------+-------+--------------------------------------------------+
 
-Chains 0 to 7 are on clk, with 850 flops in chain 0 and 851 in each of the others, and chain 8
-holds 412 flops on hclk (run 14). Shift at 25 MHz on both clock pins, with ``scan_en`` and
-``test_mode`` at 1 and both resets released. A load of the longest chains then takes 851
-cycles, 34.0 us.
+Chains 0 to 7 are on clk, with 856 flops in each even chain and 857 in each odd one, and chain 8
+holds 412 flops on hclk (run 28). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. A load of the longest chains then takes 857
+cycles, 34.3 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 5.321 ns after it changes at the pin, and that flop needs 0.449 ns of setup, so
-allow at least 5.8 ns from the ``scan_en`` edge to the capture edge at the clock pins. The clock
-gates' test enables see it by 5.055 ns (run 14). The arrival includes the 5% late derate.
+the last flop 6.066 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
+so allow at least 6.6 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
+clock gates' test enables see it by 5.782 ns (run 28). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views
 ----------------------------------
 
 ``make signoff`` rebuilds the block from RTL to GDS, runs ``signoff`` and the project's own
-checks, and ends with the hand-off. Once ``build/final`` holds a routed database and its GDS,
-``make handoff-1.0`` rebuilds only the views of release 1.0:
+checks, and writes the views. Once ``build/final`` holds a routed database and its GDS, ``make
+handoff`` rebuilds only the views:
 
 +-------------------------------+------------------------------------------------------+
 | Command                       | Result                                               |
 +===============================+======================================================+
-| ``make handoff-1.0``          | every view in ``build/handoff``, then the view check |
-+-------------------------------+------------------------------------------------------+
-| ``make handoff``              | every view of release 1.1 in ``build/handoff_1.1``,  |
-|                               | then the view check                                  |
+| ``make handoff``              | every view in ``build/handoff``, then the view check |
 +-------------------------------+------------------------------------------------------+
 | ``make check-views``          | the view check alone                                 |
 +-------------------------------+------------------------------------------------------+
@@ -369,13 +351,9 @@ checks, and ends with the hand-off. Once ``build/final`` holds a routed database
 | ``make scan-enable-report``   | the arrival of ``scan_en`` in shift mode             |
 +-------------------------------+------------------------------------------------------+
 
-The last four act on release 1.0. The same names with ``-1.1`` appended (``make
-check-views-1.1``) act on release 1.1, and with ``-1.0`` on release 1.0. To write a set of views
-elsewhere, set its folder on the command line, for example ``make handoff-1.0
-HANDOFF_1_0_OUT=build/handoff_check``.
-
-The scripts take their sources and folder from the environment, and without it they read release
-1.0's files:
+To write the views elsewhere, set the folder on the command line, for example ``make handoff
+HANDOFF_OUT=build/handoff_check``. The scripts take their sources and folder from the
+environment, and without it they read the final stage's files:
 
 +---------------------+-----------------------------------+-------------------------------+
 | Variable            | Meaning                           | Default                       |

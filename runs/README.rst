@@ -90,6 +90,45 @@ detailed router, and the sign-off decks' result is in its record.
 |     | --release, release 1.0 and  | release runs  | +0.143  |         | +0.062        |          |           | 0.900      |                             |
 |     | the ECO byte for byte       |               |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 21  | Clean clone 13dce58, no     | routed, GDS,  | +0.834  | 0       | +0.063 and    | 0        | 0         | 0.889 and  | ``power-2.0.rst``           |
+|     | lock: releases 1.0 and 1.1  | both sign-off | and     |         | +0.062        |          |           | 0.900      |                             |
+|     | rebuilt                     | runs          | +0.143  |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 22  | Baseline of 2.0: folded     | routed,       | +0.798  | 0       | +0.074        | 0        | not run   |            | ``power-2.0.rst``           |
+|     | RTL, release 1.1's flow     | power, slack, |         |         |               |          |           |            |                             |
+|     |                             | clocks        |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 23  | Leaves of buf_4 sized by    | routed, four  | +0.696  | 0       | +0.065        | 0        | not run   |            | ``power-2.0.rst``           |
+|     | arrival, release 1.1's RTL  | checks        |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 24  | 27 RTL clock gates, gates   | routed, seven | +0.763  | 0       | +0.050        | 0        | not run   | 0.901      | ``power-2.0.rst``           |
+|     | raised a level              | checks        |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 25  | Clean a3c8bf0: tree without | routed, GDS,  | +0.635  | 0       | +0.059 (flow) | 0        | 0         | 0.899      | ``power-2.0.rst``           |
+|     | insertion delay             | full sign-off | (flow)  |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 26  | Clean fe6f867: delay        | route,        |         |         |               | 0        |           |            | ``power-2.0.rst``           |
+|     | buffers 10 um apart         | stopped       |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 27  | Clean 7feeacf: delay        | tree, stopped | +0.674  | 0       | +0.103        |          |           |            | ``power-2.0.rst``           |
+|     | buffers padded              |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 28  | Clean 27b0db8: macro output | routed, GDS,  | +0.788  | 0       | +0.055        | 0        | 0         | 0.905      | ``power-2.0.rst``           |
+|     | buffer in the ECO           | full sign-    |         |         |               |          | (router), |            |                             |
+|     |                             | off, record   |         |         |               |          | 1 (deck)  |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 29  | Clean 932af09: release run  | route,        |         |         |               | 0        |           |            | ``power-2.0.rst``           |
+|     |                             | stopped by    |         |         |               |          |           |            |                             |
+|     |                             | the trunk-    |         |         |               |          |           |            |                             |
+|     |                             | cell guard    |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 30  | Route stage of 27330db on   | route,        |         |         |               | 0        |           |            | ``power-2.0.rst``           |
+|     | run 29's build              | stopped in    |         |         |               |          |           |            |                             |
+|     |                             | the ECO       |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 31  | Route stage of 815f9ab on   | not finished  |         |         |               |          |           |            | ``power-2.0.rst``           |
+|     | run 29's build              |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 Run 18's timing is that of its sign-off run without DRC, and its DRC count is the router's
 (``eco1.rst``). Run 19's is that of the ECO's release run, whose DRC ran the kit's 590 rules, and run 20's
@@ -99,11 +138,14 @@ off by a machine shutdown. Run 11's is that of a sign-off run of six
 checks (routing, antenna, parasitics, slack, clocks, electrical), and runs 12 and 13 give the
 global route's estimate, since neither reached the final stage. Run 14 closed the block, and runs
 15 and 17 rebuilt its final database byte for byte from the release commit; run 17 is the release
-run that the README's figures name. ``make picture-routed`` writes ``calw_me_routed.png`` from the final
-stage's image (run 14), and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
-``signoff.csv`` holds the main figures of run 14, written by ``signoff run --record``
-(``make signoff SIGNOFF_FLAGS=--record``) and written again byte for byte by run 15; later runs
-without ``--record`` are compared with it.
+run that release 1.0's figures name. ``make picture-routed`` writes ``calw_me_routed.png`` from
+the final stage's image, and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
+``signoff.csv`` holds the main figures of run 28, written by ``signoff run --record`` over
+the checks that give them; it held run 14's until then. Later runs without ``--record`` are
+compared with it. Runs 21 to 31 are recorded in ``power-2.0.rst``, and their timing is that of
+the flow's own extraction where the row says so, else that of the sign-off run. The picture
+``calw_me_routed.png`` is now that of run 28's final database, converted from its final stage's
+image as ``make picture-routed`` does.
 
 Run 2 gave the outline that is now frozen. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized
 at the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

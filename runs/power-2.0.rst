@@ -303,3 +303,174 @@ A try at the skew from run 24's placement, with the leaf and gate window narrowe
 0.25 ns, raised 44 gates over three rounds and made the spread worse at the tree stage (leaves
 from 1.839 to 2.506 ns, against 2.002 to 2.485 ns); it was stopped in the route stage and the
 window stays 0.4 ns.
+
+Runs 25 to 27: a tree that carries over to a clean build
+--------------------------------------------------------
+
+Run 24's late branches were the reference rows of ``u_match``. The tree step splits a gated
+root of 16 loads into the root and a copy, and it had placed each copy at the centroid of its
+loads, up to 255 um from the gate. The gate (``sg13g2_slgcp_1``, the weakest driver of the tree)
+then drove that wire itself, and the two branches landed 0.12 to 0.26 ns later routed than the
+tree stage and the global route had estimated them. Each copy now stands beside its root.
+
+A clean build showed that run 24's tree did not carry over. Run 24 had reused the placement of
+the first gated run, and a new synthesis of the same RTL (33,364 cells, against 33,409) gave
+another placement, on which the tree builder's latency balancing padded the free-running part of
+clk with 134 delay buffers of ``sg13g2_buf_16`` (107 in run 24). The tree came out at 2.81 ns
+at the tree stage, over the 2.7 ns limit. The builder balances the registers against its own
+estimate of the gated subtrees, before the tree step raises the late gates, so its padding is
+both too large and dependent on the placement.
+
+The tree is now built with ``-no_insertion_delay``, which puts the free-running registers at
+1.20 to 1.75 ns and the gated branches at 1.64 to 1.96 ns. The gates are raised as before, for
+hclk too. Then up to eight rounds put one ``sg13g2_buf_2`` in front of every highest buffer or
+gate whose whole branch lands at least 0.15 ns before the latest register of its clock, so that
+the early parts move later as a whole and no register moves past the latest. On the same
+placement the registers of clk then spread from 1.83 to 1.99 ns, with 1,037 delay buffers on clk, and the tree-stage estimate of the workload's
+power rose from 36.78 to 37.05 mW.
+
+Three runs of ``make signoff THREADS=8`` in clean clones found what the new tree needed next:
+
+- Run 25 (``a3c8bf0``) routed the tree with clk at 1.964 ns and 0.263 ns over its registers,
+  hclk at 1.347 and 0.146 ns, but its macro clock pins led the register mean by 0.22 to 0.38 ns
+  (0.3 ns allowed), 0.04 to 0.13 ns more than the tree stage had estimated, and 242 wires of
+  the clock trunks ran over 1 um below Metal4, 240 of them between delay buffers that the
+  legalizer had put side by side. Its own manufacturability report failed ``clock_trunk_layers``
+  with 242, and sign-off's ``electrical`` check failed at one SRAM output,
+  ``u_window_n.u_sram_even.u_macro/A_DOUT[3]`` with 78.89 fF against 64 fF, whose flop stood
+  260 um away. The route ECO had seen that pin (``eco_before.rpt``), but ``repair_design`` does
+  not buffer a net that a macro drives.
+- Run 26 (``fe6f867``) placed each delay buffer 10 um from its load towards the driver and hung
+  the macro pins 0.1 ns ahead of the register mean in place of 0.2 ns. The legalizer still put
+  34 pairs side by side, and the trunk route left 34 wires over 1 um below Metal4, so the run was
+  stopped in the route stage.
+- With four free sites on each side of every delay buffer through every legalization, the trunk
+  route of the same tree ended with 0 such wires (a trunk route on the main build's placement).
+  Run 27 (``7feeacf``) was stopped at the tree stage, because the route ECO still lacked the
+  buffer for macro outputs; the ECO now puts a ``sg13g2_buf_4`` beside each macro output pin
+  that the repair leaves over its capacitance limit.
+
+Run 28: the candidate, and the open that it found
+-------------------------------------------------
+
+Run 28 (``27b0db8``), ``make signoff THREADS=8`` in a clean clone with an empty build folder,
+routed the tree with every trunk on Metal4 and Metal5 (0 wires over 1 um below Metal4) and
+buffered the one SRAM output over its capacitance limit in the route ECO::
+
+   eco: u_window_n.u_sram_even.u_macro/A_DOUT[3] buffered beside its pin
+   trunks: ECO done, 1723 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+
+Its own checks passed: clk 2.019 ns and 0.388 ns, hclk 1.360 ns and 0.156 ns, the macro pins
+0.132 to 0.215 ns ahead of the register mean, the manufacturability rules with 0 violations,
+utilization 54.48%, scan shift through all nine chains, the four-state reset check, the
+recursion bound and the view check. Its sign-off run passed 26 checks, DRC with the kit's extra
+rules and the 11 fault entries among them, and failed ``routing``, ``parasitics``, ``lvs`` and
+``drc`` on one open net (``record`` failed only on the pending row that the record run below
+made stale)::
+
+   fail opens: 1 of 54157 signal nets open: u_cross_check.u_path_a.data_clk
+   (clkbuf_0_u_cross_check.u_path_a.data_clk/A on Metal1 at 1483.490 584.215 um does not
+   reach u_cross_check.u_path_a.u_gate_data.u_cell/GCLK)
+
+DRC's one finding was the Metal1 via landing that the trunk wire left behind (``M1.d``, area
+under 0.09 um2 at 1481.76, 579.18 um). The clock gate at the other end of that trunk stood at
+y = 578.34 um through the trunk route and the first detailed route, and at 574.56 um in
+``calw_me_antenna.odb``: an antenna round's legalization had moved it one row down although
+``hold_trunks`` had set it FIRM, and its held trunk wire stayed where it was. The route stage
+then set the delay buffers' padding in its own session, which was the first suspect, so commit
+``932af09`` took the padding out of that session and made the stage stop if a locked trunk
+cell moves.
+
+Power by group, ``scripts/power_breakdown.py`` on the record run's ``power/instances.tsv`` with
+the clock loads of ``scripts/clock_tree_levels.tcl``, against the baseline and run 24:
+
+==============================  ===========  ===========  ===========
+Group                           Run 22 (mW)  Run 24 (mW)  Run 28 (mW)
+==============================  ===========  ===========  ===========
+Clock tree, free-running        17.23        7.25         7.88
+Clock tree behind gates         2.76         2.52         2.70
+Clock gates                     0.25         0.32         0.31
+Flip-flops                      17.95        10.95        10.97
+SRAMs                           12.99        12.99        12.99
+Other logic                     3.84         3.86         3.86
+Hold buffers                    0.30         0.30         0.28
+Total                           55.31        38.19        38.99
+==============================  ===========  ===========  ===========
+
+==============================  ==================  ==================  ==================
+Figure                          Run 28              Run 24              Run 22
+==============================  ==================  ==================  ==================
+Power at the workload           38.99 mW            38.19 mW            55.31 mW
+Setup, slow corner              +0.788 ns           +0.763 ns           +0.798 ns
+Hold, worst corner and mode     +0.055 ns           +0.050 ns           +0.074 ns
+clk insertion and skew, slow    2.019 ns, 0.388 ns  2.592 ns, 0.636 ns  2.089 ns, 0.405 ns
+hclk insertion and skew, slow   1.360 ns, 0.156 ns  1.566 ns, 0.427 ns  1.613 ns, 0.447 ns
+Manufacturability rules         0                   0                   not run
+Utilization                     54.48%              54.41%              54.36%
+Cell area                       905,220 um2         901,398 um2         not taken
+Cells: sg13g2_buf_16            1,331               1,418               1,730
+Cells: sg13g2_buf_4, buf_2      867, 1,509          757, 283            331, 303
+Cells: sg13g2_buf_1             9,897               10,638              9,397
+Clock gates, flip-flops         174, 7,264          174, 7,264          147, 7,255
+==============================  ==================  ==================  ==================
+
+The delay buffers cost 0.8 mW against run 24, most of it in the free-running tree, and the 44.0
+mW goal keeps 5.0 mW of margin. Run 28's LEF has release 1.1's outline and all 469 pins with
+the same names, directions, layers and shapes (``scripts/compare_lef_pins.py`` against run
+21's release 1.1 LEF: PASS); the pins ``ahb_hresetn``, ``clk`` and ``hclk`` carry other
+antenna areas.
+
+A sign-off run of run 28's database with ``--record`` over the checks that give figures
+(bench, size, placement, routing, parasitics, power, slack, constrained, exceptions, sdc,
+corners) wrote ``runs/signoff.csv``::
+
+   figures: bench_cycles_per_vector=45.2 synth_cells=33364 die_area_um2=5.1869e+06
+   core_area_um2=5.1438e+06 cell_area_um2=9.0522e+05 wire_length_um=2.988e+06 power_mw=38.993
+   period_ns=9.433 setup_slack_ns=0.78784 hold_slack_ns=0.055179 timed_endpoints=33226
+   exceptions=16 excepted_endpoints=1026 max_delays_ns=9.433
+
+Run 25's sign-off run, which went on after its own checks had been stopped, had passed DRC
+with the kit's extra rules (3,941 s); of its fault entries only ``late_register_clock`` could
+not run, because the clock report already failed on that build through the macro lead.
+
+Runs 29 and 30: the moved gate
+------------------------------
+
+Run 29, a clean clone of ``932af09`` with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``,
+was to be the release run. Its tree and trunk route repeated run 28's, and the route stage
+stopped on the new guard at its end::
+
+   Error: route.tcl, 67 route: trunk cell u_cross_check.u_path_a.u_gate_data.u_cell moved from
+   1474080 578340 to 1474080 574560
+
+So the padding was not the cause: the second antenna round's legalization moves that FIRM cell
+with no padding set. A one-round reproduction from ``calw_me_first.odb`` (``repair_antennas``,
+``global_route -start_incremental``, ``detailed_placement``) did not move it, with the cell
+FIRM or LOCKED, so the trigger lies in the second round of the router's session and was not
+found. Commit ``198fbea`` then released such a trunk and took its wire off, for the round's route
+to take it up as an ordinary clock net; on run 29's build the round's ``global_route
+-end_incremental`` crashed (signal 11 in ``GlobalRouter::addDirtyNet``, called from the
+detailed router's access point update), and ``922b186`` reverted it. Commit ``27330db`` puts a
+moved trunk cell back where its wire is, locks it, and legalizes the other cells around it,
+after each antenna round's and the ECO's legalization.
+
+Run 30 took the route stage of ``27330db`` on run 29's build (its synthesis to global route,
+which repeat run 28's), ``make final THREADS=8``. The antenna rounds moved the gate again and
+put it back, and every trunk kept its wire::
+
+   trunks: u_cross_check.u_path_a.u_gate_data.u_cell moved to 1474080 574560, put back at 1474080 578340
+   trunks: antennas repaired, 1723 trunk nets, 0 without wire, 0 segments over 1 um below Metal4
+
+The ECO's legalization then moved the same gate up a row, and after it was put back the cells
+legalized around it included trunk cells, whose trunks lost their wires in the ECO's unroute.
+``route_around_trunks`` stopped on the first of them (``invalid command name "NULL"`` in
+``hold_trunks``). Commit ``815f9ab`` leaves a trunk without wire to the route that follows.
+
+Run 31 took the route stage of ``815f9ab`` on run 29's build in the same way. It had not ended
+when this record was written, so its result is not part of it.
+
+Release 2.0 is therefore not signed off in this record. What stays open is in
+``signoff/pending``: the open net of run 28 in ``routing``, ``parasitics``, ``lvs`` and
+``drc``, until a clean ``make signoff`` of the final commit passes and the release run follows.
+Which step makes the legalizer move a FIRM trunk cell was not found; the cell is padded
+(``sg13g2_slgcp_1`` is one of the padded masters), which is one candidate.

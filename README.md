@@ -9,55 +9,67 @@ vector band SRAM and about 31,000 standard cells.
 
 ![Routed Calw-ME, release 2.0 candidate](runs/calw_me_routed.png)
 
-The picture is the routed database of run 24 (commit `105796f` with the RTL of `0e55778`), the
-release 2.0 candidate, written by `make picture-routed` from the final stage's image. It shows
-the window macros along the north and south edges, the vector band macro in the south row of
-column 2, and the logic in the centre band. `make congestion-map` writes the global route's
-congestion map, `runs/calw_me_congestion.png` (run 14).
+The picture is the routed database of run 28 (commit `27b0db8`), the release 2.0 candidate,
+written by `make picture-routed` from the final stage's image. It shows the window macros along
+the north and south edges, the vector band macro in the south row of column 2, and the logic in
+the centre band. `make congestion-map` writes the global route's congestion map,
+`runs/calw_me_congestion.png` (run 14).
 
 ## Status
 
 The main line is release 2.0: release 1.1's function, pins and outline (release 1.0 with ECO 1,
 whose RTL and testbench changes are now part of `rtl/` and `tb/`), rebuilt from the RTL for
 power, with the goal of at most 44.0 mW at the workload (`power_mw` in the sign-off limits), 20%
-under release 1.1's 55.35 mW. Two changes took the power there (`runs/power-2.0.rst`): clock
-tree leaves of sg13g2_buf_4 sized by arrival in place of sg13g2_buf_16 throughout, and 27 clock
-gates on register groups that keep their value in most cycles.
+under release 1.1's 55.35 mW. Three changes took the power there (`runs/power-2.0.rst`): 27 clock
+gates on register groups that keep their value in most cycles, a clock tree with small leaf
+buffers in place of sg13g2_buf_16 throughout, and a tree built without the tree builder's
+latency padding, whose early branches are delayed by small buffers instead.
 
-Release 2.0 is **not signed off**. Run 24, the release candidate, meets the power goal at
-38.19 mW and passes sign-off's placement, antenna, electrical, slack, routing, power and clocks
-checks, but its clk skew is 0.636 ns against 0.6 ns (`scripts/clock_tree_report.tcl`), and no
-full `make signoff` of release 2.0 has run. `signoff/pending` lists what is open.
+Release 2.0 is **not signed off**. The power goal is met: run 28, the last full `make signoff`
+(commit `27b0db8`, a clean clone with an empty build folder), reads 38.99 mW at the workload,
+and every own check passed on it, the clock tree included. Its sign-off run passed 26 checks,
+DRC with the kit's extra rules and the fault entries among them, but `routing`, `parasitics`,
+`lvs` and `drc` failed on one net: an antenna round of the route stage moved the clock gate of
+`u_cross_check.u_path_a`'s data registers a row down while its trunk wire was held. The route
+stage now puts such a cell back and routes again what that moves (commits `27330db` and
+`815f9ab`); a route stage with both changes (run 31, on run 29's build) had not ended when this was written. No release run of release 2.0 has been made. `signoff/pending` lists the
+four open checks.
 
-| Target | Requirement | Release 2.0 candidate (run 24) | Release 1.1 (run 19) |
+| Target | Requirement | Release 2.0 candidate (run 28) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 38.19 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 38.99 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.763 ns, extracted | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.050 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.592 ns and **0.636 ns (missed)** | 2.180 and 0.502 ns |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.566 ns and 0.427 ns | 1.707 and 0.501 ns |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.788 ns | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.055 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.019 ns and 0.388 ns | 2.180 and 0.502 ns |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.360 ns and 0.156 ns | 1.707 and 0.501 ns |
+| Static IR drop | 3% per rail | 0.104% (VDD), 0.069% (VSS) | 0.098% |
 | Manufacturability rules | zero violations | 0 | 0 |
-| Utilization | 50% at the floorplan | 54.41% routed | 54.37% routed |
-| Standard-cell area | | 901,398 um2 | 899,799 um2 |
+| Utilization | 50% at the floorplan | 54.48% routed | 54.37% routed |
+| Standard-cell area | | 905,220 um2 | 899,799 um2 |
 | Outline and pins | release 1.1's | LEF outline and every pin's shapes equal (`scripts/compare_lef_pins.py`) | |
-| Bench, coverage, mutants | pass; 90%; 85% and 70% | pass; pass; pass, survivors 24 and 30 open | pass |
+| Bench, coverage, mutants | pass; 90%; 85% and 70% | pass; pass; pass | pass |
 | Clock gates, flip-flops | | 174, 7,264 | 147, 7,255 |
 
-Figures of run 24 come from `signoff run signoff/calw_me.toml --only
-power,slack,clocks,electrical,antenna,routing,placement` and the project's clock, manufacturability
-and utilization reports on its final database; the bench, coverage and mutant figures from
-sign-off runs of the same RTL (`--only lock,design,bench,coverage,mutants`). DRC, LVS, IR drop,
-equivalence, gate-level simulation, crossings and the fault entries were not run on release
-2.0.
+The figures of the candidate come from run 28, a clean clone of commit `27b0db8` with an empty
+build folder, `make signoff THREADS=8`: its sign-off run for power, timing, IR drop and the
+bench, and the project's clock, manufacturability and utilization reports on the same final
+database. `runs/signoff.csv` holds run 28's main figures, written by `signoff run --record`
+over the checks that give them. The open net does not change these figures by more than its
+own wire, but they are those of a database that fails sign-off.
+
+The mutation check's survivors 24 and 30 stay survivors of sign-off's draw, which runs the
+locked bench only. Survivor 24 is proved equivalent (`tests/formal/entry_reset`), and survivor
+30 is caught by a unit test of one line writer (`tests/unit/line_pointer`), as
+`tb/README.rst` describes.
 
 ## Releases
 
 | Release | What it is | Built by | Status |
 |---|---|---|---|
-| 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
-| 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8`, `make handoff` | not signed off: clk skew missed, full sign-off not run |
+| 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` there | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
+| 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` there | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
+| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: one open net in run 28 (`signoff/pending`), no release run |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
@@ -86,14 +98,16 @@ Release 1.0 and 1.1 figures, each with its run and commit, are in `runs/release-
 | Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; 100% and 98.9% | 93.3% and 95%; 100% and 100% |
 | Every check of `signoff run --release` | pass | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks |
 
-Open in releases 1.0 and 1.1, and still open in the main line (the extra DRC rules on release
-1.1's GDS, open until run 21, passed there):
+Open in every release (the extra DRC rules on release 1.1's GDS, open until run 21, passed
+there):
 
-- Metal density was not checked, and the GDS holds no metal or Activ fill; its fill is the
-  filler cells of the rows.
+- Metal density was not checked (sign-off's DRC notes "density was not checked"), and the GDS
+  holds no metal or Activ fill; its fill is the filler cells of the rows.
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
-- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.050 ns in run 24.
+- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.055 ns in run 28.
+- Sign-off's mutation check draws its mutants afresh from the RTL, and survivors 24 and 30
+  stay survivors there; the project's own proof and unit test answer them.
 
 RTL freeze: the RTL was frozen at commit `b6e342f`. Changes since: design review S3 (a three-bit
 period number on every start of field), ECO 1 (held extra-beat counts in the five writers), and
@@ -129,6 +143,7 @@ excerpt of the release run's manufacturability-rule report.
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
 | `tests/activity/` | trace top of the register and SRAM activity count (`scripts/register_activity.sh`) |
 | `tests/formal/` | equivalence proofs of the mutants that no port can show (`make formal`) |
+| `tests/unit/` | unit test of one line writer over long fields, run on the RTL and on mutant 30 (`make unit`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and one a hand-off view in `flow/handoff/` |
 | `scripts/` | own checks (floorplan targets, four-state reset, recursion bound, scan shift, survivor proofs, LEF pins) and the power analysis (activity, clock tree levels, estimate, breakdown) |
@@ -149,7 +164,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci THREADS=8
 
 It checks the file lists, runs the model's self-checks, regenerates the cases and compares
-them with the committed ones, runs the four-state reset check, the recursion bound and the survivor proofs (`make formal`),
+them with the committed ones, runs the four-state reset check, the recursion bound, the survivor proofs (`make formal`) and the
+line writer's unit test (`make unit`),
 runs `signoff run signoff/calw_me.toml --only lock,design,bench,coverage,mutants`, takes the
 flow through global and detailed placement with the floorplan and scan target checks, shifts
 every scan chain of the placed netlist (`make scan-shift`), and runs `signoff run --early` on
@@ -162,7 +178,8 @@ so a fresh checkout with a kept build folder rebuilds only the stages whose sour
 The route stage starts with the clock trunks, which `flow/trunk_route.tcl` routes alone
 on Metal4 and Metal5 in a session of its own, and holds them fixed while the other nets are
 routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
-the extracted routed design in the router's own session. `make signoff` rebuilds
+the extracted routed design in the router's own session, and buffers a macro output that the
+repair leaves over its capacitance limit. `make signoff` rebuilds
 every stage to GDS, writes the hand-off views (`make handoff`), starts `signoff run
 signoff/calw_me.toml` with every thread (`scripts/signoff.sh`), and runs the project's own
 checks on the final database beside it (clock tree, manufacturability rules, utilization,
