@@ -126,8 +126,8 @@ detailed router, and the sign-off decks' result is in its record.
 |     | run 29's build              | stopped in    |         |         |               |          |           |            |                             |
 |     |                             | the ECO       |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
-| 31  | Route stage of 815f9ab on   | not finished  |         |         |               |          |           |            | ``power-2.0.rst``           |
-|     | run 29's build              |               |         |         |               |          |           |            |                             |
+| 31  | Route stage of 815f9ab on   | route, ECO    |         |         |               |          |           |            | ``power-2.0.rst``           |
+|     | run 29's build              | stopped       |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 Run 18's timing is that of its sign-off run without DRC, and its DRC count is the router's

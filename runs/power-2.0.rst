@@ -466,8 +466,18 @@ legalized around it included trunk cells, whose trunks lost their wires in the E
 ``route_around_trunks`` stopped on the first of them (``invalid command name "NULL"`` in
 ``hold_trunks``). Commit ``815f9ab`` leaves a trunk without wire to the route that follows.
 
-Run 31 took the route stage of ``815f9ab`` on run 29's build in the same way. It had not ended
-when this record was written, so its result is not part of it.
+Run 31 took the route stage of ``815f9ab`` on run 29's build in the same way. The antenna
+rounds and the ECO's legalization went as in run 30, the trunk without wire was left to the
+ECO's route, and that route stopped because the net's new guides did not reach the gate, which
+had been put back after the incremental global route had seen it move::
+
+   trunks: u_cross_check.u_path_a.data_clk has no wire and is routed with the other nets
+   [WARNING DRT-0215] Pin u_cross_check.u_path_a.u_gate_data.u_cell/GCLK not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net u_cross_check.u_path_a.data_clk
+
+The route stage of the main line therefore stops on this design at 8 threads. The next step is
+to keep the cell from moving in the first place, or to put it back before the incremental
+global route starts, and to judge it on a route stage of run 29's build before a clean run.
 
 Release 2.0 is therefore not signed off in this record. What stays open is in
 ``signoff/pending``: the open net of run 28 in ``routing``, ``parasitics``, ``lvs`` and

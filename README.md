@@ -32,7 +32,7 @@ DRC with the kit's extra rules and the fault entries among them, but `routing`, 
 `lvs` and `drc` failed on one net: an antenna round of the route stage moved the clock gate of
 `u_cross_check.u_path_a`'s data registers a row down while its trunk wire was held. The route
 stage now puts such a cell back and routes again what that moves (commits `27330db` and
-`815f9ab`); a route stage with both changes (run 31, on run 29's build) had not ended when this was written. No release run of release 2.0 has been made. `signoff/pending` lists the
+`815f9ab`); a route stage with both changes (run 31, on run 29's build) still stopped in the ECO's route (DRT-0218, the moved net's guides miss the restored gate), so `make signoff` of the main line does not reach a GDS at present. No release run of release 2.0 has been made. `signoff/pending` lists the
 four open checks.
 
 | Target | Requirement | Release 2.0 candidate (run 28) | Release 1.1 (run 19) |
