@@ -249,7 +249,8 @@ block then offers to the core for the next field. The field in progress keeps it
 configuration, the streams and vout continue, and ``ahb_hreadyout`` stays 1.
 
 At power-on both resets must be asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
-still low. In test mode (``test_mode`` = 1) the reset synchronizer is bypassed.
+still low. The two resets may be released in either order. In test mode (``test_mode`` = 1)
+the reset synchronizer is bypassed.
 
 Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period`` and
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset

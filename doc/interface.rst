@@ -103,8 +103,8 @@ Ready stays high while a writer drops beats, such as the extra beats of a long f
 beats of a discarded field.
 
 vout sends one result per block in raster order, with ``vout_sof`` on block ``(0, 0)``.
-While ``vout_valid`` is 1 and ``vout_ready`` is 0, ``vout_data`` and ``vout_sof`` hold. The
-vout bits are given in the specification's output table.
+While ``vout_valid`` is 1 and ``vout_ready`` is 0, ``vout_valid`` stays 1 and ``vout_data`` and
+``vout_sof`` hold. The vout bits are given in the specification's output table.
 
 Registers
 ---------
@@ -180,8 +180,11 @@ Collisions and order
 | AHB access in the first hclk cycle     | Accepted and completed normally.               |
 | after ``ahb_hresetn`` is released      |                                                |
 +----------------------------------------+------------------------------------------------+
-| A transfer offered in the first clk    | Not accepted. Ready rises a few cycles later,  |
-| cycle after ``rst_n`` is released      | once the core has received its configuration.  |
+| A transfer offered in the first clk    | Not accepted. Ready rises once the core has    |
+| cycle after ``rst_n`` is released      | received its configuration, at most 4 hclk and |
+|                                        | 8 clk cycles after the release, or after the   |
+|                                        | clear exchange of a fabric reset ends if that  |
+|                                        | is later.                                      |
 +----------------------------------------+------------------------------------------------+
 
 Resets
@@ -209,7 +212,7 @@ Resets
 +-----------------------+------------------------------------------------------------------+
 
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
-still low.
+still low. The two resets may be released in either order.
 
 A core reset close to a field boundary can leave the streams one or two periods apart, because
 a writer may already have accepted the next start of field on its stream, and after a short

@@ -162,7 +162,8 @@ One beat per block leaves on vout, in raster order:
 
 ``vout_sof`` is 1 on the beat of block ``(0, 0)``. The output queue holds 4 results. When it
 is full the engine waits before its next decision, so a stall at vout never loses or repeats
-a vector.
+a vector. When ``vout_ready`` returns after a stall and stays 1, the queued results and the
+decision that waited leave in consecutive cycles, up to 5.
 
 Streams and windows
 -------------------
@@ -435,13 +436,14 @@ Snapshot protocol
 ~~~~~~~~~~~~~~~~~
 
 Writes change only the bank. Writing 1 to CONTROL[0] marks the whole bank pending. When no
-transfer is in flight and either the bank is pending or the core has asked for a
-configuration, the bank copies itself into the snapshot registers, toggles ``offer`` and
-clears pending. The snapshot stays unchanged until the core's ``ack`` toggle returns through
-its synchronizer. The core copies the snapshot into its next configuration when its
-synchronized ``offer`` differs from ``ack``, and then toggles ``ack``. A write to the bank
-while a transfer is in flight is kept, and an apply in that time stays pending for the next
-snapshot. The snapshot takes the bank as it is when it is copied, so software writes all
+transfer is in flight and the bank is pending, the bank copies itself into the snapshot
+registers, toggles ``offer`` and clears pending. When no transfer is in flight, the bank is not
+pending and the core has asked for a configuration, the bank toggles ``offer`` with the
+snapshot unchanged, which holds the last applied values. The snapshot stays unchanged until
+the core's ``ack`` toggle returns through its synchronizer. The core copies the snapshot into
+its next configuration when its synchronized ``offer`` differs from ``ack``, and then toggles
+``ack``. A write to the bank while a transfer is in flight is kept, and an apply in that time
+stays pending for the next snapshot. The snapshot takes the bank as it is when it is copied, so software writes all
 registers of a change first and applies them with one write.
 
 Status counters travel the other way by a toggle handshake of the same kind, which runs
@@ -452,18 +454,25 @@ again when the return has passed its own synchronizer. A read therefore returns 
 one core cycle, STATUS_DISCARD and STATUS_DISCARD_VIN included, and a count reaches the bank at
 most 8 hclk and 4 clk cycles (about 200 ns) after the core counted it.
 
+A writer takes a beat from its skid buffer in the cycle after its transfer when the buffer
+holds no older beat. It counts an extra beat in that cycle, or one of a waiting field in the
+cycle in which that field starts, as described under period alignment. It counts an early start
+of field in the cycle in which it accepts that start, and a discard in the cycle of the discard.
+The engine counts a field start and its parity error in the cycle in which it starts the field.
+
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released through a
 reset synchronizer, which ``test_mode`` bypasses. During the reset and until the core has
-received its first configuration, every ``_ready`` and ``vout_valid`` are 0. After the reset
-the core asks for a configuration (its ``configured`` flag, low until a copy, through a
-synchronizer) whether or not the bank is pending. The bank then offers the snapshot as it
-stands, which holds the last applied values, or a fresh copy of the bank if an apply is
-pending. The core's ``ack`` and ``clear_ack`` flops are not reset by ``rst_n``, so a core reset
-alone can never fake a toggle. Any field in progress is abandoned, and the core leaves the
-reset in this state:
+received its first configuration, every ``_ready`` and ``vout_valid`` are 0. The core asks
+for a configuration from the assertion of ``rst_n``, because its ``configured`` flag, which the
+bank reads through a synchronizer, falls at once. A snapshot is in flight within 4 hclk cycles
+of the assertion, or 1 hclk cycle after a clear exchange ends if that is later, and it stays in
+flight until the core copies it after the release. From then on until the copy, CONTROL reads a
+snapshot in flight, and pending as well after an apply in that time. The core's ``ack`` and
+``clear_ack`` flops are not reset by ``rst_n``, so a core reset alone can never fake a toggle.
+Any field in progress is abandoned, and the core leaves the reset in this state:
 
 +-----------------------+--------------------------------------------------------------------+
 | Part                  | State after ``rst_n``                                              |
@@ -492,12 +501,13 @@ pending. The snapshot registers are not reset. Before offering the defaults the 
 ``clear`` until the core confirms it with ``clear_ack``, and the core drops any offer that
 was open and aligns ``ack`` with the reset ``offer``. A transfer that the reset interrupted
 therefore either reached the core before the clear or is dropped, and the defaults always
-follow. The fabric reset never changes the configuration of a field that has started. A
+follow. The clear exchange ends at most 8 hclk and 8 clk cycles after ``ahb_hresetn`` is
+released. The fabric reset never changes the configuration of a field that has started. A
 transfer in the first hclk cycle after release is accepted.
 
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low, so that the clear exchange aligns the core's unreset ``ack`` before the core leaves
-reset.
+reset. The two resets may be released in either order.
 
 The STATUS registers follow the status copy through both resets:
 
