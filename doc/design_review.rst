@@ -220,6 +220,31 @@ This needs a short field and a slip at once. ECO 1 closes it for release 1.1. Th
 fail on release 1.0's RTL and pass in the bench of run 18's sign-off run on the ECO and of run
 19's release run (see below and the ECO 1 run record).
 
+The bound of two periods rests on a writer taking no more than one start of field into its skid
+buffer. That does not hold for fields of one beat, or for pulses of ``rst_n`` that come before
+the realignment after the previous one has ended, so the fault below is open in the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S3.8
+     - With R = 1 and W of 1 or 2 a vin field is one beat. While the engine runs field ``k``,
+       vin's writer holds ``k+1`` waiting and ``k+2`` and ``k+3`` in its skid buffer, and a
+       second ``rst_n`` before n has caught up leaves vin five periods ahead. vin then reads
+       as behind, discards until its number wraps, and the engine pairs the line fields of
+       period ``p`` with vin of ``p+8`` from then on, with no status count. Four pulses with
+       fields of several beats reach the same pairing on the line streams.
+     - serious
+     - Open. The present RTL fails both cases.
+     - ``core_reset`` (``reset_burst_short`` and ``reset_burst_long`` after its other
+       cases), and the model cases of the same names.
+
 Review of ECO 1
 ---------------
 

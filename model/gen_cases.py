@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from calw_model import (  # noqa: E402
     BUILD_CROSS_VECTORS,
     Beat, CalwModel, Config, DEFAULT_REGISTERS, LINE_STREAMS, PERIOD_NUMBERS, STATUS_REGISTERS, STREAMS,
-    STREAM_LABELS, vector_halfword,
+    STREAM_LABELS, estimate_field, vector_halfword,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -87,6 +87,8 @@ class CaseSpec:
     first_number: int = 0
     discarded: dict = field(default_factory=dict)
     tail: dict = field(default_factory=dict)
+    stepped_vin: bool = False
+    distinct: bool = False
 
 
 CASES = [
@@ -250,6 +252,29 @@ CASES = [
         tail={"vin": 8},
         leading={"n": 192},
         long={("n1", -1): 48, ("n2", -1): 32, ("n3", -1): 16, ("vin", 0): 20},
+    ),
+    CaseSpec(
+        "reset_burst_short",
+        "Sixteen field periods on 2 words by 1 block row, so that a vin field is one beat and a line field "
+        "4 lines of 2 beats. The scene is flat grey with field noise, and every penalty except those of the "
+        "temporal candidates is 255, so each block takes its vector from vin. The vin field of period k "
+        "holds the vector (k - 8, 0) in both columns, which makes the vectors of every period differ from "
+        "those of every other, and a field started with another period's vin differs from the expected "
+        "one. The testbench pulses rst_n twice while vin runs three periods ahead of n.",
+        seed=1414,
+        registers=[registers(2, 1, spatial=0xFFFFFFFF, other=0x00FF0000)] * 16,
+        flat_periods=set(range(16)),
+        stepped_vin=True,
+        distinct=True,
+    ),
+    CaseSpec(
+        "reset_burst_long",
+        "Sixteen field periods on 5 words by 2 block rows, so that a line field is 8 lines of 5 beats and a "
+        "vin field 2 rows of 3 beats. The testbench pulses rst_n four times while the other streams run "
+        "further ahead of n after each reset.",
+        seed=1515,
+        registers=[registers(5, 2)] * 16,
+        distinct=True,
     ),
 ]
 
@@ -474,7 +499,10 @@ def build_case(spec, cross_vectors):
     model = CalwModel(cross_vectors)
     previous = None
     for k, config in enumerate(configs):
-        grid = vin_field(rng, scene_of(k), config, previous, spec.wild_vin, spec.temporal_rows)
+        if spec.stepped_vin:
+            grid = [[(k - 8, 0)] * config.words for _ in range(config.rows)]
+        else:
+            grid = vin_field(rng, scene_of(k), config, previous, spec.wild_vin, spec.temporal_rows)
         streams["vin"] += vin_beats(rng, grid, config, period_number(spec, k), filler)
         if ("vin", k) in spec.long:
             streams["vin"] += junk_vin_beats(rng, spec.long[("vin", k)], filler)
@@ -488,7 +516,31 @@ def build_case(spec, cross_vectors):
     result = model.run(streams, configs)
     if len(result.periods) != periods:
         raise RuntimeError(f"{spec.name}: model ran {len(result.periods)} periods, expected {periods}")
+    if spec.distinct:
+        check_distinct(spec, result, cross_vectors)
     return streams, configs, result
+
+
+# Stop when two periods give the same vectors, or, with stepped vin, a field paired with another period's
+# vin gives the expected vectors, because the testbench then cannot tell which fields the block started
+def check_distinct(spec, result, cross_vectors):
+    outputs = [tuple(block.word(period.parities[0]) for block in period.blocks) for period in result.periods]
+    if len(set(outputs)) != len(outputs):
+        raise RuntimeError(f"{spec.name}: two periods give the same vectors")
+    if not spec.stepped_vin:
+        return
+    writers = result.writers
+    for period in result.periods:
+        config = period.config
+        start = period.index
+        pictures = [writers[name].picture(start) for name in LINE_STREAMS]
+        for other in range(len(result.periods)):
+            if other == start:
+                continue
+            temporal = writers["vin"].vectors(other, config.words)
+            blocks = estimate_field(config, pictures, period.parities, temporal, cross_vectors)
+            if tuple(block.word(period.parities[0]) for block in blocks) == outputs[start]:
+                raise RuntimeError(f"{spec.name}: period {start} gives its own vectors with the vin of period {other}")
 
 
 # Coverage summary

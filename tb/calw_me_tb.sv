@@ -171,7 +171,10 @@ module calw_me_tb;
       @(posedge clk);
       #0.1;
       total = errors + ahb_errors;
-      if (reason != "")
+      if (reason != "" && total != 0)
+        $display("BENCH FAIL: %s, after %0d errors, first: %s", reason, total,
+                 errors != 0 ? first_error : u_ahb.first_error);
+      else if (reason != "")
         $display("BENCH FAIL: %s", reason);
       else if (total != 0)
         $display("BENCH FAIL: %0d errors, first: %s", total, errors != 0 ? first_error : u_ahb.first_error);
@@ -291,6 +294,7 @@ module calw_me_tb;
   logic        last_rst_n = 1'b0;
   logic [31:0] last_data = '0;
   bit          checks_on = 1'b0;
+  bit          vout_barred = 1'b0;
 
   function automatic int vout_period(input int index);
     int period;
@@ -320,14 +324,20 @@ module calw_me_tb;
     logic        sof;
     logic [31:0] data;
     string       note;
+    if (vout_barred) begin
+      error($sformatf("case %s: vector on vout while no field may start: %s", case_name,
+                      fields(vout_data, vout_sof)));
+      return;
+    end
     if (vout_index >= vectors) begin
-      error($sformatf("vector beyond the %0d expected: %s", vectors, fields(vout_data, vout_sof)));
+      error($sformatf("case %s: vector beyond the %0d expected: %s", case_name, vectors,
+                      fields(vout_data, vout_sof)));
       return;
     end
     {check, sof, data} = expected[vout_index];
     note = check ? "" : " (sof only)";
     if (vout_sof !== sof || (check && vout_data !== data))
-      error($sformatf("%s: expected %s, got %s%s", describe(vout_index), fields(data, sof),
+      error($sformatf("case %s, %s: expected %s, got %s%s", case_name, describe(vout_index), fields(data, sof),
                       fields(vout_data, vout_sof), note));
     if (sof)
       $display("%t period %0d starts on vout", $realtime, vout_period(vout_index));
@@ -812,6 +822,8 @@ module calw_me_tb;
       join_none
   endtask
 
+  string burst_cases [2] = '{"reset_burst_short", "reset_burst_long"};
+
   string slip_cases [6] = '{"slip_n2", "slip_vin", "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin"};
 
   task automatic run_core_reset();
@@ -828,6 +840,12 @@ module calw_me_tb;
       run_slip(slip_cases[i]);
     end
     run_discard_saturation();
+
+    // Finish with the reset bursts
+    foreach (burst_cases[i]) begin
+      reset_idle_core();
+      run_reset_burst(burst_cases[i]);
+    end
   endtask
 
   task automatic stream_fields(input int stream, input int number, input int beats);
@@ -902,6 +920,26 @@ module calw_me_tb;
       2:       return u_source_n2.index;
       3:       return u_source_n3.index;
       default: return u_source_vin.index;
+    endcase
+  endfunction
+
+  function automatic int stream_next_field(input int stream);
+    case (stream)
+      0:       return u_source_n.next_field();
+      1:       return u_source_n1.next_field();
+      2:       return u_source_n2.next_field();
+      3:       return u_source_n3.next_field();
+      default: return u_source_vin.next_field();
+    endcase
+  endfunction
+
+  function automatic int stream_start_of(input int stream, input int period);
+    case (stream)
+      0:       return u_source_n.start_of(period);
+      1:       return u_source_n1.start_of(period);
+      2:       return u_source_n2.start_of(period);
+      3:       return u_source_n3.start_of(period);
+      default: return u_source_vin.start_of(period);
     endcase
   endfunction
 
@@ -1094,6 +1132,151 @@ module calw_me_tb;
     wait (vout_index > 0);
     $display("%t first vector %0d cycles after rst_n release", $realtime, measure_last - released_at);
     wait_case_end(0);
+  endtask
+
+  // Reset bursts
+
+  // Wait for the point of the next pulse in a burst. The streams ahead must have stalled, so that their
+  // writers hold every field they will take. Before the first pulse n must be within two beats of the end
+  // of the field that the engine runs; before each later pulse n must have sent the start of field that it
+  // presents first after the previous release, while the field that ends the realignment is still to come.
+  task automatic wait_burst_point(input int pulse, input bit vin_only, input int first_n, input int target);
+    int stalled [5];
+    int next_n;
+    int left_n;
+    int waited;
+    bit held;
+    stalled = '{default: 0};
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      for (int stream = 1; stream < 5; stream++)
+        stalled[stream] = (stream_handshake(stream) == 2'b10) ? stalled[stream] + 1 : 0;
+      held = stalled[4] >= 16;
+      if (!vin_only)
+        held = held && stalled[1] >= 16 && stalled[2] >= 16 && stalled[3] >= 16;
+      next_n = u_source_n.next_field();
+      left_n = u_source_n.start_of(next_n) - u_source_n.index;
+      if (pulse > 1 && next_n > target)
+        finish($sformatf("case %s: n sent the start of field of period %0d before pulse %0d, so the realignment ended",
+                         case_name, target, pulse));
+      if (held && (pulse == 1 ? next_n >= 1 && left_n <= 2 : next_n > first_n))
+        break;
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish($sformatf("case %s: watchdog, the point of pulse %0d never came", case_name, pulse));
+    end
+  endtask
+
+  // Pulse rst_n a number of times, each time before the realignment after the previous pulse has ended, and
+  // check every field that starts after the last pulse
+  task automatic run_reset_burst(input string name);
+    int    pulses;
+    int    percent_n;
+    bit    vin_only;
+    int    first [5];
+    int    dropped [5];
+    int    target;
+    int    waited;
+
+    case (name)
+      "reset_burst_short": begin
+        pulses = 2;
+        percent_n = 5;
+        vin_only = 1'b1;
+      end
+      default: begin
+        pulses = 4;
+        percent_n = 3;
+        vin_only = 1'b0;
+      end
+    endcase
+
+    // Send n slowly and the other four streams in every cycle
+    start_case(name);
+    u_source_n.valid_percent = percent_n;
+    $display("%t case %s: %0d pulses of rst_n, n valid in %0d%% of cycles", $realtime, name, pulses, percent_n);
+    first = '{default: 0};
+    target = 0;
+    for (int pulse = 1; pulse <= pulses; pulse++) begin
+      wait_burst_point(pulse, vin_only, first[0], target);
+
+      // Hold rst_n low for three cycles, and allow no vector until the last pulse is over
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      vout_barred = 1'b1;
+      vout_expecting = 1'b0;
+      $display("%t rst_n pulse %0d, streams sent up to n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime, pulse,
+               u_source_n.next_field() - 1, u_source_n1.next_field() - 1, u_source_n2.next_field() - 1,
+               u_source_n3.next_field() - 1, u_source_vin.next_field() - 1);
+      repeat (2)
+        @(posedge clk);
+      release_core_reset();
+
+      // Note where each stream stands, since its next start of field decides the period that it presents
+      target = 0;
+      for (int stream = 0; stream < 5; stream++) begin
+        first[stream] = stream_next_field(stream);
+        dropped[stream] = stream_start_of(stream, first[stream]) - stream_index(stream);
+        if (first[stream] > target)
+          target = first[stream];
+      end
+      $display("%t released, streams present periods n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d, %0d apart",
+               $realtime, first[0], first[1], first[2], first[3], first[4], target - first[0]);
+      if (target + 2 > periods)
+        finish($sformatf("case %s: period %0d comes first after pulse %0d, too late for two whole fields",
+                         name, target, pulse));
+    end
+
+    // The first field after the last pulse must be that of the stream furthest ahead
+    $display("%t expecting periods %0d to %0d after the last pulse", $realtime, target, periods - 1);
+    vout_index = vector_start[target];
+    vout_barred = 1'b0;
+    vout_expecting = 1'b1;
+    idle_cycles = 0;
+    wait (vout_index >= vectors);
+    vout_expecting = 1'b0;
+    waited = 0;
+    while (!sources_done()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish("watchdog: the streams were not all accepted after the last vector");
+    end
+    repeat (200)
+      @(negedge hclk);
+    check_burst_status(first, dropped, target);
+    $display("%t case %s: %0d vectors checked after the last pulse", $realtime, name, vectors - vector_start[target]);
+    repeat (100)
+      @(negedge clk);
+  endtask
+
+  // Compare the status with the counts since the last release. Each stream drops the rest of the field it
+  // was sending as extra beats and discards one field for each period that it is behind the target.
+  task automatic check_burst_status(input int first [5], input int dropped [5], input int target);
+    logic [31:0] status [5];
+    logic [31:0] wanted [5];
+    string       names [5];
+    names = '{"STATUS_EARLY", "STATUS_EXTRA", "STATUS_VIN", "STATUS_DISCARD", "STATUS_DISCARD_VIN"};
+    read_register(STATUS_EARLY, status[0]);
+    read_register(STATUS_EXTRA, status[1]);
+    read_register(STATUS_VIN, status[2]);
+    read_register(STATUS_DISCARD, status[3]);
+    read_register(STATUS_DISCARD_VIN, status[4]);
+    wanted = '{default: 0};
+    for (int stream = 0; stream < 4; stream++) begin
+      wanted[1][8 * stream +: 8] = 8'(dropped[stream] > 255 ? 255 : dropped[stream]);
+      wanted[3][8 * stream +: 8] = 8'(target - first[stream]);
+    end
+    wanted[2] = {8'(periods - target), 8'd0, 8'(dropped[4] > 255 ? 255 : dropped[4]), 8'd0};
+    wanted[4] = 32'(target - first[4]);
+    for (int i = 0; i < 5; i++)
+      if (status[i] !== wanted[i])
+        error($sformatf("case %s: %s 0x%08h, expected 0x%08h", case_name, names[i], status[i], wanted[i]));
+    $display("%t status %08h %08h %08h, discards %08h %08h", $realtime, status[0], status[1], status[2],
+             status[3], status[4]);
   endtask
 
   task automatic run_fabric_reset();
@@ -1370,6 +1553,8 @@ module calw_me_tb;
       "slip_long_n2":  run_slip("slip_long_n2");
       "slip_long_n1":  run_slip("slip_long_n1");
       "slip_long_vin": run_slip("slip_long_vin");
+      "reset_burst_short": run_reset_burst("reset_burst_short");
+      "reset_burst_long":  run_reset_burst("reset_burst_long");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

@@ -140,6 +140,14 @@ module calw_stream_source #(
     return (fields > 0) ? int'(memory[field_start[fields - 1]][WIDTH-1:SOF+1]) : -1;
   endfunction
 
+  // First field period whose start of field the source has still to send
+  function automatic int next_field();
+    for (int i = 0; i < fields; i++)
+      if (field_start[i] >= index)
+        return i - lead;
+    return fields - lead;
+  endfunction
+
   function automatic bit done();
     return index >= count;
   endfunction

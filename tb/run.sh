@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Runs, as the sign-off configuration lists them, and the slip cases of core_reset alone
+# Runs, as the sign-off configuration lists them, and the slip and burst cases of core_reset alone
 declare -A plusargs=(
   [workload]="+test=workload"
   [backpressure]="+test=backpressure"
@@ -16,6 +16,8 @@ declare -A plusargs=(
   [slip_long_n2]="+test=slip_long_n2"
   [slip_long_n1]="+test=slip_long_n1"
   [slip_long_vin]="+test=slip_long_vin"
+  [reset_burst_short]="+test=reset_burst_short"
+  [reset_burst_long]="+test=reset_burst_long"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -26,7 +28,8 @@ declare -A plusargs=(
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
 order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two slip_long_n2 slip_long_n1 slip_long_vin
-       fabric_reset config_change short_long parity edges tall random_stall random_errors)
+       reset_burst_short reset_burst_long fabric_reset config_change short_long parity edges tall
+       random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
@@ -69,9 +72,9 @@ for name in "${order[@]}"; do
   result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   grep -E "^FIGURE" "$log" || true
   if [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf '%-14s pass %6.1f s\n' "$name" "$seconds"
+    printf '%-18s pass %6.1f s\n' "$name" "$seconds"
   else
-    printf '%-14s FAIL %6.1f s  %s\n' "$name" "$seconds" "${result:-no result line}"
+    printf '%-18s FAIL %6.1f s  %s\n' "$name" "$seconds" "${result:-no result line}"
     failed=$((failed + 1))
   fi
 done
