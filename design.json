@@ -12,6 +12,7 @@
     "rtl/calw_vector_band.sv",
     "rtl/calw_regs.sv",
     "rtl/calw_config_sync.sv",
+    "rtl/calw_stream_order.sv",
     "rtl/calw_sequencer.sv",
     "rtl/calw_candidates.sv",
     "rtl/calw_match.sv",

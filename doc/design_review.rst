@@ -241,7 +241,9 @@ the realignment after the previous one has ended, so the fault below is open in 
        period ``p`` with vin of ``p+8`` from then on, with no status count. Four pulses with
        fields of several beats reach the same pairing on the line streams.
      - serious
-     - Open. The present RTL fails both cases.
+     - Each writer's starts of field are counted through ``rst_n`` (``calw_stream_order``),
+       and the engine ranks the waiting fields by those counts where they agree with the
+       numbers. Both cases pass.
      - ``core_reset`` (``reset_burst_short`` and ``reset_burst_long`` after its other
        cases), and the model cases of the same names.
 

@@ -199,8 +199,8 @@ Resets
 |                       | results are lost, and each stream must start again with a start  |
 |                       | of field. Status counters clear, and the STATUS registers show   |
 |                       | the old counts until the first copy after the reset arrives. The |
-|                       | register bank is untouched. Streams left one or two periods      |
-|                       | apart are realigned as described below.                          |
+|                       | register bank is untouched. Streams left apart are realigned as  |
+|                       | described below.                                                 |
 +-----------------------+------------------------------------------------------------------+
 | ``ahb_hresetn``       | The bank returns to its reset values, which are then offered to  |
 |                       | the core and apply from the next field set chosen after they     |
@@ -214,12 +214,18 @@ Resets
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low. The two resets may be released in either order.
 
-A core reset close to a field boundary can leave the streams one or two periods apart, because
-a writer may already have accepted the next start of field on its stream, and after a short
-field hold the one after it in its skid buffer, while another writer has neither. The period
-numbers realign them. When the five fields waiting to start do not carry the same number, every
-stream that is behind the one furthest ahead discards its field, and the engine starts only
-fields whose numbers agree. The comparison, the discard and the bound on the fields lost are
-set out in the specification's period alignment section. While the numbers and vin are sent as
-described under streams, no vector from fields of different periods leaves vout. The discarded
-fields are counted in STATUS_DISCARD and STATUS_DISCARD_VIN.
+A core reset close to a field boundary can leave the streams apart, because a writer may already
+have accepted the next start of field on its stream, and after short fields hold two more in its
+skid buffer, while another writer has none. One core reset after a field has started leaves the
+streams at most three periods apart, and each further core reset before the next field starts
+adds at most three. The block counts the starts of field that it takes on each stream through
+``rst_n``, and together with the period numbers these counts realign the streams. When the five
+fields waiting to start do not belong to one period, every stream that is behind the one
+furthest ahead discards its field, and the engine starts only fields of one period. Counted
+from the later of the last release of ``rst_n`` and the core's first configuration, the first
+field starts at the latest with the fourth start of field that a stream presents after one
+reset, and with the ``(3r+1)``-th after ``r`` resets in a row. The comparison, the discard and
+the bounds are set out in the specification's period alignment section. While the numbers and
+vin are sent as described under streams, no vector from fields of different periods leaves vout
+after up to 42 core resets in a row. The discarded fields are counted in STATUS_DISCARD and
+STATUS_DISCARD_VIN.

@@ -346,20 +346,44 @@ and could include beats of a discarded field.
 
 With the numbers sent as the interface requires, only a core reset makes them differ. It clears
 every writer's waiting field and skid buffer, while the sources have already sent those starts
-of field. A writer that had accepted the start of field of period ``k+1`` leaves its stream one
-period ahead of a writer that had not. A writer that also held the start of field of ``k+2`` in
-its skid buffer, which is possible only when field ``k+1`` was short, leaves its stream two
-periods ahead. No writer holds more, so the streams leave a reset at most two periods apart.
-Three bits tell apart differences of up to three periods either way, so ``d`` is never misread.
+of field. A writer that had accepted the start of field of period ``k+1`` as its waiting field,
+and those of ``k+2`` and ``k+3`` in its skid buffer, which is possible when the fields are short
+(one-beat vin fields, for example), leaves its stream three periods ahead of a writer that had
+accepted none. Core resets that follow one another before a field starts add up, because the
+writers at the target keep their fields waiting during the realignment and take further starts
+of field into their skid buffers.
 
-After the reset the stream ahead presents the rest of its lost field, which is dropped as extra
-beats, and then its next period. Every stream behind discards one field for each period that
-it is behind, and the first field that the engine starts belongs to the period of the stream
+The three-bit numbers alone can therefore not order the streams. The block counts the starts of
+field taken on each stream, modulo 256, in counters that ``rst_n`` does not reset, because a
+source keeps its place through a core reset. The position of a waiting field is its stream's
+count less the starts of field queued behind it in the skid buffer. When all five fields wait,
+the engine ranks them by position wherever each difference of positions equals ``d`` modulo 8,
+and by ``d`` as in the table above where one does not. The two disagree only after you restart
+the five streams with a new first number, or after a fabric reset that reached the core while
+it had no configuration (at power-on, or during a core reset), which clears the counters. The
+counters are then set from the numbers, which order the streams correctly while they are at
+most three periods apart.
+
++-----------------------------------------------+------------------------------------------+
+| Core resets since the last field started      | Streams at most this far apart           |
++===============================================+==========================================+
+| 1                                             | 3 periods                                |
++-----------------------------------------------+------------------------------------------+
+| ``r``                                         | ``3r`` periods                           |
++-----------------------------------------------+------------------------------------------+
+
+The positions tell apart streams up to 127 periods apart, so the engine ranks the streams
+correctly after up to 42 core resets in a row.
+
+After the resets the stream ahead presents the rest of its lost field, which is dropped as extra
+beats, and then its next period. Every stream behind discards one field for each period that it
+is behind, and the first field that the engine starts belongs to the period of the stream
 furthest ahead. This holds whichever streams slipped, vin included. Counted from the later of
-the release of ``rst_n`` and the arrival of the first configuration in the core, the first
-field starts at the latest with the third start of field that a stream presents. Every vector
-of that field and of later fields is correct, which means that it equals the reference model's
-output for the data sent on the five streams.
+the last release of ``rst_n`` and the arrival of the first configuration in the core, the first
+field starts at the latest with the fourth start of field that a stream presents after one
+reset, and with the ``(3r+1)``-th after ``r`` resets in a row. Every vector of that field and of
+later fields is correct, which means that it equals the reference model's output for the data
+sent on the five streams.
 
 Block schedule and recursion
 ----------------------------
@@ -491,6 +515,8 @@ Any field in progress is abandoned, and the core leaves the reset in this state:
 | Field set             | none chosen, so the first start of field accepted chooses it       |
 +-----------------------+--------------------------------------------------------------------+
 | Status counters       | 0                                                                  |
++-----------------------+--------------------------------------------------------------------+
+| Start-of-field counts | kept, so the engine knows how far apart the reset left the streams |
 +-----------------------+--------------------------------------------------------------------+
 
 Streams that the reset leaves apart are realigned as described under period alignment.

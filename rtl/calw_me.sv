@@ -91,6 +91,7 @@ module calw_me
   logic    snapshot_taken;
   logic    snapshot_in_flight;
   logic    configured;
+  logic    clearing;
 
   calw_regs u_regs (
     .hclk           (hclk),
@@ -126,6 +127,7 @@ module calw_me
     .status_copy    (status_copy),
     .cfg_next       (cfg_next),
     .configured     (configured),
+    .clearing       (clearing),
     .status         (status)
   );
 
@@ -133,6 +135,11 @@ module calw_me
   logic [6:0]  writer_words;
   logic [7:0]  writer_rows;
   logic        field_start;
+  logic [4:0]      start_push;
+  logic [4:0][1:0] queued_starts;
+  logic [4:0]      waiting;
+  logic [4:0][2:0] waiting_period;
+  logic [4:0][2:0] order_period;
 
   logic        n_sof_accept;
   logic        n_pending;
@@ -262,6 +269,8 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n_sof_accept),
+    .start_push    (start_push[0]),
+    .queued_starts (queued_starts[0]),
     .field_start   (field_start),
     .release_ptr   (n_release),
     .pending       (n_pending),
@@ -294,6 +303,8 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n1_sof_accept),
+    .start_push    (start_push[1]),
+    .queued_starts (queued_starts[1]),
     .field_start   (field_start),
     .release_ptr   (n1_release),
     .pending       (n1_pending),
@@ -326,6 +337,8 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n2_sof_accept),
+    .start_push    (start_push[2]),
+    .queued_starts (queued_starts[2]),
     .field_start   (field_start),
     .release_ptr   (n2_release),
     .pending       (n2_pending),
@@ -358,6 +371,8 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n3_sof_accept),
+    .start_push    (start_push[3]),
+    .queued_starts (queued_starts[3]),
     .field_start   (field_start),
     .release_ptr   (n3_release),
     .pending       (n3_pending),
@@ -455,6 +470,8 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (vin_sof_accept),
+    .start_push    (start_push[4]),
+    .queued_starts (queued_starts[4]),
     .field_start   (field_start),
     .release_ptr   (vin_release),
     .pending       (vin_pending),
@@ -501,6 +518,20 @@ module calw_me
   logic            decision_valid;
   logic [6:0]      decision_x;
 
+  // Order of the streams beyond the three-bit period numbers
+  assign waiting        = {vin_pending, n3_pending, n2_pending, n1_pending, n_pending};
+  assign waiting_period = {vin_period_taken, n3_period, n2_period, n1_period, n_period};
+
+  calw_stream_order u_stream_order (
+    .clk            (clk),
+    .clear          (clearing & ~configured),
+    .start_push     (start_push),
+    .queued_starts  (queued_starts),
+    .waiting        (waiting),
+    .waiting_period (waiting_period),
+    .order_period   (order_period)
+  );
+
   calw_sequencer u_sequencer (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
@@ -514,7 +545,7 @@ module calw_me
     .n_pending             (n_pending),
     .n_base                (n_base),
     .n_parity              (n_parity),
-    .n_period              (n_period),
+    .n_period              (order_period[0]),
     .n_wr_ptr              (n_wr_ptr),
     .n_release             (n_release),
     .n_discard             (n_discard),
@@ -522,7 +553,7 @@ module calw_me
     .n1_pending            (n1_pending),
     .n1_base               (n1_base),
     .n1_parity             (n1_parity),
-    .n1_period             (n1_period),
+    .n1_period             (order_period[1]),
     .n1_wr_ptr             (n1_wr_ptr),
     .n1_release            (n1_release),
     .n1_discard            (n1_discard),
@@ -530,7 +561,7 @@ module calw_me
     .n2_pending            (n2_pending),
     .n2_base               (n2_base),
     .n2_parity             (n2_parity),
-    .n2_period             (n2_period),
+    .n2_period             (order_period[2]),
     .n2_wr_ptr             (n2_wr_ptr),
     .n2_release            (n2_release),
     .n2_discard            (n2_discard),
@@ -538,14 +569,14 @@ module calw_me
     .n3_pending            (n3_pending),
     .n3_base               (n3_base),
     .n3_parity             (n3_parity),
-    .n3_period             (n3_period),
+    .n3_period             (order_period[3]),
     .n3_wr_ptr             (n3_wr_ptr),
     .n3_release            (n3_release),
     .n3_discard            (n3_discard),
     .vin_sof_accept        (vin_sof_accept),
     .vin_pending           (vin_pending),
     .vin_base              (vin_base),
-    .vin_period            (vin_period_taken),
+    .vin_period            (order_period[4]),
     .vin_wr_ptr            (vin_wr_ptr),
     .vin_release           (vin_release),
     .vin_discard           (vin_discard),

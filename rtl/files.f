@@ -9,6 +9,7 @@ rtl/calw_line_writer.sv
 rtl/calw_vector_band.sv
 rtl/calw_regs.sv
 rtl/calw_config_sync.sv
+rtl/calw_stream_order.sv
 rtl/calw_sequencer.sv
 rtl/calw_candidates.sv
 rtl/calw_match.sv
