@@ -96,6 +96,7 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
 foreach net $diode_held {
   unset_dont_touch $net
 }
+lock_trunk_cells $trunk_places
 detailed_placement
 restore_trunk_cells $trunk_places
 check_placement -verbose
@@ -113,6 +114,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/eco_antenna.
   hold_trunks $trunks
   set state [routed_state]
   repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
+  lock_trunk_cells $trunk_places
   global_route -start_incremental
   detailed_placement
   restore_trunk_cells $trunk_places

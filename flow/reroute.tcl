@@ -57,6 +57,23 @@ proc unroute_changed {state label} {
   return $unrouted
 }
 
+# Lock the trunk cells again after repair_antennas, which leaves every cell whose pin it repaired
+# PLACED, locked or not, so that the next legalization may move a trunk cell off its held wire
+proc lock_trunk_cells {places} {
+  set locked 0
+  foreach entry $places {
+    set inst [lindex $entry 0]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr locked
+    }
+  }
+  if {$locked} {
+    puts "trunks: $locked trunk cells locked again after the antenna repair"
+  }
+  return $locked
+}
+
 # Put back each locked trunk cell that a legalization moved, lock it harder and legalize the
 # rest around it, since its held trunk wire stays where the cell was. Returns the number put back.
 proc restore_trunk_cells {places} {

@@ -41,6 +41,7 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/antenna.rpt]
   hold_trunks $trunks
   set state [routed_state]
   repair_antennas $antenna_cell -iterations $antenna_iterations -diode_only
+  lock_trunk_cells $trunk_places
   global_route -start_incremental
   detailed_placement
   restore_trunk_cells $trunk_places

@@ -29,6 +29,23 @@ foreach net [$block getNets] {
 }
 puts "trunks: [llength $guides] guides of other nets set aside"
 
+# Give each trunk guide on Metal2 or Metal3 copies on the other lower layer and on Metal4 and
+# Metal5. The global router takes a clock net with a register or clock gate load for a leaf
+# and may guide it on the lower layers, which are blocked below.
+set lifted 0
+foreach net $trunks {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {Metal2 Metal3}} continue
+    set box [$guide getBox]
+    foreach name {Metal2 Metal3 Metal4 Metal5} via {Metal3 Metal4 Metal5 Metal5} {
+      if {$name eq [[$guide getLayer] getName]} continue
+      odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] $box 0
+      incr lifted
+    }
+  }
+}
+puts "trunks: $lifted guide copies on the other layers"
+
 # Open a window of 1.6 um around each trunk access point and block Metal2 and Metal3
 # everywhere else. The window leaves room for the via stack and its minimum-area patches,
 # and holds no wire longer than 1 um at the 0.24 um spacing to the blockage. The ports get

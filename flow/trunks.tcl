@@ -1,37 +1,60 @@
 # Calw-ME clock trunk procedures
 
-# Clock nets from clk and hclk that drive only tree buffers and inverters
+# Clock nets from clk and hclk between the root and the last buffer level: a net is a trunk when
+# a load is a tree buffer or inverter, or a clock gate whose output net is a trunk
 proc trunk_nets {} {
   set block [ord::get_db_block]
-  set seen {}
-  set trunks {}
+  set order {}
+  set buffered {}
+  set gated {}
   set pending [lmap port {clk hclk} {[$block findBTerm $port] getNet}]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set leaf 0
+    set name [$net getName]
+    if {[dict exists $buffered $name]} continue
+    lappend order $net
+    dict set buffered $name 0
+    dict set gated $name {}
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        dict set buffered $name 1
         set output [$inst findITerm X]
       } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
+        dict set buffered $name 1
         set output [$inst findITerm Y]
       } elseif {[string match *lgcp* $master]} {
         set output [$inst findITerm GCLK]
-        set leaf 1
+        if {[$output getNet] ne "NULL"} {
+          dict lappend gated $name [[$output getNet] getName]
+        }
       } else {
-        set leaf 1
         continue
       }
       if {[$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       }
     }
-    if {!$leaf} {
+  }
+
+  # Judge the nets from the leaves up, so that a gate's output net is judged before its input
+  set trunk {}
+  foreach net [lreverse $order] {
+    set name [$net getName]
+    set is_trunk [dict get $buffered $name]
+    foreach output [dict get $gated $name] {
+      if {[dict get $trunk $output]} {
+        set is_trunk 1
+      }
+    }
+    dict set trunk $name $is_trunk
+  }
+  set trunks {}
+  foreach net $order {
+    if {[dict get $trunk [$net getName]]} {
       lappend trunks $net
     }
   }

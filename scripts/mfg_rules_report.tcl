@@ -70,6 +70,7 @@ proc wire_shapes {wire} {
 
 # Find the clock network from the clock ports through buffers and clock gates
 set clock_nets {}
+set order {}
 set pending {}
 foreach port {clk hclk} {
   lappend pending [[$block findBTerm $port] getNet]
@@ -78,32 +79,50 @@ while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   if {[dict exists $clock_nets [$net getName]]} continue
-  set leaf 0
+  set buffered 0
+  set gated {}
   set next {}
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      set buffered 1
       set output [$inst findITerm X]
     } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
+      set buffered 1
       set output [$inst findITerm Y]
     } elseif {[string match *lgcp* $master]} {
       set output [$inst findITerm GCLK]
-      set leaf 1
+      if {[$output getNet] ne "NULL"} {
+        lappend gated [[$output getNet] getName]
+      }
     } else {
-      set leaf 1
       continue
     }
     if {[$output getNet] ne "NULL"} {
       lappend next [$output getNet]
     }
   }
-  dict set clock_nets [$net getName] [list $net $leaf]
+  dict set clock_nets [$net getName] [list $net $buffered $gated]
+  lappend order [$net getName]
   lappend pending {*}$next
 }
 
-# Rule 1: trunk nets, which drive only tree buffers, carry wires on Metal4 and Metal5 alone.
+# A net is a trunk when a load is a tree buffer or inverter, or a clock gate whose output net is
+# a trunk. Judge from the leaves up, so that a gate's output net is judged before its input.
+foreach name [lreverse $order] {
+  lassign [dict get $clock_nets $name] net buffered gated
+  set leaf [expr {!$buffered}]
+  foreach output $gated {
+    if {![lindex [dict get $clock_nets $output] 1]} {
+      set leaf 0
+    }
+  }
+  dict set clock_nets $name [list $net $leaf]
+}
+
+# Rule 1: trunk nets carry wires on Metal4 and Metal5 alone.
 # Vias, their minimum-area patches and stubs of up to 1 um are allowed on the lower layers,
 # because every trunk ends on Metal1 cell pins.
 set trunk_layers {Metal4 Metal5}

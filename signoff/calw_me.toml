@@ -148,3 +148,11 @@ build = "tests/faults/scan_order_swap.sh"
 command = "scripts/scan_shift.sh"
 says = "scan_shift: FAIL"
 needs = ["build/place/calw_me.odb"]
+
+# A trunk that feeds a clock gate carries a Metal2 wire: the manufacturability-rule report fails
+[[fault]]
+name = "gate_trunk_metal2"
+build = "openroad -no_init -exit tests/faults/gate_trunk_metal2.tcl"
+needs = ["build/final/calw_me.odb"]
+command = "openroad -no_init -exit scripts/mfg_rules_report.tcl"
+says = "FAIL  clock_trunk_layers"
