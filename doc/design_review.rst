@@ -244,8 +244,9 @@ the realignment after the previous one has ended, so the fault below is open in 
      - Each writer's starts of field are counted through ``rst_n`` (``calw_stream_order``),
        and the engine ranks the waiting fields by those counts where they agree with the
        numbers. Both cases pass.
-     - ``core_reset`` (``reset_burst_short`` and ``reset_burst_long`` after its other
-       cases), and the model cases of the same names.
+     - ``core_reset`` (``reset_burst_short``, ``reset_burst_long`` and ``reset_burst_fabric``
+       after its other cases), and the model cases ``reset_burst_short`` and
+       ``reset_burst_long``.
 
 Review of ECO 1
 ---------------

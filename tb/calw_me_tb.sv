@@ -822,7 +822,7 @@ module calw_me_tb;
       join_none
   endtask
 
-  string burst_cases [2] = '{"reset_burst_short", "reset_burst_long"};
+  string burst_cases [3] = '{"reset_burst_short", "reset_burst_long", "reset_burst_fabric"};
 
   string slip_cases [6] = '{"slip_n2", "slip_vin", "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin"};
 
@@ -1172,19 +1172,30 @@ module calw_me_tb;
   // Pulse rst_n a number of times, each time before the realignment after the previous pulse has ended, and
   // check every field that starts after the last pulse
   task automatic run_reset_burst(input string name);
+    string folder;
     int    pulses;
     int    percent_n;
     bit    vin_only;
+    bit    fabric;
     int    first [5];
     int    dropped [5];
     int    target;
     int    waited;
 
+    folder = name;
+    fabric = 1'b0;
     case (name)
       "reset_burst_short": begin
         pulses = 2;
         percent_n = 5;
         vin_only = 1'b1;
+      end
+      "reset_burst_fabric": begin
+        folder = "reset_burst_short";
+        pulses = 2;
+        percent_n = 5;
+        vin_only = 1'b1;
+        fabric = 1'b1;
       end
       default: begin
         pulses = 4;
@@ -1194,7 +1205,8 @@ module calw_me_tb;
     endcase
 
     // Send n slowly and the other four streams in every cycle
-    start_case(name);
+    start_case(folder);
+    case_name = name;
     u_source_n.valid_percent = percent_n;
     $display("%t case %s: %0d pulses of rst_n, n valid in %0d%% of cycles", $realtime, name, pulses, percent_n);
     first = '{default: 0};
@@ -1230,6 +1242,9 @@ module calw_me_tb;
                          name, target, pulse));
     end
 
+    if (fabric)
+      fabric_reset_in_burst(name, first, target);
+
     // The first field after the last pulse must be that of the stream furthest ahead
     $display("%t expecting periods %0d to %0d after the last pulse", $realtime, target, periods - 1);
     vout_index = vector_start[target];
@@ -1251,6 +1266,31 @@ module calw_me_tb;
     $display("%t case %s: %0d vectors checked after the last pulse", $realtime, name, vectors - vector_start[target]);
     repeat (100)
       @(negedge clk);
+  endtask
+
+  // Pulse ahb_hresetn alone while the streams are still as far apart as the last core reset left them.
+  // Every source is held before its next start of field until the case's set is back in the core, because
+  // the defaults that the fabric reset offers would otherwise reach the fields that the writers choose next.
+  task automatic fabric_reset_in_burst(input string name, input int first [5], input int target);
+    wait (!config_running && !config_busy);
+    u_source_n.sof_limit = first[0];
+    u_source_n1.sof_limit = first[1];
+    u_source_n2.sof_limit = first[2];
+    u_source_n3.sof_limit = first[3];
+    u_source_vin.sof_limit = first[4];
+    wait_all_ready();
+    if (target - first[0] < 5)
+      finish($sformatf("case %s: streams only %0d periods apart at the fabric reset, which the numbers alone order",
+                       name, target - first[0]));
+    $display("%t case %s: ahb_hresetn with the streams %0d periods apart", $realtime, name, target - first[0]);
+    fabric_reset_in_flight = 1'b0;
+    fabric_reset(target);
+
+    // Restore the case's set, then let every stream go on
+    apply_period(target, 1'b0);
+    config_last = target;
+    sources_limit(periods);
+    $display("%t case %s: set restored, streams resume", $realtime, name);
   endtask
 
   // Compare the status with the counts since the last release. Each stream drops the rest of the field it
@@ -1555,6 +1595,7 @@ module calw_me_tb;
       "slip_long_vin": run_slip("slip_long_vin");
       "reset_burst_short": run_reset_burst("reset_burst_short");
       "reset_burst_long":  run_reset_burst("reset_burst_long");
+      "reset_burst_fabric": run_reset_burst("reset_burst_fabric");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

@@ -18,6 +18,7 @@ declare -A plusargs=(
   [slip_long_vin]="+test=slip_long_vin"
   [reset_burst_short]="+test=reset_burst_short"
   [reset_burst_long]="+test=reset_burst_long"
+  [reset_burst_fabric]="+test=reset_burst_fabric"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -28,7 +29,7 @@ declare -A plusargs=(
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
 order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two slip_long_n2 slip_long_n1 slip_long_vin
-       reset_burst_short reset_burst_long fabric_reset config_change short_long parity edges tall
+       reset_burst_short reset_burst_long reset_burst_fabric fabric_reset config_change short_long parity edges tall
        random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
