@@ -7,12 +7,12 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *run 28* come from run 28 (commit ``27b0db8``), the build of the release 2.0
+Figures marked *run 34* come from run 34 (commit ``a1217c4``), the build of the release 2.0
 candidate from RTL to GDS in a clean checkout with an empty build folder, from which the views
 below were written. Each table names the command that regenerates it. Release 2.0 is not signed
-off yet: run 28's layout has one open clock net (``u_cross_check.u_path_a.data_clk``), so its
-views serve for planning and timing, not for tape-out. The open items are listed in
-``signoff/pending``.
+off yet: run 34's layout has one clock net over the Metal4 antenna ratio and three clock trunk
+segments of 1.44 um on Metal3, so its views serve for planning and timing, not for tape-out. The
+open items are listed in ``signoff/pending``.
 
 Release 2.0
 -----------
@@ -86,10 +86,11 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-The manufacturability-rule report of run 28 passes all three rules on the final database. None
-of the 1,723 clock trunk nets has a wire over 1 um below Metal4, each of the 7,688 padded cells
-keeps a free site on either side, and no wire or via of the block lies on Metal5 in the reserved
-bands. ``make handoff`` copies the report and prints its verdict.
+The manufacturability-rule report of run 34 judges every clock net between the root and the
+last buffer level as a trunk, the nets into clock gates included, 1,861 in all. Three of them
+have a Metal3 wire of 1.44 um (over the 1 um allowed below Metal4), and the report fails on
+them. Each of the 7,724 padded cells keeps a free site on either side, and no wire or via of the
+block lies on Metal5 in the reserved bands. ``make handoff`` copies the report and prints its verdict.
 
 Placement and outline
 ---------------------
@@ -145,15 +146,15 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, run 28                            | 0.104% on VDD (1.25 mV), 0.069% on VSS      |
-|                                                | (0.83 mV) at 38.99 mW                       |
+| Static drop, run 34                            | 0.11% on VDD (1.35 mV), 0.06% on VSS        |
+|                                                | (0.71 mV) at 38.94 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 28, and
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 34, and
 the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands
@@ -196,40 +197,40 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (run 28).
+pin (run 34).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.463           | 1.832           |
+| clk   | slow    | 1.479           | 1.844           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 0.951           | 1.204           |
+| clk   | typical | 0.952           | 1.222           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.649           | 0.844           |
+| clk   | fast    | 0.642           | 0.847           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 1.047           | 1.196           |
+| hclk  | slow    | 1.063           | 1.208           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.668           | 0.805           |
+| hclk  | typical | 0.683           | 0.814           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.456           | 0.559           |
+| hclk  | fast    | 0.467           | 0.566           |
 +-------+---------+-----------------+-----------------+
 
 The earliest clk sinks are the SRAM clock pins, which are placed ahead of the mean register
 arrival, by at most 0.3 ns, to meet their hold time. ``make clock-report`` measures the tree with the
 block's own driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow
-corner (run 28):
+corner (run 34):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 2.019          | 0.388             | 0.132            |
+| clk   | slow   | 2.040          | 0.383             | 0.100            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 0.909          | 0.205             | 0.050            |
+| clk   | fast   | 0.914          | 0.215             | 0.054            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.360          | 0.156             |                  |
+| hclk  | slow   | 1.379          | 0.152             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.612          | 0.108             |                  |
+| hclk  | fast   | 0.622          | 0.104             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
 Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
@@ -268,7 +269,7 @@ Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In run 28 these are
+expresses with ``-reference_pin`` on one register near that mean. In run 34 these are
 ``u_window_n3.rd_data_even[59]_reg/CLK`` for clk and ``u_regs.penalty_spatial[5]_reg/CLK`` for
 hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
@@ -323,16 +324,16 @@ Test
 | ``scan_out[8:0]`` | west  | chain outputs                                    |
 +-------------------+-------+--------------------------------------------------+
 
-Chains 0 to 7 are on clk, with 856 flops in each even chain and 857 in each odd one, and chain 8
-holds 412 flops on hclk (run 28). Shift at 25 MHz on both clock pins, with ``scan_en`` and
-``test_mode`` at 1 and both resets released. A load of the longest chains then takes 857
-cycles, 34.3 us.
+Chains 0 to 7 are on clk, with 861 flops in each even chain and 862 in each odd one, and chain 8
+holds 412 flops on hclk (run 34). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. A load of the longest chains then takes 862
+cycles, 34.5 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 6.066 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
-so allow at least 6.6 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
-clock gates' test enables see it by 5.782 ns (run 28). The arrival includes the 5% late derate.
+the last flop 3.645 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
+so allow at least 4.2 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
+clock gates' test enables see it by 3.677 ns (run 34). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views

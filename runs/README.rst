@@ -129,6 +129,26 @@ detailed router, and the sign-off decks' result is in its record.
 | 31  | Route stage of 815f9ab on   | route, ECO    |         |         |               |          |           |            | ``power-2.0.rst``           |
 |     | run 29's build              | stopped       |         |         |               |          |           |            |                             |
 +-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 32  | Clean 27b0db8 rebuilt,      | routed, final |         |         |               | 0        |           |            | ``resets-and-trunks.rst``   |
+|     | corrected trunk report      |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 33  | Route stage of a1217c4 on   | routed, final,|         |         |               |          | 0         |            | ``resets-and-trunks.rst``   |
+|     | run 32's build              | three checks  |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 34  | Clean a1217c4: stream order,| routed, GDS,  | +0.397  | 0       | +0.039        | 0        | 0         | 0.911      | ``resets-and-trunks.rst``   |
+|     | trunks into clock gates     | full sign-off |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 35  | Trunk session, every window | trunks,       |         |         |               |          | 4,903     |            | ``resets-and-trunks.rst``   |
+|     | cut, on run 34's build      | stopped       |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 36  | Trunk session, 11 windows   | trunks        |         |         |               |          | 5         |            | ``resets-and-trunks.rst``   |
+|     | cut, on run 34's build      |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 37  | Bench of 0ddd091 on run     | bench, mutants|         |         |               |          |           |            | ``resets-and-trunks.rst``   |
+|     | 34's build                  |               |         |         |               |          |           |            |                             |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
+| 38  | Record of run 34's figures  | record        | +0.397  | 0       | +0.039        |          |           | 0.911      | ``resets-and-trunks.rst``   |
++-----+-----------------------------+---------------+---------+---------+---------------+----------+-----------+------------+-----------------------------+
 
 Run 18's timing is that of its sign-off run without DRC, and its DRC count is the router's
 (``eco1.rst``). Run 19's is that of the ECO's release run, whose DRC ran the kit's 590 rules, and run 20's
@@ -140,12 +160,12 @@ global route's estimate, since neither reached the final stage. Run 14 closed th
 15 and 17 rebuilt its final database byte for byte from the release commit; run 17 is the release
 run that release 1.0's figures name. ``make picture-routed`` writes ``calw_me_routed.png`` from
 the final stage's image, and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
-``signoff.csv`` holds the main figures of run 28, written by ``signoff run --record`` over
-the checks that give them; it held run 14's until then. Later runs without ``--record`` are
+``signoff.csv`` holds the main figures of run 34, written by ``signoff run --record`` over
+the checks that give them (run 38); it held run 28's and before that run 14's. Later runs without ``--record`` are
 compared with it. Runs 21 to 31 are recorded in ``power-2.0.rst``, and their timing is that of
-the flow's own extraction where the row says so, else that of the sign-off run. The picture
-``calw_me_routed.png`` is now that of run 28's final database, converted from its final stage's
-image as ``make picture-routed`` does.
+the flow's own extraction where the row says so, else that of the sign-off run. Runs 32 to 38 are recorded in ``resets-and-trunks.rst``. The picture ``calw_me_routed.png`` is
+now that of run 34's final database, converted from its final stage's image as ``make
+picture-routed`` does.
 
 Run 2 gave the outline that is now frozen. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized
 at the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

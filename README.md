@@ -9,7 +9,7 @@ vector band SRAM and about 31,000 standard cells.
 
 ![Routed Calw-ME, release 2.0 candidate](runs/calw_me_routed.png)
 
-The picture is the routed database of run 28 (commit `27b0db8`), the release 2.0 candidate,
+The picture is the routed database of run 34 (commit `a1217c4`), the release 2.0 candidate,
 written by `make picture-routed` from the final stage's image. It shows the window macros along
 the north and south edges, the vector band macro in the south row of column 2, and the logic in
 the centre band. `make congestion-map` writes the global route's congestion map,
@@ -23,45 +23,49 @@ power, with the goal of at most 44.0 mW at the workload (`power_mw` in the sign-
 under release 1.1's 55.35 mW. Three changes took the power there (`runs/power-2.0.rst`): 27 clock
 gates on register groups that keep their value in most cycles, a clock tree with small leaf
 buffers in place of sg13g2_buf_16 throughout, and a tree built without the tree builder's
-latency padding, whose early branches are delayed by small buffers instead.
+latency padding, whose early branches are delayed by small buffers instead. The period alignment
+counts each stream's starts of field through `rst_n`, so that core resets in quick succession
+can no longer pair fields of different periods, and every clock net between the root and the
+last buffer level, those into clock gates included, is routed and judged as a trunk
+(`runs/resets-and-trunks.rst`).
 
-Release 2.0 is **not signed off**. The power goal is met: run 28, the last full `make signoff`
-(commit `27b0db8`, a clean clone with an empty build folder), reads 38.99 mW at the workload,
-and every own check passed on it, the clock tree included. Its sign-off run passed 26 checks,
-DRC with the kit's extra rules and the fault entries among them, but `routing`, `parasitics`,
-`lvs` and `drc` failed on one net: an antenna round of the route stage moved the clock gate of
-`u_cross_check.u_path_a`'s data registers a row down while its trunk wire was held. The route
-stage now puts such a cell back and routes again what that moves (commits `27330db` and
-`815f9ab`); a route stage with both changes (run 31, on run 29's build) still stopped in the ECO's route (DRT-0218, the moved net's guides miss the restored gate), so `make signoff` of the main line does not reach a GDS at present. No release run of release 2.0 has been made. `signoff/pending` lists the
-four open checks.
+Release 2.0 is **not signed off**. Run 34, the last full `make signoff` (commit `a1217c4`, a
+clean clone with an empty build folder), reads 38.94 mW at the workload and reached the GDS and
+the views. Its sign-off run passed 24 checks and failed on three open items, which
+`signoff/pending` lists: one clock net over the Metal4 antenna ratio (235.93 against 200), three
+Metal3 trunk segments of 1.44 um in the manufacturability-rule report, and the new fault of that
+report, which needs a clean database on which the report passes. Its other failures were the
+pending rows of run 28's open net, which run 34 no longer has, and the recorded setup figure of
+run 28. No release run of release 2.0 has been made.
 
-| Target | Requirement | Release 2.0 candidate (run 28) | Release 1.1 (run 19) |
+| Target | Requirement | Release 2.0 candidate (run 34) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 38.99 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 38.94 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.788 ns | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.055 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.019 ns and 0.388 ns | 2.180 and 0.502 ns |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.360 ns and 0.156 ns | 1.707 and 0.501 ns |
-| Static IR drop | 3% per rail | 0.104% (VDD), 0.069% (VSS) | 0.098% |
-| Manufacturability rules | zero violations | 0 | 0 |
-| Utilization | 50% at the floorplan | 54.48% routed | 54.37% routed |
-| Standard-cell area | | 905,220 um2 | 899,799 um2 |
-| Outline and pins | release 1.1's | LEF outline and every pin's shapes equal (`scripts/compare_lef_pins.py`) | |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.397 ns | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.039 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.040 ns and 0.383 ns | 2.180 and 0.502 ns |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.379 ns and 0.152 ns | 1.707 and 0.501 ns |
+| Static IR drop | 3% per rail | 0.11% (VDD), 0.06% (VSS) | 0.098% |
+| Manufacturability rules | zero violations | 3 trunk segments on Metal3 (open) | 0 under the earlier trunk rule |
+| Antennas | no violation | 1 net (open) | 0 |
+| Utilization | 50% at the floorplan | 54.58% routed | 54.37% routed |
+| Standard-cell area | | 910,640 um2 | 899,799 um2 |
+| Outline and pins | release 1.1's | the view check passed (outline, 467 pins); not compared with release 1.1's LEF in this run | |
 | Bench, coverage, mutants | pass; 90%; 85% and 70% | pass; pass; pass | pass |
-| Clock gates, flip-flops | | 174, 7,264 | 147, 7,255 |
 
-The figures of the candidate come from run 28, a clean clone of commit `27b0db8` with an empty
-build folder, `make signoff THREADS=8`: its sign-off run for power, timing, IR drop and the
-bench, and the project's clock, manufacturability and utilization reports on the same final
-database. `runs/signoff.csv` holds run 28's main figures, written by `signoff run --record`
-over the checks that give them. The open net does not change these figures by more than its
-own wire, but they are those of a database that fails sign-off.
+The figures of the candidate come from run 34: its sign-off run for power, timing, IR drop and
+the bench, and the project's clock, manufacturability and utilization reports on the same final
+database. `runs/signoff.csv` holds run 34's main figures, written by `signoff run --record` over
+the checks that give them (run 38). The bench, coverage and mutants row is that of run 37, which
+ran commit `0ddd091`'s bench, with the reset burst case that takes a fabric reset, on run 34's
+build. Release 1.1's manufacturability figure was judged with the earlier trunk rule, which
+left out the clock nets into clock gates.
 
-The mutation check's survivors 24 and 30 stay survivors of sign-off's draw, which runs the
-locked bench only. Survivor 24 is proved equivalent (`tests/formal/entry_reset`), and survivor
-30 is caught by a unit test of one line writer (`tests/unit/line_pointer`), as
-`tb/README.rst` describes.
+In run 37's mutation draw two mutants survive, both shown equivalent by the project's own
+proofs, which sign-off's draw does not run: the entry vector without a reset
+(`tests/formal/entry_reset`) and mutant 101 of `u_candidates` (`tests/formal/left_bound`).
+`tb/README.rst` lists them.
 
 ## Releases
 
@@ -69,7 +73,7 @@ locked bench only. Survivor 24 is proved equivalent (`tests/formal/entry_reset`)
 |---|---|---|---|
 | 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` there | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
 | 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` there | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: one open net in run 28 (`signoff/pending`), no release run |
+| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: three open items of run 34 (`signoff/pending`), no release run |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
@@ -105,9 +109,9 @@ there):
   holds no metal or Activ fill; its fill is the filler cells of the rows.
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
-- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.055 ns in run 28.
-- Sign-off's mutation check draws its mutants afresh from the RTL, and survivors 24 and 30
-  stay survivors there; the project's own proof and unit test answer them.
+- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.039 ns in run 34.
+- Sign-off's mutation check draws its mutants afresh from the RTL, and mutants that the
+  project's own proofs show equivalent stay survivors there.
 
 RTL freeze: the RTL was frozen at commit `b6e342f`. Changes since: design review S3 (a three-bit
 period number on every start of field), ECO 1 (held extra-beat counts in the five writers), and
