@@ -20,8 +20,7 @@ module calw_line_writer #(
   input  logic [6:0]       words,
   input  logic [7:0]       rows,
   output logic             sof_accept,
-  output logic             start_push,
-  output logic [1:0]       queued_starts,
+  input  logic             hold,
   input  logic             field_start,
   input  logic [11:0]      release_ptr,
   output logic             pending,
@@ -59,8 +58,6 @@ module calw_line_writer #(
   logic                  head_sof;
   logic                  sof_taken;
   logic                  discarding;
-  logic [1:0]            entry_valid;
-  logic [1:0]            entry_queued;
   logic                  counted_drop;
   logic [7:0]            held_extra;
   logic [8:0]            start_sum;
@@ -149,17 +146,9 @@ module calw_line_writer #(
       push_index <= push_index ^ push;
       pop_index  <= pop_index ^ pop;
       count      <= count_next;
-      in_ready   <= enable & (count_next != 2'd2);
+      in_ready   <= enable & ~hold & (count_next != 2'd2);
     end
   end
-
-  // Starts of field taken from the stream beyond the waiting field
-  assign start_push      = push & in_sof;
-  assign entry_valid[0]  = (count == 2'd2) || (count == 2'd1 && !pop_index);
-  assign entry_valid[1]  = (count == 2'd2) || (count == 2'd1 && pop_index);
-  assign entry_queued[0] = entry_valid[0] & entry_sof[0] & ~(sof_taken & !pop_index);
-  assign entry_queued[1] = entry_valid[1] & entry_sof[1] & ~(sof_taken & pop_index);
-  assign queued_starts   = {1'b0, entry_queued[0]} + {1'b0, entry_queued[1]};
 
   // Classify the head beat
   assign head_valid = count != 2'd0;

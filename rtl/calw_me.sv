@@ -91,7 +91,6 @@ module calw_me
   logic    snapshot_taken;
   logic    snapshot_in_flight;
   logic    configured;
-  logic    clearing;
 
   calw_regs u_regs (
     .hclk           (hclk),
@@ -127,7 +126,6 @@ module calw_me
     .status_copy    (status_copy),
     .cfg_next       (cfg_next),
     .configured     (configured),
-    .clearing       (clearing),
     .status         (status)
   );
 
@@ -135,11 +133,7 @@ module calw_me
   logic [6:0]  writer_words;
   logic [7:0]  writer_rows;
   logic        field_start;
-  logic [4:0]      start_push;
-  logic [4:0][1:0] queued_starts;
-  logic [4:0]      waiting;
-  logic [4:0][2:0] waiting_period;
-  logic [4:0][2:0] order_period;
+  logic [4:0]      stream_hold;
 
   logic        n_sof_accept;
   logic        n_pending;
@@ -269,8 +263,7 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n_sof_accept),
-    .start_push    (start_push[0]),
-    .queued_starts (queued_starts[0]),
+    .hold          (stream_hold[0]),
     .field_start   (field_start),
     .release_ptr   (n_release),
     .pending       (n_pending),
@@ -303,8 +296,7 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n1_sof_accept),
-    .start_push    (start_push[1]),
-    .queued_starts (queued_starts[1]),
+    .hold          (stream_hold[1]),
     .field_start   (field_start),
     .release_ptr   (n1_release),
     .pending       (n1_pending),
@@ -337,8 +329,7 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n2_sof_accept),
-    .start_push    (start_push[2]),
-    .queued_starts (queued_starts[2]),
+    .hold          (stream_hold[2]),
     .field_start   (field_start),
     .release_ptr   (n2_release),
     .pending       (n2_pending),
@@ -371,8 +362,7 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (n3_sof_accept),
-    .start_push    (start_push[3]),
-    .queued_starts (queued_starts[3]),
+    .hold          (stream_hold[3]),
     .field_start   (field_start),
     .release_ptr   (n3_release),
     .pending       (n3_pending),
@@ -470,8 +460,7 @@ module calw_me
     .words         (writer_words),
     .rows          (writer_rows),
     .sof_accept    (vin_sof_accept),
-    .start_push    (start_push[4]),
-    .queued_starts (queued_starts[4]),
+    .hold          (stream_hold[4]),
     .field_start   (field_start),
     .release_ptr   (vin_release),
     .pending       (vin_pending),
@@ -518,18 +507,15 @@ module calw_me
   logic            decision_valid;
   logic [6:0]      decision_x;
 
-  // Order of the streams beyond the three-bit period numbers
-  assign waiting        = {vin_pending, n3_pending, n2_pending, n1_pending, n_pending};
-  assign waiting_period = {vin_period_taken, n3_period, n2_period, n1_period, n_period};
-
+  // Keep the sources within three periods of each other, so that the three-bit numbers order them
   calw_stream_order u_stream_order (
-    .clk            (clk),
-    .clear          (clearing & ~configured),
-    .start_push     (start_push),
-    .queued_starts  (queued_starts),
-    .waiting        (waiting),
-    .waiting_period (waiting_period),
-    .order_period   (order_period)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  ({vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid}),
+    .in_ready  ({vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready}),
+    .in_sof    ({vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof}),
+    .in_period ({vin_period, line_n3_period, line_n2_period, line_n1_period, line_n_period}),
+    .hold      (stream_hold)
   );
 
   calw_sequencer u_sequencer (
@@ -545,7 +531,7 @@ module calw_me
     .n_pending             (n_pending),
     .n_base                (n_base),
     .n_parity              (n_parity),
-    .n_period              (order_period[0]),
+    .n_period              (n_period),
     .n_wr_ptr              (n_wr_ptr),
     .n_release             (n_release),
     .n_discard             (n_discard),
@@ -553,7 +539,7 @@ module calw_me
     .n1_pending            (n1_pending),
     .n1_base               (n1_base),
     .n1_parity             (n1_parity),
-    .n1_period             (order_period[1]),
+    .n1_period             (n1_period),
     .n1_wr_ptr             (n1_wr_ptr),
     .n1_release            (n1_release),
     .n1_discard            (n1_discard),
@@ -561,7 +547,7 @@ module calw_me
     .n2_pending            (n2_pending),
     .n2_base               (n2_base),
     .n2_parity             (n2_parity),
-    .n2_period             (order_period[2]),
+    .n2_period             (n2_period),
     .n2_wr_ptr             (n2_wr_ptr),
     .n2_release            (n2_release),
     .n2_discard            (n2_discard),
@@ -569,14 +555,14 @@ module calw_me
     .n3_pending            (n3_pending),
     .n3_base               (n3_base),
     .n3_parity             (n3_parity),
-    .n3_period             (order_period[3]),
+    .n3_period             (n3_period),
     .n3_wr_ptr             (n3_wr_ptr),
     .n3_release            (n3_release),
     .n3_discard            (n3_discard),
     .vin_sof_accept        (vin_sof_accept),
     .vin_pending           (vin_pending),
     .vin_base              (vin_base),
-    .vin_period            (order_period[4]),
+    .vin_period            (vin_period_taken),
     .vin_wr_ptr            (vin_wr_ptr),
     .vin_release           (vin_release),
     .vin_discard           (vin_discard),

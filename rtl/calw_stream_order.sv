@@ -1,86 +1,91 @@
-// Stream order record
+// Stream pacing: keeps the five sources within three periods of each other
 
 module calw_stream_order (
   input  logic            clk,
-  input  logic            clear,
-  input  logic [4:0]      start_push,
-  input  logic [4:0][1:0] queued_starts,
-  input  logic [4:0]      waiting,
-  input  logic [4:0][2:0] waiting_period,
-  output logic [4:0][2:0] order_period
+  input  logic            rst_n,
+  input  logic [4:0]      in_valid,
+  input  logic [4:0]      in_ready,
+  input  logic [4:0]      in_sof,
+  input  logic [4:0][2:0] in_period,
+  output logic [4:0]      hold
 );
 
-  // Starts of field taken from each stream, modulo 256. The counts have no rst_n, because a
-  // source keeps its place through a core reset while the skid buffers lose the starts that
-  // they held, so only these counts know how far apart the streams came out of the reset.
-  logic [4:0][7:0] count;
-  logic [4:0][7:0] count_next;
-  logic [4:0][7:0] position;
-  logic [4:0][7:0] distance;
-  logic [4:0][2:0] difference;
-  logic [4:0][7:0] near;
-  logic [4:0]      behind;
-  logic            consistent;
-  logic            rebase;
+  // Place of each source: the number of the last start of field taken on its stream. After a
+  // core reset the place is learnt from the first start of field that the source offers, less
+  // one, before any start of field is taken, so the reset cannot move the sources apart and a
+  // restart with a new first number is learnt like any other place.
+  logic [4:0][2:0] place;
+  logic [4:0][2:0] place_next;
+  logic [4:0]      known;
+  logic [4:0]      known_next;
+  logic [4:0]      offer;
+  logic [4:0]      take;
+  logic            learning_next;
+  logic [4:0]      ahead;
+  logic [4:0]      held;
 
-  // Place each waiting field against n's, by count and by number
-  logic [4:0] agree;
+  assign offer = in_valid & in_sof;
+  assign take  = in_valid & in_ready & in_sof;
 
-  for (genvar stream = 0; stream < 5; stream++) begin : g_place
-    logic [7:0] distance_bits;
-
-    assign position[stream]   = count[stream] - {6'd0, queued_starts[stream]};
-    assign distance_bits      = position[stream] - position[0];
-    assign distance[stream]   = distance_bits;
-    assign difference[stream] = waiting_period[stream] - waiting_period[0];
-    assign near[stream]       = difference[stream] >= 3'd5 ? {5'h1F, difference[stream]} : {5'h00, difference[stream]};
-    assign agree[stream]      = distance_bits[2:0] == difference[stream];
-  end
-
-  // Trust the counts only where the numbers agree with them. They disagree after the sources
-  // restart with a new first number, and the numbers then rule as they would alone.
-  assign consistent = &agree;
-
+  // Learn the places while any source has not offered a start of field since the reset
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      behind[stream] = 1'b0;
+      known_next[stream] = known[stream] | offer[stream];
+      if (take[stream]) begin
+        place_next[stream] = in_period[stream];
+      end else if (offer[stream] && !(&known)) begin
+        place_next[stream] = in_period[stream] - 3'd1;
+      end else begin
+        place_next[stream] = place[stream];
+      end
+    end
+  end
+
+  assign learning_next = ~&known_next;
+
+  // A source whose place is three periods ahead of another's waits. The sources are never more
+  // than three periods apart, so a difference of 3 modulo 8 is always ahead and never behind.
+  always_comb begin
+    for (int stream = 0; stream < 5; stream++) begin
+      ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
-        if ($signed(distance[other]) > $signed(distance[stream])) begin
-          behind[stream] = 1'b1;
+        if (other != stream && place_next[stream] - place_next[other] == 3'd3) begin
+          ahead[stream] = 1'b1;
         end
       end
     end
   end
 
-  // Hand the sequencer numbers that rank the streams as the counts do
+  // While the places are learnt, no start of field is taken. A source that has not offered one
+  // yet gets ready in the cycle after it offers a beat that is not a start of field, so that
+  // beats before its first start of field are taken and dropped as before.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      if (consistent) begin
-        order_period[stream] = behind[stream] ? 3'd0 : 3'd1;
+      if (learning_next) begin
+        hold[stream] = known_next[stream] | ~(in_valid[stream] & ~in_sof[stream]);
       end else begin
-        order_period[stream] = waiting_period[stream];
+        hold[stream] = ahead[stream];
       end
     end
   end
 
-  // Count starts, and take the numbers' order when all five fields wait and the counts disagree
-  assign rebase = (&waiting) && !consistent;
-
-  always_comb begin
-    for (int stream = 0; stream < 5; stream++) begin
-      if (rebase) begin
-        count_next[stream] = near[stream] + {6'd0, queued_starts[stream]} + {7'd0, start_push[stream]};
-      end else begin
-        count_next[stream] = count[stream] + {7'd0, start_push[stream]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      count <= '0;
+  // The writers register ready from hold, so a stream held now has ready 0 in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place <= '0;
+      known <= '0;
+      held  <= '1;
     end else begin
-      count <= count_next;
+      place <= place_next;
+      known <= known_next;
+      held  <= hold;
+    end
+  end
+
+  // No start of field is taken on a stream that was held in the cycle before
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((take & held) == '0);
     end
   end
 
