@@ -54,6 +54,7 @@ module calw_line_writer_tb;
     .words         (7'(WORDS)),
     .rows          (8'(ROWS)),
     .sof_accept    (sof_accept),
+    .hold          (1'b0),
     .field_start   (field_start),
     .release_ptr   (release_ptr),
     .pending       (pending),
