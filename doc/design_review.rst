@@ -241,12 +241,25 @@ the realignment after the previous one has ended, so the fault below is open in 
        period ``p`` with vin of ``p+8`` from then on, with no status count. Four pulses with
        fields of several beats reach the same pairing on the line streams.
      - serious
-     - Each writer's starts of field are counted through ``rst_n`` (``calw_stream_order``),
-       and the engine ranks the waiting fields by those counts where they agree with the
-       numbers. Both cases pass.
+     - ``calw_stream_order`` holds a stream's ready while its source is three periods ahead of
+       another, and after a core reset takes no start of field until every source has offered
+       one. The sources then stay within the three periods that the numbers order.
      - ``core_reset`` (``reset_burst_short``, ``reset_burst_long`` and ``reset_burst_fabric``
        after its other cases), and the model cases ``reset_burst_short`` and
        ``reset_burst_long``.
+   * - S3.9
+     - The first fix of S3.8 counted each stream's starts of field through ``rst_n`` and ranked
+       the waiting fields by those counts, but did not stop the drift. A restart with a new
+       first number after vin had run eight starts ahead made the line streams discard eight
+       fields, a fabric reset during a core reset cleared the counts, and 43 resets in a row
+       aliased the eight-bit counts. Each case paired fields of different periods for good.
+     - serious
+     - The fix of S3.8 above replaces the counts. The places are learnt anew after every core
+       reset from the offered starts of field, so no restart, fabric reset or run of resets
+       can leave them wrong, and the proof ``pacing`` shows that the sources stay within three
+       periods.
+     - ``core_reset`` (the restart, fabric and 43-reset cases after its other cases), the
+       model cases of the same names, and ``make formal`` (``pacing``).
 
 Review of ECO 1
 ---------------

@@ -255,12 +255,14 @@ the reset synchronizer is bypassed.
 
 Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period`` and
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset
-can leave the streams apart, and the block realigns them by their numbers and by its own count
-of the starts of field on each stream. One core reset after a field has started leaves them at
-most three periods apart, and the first field then starts at the latest with the fourth start
-of field that a stream presents. Each further core reset before a field starts adds at most
-three periods and three starts of field, and the block realigns the streams after up to 42
-resets in a row.
+can leave the streams up to three periods apart, and the block realigns them by their numbers.
+The block holds a stream's ``_ready`` at 0 while its source is three periods ahead of another,
+and after a core reset it takes no start of field until every stream has offered one, so that
+it learns where each source stands. The sources therefore never get more than three periods
+apart, whatever the number and timing of the resets, and the first field after a core reset
+starts at the latest with the fourth start of field that a stream presents. After a core reset
+each source must offer a start of field before any other beat, and must not wait for ``_ready``
+before offering it.
 Send vin for a period without waiting for vout, because the vector field of a period that a core
 reset cut short is never produced, and a source that waited for it would stall. The rules for the
 numbers and for vin are given in the interface description (Calw-ME interface, section Streams).

@@ -74,8 +74,9 @@ Streams
 -------
 
 A transfer on a stream takes place in a cycle where valid and ready are both 1. Valid may
-rise and fall freely, and data is sampled only in a transfer. Ready does not depend on valid
-in the same cycle.
+rise and fall freely, and data is sampled only in a transfer, with one exception: after a core
+reset the block reads the period number of an offered start of field before it takes it. Ready
+does not depend on valid in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
 ``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
@@ -90,9 +91,21 @@ send it without waiting for vout. When that vector field was never produced beca
 reset lost it, you send the vectors that you hold (stale or zero) with the number of the
 period. A source that waited for vout would wait for ever after such a reset.
 
-Ready is 0 while the core is in reset or waits for its first configuration. After that it
-falls only when the stream's skid buffer is full, which happens when the oldest beat in it
-cannot be taken:
+Ready is 0 while the core is in reset or waits for its configuration. It is also held at 0
+in two cases that keep the five sources within three periods of each other, as the
+specification's stream pacing section sets out. A stream's place is the number of the last
+start of field taken on it, or, after a core reset and before one is taken, the number of the
+start of field last offered on it less 1:
+
+- After a core reset no start of field is taken until every stream has offered one (valid and
+  sof at 1). Until then ready is 0, except in the cycle after a stream that has not yet offered
+  a start of field offered another beat. That beat is then taken and dropped.
+- From the cycle after the last stream offers its first start of field, ready on a stream is 0
+  in each cycle that follows a cycle at whose end its place is three ahead of another stream's
+  place, modulo 8.
+
+Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
+beat in it cannot be taken:
 
 - the stream's window is full (a writer whose field waits to start keeps taking that field's
   lines until then),
@@ -184,7 +197,8 @@ Collisions and order
 | cycle after ``rst_n`` is released      | received its configuration, at most 4 hclk and |
 |                                        | 8 clk cycles after the release, or after the   |
 |                                        | clear exchange of a fabric reset ends if that  |
-|                                        | is later.                                      |
+|                                        | is later, and every stream has offered a start |
+|                                        | of field.                                      |
 +----------------------------------------+------------------------------------------------+
 
 Resets
@@ -194,7 +208,8 @@ Resets
 | Reset                 | Effect                                                           |
 +=======================+==================================================================+
 | ``rst_n``             | Every ready and ``vout_valid`` fall at once and stay 0 until the |
-|                       | core has the last applied configuration. Fields in progress and  |
+|                       | core has the last applied configuration, and every ready until   |
+|                       | each stream has offered a start of field. Fields in progress and |
 |                       | waiting are abandoned, the skid buffers are emptied, queued      |
 |                       | results are lost, and each stream must start again with a start  |
 |                       | of field. Status counters clear, and the STATUS registers show   |
@@ -214,18 +229,14 @@ Resets
 At power-on both resets are asserted, and ``ahb_hresetn`` must be asserted while ``rst_n`` is
 still low. The two resets may be released in either order.
 
-A core reset close to a field boundary can leave the streams apart, because a writer may already
-have accepted the next start of field on its stream, and after short fields hold two more in its
-skid buffer, while another writer has none. One core reset after a field has started leaves the
-streams at most three periods apart, and each further core reset before the next field starts
-adds at most three. The block counts the starts of field that it takes on each stream through
-``rst_n``, and together with the period numbers these counts realign the streams. When the five
-fields waiting to start do not belong to one period, every stream that is behind the one
-furthest ahead discards its field, and the engine starts only fields of one period. Counted
+A core reset close to a field boundary clears the writers' waiting fields and skid buffers while
+the sources have already sent those starts of field, so the sources can stand up to three
+periods apart after it. The block keeps them within three periods at all times, as described
+under streams, and learns their places after the reset from their first starts of field. When
+the five fields waiting to start do not belong to one period, every stream that is behind the
+one furthest ahead discards its field, and the engine starts only fields of one period. Counted
 from the later of the last release of ``rst_n`` and the core's first configuration, the first
-field starts at the latest with the fourth start of field that a stream presents after one
-reset, and with the ``(3r+1)``-th after ``r`` resets in a row. The comparison, the discard and
-the bounds are set out in the specification's period alignment section. While the numbers and
-vin are sent as described under streams, no vector from fields of different periods leaves vout
-after up to 42 core resets in a row. The discarded fields are counted in STATUS_DISCARD and
-STATUS_DISCARD_VIN.
+field starts at the latest with the fourth start of field that a stream presents. While the
+numbers and vin are sent as described under streams, no vector from fields of different periods
+leaves vout, whatever the number and timing of core and fabric resets. The discarded fields are
+counted in STATUS_DISCARD and STATUS_DISCARD_VIN.

@@ -349,20 +349,39 @@ every writer's waiting field and skid buffer, while the sources have already sen
 of field. A writer that had accepted the start of field of period ``k+1`` as its waiting field,
 and those of ``k+2`` and ``k+3`` in its skid buffer, which is possible when the fields are short
 (one-beat vin fields, for example), leaves its stream three periods ahead of a writer that had
-accepted none. Core resets that follow one another before a field starts add up, because the
-writers at the target keep their fields waiting during the realignment and take further starts
-of field into their skid buffers.
+accepted none.
 
-The three-bit numbers alone can therefore not order the streams. The block counts the starts of
-field taken on each stream, modulo 256, in counters that ``rst_n`` does not reset, because a
-source keeps its place through a core reset. The position of a waiting field is its stream's
-count less the starts of field queued behind it in the skid buffer. When all five fields wait,
-the engine ranks them by position wherever each difference of positions equals ``d`` modulo 8,
-and by ``d`` as in the table above where one does not. The two disagree only after you restart
-the five streams with a new first number, or after a fabric reset that reached the core while
-it had no configuration (at power-on, or during a core reset), which clears the counters. The
-counters are then set from the numbers, which order the streams correctly while they are at
-most three periods apart.
+Stream pacing
+~~~~~~~~~~~~~
+
+The three-bit numbers order the streams only while the sources are at most three periods apart,
+so the block keeps them there. A source's place is the number of the last start of field taken
+on its stream. A stream whose place is three ahead of another stream's place, modulo 8, has
+``_ready`` held at 0 until the other stream takes its next start of field. A source can
+therefore never get a fourth period ahead, and the difference of two places is always -3 to 3.
+
+The places are registers that ``rst_n`` resets, because after a core reset the block learns them
+again from the sources. Until every stream has offered a start of field, the block takes none.
+The period number of an offered start of field (valid and sof at 1) is read while ``_ready`` is
+0, and the place is that number less 1 until the start of field is taken. A stream that offers
+a beat that is not a start of field before its first one gets ``_ready`` in the next cycle, so
+beats before the first start of field are still taken and dropped as extra beats. From the
+cycle after the last stream has offered its first start of field, the places rule ``_ready``
+as above. Because no start of field is taken before every place is known, a core reset moves no
+source ahead. A restart of the five streams with a new first number is learnt in the same way.
+
+With one exception the first five fields waiting after a reset then differ by at most three
+periods, and the engine discards at most three fields on a stream before they agree, so the
+first field starts at the latest with the fourth start of field that a stream presents after
+the reset. That holds for any number of core resets, at any time, and with any fabric resets
+among them. The exception is a source that offers other beats before its first start of field.
+Its start of field can then arrive in a cycle in which ``_ready`` is 1, and it is taken before
+the other places are known. Such a source sends beats that the interface does not allow after a
+reset.
+
+The places change the timing of ``_ready`` only when a source is three periods ahead, or after a
+core reset until every source has offered a start of field. Neither happens in normal
+operation, so the cycle budget is unchanged.
 
 +-----------------------------------------------+------------------------------------------+
 | Core resets since the last field started      | Streams at most this far apart           |
@@ -516,10 +535,11 @@ Any field in progress is abandoned, and the core leaves the reset in this state:
 +-----------------------+--------------------------------------------------------------------+
 | Status counters       | 0                                                                  |
 +-----------------------+--------------------------------------------------------------------+
-| Start-of-field counts | kept, so the engine knows how far apart the reset left the streams |
+| Places                | unknown, learnt from the next start of field that each source      |
+|                       | offers, before any is taken                                        |
 +-----------------------+--------------------------------------------------------------------+
 
-Streams that the reset leaves apart are realigned as described under period alignment.
+Streams are realigned after the reset as described under period alignment and stream pacing.
 
 ``ahb_hresetn`` resets the fabric domain and is timed as a synchronous input of hclk, so the
 bank uses it without a synchronizer. It returns the bank to its reset values and marks them

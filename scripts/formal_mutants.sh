@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Equivalence proofs of mutation survivors
+# Formal proofs: mutation survivors and stream pacing
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=$(pwd)
-proofs=${*:-left_bound rank_self entry_reset}
+proofs=${*:-left_bound rank_self entry_reset pacing}
 limit=${FORMAL_SECONDS:-1200}
 failed=0
 
