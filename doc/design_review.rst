@@ -241,7 +241,7 @@ the realignment after the previous one has ended, so the fault below is open in 
        period ``p`` with vin of ``p+8`` from then on, with no status count. Four pulses with
        fields of several beats reach the same pairing on the line streams.
      - serious
-     - ``calw_stream_order`` holds a stream's ready while its source is three periods ahead of
+     - ``calw_stream_order`` holds a stream's ready while its source is two periods ahead of
        another, and after a core reset takes no start of field until every source has offered
        one. The sources then stay within the three periods that the numbers order.
      - ``core_reset`` (``reset_burst_short``, ``reset_burst_long`` and ``reset_burst_fabric``

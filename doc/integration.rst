@@ -256,7 +256,7 @@ the reset synchronizer is bypassed.
 Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period`` and
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset
 can leave the streams up to three periods apart, and the block realigns them by their numbers.
-The block holds a stream's ``_ready`` at 0 while its source is three periods ahead of another,
+The block holds a stream's ``_ready`` at 0 while its source is two periods ahead of another,
 and after a core reset it takes no start of field until every stream has offered one, so that
 it learns where each source stands. The sources therefore never get more than three periods
 apart, whatever the number and timing of the resets, and the first field after a core reset

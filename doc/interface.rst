@@ -98,11 +98,12 @@ start of field taken on it, or, after a core reset and before one is taken, the 
 start of field last offered on it less 1:
 
 - After a core reset no start of field is taken until every stream has offered one (valid and
-  sof at 1). Until then ready is 0, except in the cycle after a stream that has not yet offered
-  a start of field offered another beat. That beat is then taken and dropped.
-- From the cycle after the last stream offers its first start of field, ready on a stream is 0
-  in each cycle that follows a cycle at whose end its place is three ahead of another stream's
-  place, modulo 8.
+  sof at 1). Until the second cycle after the last stream's first offer, ready is 0, except in
+  the cycle after a stream that had not yet offered a start of field offered another beat.
+  That beat is then taken and dropped.
+- From then on, ready on a stream is 0 in each cycle that follows a cycle at whose start its
+  place was two or three ahead of another stream's place, modulo 8. Places at the start of a
+  cycle count the starts of field taken up to the cycle before.
 
 Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
 beat in it cannot be taken:

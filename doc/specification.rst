@@ -356,18 +356,20 @@ Stream pacing
 
 The three-bit numbers order the streams only while the sources are at most three periods apart,
 so the block keeps them there. A source's place is the number of the last start of field taken
-on its stream. A stream whose place is three ahead of another stream's place, modulo 8, has
-``_ready`` held at 0 until the other stream takes its next start of field. A source can
-therefore never get a fourth period ahead, and the difference of two places is always -3 to 3.
+on its stream. A stream whose place is two or three ahead of another stream's place, modulo 8,
+at the start of a cycle has ``_ready`` at 0 in the next cycle. Because ``_ready`` is registered
+and the places come from registers, one more start of field can be taken in between, so a
+source can get three periods ahead but never four, and the difference of two places is always
+-3 to 3. The held stream waits until the other stream takes its next start of field.
 
 The places are registers that ``rst_n`` resets, because after a core reset the block learns them
 again from the sources. Until every stream has offered a start of field, the block takes none.
 The period number of an offered start of field (valid and sof at 1) is read while ``_ready`` is
 0, and the place is that number less 1 until the start of field is taken. A stream that offers
 a beat that is not a start of field before its first one gets ``_ready`` in the next cycle, so
-beats before the first start of field are still taken and dropped as extra beats. From the
-cycle after the last stream has offered its first start of field, the places rule ``_ready``
-as above. Because no start of field is taken before every place is known, a core reset moves no
+beats before the first start of field are still taken and dropped as extra beats. Once every
+stream has offered a start of field, the places rule ``_ready`` as above, from the second cycle
+after the last stream's first offer. Because no start of field is taken before every place is known, a core reset moves no
 source ahead. A restart of the five streams with a new first number is learnt in the same way.
 
 With one exception the first five fields waiting after a reset then differ by at most three
@@ -379,9 +381,11 @@ Its start of field can then arrive in a cycle in which ``_ready`` is 1, and it i
 the other places are known. Such a source sends beats that the interface does not allow after a
 reset.
 
-The places change the timing of ``_ready`` only when a source is three periods ahead, or after a
-core reset until every source has offered a start of field. Neither happens in normal
-operation, so the cycle budget is unchanged.
+The places change the timing of ``_ready`` only when a source is two periods ahead, or after a
+core reset until every source has offered a start of field. A source two periods ahead has
+sent a start of field while its writer still has the field before it waiting, so that start of
+field stays at the head of the skid buffer, and ready would fall a beat later anyway. The cycle
+budget is unchanged.
 
 +-----------------------------------------------+------------------------------------------+
 | Core resets since the last field started      | Streams at most this far apart           |

@@ -17,23 +17,22 @@ module calw_stream_order (
   logic [4:0][2:0] place;
   logic [4:0][2:0] place_next;
   logic [4:0]      known;
-  logic [4:0]      known_next;
+  logic            learning;
   logic [4:0]      offer;
   logic [4:0]      take;
-  logic            learning_next;
   logic [4:0]      ahead;
   logic [4:0]      held;
 
-  assign offer = in_valid & in_sof;
-  assign take  = in_valid & in_ready & in_sof;
+  assign offer    = in_valid & in_sof;
+  assign take     = in_valid & in_ready & in_sof;
+  assign learning = ~&known;
 
   // Learn the places while any source has not offered a start of field since the reset
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      known_next[stream] = known[stream] | offer[stream];
       if (take[stream]) begin
         place_next[stream] = in_period[stream];
-      end else if (offer[stream] && !(&known)) begin
+      end else if (offer[stream] && learning) begin
         place_next[stream] = in_period[stream] - 3'd1;
       end else begin
         place_next[stream] = place[stream];
@@ -41,15 +40,15 @@ module calw_stream_order (
     end
   end
 
-  assign learning_next = ~&known_next;
-
-  // A source whose place is three periods ahead of another's waits. The sources are never more
-  // than three periods apart, so a difference of 3 modulo 8 is always ahead and never behind.
+  // Hold a source whose place is two or three periods ahead of another's. Ready is registered
+  // from hold, so one more start of field can be taken before ready falls, and the sources are
+  // never more than three periods apart. A difference of 2 or 3 modulo 8 is then always ahead.
+  // The places are taken from registers to keep the stream inputs off this path.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
-        if (other != stream && place_next[stream] - place_next[other] == 3'd3) begin
+        if (other != stream && place[stream] - place[other] inside {3'd2, 3'd3}) begin
           ahead[stream] = 1'b1;
         end
       end
@@ -61,8 +60,8 @@ module calw_stream_order (
   // beats before its first start of field are taken and dropped as before.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      if (learning_next) begin
-        hold[stream] = known_next[stream] | ~(in_valid[stream] & ~in_sof[stream]);
+      if (learning) begin
+        hold[stream] = known[stream] | ~(in_valid[stream] & ~in_sof[stream]);
       end else begin
         hold[stream] = ahead[stream];
       end
@@ -77,7 +76,7 @@ module calw_stream_order (
       held  <= '1;
     end else begin
       place <= place_next;
-      known <= known_next;
+      known <= known | offer;
       held  <= hold;
     end
   end
