@@ -21,6 +21,7 @@ module calw_stream_order (
   logic [4:0]      offer;
   logic [4:0]      take;
   logic [4:0]      ahead;
+  logic [2:0]      lead;
   logic [4:0]      held;
 
   assign offer    = in_valid & in_sof;
@@ -48,7 +49,8 @@ module calw_stream_order (
     for (int stream = 0; stream < 5; stream++) begin
       ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
-        if (other != stream && place[stream] - place[other] inside {3'd2, 3'd3}) begin
+        lead = place[stream] - place[other];
+        if (other != stream && (lead == 3'd2 || lead == 3'd3)) begin
           ahead[stream] = 1'b1;
         end
       end
