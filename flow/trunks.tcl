@@ -322,3 +322,44 @@ proc route_around_trunks {nets args} {
   detailed_route {*}$args
   release_trunks $nets
 }
+
+# Put a diode beside every load of each trunk whose pins span the given length or more, in um.
+# The trunks are routed in a session of their own and held through the antenna rounds, so their
+# loads cannot get a diode after the route. Returns the number of diodes.
+proc protect_trunk_loads {nets cell length} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set scale [$block getDbUnitsPerMicron]
+  set added 0
+  foreach net $nets {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] {
+        lappend xs [[$pin getBBox] xMin]
+        lappend ys [[$pin getBBox] yMin]
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $scale}]
+    if {$span < $length} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set diode [odb::dbInst_create $block $master "trunk_diode_$added"]
+      lassign [$inst getLocation] x y
+      $diode setOrient [$inst getOrient]
+      $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr added
+    }
+  }
+  return $added
+}
