@@ -39,7 +39,7 @@ STAMP_SOURCES_mfg := flow/mfg_rules.tcl $(SETTINGS)
 STAMP_SOURCES_pdn := flow/pdn.tcl $(SETTINGS)
 STAMP_SOURCES_place := flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_cts := flow/cts.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_grt := flow/grt.tcl flow/trunks.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_grt := flow/grt.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_route := flow/route.tcl flow/trunk_route.tcl flow/trunks.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_final := flow/final.tcl $(SETTINGS) $(TIMING)
 .PHONY: FORCE
@@ -83,7 +83,7 @@ build/cts/$(DESIGN).odb: build/stamps/cts.sha256 build/mfg/rules.tcl build/place
 # Global route and antenna repair
 build/grt/$(DESIGN).odb: build/stamps/grt.sha256 build/mfg/rules.tcl build/cts/$(DESIGN).odb
 	@mkdir -p build/grt
-	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/grt/grt.log | (grep -E '^(constraints|grt|setup|hold|utilization)|GRT-0(096|097|101|103|115|118)|^Total|ANT-|ERROR|Error' || true)
+	$(OPENROAD) -no_init -exit flow/grt.tcl 2>&1 | tee build/grt/grt.log | (grep -E '^(constraints|setup|hold|utilization)|GRT-0(096|097|101|103|115|118)|^Total|ANT-|ERROR|Error' || true)
 
 # Detailed route
 build/route/$(DESIGN).odb: build/stamps/route.sha256 build/grt/$(DESIGN).odb

@@ -14,14 +14,6 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
 set_placement_padding -instances [get_cells clkbuf_delay_*] -left $cts_delay_padding_sites -right $cts_delay_padding_sites
 
-# Give the loads of trunks that span 300 um or more a diode each, and legalize them. The trunks
-# are routed alone and held through the route stage's antenna rounds, which therefore cannot
-# protect them, and one such load broke the Metal4 ratio (235.93 against 200) in run 34.
-source flow/trunks.tcl
-set diodes [protect_trunk_loads [trunk_nets] $antenna_cell 300]
-puts "grt: $diodes diodes beside the loads of long trunks"
-detailed_placement
-
 # Route trunks on Metal4 and Metal5, leaves and signals on Metal2 to Metal5
 set_routing_layers -signal $signal_layers -clock $mfg_clock_trunk_layers
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
