@@ -51,16 +51,65 @@ puts "trunks: $lifted guide copies on the other layers"
 # and holds no wire longer than 1 um at the 0.24 um spacing to the blockage. The ports get
 # 2 um, because the die edge leaves their patches only one side.
 set windows [odb::newSetFromRect 0 0 0 0]
-set points 0
+set points {}
 foreach net $trunks {
   foreach point [net_access_points $net] {
     lassign $point x y kind
     set half [expr {$kind eq "port" ? 1000 : 800}]
     set window [odb::newSetFromRect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     set windows [odb::orSet $windows $window]
-    incr points
+    lappend points [list $x $y $half]
   }
 }
+
+# Part the windows of neighbouring access points 1.2 um or more apart with a strip of 0.1 um
+# at the middle, so that no lower-metal wire runs from one window into the next. Merged windows
+# let the router lay Metal3 wires of 1.44 um between neighbouring clock gates. Each side keeps
+# 0.55 um or more from its point, room for a via and its minimum-area patch at the blockage
+# spacing.
+set strip 100
+set bucket 4000
+set grid {}
+for {set i 0} {$i < [llength $points]} {incr i} {
+  lassign [lindex $points $i] x y
+  dict lappend grid "[expr {$x / $bucket}],[expr {$y / $bucket}]" $i
+}
+set strips [odb::newSetFromRect 0 0 0 0]
+set parted 0
+for {set i 0} {$i < [llength $points]} {incr i} {
+  lassign [lindex $points $i] x y half
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$x / $bucket + $dx}],[expr {$y / $bucket + $dy}]"
+      if {![dict exists $grid $key]} continue
+      foreach j [dict get $grid $key] {
+        if {$j <= $i} continue
+        lassign [lindex $points $j] other_x other_y other_half
+        set reach [expr {$half + $other_half}]
+        set apart_x [expr {abs($other_x - $x)}]
+        set apart_y [expr {abs($other_y - $y)}]
+        if {$apart_x >= $reach || $apart_y >= $reach} continue
+        if {max($apart_x, $apart_y) < 1200} continue
+        if {$apart_x >= $apart_y} {
+          set middle [expr {($x + $other_x) / 2}]
+          set bottom [expr {max($y - $half, $other_y - $other_half)}]
+          set top [expr {min($y + $half, $other_y + $other_half)}]
+          set box [odb::newSetFromRect [expr {$middle - $strip / 2}] $bottom [expr {$middle + $strip / 2}] $top]
+        } else {
+          set middle [expr {($y + $other_y) / 2}]
+          set left [expr {max($x - $half, $other_x - $other_half)}]
+          set right [expr {min($x + $half, $other_x + $other_half)}]
+          set box [odb::newSetFromRect $left [expr {$middle - $strip / 2}] $right [expr {$middle + $strip / 2}]]
+        }
+        set strips [odb::orSet $strips $box]
+        incr parted
+      }
+    }
+  }
+}
+set windows [odb::subtractSet $windows $strips]
+puts "trunks: $parted neighbouring windows parted"
+set points [llength $points]
 set die [$block getDieArea]
 set blocked [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
 set obstructions {}
