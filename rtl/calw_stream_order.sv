@@ -10,30 +10,29 @@ module calw_stream_order (
   output logic [4:0]      hold
 );
 
-  // Place of each source: the number of the last start of field taken on its stream. After a
-  // core reset the place is learnt from the first start of field that the source offers, less
-  // one, before any start of field is taken, so the reset cannot move the sources apart and a
-  // restart with a new first number is learnt like any other place.
+  // Place of each source: the number of the last start of field taken on its stream. The places
+  // have no rst_n, because a source keeps its place through a core reset while the skid buffers
+  // lose the starts of field that it sent. The first start of field offered on a stream after a
+  // core reset sets its place to that number less one, taken or not, which changes nothing for a
+  // source that kept counting and learns the new place of a restarted one.
   logic [4:0][2:0] place;
   logic [4:0][2:0] place_next;
-  logic [4:0]      known;
-  logic            learning;
+  logic [4:0]      fresh;
   logic [4:0]      offer;
   logic [4:0]      take;
   logic [4:0]      ahead;
   logic [2:0]      lead;
   logic [4:0]      held;
 
-  assign offer    = in_valid & in_sof;
-  assign take     = in_valid & in_ready & in_sof;
-  assign learning = ~&known;
+  assign offer = in_valid & in_sof;
+  assign take  = in_valid & in_ready & in_sof;
 
-  // Learn the places while any source has not offered a start of field since the reset
+  // Follow the places
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       if (take[stream]) begin
         place_next[stream] = in_period[stream];
-      end else if (offer[stream] && learning) begin
+      end else if (offer[stream] && fresh[stream]) begin
         place_next[stream] = in_period[stream] - 3'd1;
       end else begin
         place_next[stream] = place[stream];
@@ -44,7 +43,7 @@ module calw_stream_order (
   // Hold a source whose place is two or three periods ahead of another's. Ready is registered
   // from hold, so one more start of field can be taken before ready falls, and the sources are
   // never more than three periods apart. A difference of 2 or 3 modulo 8 is then always ahead.
-  // The places are taken from registers to keep the stream inputs off this path.
+  // The places come from registers to keep the stream inputs off this path.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       ahead[stream] = 1'b0;
@@ -57,28 +56,21 @@ module calw_stream_order (
     end
   end
 
-  // While the places are learnt, no start of field is taken. A source that has not offered one
-  // yet gets ready in the cycle after it offers a beat that is not a start of field, so that
-  // beats before its first start of field are taken and dropped as before.
-  always_comb begin
-    for (int stream = 0; stream < 5; stream++) begin
-      if (learning) begin
-        hold[stream] = known[stream] | ~(in_valid[stream] & ~in_sof[stream]);
-      end else begin
-        hold[stream] = ahead[stream];
-      end
+  assign hold = ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      place <= place_next;
     end
   end
 
-  // The writers register ready from hold, so a stream held now has ready 0 in the next cycle
+  // First start of field offered after a core reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      place <= '0;
-      known <= '0;
+      fresh <= '1;
       held  <= '1;
     end else begin
-      place <= place_next;
-      known <= known | offer;
+      fresh <= fresh & ~offer;
       held  <= hold;
     end
   end
