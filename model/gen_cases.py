@@ -276,6 +276,41 @@ CASES = [
         registers=[registers(5, 2)] * 16,
         distinct=True,
     ),
+    CaseSpec(
+        "reset_burst_restart",
+        "Sixteen field periods on 2 words by 1 block row, built as reset_burst_short. The testbench stops the "
+        "line streams before period 2 while vin runs on, resets the core three times, and then restarts all "
+        "five streams at period 2 with a new first number.",
+        seed=1616,
+        registers=[registers(2, 1, spatial=0xFFFFFFFF, other=0x00FF0000)] * 16,
+        flat_periods=set(range(16)),
+        first_number=3,
+        stepped_vin=True,
+        distinct=True,
+    ),
+    CaseSpec(
+        "reset_burst_overlap",
+        "Sixteen field periods on 2 words by 1 block row, built as reset_burst_short. The testbench stops the "
+        "line streams before period 2 while vin runs on, and resets the core twice, the second time together "
+        "with a fabric reset.",
+        seed=1717,
+        registers=[registers(2, 1, spatial=0xFFFFFFFF, other=0x00FF0000)] * 16,
+        flat_periods=set(range(16)),
+        first_number=6,
+        stepped_vin=True,
+        distinct=True,
+    ),
+    CaseSpec(
+        "reset_burst_chain",
+        "Sixteen field periods on 2 words by 1 block row, built as reset_burst_short. The testbench stops the "
+        "line streams before period 2 while vin runs on, and resets the core 43 times in a row.",
+        seed=1818,
+        registers=[registers(2, 1, spatial=0xFFFFFFFF, other=0x00FF0000)] * 16,
+        flat_periods=set(range(16)),
+        first_number=1,
+        stepped_vin=True,
+        distinct=True,
+    ),
 ]
 
 
