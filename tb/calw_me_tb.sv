@@ -402,6 +402,186 @@ module calw_me_tb;
                         ahb_hreadyout, ahb_hresp));
     end
 
+  // Stream pacing
+
+  // Each stream's ready for the next cycle, as the pacing rule sets it: held at 0, owed 1 when the skid buffer
+  // has room, or free
+  localparam int PACE_FREE = 0;
+  localparam int PACE_LOW = 1;
+  localparam int PACE_HIGH = 2;
+
+  bit          pacing_checks = 1'b1;
+  bit          configured_known = 1'b0;
+  longint      configured_at = 0;
+  int          core_resets = 0;
+  realtime     reset_asserted_at = 0.0;
+  bit          learning = 1'b1;
+  logic [2:0]  place [5];
+  bit          offered [5];
+  bit          placed [5];
+  int          pace [5];
+  string       pace_reason [5];
+  int          skid_bound [5];
+  bit          pace_reported [5];
+  bit          spread_reported = 1'b0;
+  int          starts_taken [5] = '{default: 0};
+  int          held_run [5] = '{default: 0};
+  string       stream_names [5] = '{"n", "n-1", "n-2", "n-3", "vin"};
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    reset_asserted_at = $realtime;
+  end
+
+  function automatic void pacing_error(input int stream, input string message);
+    if (!pacing_checks || pace_reported[stream])
+      return;
+    pace_reported[stream] = 1'b1;
+    error($sformatf("stream %s: %s", stream_names[stream], message));
+  endfunction
+
+  function automatic void pacing_clear();
+    learning = 1'b1;
+    configured_known = 1'b0;
+    spread_reported = 1'b0;
+    for (int stream = 0; stream < 5; stream++) begin
+      place[stream] = '0;
+      offered[stream] = 1'b0;
+      placed[stream] = 1'b0;
+      pace[stream] = PACE_LOW;
+      pace_reason[stream] = "the core is in reset";
+      skid_bound[stream] = 0;
+      pace_reported[stream] = 1'b0;
+      held_run[stream] = 0;
+    end
+  endfunction
+
+  // Mark the core as configured, unless rst_n was asserted since the caller looked
+  function automatic void core_configured(input int resets);
+    if (rst_n && resets == core_resets && !configured_known) begin
+      configured_known = 1'b1;
+      configured_at = cycle;
+    end
+  endfunction
+
+  // Check one cycle against the rule and work out the next. The core sees the streams from the third falling
+  // edge after release, one in test mode.
+  function automatic void pacing_step();
+    logic [4:0] valid;
+    logic [4:0] ready;
+    logic [4:0] sof;
+    logic [2:0] number [5];
+    bit         transfer;
+    bit         all_offered;
+    int         ahead;
+
+    valid = {vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid};
+    ready = {vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready};
+    sof = {vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof};
+    number = '{line_n_period, line_n1_period, line_n2_period, line_n3_period, vin_period};
+    if (!rst_n || cycle < quiet_until - 1 || $isunknown(ready)) begin
+      pacing_clear();
+      return;
+    end
+
+    // Any ready at 1 shows that the core has its configuration
+    if (ready != '0 && !configured_known) begin
+      configured_known = 1'b1;
+      configured_at = cycle;
+    end
+
+    // This cycle's ready
+    for (int stream = 0; stream < 5; stream++) begin
+      if (pace[stream] == PACE_LOW && ready[stream])
+        pacing_error(stream, $sformatf("%s while %s", valid[stream] && sof[stream]
+                                       ? string'("start of field taken") : string'("ready is 1"),
+                                       pace_reason[stream]));
+      if (pace[stream] == PACE_HIGH && !ready[stream] && configured_known && skid_bound[stream] <= 1)
+        pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
+    end
+
+    // This cycle's transfers, offers and places
+    for (int stream = 0; stream < 5; stream++) begin
+      transfer = valid[stream] && ready[stream];
+      held_run[stream] = (valid[stream] && !ready[stream]) ? held_run[stream] + 1 : 0;
+      if (ready[stream] && skid_bound[stream] > 1)
+        skid_bound[stream] = 1;
+
+      // A beat before the first start of field leaves the skid buffer in the next cycle
+      if (learning && !offered[stream])
+        skid_bound[stream] = transfer;
+      else if (transfer && skid_bound[stream] < 2)
+        skid_bound[stream]++;
+
+      if (transfer && sof[stream]) begin
+        starts_taken[stream]++;
+        place[stream] = number[stream];
+        if (learning && !placed[stream])
+          $display("%t stream %s: start of field %0d taken before every stream offered one", $realtime,
+                   stream_names[stream], number[stream]);
+        placed[stream] = 1'b1;
+      end else if (valid[stream] && sof[stream] && !placed[stream]) begin
+        place[stream] = number[stream] - 3'd1;
+      end
+      if (valid[stream] && sof[stream])
+        offered[stream] = 1'b1;
+    end
+    all_offered = offered[0] && offered[1] && offered[2] && offered[3] && offered[4];
+    if (learning && all_offered)
+      $display("%t every stream has offered a start of field, places n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d",
+               $realtime, place[0], place[1], place[2], place[3], place[4]);
+    learning = !all_offered;
+
+    // Next cycle's ready
+    for (int stream = 0; stream < 5; stream++) begin
+      if (learning && !offered[stream] && valid[stream] && !sof[stream]) begin
+        pace[stream] = PACE_HIGH;
+        pace_reason[stream] = "it offered a beat before its first start of field";
+      end else if (learning) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = "a stream has offered no start of field since the reset";
+      end else begin
+        ahead = -1;
+        for (int other = 0; other < 5; other++)
+          if (other != stream && 3'(place[stream] - place[other]) == 3'd3)
+            ahead = other;
+        pace[stream] = (ahead >= 0) ? PACE_LOW : PACE_HIGH;
+        pace_reason[stream] = (ahead >= 0)
+                              ? $sformatf("its place %0d is three ahead of %s", place[stream], stream_names[ahead])
+                              : $sformatf("its place %0d is less than three ahead of every other", place[stream]);
+      end
+    end
+
+    // Three apart at most, so no two places may differ by four
+    if (!learning && !spread_reported && pacing_checks)
+      for (int stream = 0; stream < 5; stream++)
+        for (int other = 0; other < 5; other++)
+          if (3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
+            spread_reported = 1'b1;
+            error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
+                            stream_names[other], place[stream], place[other]));
+          end
+  endfunction
+
+  // Sample a quarter period after the sources drive, when valid and ready both hold this cycle's values
+  always begin
+    @(negedge clk);
+    #(period_ns / 4.0);
+    pacing_step();
+  end
+
+  // Poll CONTROL until the snapshot that rst_n asked for has reached the core. It is in flight within 4 hclk
+  // cycles of the assertion, so the poll starts no earlier.
+  task automatic wait_core_configured();
+    int resets;
+    wait (rst_n);
+    resets = core_resets;
+    while ($realtime < reset_asserted_at + 100.0)
+      @(negedge hclk);
+    wait_control_idle();
+    core_configured(resets);
+  endtask
+
   // Global watchdog
   real timeout_us;
 
@@ -778,18 +958,6 @@ module calw_me_tb;
     hold_core_reset(restart);
   endtask
 
-  task automatic wait_all_ready();
-    int waited;
-    waited = 0;
-    while (!(line_n_ready && line_n1_ready && line_n2_ready && line_n3_ready && vin_ready)) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 2000)
-        finish("readies stayed low after rst_n, the core never took its configuration");
-    end
-    $display("%t every ready high %0d cycles after rst_n release", $realtime, waited + 1);
-  endtask
-
   // Hold rst_n, then release it with every stream offering the given period, and resume the configuration
   task automatic hold_core_reset(input int restart);
     vout_index = vector_start[restart];
@@ -808,7 +976,8 @@ module calw_me_tb;
     sources_limit(same_set(restart, config_last) ? restart + 1 : restart);
     release_core_reset();
     idle_cycles = 0;
-    wait_all_ready();
+    wait_core_configured();
+    $display("%t core configured %0d cycles after rst_n release", $realtime, cycle - released_at);
     if (!same_set(restart, config_last)) begin
       apply_period(restart, 1'b0);
       config_last = restart;
@@ -905,7 +1074,7 @@ module calw_me_tb;
     repeat (12)
       @(negedge clk);
     release_core_reset();
-    wait_all_ready();
+    wait_core_configured();
   endtask
 
   function automatic int head_beats(input int lead, input int tail, input int field_beats);
@@ -1180,7 +1349,6 @@ module calw_me_tb;
     int    first [5];
     int    dropped [5];
     int    target;
-    int    waited;
 
     folder = name;
     fabric = 1'b0;
@@ -1244,9 +1412,20 @@ module calw_me_tb;
 
     if (fabric)
       fabric_reset_in_burst(name, first, target);
+    check_after_release(name, first, dropped, target);
+  endtask
 
-    // The first field after the last pulse must be that of the stream furthest ahead
-    $display("%t expecting periods %0d to %0d after the last pulse", $realtime, target, periods - 1);
+  // The first field after the last release must be that of the stream furthest ahead, and it must start at the
+  // latest with the fourth start of field that a stream presents
+  task automatic check_after_release(input string name, input int first [5], input int dropped [5],
+                                     input int target);
+    int waited;
+    for (int stream = 0; stream < 5; stream++)
+      if (target - first[stream] > 3)
+        error($sformatf("case %s: %s presents period %0d first and the stream furthest ahead period %0d, %0d %s",
+                        name, stream_names[stream], first[stream], target, target - first[stream],
+                        "fields to discard where three at most are allowed"));
+    $display("%t expecting periods %0d to %0d after the last release", $realtime, target, periods - 1);
     vout_index = vector_start[target];
     vout_barred = 1'b0;
     vout_expecting = 1'b1;
@@ -1263,7 +1442,7 @@ module calw_me_tb;
     repeat (200)
       @(negedge hclk);
     check_burst_status(first, dropped, target);
-    $display("%t case %s: %0d vectors checked after the last pulse", $realtime, name, vectors - vector_start[target]);
+    $display("%t case %s: %0d vectors checked after the last release", $realtime, name, vectors - vector_start[target]);
     repeat (100)
       @(negedge clk);
   endtask
@@ -1278,10 +1457,9 @@ module calw_me_tb;
     u_source_n2.sof_limit = first[2];
     u_source_n3.sof_limit = first[3];
     u_source_vin.sof_limit = first[4];
-    wait_all_ready();
-    if (target - first[0] < 5)
-      finish($sformatf("case %s: streams only %0d periods apart at the fabric reset, which the numbers alone order",
-                       name, target - first[0]));
+    wait_core_configured();
+    if (target == first[0])
+      finish($sformatf("case %s: n is level with the stream furthest ahead at the fabric reset", name));
     $display("%t case %s: ahb_hresetn with the streams %0d periods apart", $realtime, name, target - first[0]);
     fabric_reset_in_flight = 1'b0;
     fabric_reset(target);
@@ -1564,6 +1742,8 @@ module calw_me_tb;
     // Test mode passes rst_n straight to the core and changes nothing else with scan_en at 0
     if (!$value$plusargs("test_mode=%b", test_mode))
       test_mode = 1'b0;
+    if (!$value$plusargs("pacing_checks=%b", pacing_checks))
+      pacing_checks = 1'b1;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
     $display("calw_me_tb: test %s, seed %0d, clk period %0.3f ns, test_mode %b", test, seed, period_ns, test_mode);
