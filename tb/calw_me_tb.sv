@@ -993,6 +993,8 @@ module calw_me_tb;
 
   string burst_cases [3] = '{"reset_burst_short", "reset_burst_long", "reset_burst_fabric"};
 
+  string ahead_cases [3] = '{"reset_burst_restart", "reset_burst_overlap", "reset_burst_chain"};
+
   string slip_cases [6] = '{"slip_n2", "slip_vin", "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin"};
 
   task automatic run_core_reset();
@@ -1014,6 +1016,10 @@ module calw_me_tb;
     foreach (burst_cases[i]) begin
       reset_idle_core();
       run_reset_burst(burst_cases[i]);
+    end
+    foreach (ahead_cases[i]) begin
+      reset_idle_core();
+      run_vin_ahead(ahead_cases[i]);
     end
   endtask
 
@@ -1497,6 +1503,178 @@ module calw_me_tb;
              status[3], status[4]);
   endtask
 
+  // Vin running ahead
+
+  localparam int STOP_PERIOD = 2;
+  localparam int HELD_LIMIT = 32;
+  localparam int VIN_EXTRA_LIMIT = 400;
+
+  bit vin_topping = 1'b0;
+
+  // Keep vin offering one-beat fields beyond the case, numbered on, as long as a block lets it run that far
+  task automatic top_up_vin();
+    int appended;
+    appended = 0;
+    while (vin_topping) begin
+      @(negedge clk);
+      if (u_source_vin.count - u_source_vin.index < 2 && appended < VIN_EXTRA_LIMIT) begin
+        u_source_vin.append_field(1);
+        appended++;
+        if (appended == 1)
+          $display("%t vin reached the end of the case, one-beat fields are appended", $realtime);
+      end
+    end
+  endtask
+
+  // Wait until vin's writer has taken a number of starts of field since the line streams stopped, or until vin
+  // has been held for HELD_LIMIT cycles with the core configured. Returns with the next rst_n assertion due.
+  task automatic wait_vin_point(input string name, input int base, input int goal);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (starts_taken[4] - base >= goal) begin
+        $display("%t vin's writer has taken %0d starts of field since the line streams stopped", $realtime, goal);
+        break;
+      end
+      if (configured_known && held_run[4] >= HELD_LIMIT && cycle - configured_at >= HELD_LIMIT) begin
+        $display("%t vin held for %0d cycles after %0d of %0d starts of field", $realtime, HELD_LIMIT,
+                 starts_taken[4] - base, goal);
+        break;
+      end
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish($sformatf("case %s: watchdog, vin neither took %0d starts of field nor was held", name, goal));
+    end
+  endtask
+
+  // Run the case normally up to STOP_PERIOD, stop the line streams before their next start of field and let vin
+  // run on, then reset the core at each point that the case names
+  task automatic run_vin_ahead(input string name);
+    int goals [$];
+    bit restart;
+    bit overlap;
+    int base;
+    int hclks;
+    int resets;
+    int first [5];
+    int dropped [5];
+    int target;
+
+    restart = name == "reset_burst_restart";
+    overlap = name == "reset_burst_overlap";
+    case (name)
+      "reset_burst_restart": goals = {3, 6, 8};
+      "reset_burst_overlap": goals = {3, 6};
+      default:
+        for (int i = 1; i <= 43; i++)
+          goals.push_back(3 * i);
+    endcase
+
+    config_stop = STOP_PERIOD;
+    start_case(name);
+    wait (vout_index >= vector_start[STOP_PERIOD] && !config_running);
+    config_stop = PERIOD_LIMIT;
+    vout_barred = 1'b1;
+    vout_expecting = 1'b0;
+    base = starts_taken[4];
+    u_source_vin.sof_limit = periods + VIN_EXTRA_LIMIT;
+    vin_topping = 1'b1;
+    fork
+      top_up_vin();
+    join_none
+    $display("%t case %s: line streams stopped before period %0d, vin runs on, %0d core resets", $realtime, name,
+             STOP_PERIOD, goals.size());
+
+    for (int i = 0; i < goals.size(); i++) begin
+      wait_vin_point(name, base, goals[i]);
+      rst_n = 1'b0;
+      $display("%t rst_n %0d with vin_ready %b, %0d starts of field taken on vin since the line streams stopped",
+               $realtime, i + 1, vin_ready, starts_taken[4] - base);
+
+      // At the last reset of the overlap case, reset the fabric from two cycles into the core reset until
+      // shortly before its release, and hold every source before its next start of field
+      if (overlap && i == goals.size() - 1) begin
+        repeat (2)
+          @(posedge clk);
+        hclks = $urandom_range(6, 2);
+        $display("%t ahb_hresetn asserted for %0d hclk cycles", $realtime, hclks);
+        for (int stream = 0; stream < 5; stream++)
+          stream_hold(stream, stream_next_field(stream));
+        u_ahb.reset(hclks);
+        config_last = -1;
+        release_core_reset();
+      end else begin
+        repeat (2)
+          @(posedge clk);
+
+        // At the last reset of the restart case, every source starts again at STOP_PERIOD with a new number
+        if (restart && i == goals.size() - 1) begin
+          sources_restart(STOP_PERIOD);
+          u_source_n.renumber(4);
+          u_source_n1.renumber(4);
+          u_source_n2.renumber(4);
+          u_source_n3.renumber(4);
+          u_source_vin.renumber(4);
+          $display("%t every stream restarts at period %0d with number %0d", $realtime, STOP_PERIOD,
+                   u_source_n.number_of(STOP_PERIOD));
+        end
+        if (i == goals.size() - 1) begin
+          sources_limit(periods);
+          u_source_vin.sof_limit = periods + VIN_EXTRA_LIMIT;
+        end
+        release_core_reset();
+      end
+      resets = core_resets;
+      fork
+        wait_core_configured();
+      join_none
+    end
+
+    // After the fabric reset the case's set goes back into the core before any stream goes on
+    if (overlap) begin
+      apply_period(STOP_PERIOD, 1'b0);
+      config_last = STOP_PERIOD;
+      core_configured(resets);
+      sources_limit(periods);
+      u_source_vin.sof_limit = periods + VIN_EXTRA_LIMIT;
+      $display("%t case %s: set applied again, streams go on", $realtime, name);
+    end
+
+    target = 0;
+    for (int stream = 0; stream < 5; stream++) begin
+      first[stream] = stream_next_field(stream);
+      dropped[stream] = stream_start_of(stream, first[stream]) - stream_index(stream);
+      if (first[stream] > target)
+        target = first[stream];
+    end
+    $display("%t streams present periods n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime, first[0], first[1],
+             first[2], first[3], first[4]);
+
+    // No line stream holds a field of a period that vin has reached beyond the case, so no field may start
+    if (target + 2 > periods) begin
+      error($sformatf("case %s: vin presents period %0d first, %0d periods ahead of the line streams", name,
+                      first[4], first[4] - first[0]));
+      repeat (STALL_LIMIT / 2)
+        @(negedge clk);
+      vin_topping = 1'b0;
+      return;
+    end
+    vin_topping = 1'b0;
+    check_after_release(name, first, dropped, target);
+  endtask
+
+  task automatic stream_hold(input int stream, input int period);
+    case (stream)
+      0:       u_source_n.sof_limit = period;
+      1:       u_source_n1.sof_limit = period;
+      2:       u_source_n2.sof_limit = period;
+      3:       u_source_n3.sof_limit = period;
+      default: u_source_vin.sof_limit = period;
+    endcase
+  endtask
+
   task automatic run_fabric_reset();
     logic [31:0] status [5];
     int          stops [5];
@@ -1776,6 +1954,9 @@ module calw_me_tb;
       "reset_burst_short": run_reset_burst("reset_burst_short");
       "reset_burst_long":  run_reset_burst("reset_burst_long");
       "reset_burst_fabric": run_reset_burst("reset_burst_fabric");
+      "reset_burst_restart": run_vin_ahead("reset_burst_restart");
+      "reset_burst_overlap": run_vin_ahead("reset_burst_overlap");
+      "reset_burst_chain":   run_vin_ahead("reset_burst_chain");
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

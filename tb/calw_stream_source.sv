@@ -14,7 +14,7 @@ module calw_stream_source #(
   // The period number sits above the start of field, and a line beat carries its parity below it
   localparam int SOF = WIDTH - PERIOD_BITS - 1;
   localparam bit LINE = WIDTH > 64;
-  localparam int FIELD_LIMIT = 256;
+  localparam int FIELD_LIMIT = 1024;
 
   logic [WIDTH-1:0] memory [DEPTH];
   int               field_start [FIELD_LIMIT];
@@ -138,6 +138,10 @@ module calw_stream_source #(
 
   function automatic int last_number();
     return (fields > 0) ? int'(memory[field_start[fields - 1]][WIDTH-1:SOF+1]) : -1;
+  endfunction
+
+  function automatic int number_of(input int period);
+    return int'(memory[start_of(period)][WIDTH-1:SOF+1]);
   endfunction
 
   // First field period whose start of field the source has still to send

@@ -19,6 +19,9 @@ declare -A plusargs=(
   [reset_burst_short]="+test=reset_burst_short"
   [reset_burst_long]="+test=reset_burst_long"
   [reset_burst_fabric]="+test=reset_burst_fabric"
+  [reset_burst_restart]="+test=reset_burst_restart"
+  [reset_burst_overlap]="+test=reset_burst_overlap"
+  [reset_burst_chain]="+test=reset_burst_chain"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -29,8 +32,8 @@ declare -A plusargs=(
   [random_errors]="+test=random_stall +case=short_long +seed=3"
 )
 order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two slip_long_n2 slip_long_n1 slip_long_vin
-       reset_burst_short reset_burst_long reset_burst_fabric fabric_reset config_change short_long parity edges tall
-       random_stall random_errors)
+       reset_burst_short reset_burst_long reset_burst_fabric reset_burst_restart reset_burst_overlap reset_burst_chain
+       fabric_reset config_change short_long parity edges tall random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi
@@ -73,9 +76,9 @@ for name in "${order[@]}"; do
   result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   grep -E "^FIGURE" "$log" || true
   if [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf '%-18s pass %6.1f s\n' "$name" "$seconds"
+    printf '%-20s pass %6.1f s\n' "$name" "$seconds"
   else
-    printf '%-18s FAIL %6.1f s  %s\n' "$name" "$seconds" "${result:-no result line}"
+    printf '%-20s FAIL %6.1f s  %s\n' "$name" "$seconds" "${result:-no result line}"
     failed=$((failed + 1))
   fi
 done
