@@ -424,6 +424,7 @@ module calw_me_tb;
   int          skid_bound [5];
   bit          pace_reported [5];
   bit          spread_reported = 1'b0;
+  bit          early_beats = 1'b0;
   int          starts_taken [5] = '{default: 0};
   int          held_run [5] = '{default: 0};
   string       stream_names [5] = '{"n", "n-1", "n-2", "n-3", "vin"};
@@ -444,6 +445,7 @@ module calw_me_tb;
     learning = 1'b1;
     configured_known = 1'b0;
     spread_reported = 1'b0;
+    early_beats = 1'b0;
     for (int stream = 0; stream < 5; stream++) begin
       place[stream] = '0;
       offered[stream] = 1'b0;
@@ -471,6 +473,7 @@ module calw_me_tb;
     logic [4:0] ready;
     logic [4:0] sof;
     logic [2:0] number [5];
+    logic [2:0] lead;
     bit         transfer;
     bit         all_offered;
     int         ahead;
@@ -498,6 +501,30 @@ module calw_me_tb;
                                        pace_reason[stream]));
       if (pace[stream] == PACE_HIGH && !ready[stream] && configured_known && skid_bound[stream] <= 1)
         pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
+    end
+
+    // Next cycle's ready, from the places and offers at the start of this cycle
+    for (int stream = 0; stream < 5; stream++) begin
+      if (learning && !offered[stream] && valid[stream] && !sof[stream]) begin
+        pace[stream] = PACE_HIGH;
+        pace_reason[stream] = "it offered a beat before its first start of field";
+        early_beats = 1'b1;
+      end else if (learning) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = "a stream had offered no start of field since the reset";
+      end else begin
+        ahead = -1;
+        for (int other = 0; other < 5; other++) begin
+          lead = place[stream] - place[other];
+          if (other != stream && (lead == 3'd2 || lead == 3'd3))
+            ahead = other;
+        end
+        pace[stream] = (ahead >= 0) ? PACE_LOW : PACE_HIGH;
+        pace_reason[stream] = (ahead >= 0)
+                              ? $sformatf("its place %0d was two or three ahead of %s's %0d", place[stream],
+                                          stream_names[ahead], place[ahead])
+                              : $sformatf("its place %0d was less than two ahead of every other", place[stream]);
+      end
     end
 
     // This cycle's transfers, offers and places
@@ -532,34 +559,20 @@ module calw_me_tb;
                $realtime, place[0], place[1], place[2], place[3], place[4]);
     learning = !all_offered;
 
-    // Next cycle's ready
-    for (int stream = 0; stream < 5; stream++) begin
-      if (learning && !offered[stream] && valid[stream] && !sof[stream]) begin
-        pace[stream] = PACE_HIGH;
-        pace_reason[stream] = "it offered a beat before its first start of field";
-      end else if (learning) begin
-        pace[stream] = PACE_LOW;
-        pace_reason[stream] = "a stream has offered no start of field since the reset";
-      end else begin
-        ahead = -1;
-        for (int other = 0; other < 5; other++)
-          if (other != stream && 3'(place[stream] - place[other]) == 3'd3)
-            ahead = other;
-        pace[stream] = (ahead >= 0) ? PACE_LOW : PACE_HIGH;
-        pace_reason[stream] = (ahead >= 0)
-                              ? $sformatf("its place %0d is three ahead of %s", place[stream], stream_names[ahead])
-                              : $sformatf("its place %0d is less than three ahead of every other", place[stream]);
-      end
-    end
-
-    // Three apart at most, so no two places may differ by four
-    if (!learning && !spread_reported && pacing_checks)
+    // Three apart at most, so no two places may differ by four. The interface does not allow beats before
+    // the first start of field after a reset, and the bound does not hold for a source that sends them.
+    if (!learning && !spread_reported)
       for (int stream = 0; stream < 5; stream++)
         for (int other = 0; other < 5; other++)
           if (3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
             spread_reported = 1'b1;
-            error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
-                            stream_names[other], place[stream], place[other]));
+            if (early_beats || !pacing_checks)
+              $display("%t streams %s and %s are four periods apart, places %0d and %0d, %s", $realtime,
+                       stream_names[stream], stream_names[other], place[stream], place[other],
+                       "after beats before a first start of field");
+            else
+              error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
+                              stream_names[other], place[stream], place[other]));
           end
   endfunction
 
@@ -1425,9 +1438,15 @@ module calw_me_tb;
   // latest with the fourth start of field that a stream presents
   task automatic check_after_release(input string name, input int first [5], input int dropped [5],
                                      input int target);
-    int waited;
+    int  waited;
+    bit  early;
+    early = 1'b0;
     for (int stream = 0; stream < 5; stream++)
-      if (target - first[stream] > 3)
+      early = early || dropped[stream] > 0;
+    if (early)
+      $display("%t a stream sends beats before its first start of field, which the bound does not cover", $realtime);
+    for (int stream = 0; stream < 5; stream++)
+      if (!early && target - first[stream] > 3)
         error($sformatf("case %s: %s presents period %0d first and the stream furthest ahead period %0d, %0d %s",
                         name, stream_names[stream], first[stream], target, target - first[stream],
                         "fields to discard where three at most are allowed"));
