@@ -241,9 +241,9 @@ the realignment after the previous one has ended, so the fault below is open in 
        period ``p`` with vin of ``p+8`` from then on, with no status count. Four pulses with
        fields of several beats reach the same pairing on the line streams.
      - serious
-     - ``calw_stream_order`` holds a stream's ready while its source is two periods ahead of
-       another, and after a core reset takes no start of field until every source has offered
-       one. The sources then stay within the three periods that the numbers order.
+     - ``calw_stream_order`` keeps each source's place through core resets and holds a stream's
+       ready while its source is two periods ahead of another. The sources then stay within the
+       three periods that the numbers order.
      - ``core_reset`` (``reset_burst_short``, ``reset_burst_long`` and ``reset_burst_fabric``
        after its other cases), and the model cases ``reset_burst_short`` and
        ``reset_burst_long``.
@@ -254,12 +254,13 @@ the realignment after the previous one has ended, so the fault below is open in 
        fields, a fabric reset during a core reset cleared the counts, and 43 resets in a row
        aliased the eight-bit counts. Each case paired fields of different periods for good.
      - serious
-     - The fix of S3.8 above replaces the counts. The places are learnt anew after every core
-       reset from the offered starts of field, so no restart, fabric reset or run of resets
-       can leave them wrong, and the proof ``pacing`` shows that the sources stay within three
-       periods.
-     - ``core_reset`` (the restart, fabric and 43-reset cases after its other cases), the
-       model cases of the same names, and ``make formal`` (``pacing``).
+     - The fix of S3.8 above replaces the counts. The first start of field offered after a
+       core reset sets its stream's place again, so a restart is learnt, a fabric reset leaves
+       the places alone, and no run of resets can drive the sources apart. The proof
+       ``pacing`` shows that the sources stay within three periods.
+     - ``core_reset`` (``reset_burst_restart``, ``reset_burst_overlap`` and
+       ``reset_burst_chain`` after its other cases), the model cases of the same names, and
+       ``make formal`` (``pacing``).
 
 Review of ECO 1
 ---------------

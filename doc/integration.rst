@@ -17,11 +17,12 @@ open items are listed in ``signoff/pending``.
 Release 2.0
 -----------
 
-Release 2.0 has the function of release 1.1, cycle for cycle at the ports, and release 1.1's
-outline, pin names, pin positions, layers and shapes. The LEF abstract's outline and PIN
-sections equal release 1.1's, apart from the antenna area behind one input (``ahb_hresetn``).
-What changed is the layout inside the outline, which was rebuilt from the RTL to cut the power at
-the workload:
+Release 2.0 has release 1.1's function at the ports, with one change: stream pacing (see Resets
+below and the interface description, section Streams). A stream's ``_ready`` is now also held
+while its source is two periods ahead of another, so that no run of core resets can pair fields
+of different periods, as release 1.1 could. Release 2.0 keeps release 1.1's outline, pin names, pin positions, layers
+and shapes, as placed by the same floorplan script. What changed is the layout inside the
+outline, which was rebuilt from the RTL to cut the power at the workload:
 
 - 27 clock gates on register groups that keep their value in most cycles (1,905 flops in the
   line writers, sequencer, match engine and decision unit), 174 gates in all,
@@ -257,12 +258,12 @@ Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset
 can leave the streams up to three periods apart, and the block realigns them by their numbers.
 The block holds a stream's ``_ready`` at 0 while its source is two periods ahead of another,
-and after a core reset it takes no start of field until every stream has offered one, so that
-it learns where each source stands. The sources therefore never get more than three periods
-apart, whatever the number and timing of the resets, and the first field after a core reset
-starts at the latest with the fourth start of field that a stream presents. After a core reset
-each source must offer a start of field before any other beat, and must not wait for ``_ready``
-before offering it.
+and keeps each source's place through both resets, checking it against the first start of field
+offered after a core reset. The sources therefore never get more than three periods apart,
+whatever the number and timing of the resets, and the first field after a core reset starts at
+the latest with the fourth start of field that a stream presents. After power-on, and after you
+restart the streams with a new first number, every source must offer a start of field before
+the next core reset.
 Send vin for a period without waiting for vout, because the vector field of a period that a core
 reset cut short is never produced, and a source that waited for it would stall. The rules for the
 numbers and for vin are given in the interface description (Calw-ME interface, section Streams).

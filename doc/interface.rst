@@ -74,9 +74,9 @@ Streams
 -------
 
 A transfer on a stream takes place in a cycle where valid and ready are both 1. Valid may
-rise and fall freely, and data is sampled only in a transfer, with one exception: after a core
-reset the block reads the period number of an offered start of field before it takes it. Ready
-does not depend on valid in the same cycle.
+rise and fall freely, and data is sampled only in a transfer, with one exception: the block reads
+the period number of the first start of field offered on each stream after a core reset, taken or
+not. Ready does not depend on valid in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
 ``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
@@ -91,19 +91,14 @@ send it without waiting for vout. When that vector field was never produced beca
 reset lost it, you send the vectors that you hold (stale or zero) with the number of the
 period. A source that waited for vout would wait for ever after such a reset.
 
-Ready is 0 while the core is in reset or waits for its configuration. It is also held at 0
-in two cases that keep the five sources within three periods of each other, as the
-specification's stream pacing section sets out. A stream's place is the number of the last
-start of field taken on it, or, after a core reset and before one is taken, the number of the
-start of field last offered on it less 1:
-
-- After a core reset no start of field is taken until every stream has offered one (valid and
-  sof at 1). Until the second cycle after the last stream's first offer, ready is 0, except in
-  the cycle after a stream that had not yet offered a start of field offered another beat.
-  That beat is then taken and dropped.
-- From then on, ready on a stream is 0 in each cycle that follows a cycle at whose start its
-  place was two or three ahead of another stream's place, modulo 8. Places at the start of a
-  cycle count the starts of field taken up to the cycle before.
+Ready is 0 while the core is in reset or waits for its configuration. It is also held at 0 to
+keep the five sources within three periods of each other, as the specification's stream pacing
+section sets out. A stream's place is the number of the last start of field taken on it, and the
+first start of field offered on it after a core reset (valid and sof at 1), taken or not, sets its
+place to that number less 1. Places are kept through both resets. Ready on a stream is 0 in each
+cycle that follows a cycle at whose start its place was two or three ahead of another stream's
+place, modulo 8. After power-on, and after you restart the streams, every source must offer a
+start of field before the next core reset, because until then the block does not know its place.
 
 Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
 beat in it cannot be taken:
@@ -198,8 +193,7 @@ Collisions and order
 | cycle after ``rst_n`` is released      | received its configuration, at most 4 hclk and |
 |                                        | 8 clk cycles after the release, or after the   |
 |                                        | clear exchange of a fabric reset ends if that  |
-|                                        | is later, and every stream has offered a start |
-|                                        | of field.                                      |
+|                                        | is later.                                      |
 +----------------------------------------+------------------------------------------------+
 
 Resets
@@ -209,8 +203,7 @@ Resets
 | Reset                 | Effect                                                           |
 +=======================+==================================================================+
 | ``rst_n``             | Every ready and ``vout_valid`` fall at once and stay 0 until the |
-|                       | core has the last applied configuration, and every ready until   |
-|                       | each stream has offered a start of field. Fields in progress and |
+|                       | core has the last applied configuration. Fields in progress and  |
 |                       | waiting are abandoned, the skid buffers are emptied, queued      |
 |                       | results are lost, and each stream must start again with a start  |
 |                       | of field. Status counters clear, and the STATUS registers show   |
@@ -233,7 +226,7 @@ still low. The two resets may be released in either order.
 A core reset close to a field boundary clears the writers' waiting fields and skid buffers while
 the sources have already sent those starts of field, so the sources can stand up to three
 periods apart after it. The block keeps them within three periods at all times, as described
-under streams, and learns their places after the reset from their first starts of field. When
+under streams, and checks their places after the reset against their first starts of field. When
 the five fields waiting to start do not belong to one period, every stream that is behind the
 one furthest ahead discards its field, and the engine starts only fields of one period. Counted
 from the later of the last release of ``rst_n`` and the core's first configuration, the first

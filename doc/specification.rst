@@ -362,49 +362,34 @@ and the places come from registers, one more start of field can be taken in betw
 source can get three periods ahead but never four, and the difference of two places is always
 -3 to 3. The held stream waits until the other stream takes its next start of field.
 
-The places are registers that ``rst_n`` resets, because after a core reset the block learns them
-again from the sources. Until every stream has offered a start of field, the block takes none.
-The period number of an offered start of field (valid and sof at 1) is read while ``_ready`` is
-0, and the place is that number less 1 until the start of field is taken. A stream that offers
-a beat that is not a start of field before its first one gets ``_ready`` in the next cycle, so
-beats before the first start of field are still taken and dropped as extra beats. Once every
-stream has offered a start of field, the places rule ``_ready`` as above, from the second cycle
-after the last stream's first offer. Because no start of field is taken before every place is known, a core reset moves no
-source ahead. A restart of the five streams with a new first number is learnt in the same way.
+The places have no ``rst_n``, because a source keeps its place through a core reset while the
+writers lose the starts of field that it sent. The first start of field that a source offers
+after a core reset (valid and sof at 1), taken or not, sets its place to that number less 1. For
+a source that kept counting this is the place that it had, and a source that was restarted with
+a new first number is learnt from it, so a restart needs no other signal. A fabric reset does
+not touch the places. Until a source has offered its first start of field after power-on its
+place is not known, so after power-on, as after a restart, every source must offer a start of
+field before the next core reset.
 
-With one exception the first five fields waiting after a reset then differ by at most three
-periods, and the engine discards at most three fields on a stream before they agree, so the
-first field starts at the latest with the fourth start of field that a stream presents after
-the reset. That holds for any number of core resets, at any time, and with any fabric resets
-among them. The exception is a source that offers other beats before its first start of field.
-Its start of field can then arrive in a cycle in which ``_ready`` is 1, and it is taken before
-the other places are known. Such a source sends beats that the interface does not allow after a
-reset.
+A core reset therefore moves no source further ahead than the places allow, and beats that a
+source sends after the reset before its next start of field are taken and dropped as before.
+The first five fields waiting after a reset differ by at most three periods, and the engine
+discards at most three fields on a stream before they agree, so the first field starts at the
+latest with the fourth start of field that a stream presents after the reset, as set out below.
+That holds for any number of core resets at any time, with or without fabric resets among them.
 
-The places change the timing of ``_ready`` only when a source is two periods ahead, or after a
-core reset until every source has offered a start of field. A source two periods ahead has
-sent a start of field while its writer still has the field before it waiting, so that start of
-field stays at the head of the skid buffer, and ready would fall a beat later anyway. The cycle
-budget is unchanged.
-
-+-----------------------------------------------+------------------------------------------+
-| Core resets since the last field started      | Streams at most this far apart           |
-+===============================================+==========================================+
-| 1                                             | 3 periods                                |
-+-----------------------------------------------+------------------------------------------+
-| ``r``                                         | ``3r`` periods                           |
-+-----------------------------------------------+------------------------------------------+
-
-The positions tell apart streams up to 127 periods apart, so the engine ranks the streams
-correctly after up to 42 core resets in a row.
+The places change the timing of ``_ready`` only when a source is two periods ahead. Such a
+source has sent a start of field while its writer still has the field before it waiting, so
+that start of field stays at the head of the skid buffer, and ready would fall a beat later
+anyway. The cycle budget is unchanged.
 
 After the resets the stream ahead presents the rest of its lost field, which is dropped as extra
 beats, and then its next period. Every stream behind discards one field for each period that it
 is behind, and the first field that the engine starts belongs to the period of the stream
 furthest ahead. This holds whichever streams slipped, vin included. Counted from the later of
 the last release of ``rst_n`` and the arrival of the first configuration in the core, the first
-field starts at the latest with the fourth start of field that a stream presents after one
-reset, and with the ``(3r+1)``-th after ``r`` resets in a row. Every vector of that field and of
+field starts at the latest with the fourth start of field that a stream presents after the
+last reset. Every vector of that field and of
 later fields is correct, which means that it equals the reference model's output for the data
 sent on the five streams.
 
@@ -539,8 +524,8 @@ Any field in progress is abandoned, and the core leaves the reset in this state:
 +-----------------------+--------------------------------------------------------------------+
 | Status counters       | 0                                                                  |
 +-----------------------+--------------------------------------------------------------------+
-| Places                | unknown, learnt from the next start of field that each source      |
-|                       | offers, before any is taken                                        |
+| Places                | kept, and set again from the first start of field that each source |
+|                       | offers                                                             |
 +-----------------------+--------------------------------------------------------------------+
 
 Streams are realigned after the reset as described under period alignment and stream pacing.

@@ -17,6 +17,7 @@ module calw_config_sync
 
   output config_t cfg_next,
   output logic    configured,
+  output logic    clearing,
   input  status_t status
 );
 
@@ -190,6 +191,8 @@ module calw_config_sync
       running <= 1'b1;
     end
   end
+
+  assign clearing = clear_sync;
 
   // Copy an open offer once out of reset and outside a clear
   assign copy           = running & ~clear_sync & (offer_sync != ack);

@@ -91,6 +91,7 @@ module calw_me
   logic    snapshot_taken;
   logic    snapshot_in_flight;
   logic    configured;
+  logic    clearing;
 
   calw_regs u_regs (
     .hclk           (hclk),
@@ -126,6 +127,7 @@ module calw_me
     .status_copy    (status_copy),
     .cfg_next       (cfg_next),
     .configured     (configured),
+    .clearing       (clearing),
     .status         (status)
   );
 
@@ -511,6 +513,7 @@ module calw_me
   calw_stream_order u_stream_order (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .clear     (clearing & ~configured),
     .in_valid  ({vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid}),
     .in_ready  ({vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready}),
     .in_sof    ({vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof}),

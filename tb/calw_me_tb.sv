@@ -415,16 +415,15 @@ module calw_me_tb;
   longint      configured_at = 0;
   int          core_resets = 0;
   realtime     reset_asserted_at = 0.0;
-  bit          learning = 1'b1;
   logic [2:0]  place [5];
-  bit          offered [5];
   bit          placed [5];
+  bit          fresh [5];
+  bit          started_field [5];
   int          pace [5];
   string       pace_reason [5];
   int          skid_bound [5];
   bit          pace_reported [5];
   bit          spread_reported = 1'b0;
-  bit          early_beats = 1'b0;
   int          starts_taken [5] = '{default: 0};
   int          held_run [5] = '{default: 0};
   string       stream_names [5] = '{"n", "n-1", "n-2", "n-3", "vin"};
@@ -441,15 +440,13 @@ module calw_me_tb;
     error($sformatf("stream %s: %s", stream_names[stream], message));
   endfunction
 
+  // A core reset keeps the places, and the first start of field offered after it sets each again
   function automatic void pacing_clear();
-    learning = 1'b1;
     configured_known = 1'b0;
     spread_reported = 1'b0;
-    early_beats = 1'b0;
     for (int stream = 0; stream < 5; stream++) begin
-      place[stream] = '0;
-      offered[stream] = 1'b0;
-      placed[stream] = 1'b0;
+      fresh[stream] = 1'b1;
+      started_field[stream] = 1'b0;
       pace[stream] = PACE_LOW;
       pace_reason[stream] = "the core is in reset";
       skid_bound[stream] = 0;
@@ -467,7 +464,8 @@ module calw_me_tb;
   endfunction
 
   // Check one cycle against the rule and work out the next. The core sees the streams from the third falling
-  // edge after release, one in test mode.
+  // edge after release, one in test mode. Until every stream has offered a start of field after power-on the
+  // places are unknown, and ready is not checked.
   function automatic void pacing_step();
     logic [4:0] valid;
     logic [4:0] ready;
@@ -475,7 +473,7 @@ module calw_me_tb;
     logic [2:0] number [5];
     logic [2:0] lead;
     bit         transfer;
-    bit         all_offered;
+    bit         all_placed;
     int         ahead;
 
     valid = {vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid};
@@ -503,15 +501,12 @@ module calw_me_tb;
         pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
     end
 
-    // Next cycle's ready, from the places and offers at the start of this cycle
+    // Next cycle's ready, from the places at the start of this cycle
+    all_placed = placed[0] && placed[1] && placed[2] && placed[3] && placed[4];
     for (int stream = 0; stream < 5; stream++) begin
-      if (learning && !offered[stream] && valid[stream] && !sof[stream]) begin
-        pace[stream] = PACE_HIGH;
-        pace_reason[stream] = "it offered a beat before its first start of field";
-        early_beats = 1'b1;
-      end else if (learning) begin
-        pace[stream] = PACE_LOW;
-        pace_reason[stream] = "a stream had offered no start of field since the reset";
+      if (!all_placed) begin
+        pace[stream] = PACE_FREE;
+        pace_reason[stream] = "a stream has offered no start of field since power-on";
       end else begin
         ahead = -1;
         for (int other = 0; other < 5; other++) begin
@@ -534,8 +529,8 @@ module calw_me_tb;
       if (ready[stream] && skid_bound[stream] > 1)
         skid_bound[stream] = 1;
 
-      // A beat before the first start of field leaves the skid buffer in the next cycle
-      if (learning && !offered[stream])
+      // A beat before the first start of field taken after a reset leaves the skid buffer in the next cycle
+      if (!started_field[stream] && !(transfer && sof[stream]))
         skid_bound[stream] = transfer;
       else if (transfer && skid_bound[stream] < 2)
         skid_bound[stream]++;
@@ -543,36 +538,24 @@ module calw_me_tb;
       if (transfer && sof[stream]) begin
         starts_taken[stream]++;
         place[stream] = number[stream];
-        if (learning && !placed[stream])
-          $display("%t stream %s: start of field %0d taken before every stream offered one", $realtime,
-                   stream_names[stream], number[stream]);
         placed[stream] = 1'b1;
-      end else if (valid[stream] && sof[stream] && !placed[stream]) begin
+        started_field[stream] = 1'b1;
+      end else if (valid[stream] && sof[stream] && fresh[stream]) begin
         place[stream] = number[stream] - 3'd1;
+        placed[stream] = 1'b1;
       end
       if (valid[stream] && sof[stream])
-        offered[stream] = 1'b1;
+        fresh[stream] = 1'b0;
     end
-    all_offered = offered[0] && offered[1] && offered[2] && offered[3] && offered[4];
-    if (learning && all_offered)
-      $display("%t every stream has offered a start of field, places n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d",
-               $realtime, place[0], place[1], place[2], place[3], place[4]);
-    learning = !all_offered;
 
-    // Three apart at most, so no two places may differ by four. The interface does not allow beats before
-    // the first start of field after a reset, and the bound does not hold for a source that sends them.
-    if (!learning && !spread_reported)
+    // Three apart at most, so no two places may differ by four
+    if (all_placed && !spread_reported)
       for (int stream = 0; stream < 5; stream++)
         for (int other = 0; other < 5; other++)
           if (3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
             spread_reported = 1'b1;
-            if (early_beats || !pacing_checks)
-              $display("%t streams %s and %s are four periods apart, places %0d and %0d, %s", $realtime,
-                       stream_names[stream], stream_names[other], place[stream], place[other],
-                       "after beats before a first start of field");
-            else
-              error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
-                              stream_names[other], place[stream], place[other]));
+            error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
+                            stream_names[other], place[stream], place[other]));
           end
   endfunction
 

@@ -3,6 +3,7 @@
 module pacing_check (
   input logic       clk,
   input logic       rst_n,
+  input logic       clear,
   input logic       enable,
   input logic [4:0] valid,
   input logic [4:0] sof,
@@ -16,7 +17,8 @@ module pacing_check (
   logic [4:0]      hold;
   logic [4:0][4:0] source;
   logic [4:0][1:0] queued = '0;
-  logic [4:0]      unsettled = '1;
+  logic [4:0]      unsettled = '0;
+  logic [4:0]      must_start = '1;
   logic [4:0][2:0] number;
   logic [4:0]      take;
   logic            started = 1'b0;
@@ -25,6 +27,7 @@ module pacing_check (
   calw_stream_order u_order (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (clear),
     .in_valid  (valid),
     .in_ready  (ready),
     .in_sof    (sof),
@@ -41,9 +44,10 @@ module pacing_check (
     end
   end
 
-  // Sources: each offers the number after its place and may send other beats at any time. A
-  // restart during a core reset puts all five at one new place. After power-on and after a
-  // restart, every source offers a start of field before the next core reset.
+  // Sources: each offers the number after its place and starts with a start of field after a
+  // core reset. A restart during a core reset puts all five at one new place, and every source
+  // then offers a start of field before the next core reset. The clear exchange with no
+  // configuration comes at power-on and with a fabric reset during a core reset.
   assign take = valid & ready & sof;
 
   for (genvar stream = 0; stream < 5; stream++) begin : g_source
@@ -60,8 +64,18 @@ module pacing_check (
           source[stream] <= source[stream] + 5'd1;
         end
         if (valid[stream] && sof[stream]) begin
-          unsettled[stream] <= 1'b0;
+          unsettled[stream]  <= 1'b0;
+          must_start[stream] <= 1'b0;
         end
+      end
+      if (!rst_n) begin
+        must_start[stream] <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      if (must_start[stream] && valid[stream]) begin
+        assume (sof[stream]);
       end
     end
 
@@ -95,8 +109,12 @@ module pacing_check (
   end
 
   always_comb begin
+    if (clear) begin
+      assume (!rst_n);
+    end
     if (!started) begin
       assume (!rst_n);
+      assume (clear);
       for (int stream = 1; stream < 5; stream++) begin
         assume (source[stream] == source[0]);
       end

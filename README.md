@@ -114,8 +114,9 @@ there):
   project's own proofs show equivalent stay survivors there.
 
 RTL freeze: the RTL was frozen at commit `b6e342f`. Changes since: design review S3 (a three-bit
-period number on every start of field), ECO 1 (held extra-beat counts in the five writers), and
-any change for release 2.0's power, each with its reason in `runs/power-2.0.rst`.
+period number on every start of field), ECO 1 (held extra-beat counts in the five writers), any
+change for release 2.0's power, each with its reason in `runs/power-2.0.rst`, and stream pacing
+(design review S3.8 and S3.9, `calw_stream_order`), with its reason in `runs/stream-pacing.rst`.
 
 ## Hand-off
 
