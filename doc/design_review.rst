@@ -254,10 +254,10 @@ the realignment after the previous one has ended, so the fault below is open in 
        fields, a fabric reset during a core reset cleared the counts, and 43 resets in a row
        aliased the eight-bit counts. Each case paired fields of different periods for good.
      - serious
-     - The fix of S3.8 above replaces the counts. The first start of field offered after a
-       core reset sets its stream's place again, so a restart is learnt, a fabric reset leaves
-       the places alone, and no run of resets can drive the sources apart. The proof
-       ``pacing`` shows that the sources stay within three periods.
+     - The fix of S3.8 above replaces the counts. The places are learnt from offered starts
+       of field after power-on, a clear exchange during a core reset and a restart, which the
+       block sees from the first start of field after a core reset, and are kept through every
+       other reset, so no run of resets can drive the sources apart.
      - ``core_reset`` (``reset_burst_restart``, ``reset_burst_overlap`` and
        ``reset_burst_chain`` after its other cases), the model cases of the same names, and
        ``make formal`` (``pacing``).

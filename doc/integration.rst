@@ -258,12 +258,13 @@ Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset
 can leave the streams up to three periods apart, and the block realigns them by their numbers.
 The block holds a stream's ``_ready`` at 0 while its source is two periods ahead of another,
-and keeps each source's place through both resets, checking it against the first start of field
-offered after a core reset. The sources therefore never get more than three periods apart,
-whatever the number and timing of the resets, and the first field after a core reset starts at
-the latest with the fourth start of field that a stream presents. After power-on, and after you
-restart the streams with a new first number, every source must offer a start of field before
-the next core reset.
+and keeps each source's place through both resets. It learns the places from the starts of field
+that the sources offer after power-on, after a fabric reset during a core reset, and after a
+restart. The sources therefore never get more than three periods apart, whatever the number and
+timing of the resets, and the first field after a core reset starts at the latest with the
+fourth start of field that a stream presents. After a core reset each source should start again
+with a start of field. After you restart the streams with a new first number, every source must
+offer a start of field before the next core reset.
 Send vin for a period without waiting for vout, because the vector field of a period that a core
 reset cut short is never produced, and a source that waited for it would stall. The rules for the
 numbers and for vin are given in the interface description (Calw-ME interface, section Streams).

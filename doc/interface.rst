@@ -75,8 +75,8 @@ Streams
 
 A transfer on a stream takes place in a cycle where valid and ready are both 1. Valid may
 rise and fall freely, and data is sampled only in a transfer, with one exception: the block reads
-the period number of the first start of field offered on each stream after a core reset, taken or
-not. Ready does not depend on valid in the same cycle.
+the period number of an offered start of field (valid and sof at 1) when it learns the places
+described below. Ready does not depend on valid in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
 ``ceil(W/2)`` beats. ``W`` and ``R`` are the GEOMETRY of the configuration set that applies
@@ -93,12 +93,17 @@ period. A source that waited for vout would wait for ever after such a reset.
 
 Ready is 0 while the core is in reset or waits for its configuration. It is also held at 0 to
 keep the five sources within three periods of each other, as the specification's stream pacing
-section sets out. A stream's place is the number of the last start of field taken on it, and the
-first start of field offered on it after a core reset (valid and sof at 1), taken or not, sets its
-place to that number less 1. Places are kept through both resets. Ready on a stream is 0 in each
-cycle that follows a cycle at whose start its place was two or three ahead of another stream's
-place, modulo 8. After power-on, and after you restart the streams, every source must offer a
-start of field before the next core reset, because until then the block does not know its place.
+section sets out. A stream's place is the number of the last start of field taken on it. Places
+are kept through both resets. Ready on a stream is 0 in each cycle that follows a cycle at whose
+start its place was two or three ahead of another stream's place, modulo 8.
+
+The block learns the places from offered starts of field, whose number less 1 is the stream's
+place, after power-on, after a fabric reset while the core has no configuration, and after you
+restart the streams, which it sees from a first start of field after a core reset whose number
+does not follow the stream's place. Until every stream has offered a start of field, ready is 0
+on a stream that has offered one, and 1 on another only in the cycle after it offered a beat
+that is not a start of field. After a restart every source must offer a start of field before
+the next core reset.
 
 Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
 beat in it cannot be taken:

@@ -363,20 +363,28 @@ source can get three periods ahead but never four, and the difference of two pla
 -3 to 3. The held stream waits until the other stream takes its next start of field.
 
 The places have no ``rst_n``, because a source keeps its place through a core reset while the
-writers lose the starts of field that it sent. The first start of field that a source offers
-after a core reset (valid and sof at 1), taken or not, sets its place to that number less 1. For
-a source that kept counting this is the place that it had, and a source that was restarted with
-a new first number is learnt from it, so a restart needs no other signal. A fabric reset does
-not touch the places. Until a source has offered its first start of field after power-on its
-place is not known, so after power-on, as after a restart, every source must offer a start of
-field before the next core reset.
+writers lose the starts of field that it sent. The block learns them from offered starts of field
+(valid and sof at 1, taken or not): an offered start of field shows that its source's place is
+its number less 1. Places are learnt after power-on and after every fabric reset that reaches the
+core while it has no configuration (the clear exchange during a core reset), and after a restart.
+A restart shows as a first start of field after a core reset whose number does not follow its
+stream's place. While places are learnt, no start of field is taken on a stream whose place is
+known, and a stream whose place is not known gets ``_ready`` only in the cycle after it offers a
+beat that is not a start of field. Learning ends when every stream has offered a start of field.
+A restart is learnt from the streams' first starts of field, so every source must offer one
+before the next core reset after a restart.
 
 A core reset therefore moves no source further ahead than the places allow, and beats that a
-source sends after the reset before its next start of field are taken and dropped as before.
+source sends after the reset before its next start of field are taken and dropped, where the
+places allow, as before.
 The first five fields waiting after a reset differ by at most three periods, and the engine
 discards at most three fields on a stream before they agree, so the first field starts at the
 latest with the fourth start of field that a stream presents after the reset, as set out below.
-That holds for any number of core resets at any time, with or without fabric resets among them.
+That holds for any number of core resets at any time, with or without fabric resets among them,
+while the sources start again with a start of field after each core reset, as the interface
+requires. A source that sends the rest of a field first while places are learnt can have the
+start of field that follows it taken before the other places are known, one period beyond the
+bound.
 
 The places change the timing of ``_ready`` only when a source is two periods ahead. Such a
 source has sent a start of field while its writer still has the field before it waiting, so
@@ -524,8 +532,8 @@ Any field in progress is abandoned, and the core leaves the reset in this state:
 +-----------------------+--------------------------------------------------------------------+
 | Status counters       | 0                                                                  |
 +-----------------------+--------------------------------------------------------------------+
-| Places                | kept, and set again from the first start of field that each source |
-|                       | offers                                                             |
+| Places                | kept, and checked against the first start of field that each       |
+|                       | source offers                                                      |
 +-----------------------+--------------------------------------------------------------------+
 
 Streams are realigned after the reset as described under period alignment and stream pacing.

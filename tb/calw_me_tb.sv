@@ -416,7 +416,8 @@ module calw_me_tb;
   int          core_resets = 0;
   realtime     reset_asserted_at = 0.0;
   logic [2:0]  place [5];
-  bit          placed [5];
+  bit          known [5];
+  bit          learning = 1'b1;
   bit          fresh [5];
   bit          started_field [5];
   int          pace [5];
@@ -433,6 +434,12 @@ module calw_me_tb;
     reset_asserted_at = $realtime;
   end
 
+  // A fabric reset while the core has no configuration clears the places, as at power-on
+  always @(posedge clk)
+    if (!ahb_hresetn && (!rst_n || !configured_known))
+      for (int stream = 0; stream < 5; stream++)
+        known[stream] = 1'b0;
+
   function automatic void pacing_error(input int stream, input string message);
     if (!pacing_checks || pace_reported[stream])
       return;
@@ -440,7 +447,7 @@ module calw_me_tb;
     error($sformatf("stream %s: %s", stream_names[stream], message));
   endfunction
 
-  // A core reset keeps the places, and the first start of field offered after it sets each again
+  // A core reset keeps the places
   function automatic void pacing_clear();
     configured_known = 1'b0;
     spread_reported = 1'b0;
@@ -464,8 +471,7 @@ module calw_me_tb;
   endfunction
 
   // Check one cycle against the rule and work out the next. The core sees the streams from the third falling
-  // edge after release, one in test mode. Until every stream has offered a start of field after power-on the
-  // places are unknown, and ready is not checked.
+  // edge after release, one in test mode.
   function automatic void pacing_step();
     logic [4:0] valid;
     logic [4:0] ready;
@@ -473,7 +479,8 @@ module calw_me_tb;
     logic [2:0] number [5];
     logic [2:0] lead;
     bit         transfer;
-    bit         all_placed;
+    bit         restart [5];
+    bit         any_restart;
     int         ahead;
 
     valid = {vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid};
@@ -501,12 +508,14 @@ module calw_me_tb;
         pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
     end
 
-    // Next cycle's ready, from the places at the start of this cycle
-    all_placed = placed[0] && placed[1] && placed[2] && placed[3] && placed[4];
+    // Next cycle's ready, from the places at the start of this cycle, or while they are learnt from this
+    // cycle's beats
     for (int stream = 0; stream < 5; stream++) begin
-      if (!all_placed) begin
-        pace[stream] = PACE_FREE;
-        pace_reason[stream] = "a stream has offered no start of field since power-on";
+      if (learning) begin
+        pace[stream] = (!known[stream] && valid[stream] && !sof[stream]) ? PACE_HIGH : PACE_LOW;
+        pace_reason[stream] = known[stream] ? "its place is known and others are learnt"
+                              : (valid[stream] && !sof[stream]) ? "it offered a beat before its first start of field"
+                              : "places are learnt and it offered no other beat";
       end else begin
         ahead = -1;
         for (int other = 0; other < 5; other++) begin
@@ -520,6 +529,13 @@ module calw_me_tb;
                                           stream_names[ahead], place[ahead])
                               : $sformatf("its place %0d was less than two ahead of every other", place[stream]);
       end
+    end
+
+    // A restart shows as a first start of field after a core reset that does not follow its place
+    any_restart = 1'b0;
+    for (int stream = 0; stream < 5; stream++) begin
+      restart[stream] = !learning && fresh[stream] && valid[stream] && sof[stream] && number[stream] != 3'(place[stream] + 1);
+      any_restart |= restart[stream];
     end
 
     // This cycle's transfers, offers and places
@@ -538,18 +554,23 @@ module calw_me_tb;
       if (transfer && sof[stream]) begin
         starts_taken[stream]++;
         place[stream] = number[stream];
-        placed[stream] = 1'b1;
         started_field[stream] = 1'b1;
-      end else if (valid[stream] && sof[stream] && fresh[stream]) begin
+      end else if (valid[stream] && sof[stream] && (learning || restart[stream])) begin
         place[stream] = number[stream] - 3'd1;
-        placed[stream] = 1'b1;
       end
+      if (any_restart)
+        known[stream] = restart[stream];
+      else if (valid[stream] && sof[stream])
+        known[stream] = 1'b1;
       if (valid[stream] && sof[stream])
         fresh[stream] = 1'b0;
     end
+    if (any_restart)
+      $display("%t restart seen, places are learnt again", $realtime);
+    learning = !(known[0] && known[1] && known[2] && known[3] && known[4]);
 
     // Three apart at most, so no two places may differ by four
-    if (all_placed && !spread_reported)
+    if (!learning && !spread_reported)
       for (int stream = 0; stream < 5; stream++)
         for (int other = 0; other < 5; other++)
           if (3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
