@@ -40,7 +40,10 @@ module calw_stream_order (
                              (in_period[stream] != place[stream] + 3'd1);
   end
 
-  // Learn a place from an offered start of field while places are unknown
+  // Learn a place from an offered start of field while places are unknown. At a restart the
+  // streams that have offered since the reset keep their places, which their own starts of field
+  // set, because a source that sent its only field before the restart was seen would not offer
+  // another.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       if (take[stream]) begin
@@ -52,7 +55,7 @@ module calw_stream_order (
       end
     end
     if (|restart) begin
-      known_next = restart;
+      known_next = restart | ~fresh | offer;
     end else begin
       known_next = known | offer;
     end

@@ -559,7 +559,7 @@ module calw_me_tb;
         place[stream] = number[stream] - 3'd1;
       end
       if (any_restart)
-        known[stream] = restart[stream];
+        known[stream] = restart[stream] || !fresh[stream] || (valid[stream] && sof[stream]);
       else if (valid[stream] && sof[stream])
         known[stream] = 1'b1;
       if (valid[stream] && sof[stream])
@@ -567,6 +567,9 @@ module calw_me_tb;
     end
     if (any_restart)
       $display("%t restart seen, places are learnt again", $realtime);
+    if (learning && known[0] && known[1] && known[2] && known[3] && known[4])
+      $display("%t places learnt: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime, place[0], place[1], place[2],
+               place[3], place[4]);
     learning = !(known[0] && known[1] && known[2] && known[3] && known[4]);
 
     // Three apart at most, so no two places may differ by four
