@@ -259,8 +259,8 @@ the realignment after the previous one has ended, so the fault below is open in 
        block sees from the first start of field after a core reset, and are kept through every
        other reset, so no run of resets can drive the sources apart.
      - ``core_reset`` (``reset_burst_restart``, ``reset_burst_overlap`` and
-       ``reset_burst_chain`` after its other cases), the model cases of the same names, and
-       ``make formal`` (``pacing``).
+       ``reset_burst_chain`` after its other cases) and the model cases of the same names. The
+       proof ``tests/formal/pacing`` fails on five mutants but is undecided on the design.
 
 Review of ECO 1
 ---------------

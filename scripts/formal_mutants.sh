@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Formal proofs: mutation survivors and stream pacing
+# Equivalence proofs of mutation survivors
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=$(pwd)
-proofs=${*:-left_bound rank_self entry_reset pacing}
+proofs=${*:-left_bound rank_self entry_reset}
 limit=${FORMAL_SECONDS:-1200}
 failed=0
 

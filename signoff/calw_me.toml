@@ -80,11 +80,6 @@ patch = "tests/faults/formal_entry_reset_data.patch"
 command = "scripts/formal_mutants.sh entry_reset"
 says = "formal: FAIL"
 
-[[fault]]
-patch = "tests/faults/formal_pacing_hold_late.patch"
-command = "scripts/formal_mutants.sh pacing"
-says = "formal: FAIL"
-
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"

@@ -147,7 +147,7 @@ excerpt of the release run's manufacturability-rule report.
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
 | `tests/activity/` | trace top of the register and SRAM activity count (`scripts/register_activity.sh`) |
-| `tests/formal/` | equivalence proofs of the mutants that no port can show, and the stream pacing proof (`make formal`) |
+| `tests/formal/` | equivalence proofs of the mutants that no port can show (`make formal`), and the stream pacing proof, which is open (`scripts/formal_mutants.sh pacing`) |
 | `tests/unit/` | unit test of one line writer over long fields, run on the RTL and on mutant 30 (`make unit`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and one a hand-off view in `flow/handoff/` |
