@@ -10,9 +10,10 @@ description, and the floorplan and clocking in the specification.
 Figures marked *run 34* come from run 34 (commit ``a1217c4``), the build of the release 2.0
 candidate from RTL to GDS in a clean checkout with an empty build folder, from which the views
 below were written. Each table names the command that regenerates it. Release 2.0 is not signed
-off yet: run 34's layout has one clock net over the Metal4 antenna ratio and three clock trunk
+off yet: run 34's layout had one clock net over the Metal4 antenna ratio and three clock trunk
 segments of 1.44 um on Metal3, so its views serve for planning and timing, not for tape-out. The
-open items are listed in ``signoff/pending``.
+open items of the present layout are listed in ``signoff/pending``. The present RTL, with stream pacing, was laid out
+again in run 46, whose views have been written but whose figures are not yet in this guide.
 
 Release 2.0
 -----------
@@ -30,7 +31,7 @@ outline, which was rebuilt from the RTL to cut the power at the workload:
   builder's sg13g2_buf_16 chains,
 - a new placement, so the scan chains hold other flops in another order.
 
-The power at the workload is 38.99 mW at the typical corner, against 55.35 mW in release 1.1
+The power at the workload is 38.94 mW at the typical corner, against 55.35 mW in release 1.1
 (run 19), and the limit of the chip's budget is 44.0 mW. Every view below is new: the GDS, the
 netlists, the SPEF and the timing models must replace release 1.1's, and the clock insertion
 delays in the section Clocks changed. Your floorplan, pin connections, supply straps and the

@@ -64,7 +64,82 @@ Four versions were tried on the way, each judged on the bench or at placement:
 |             |                                             | field first was held by a place   |
 |             |                                             | not yet its own                   |
 +-------------+---------------------------------------------+-----------------------------------+
-| ``b5d2cb9`` | places kept, learnt after power-on, a       | see below                         |
-|             | clear exchange and a restart                |                                   |
+| ``b5d2cb9`` | places kept, learnt after power-on, a       | the discard saturation case of    |
+|             | clear exchange and a restart                | ``core_reset`` hung: a restart    |
+|             |                                             | made every place unknown, also of |
+|             |                                             | streams that had sent their only  |
+|             |                                             | field                             |
++-------------+---------------------------------------------+-----------------------------------+
+| ``3364933`` | as above, and a restart keeps the places of | every bench run passes (24 runs,  |
+|             | the streams that have offered since the     | 45.20 cycles a vector); run 46    |
+|             | reset                                       |                                   |
 +-------------+---------------------------------------------+-----------------------------------+
 
+
+The proof ``tests/formal/pacing`` models each writer as a waiting field and two starts of field
+in its skid buffer, sources that start with a start of field after each core reset, restarts and
+the clear exchange. Five mutants of ``calw_stream_order`` fail it within 40 s each, but ABC PDR
+did not decide it on the design in three tries of up to 1,200 s, and a bounded run was stopped
+at depth 11. It is therefore not part of ``make formal`` and stands open.
+
+Clock trunks
+------------
+
+Two flow changes were judged on the trunk session alone:
+
+- A diode beside every load of the 139 trunks that span 300 um or more (commit ``88ac3c9``, run
+  41) left 57 trunk segments over 1 um below Metal4 against 3, because the diodes' access windows
+  merged with those of the loads, and still one antenna violation (215.47 against 200), on a
+  load 21 um from its nearest diode. It was reverted.
+- Parting the access windows of neighbouring pins 1.2 to 1.6 um apart with a 0.1 um strip
+  (commit ``bb652f7``, run 43 on run 42's global route) left 0 segments, 0 antenna violations
+  and 0 violations in the trunk wires, against 3 segments without it (run 42). Earlier attempts
+  cut the windows back by 0.4 um and more and left violations in the trunk wires (runs 35 and
+  36). ``runs/trunk-apart.patch`` keeps run 36's change, against ``a1217c4``'s flow.
+
+Run 46
+------
+
+Run 46 built commit ``3364933`` (the RTL and flow of ``0cc69ff``) from synthesis to GDS at 8
+threads in one build folder, whose earlier stages had served runs 40 to 45, so every stage was
+rebuilt from its changed sources. The trunk session routed 2,404 trunks with 0 segments over 1 um
+below Metal4 and 0 antenna violations.
+
++--------------------------------------+-------------------+-------------------+
+| Figure                               | Run 34            | Run 46            |
++======================================+===================+===================+
+| Power at the workload                | 38.94 mW          | 39.59 mW          |
++--------------------------------------+-------------------+-------------------+
+| Setup, slow corner                   | +0.397 ns         | +0.613 ns         |
++--------------------------------------+-------------------+-------------------+
+| Hold, worst                          | +0.039 ns         | +0.029 ns         |
++--------------------------------------+-------------------+-------------------+
+| clk insertion and skew, slow         | 2.040 / 0.383 ns  | 2.134 / 0.482 ns  |
++--------------------------------------+-------------------+-------------------+
+| Trunk segments over 1 um below M4    | 3                 | 0                 |
++--------------------------------------+-------------------+-------------------+
+| Antenna violations                   | 1                 | 0                 |
++--------------------------------------+-------------------+-------------------+
+| Utilization, cell area               | 54.58%, 910,640   | 54.57%, 909,775   |
++--------------------------------------+-------------------+-------------------+
+
+Sign-off ran in groups with ``--only``. Layout and timing (placement, macros, grid, routing,
+antenna, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power,
+ir): 12 passed, and:
+
+::
+
+  FAIL  antenna      1 of 2 items passed
+        fail pending/*: nothing fails under the pending row calw_me:antenna: remove the row
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 11 pins over; worst clone_1_u_writer_n3.g_entry[1].u_gate.u_cell/SCE
+        2.977 ns (at most 2.507)
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 157.42 ps (at most 150), u_writer_n2.g_entry[1].data_q[0]_reg/CLK;
+        2 of 7287 pins over
+
+The antenna row of run 34 was removed. The two slew misses are new and stand in
+``signoff/pending``; no ECO was made for them. The project's clock tree, manufacturability-rule,
+utilization and scan shift reports passed on the final database, and ``make handoff`` wrote and
+checked the views. DRC and LVS were started but had not finished when this record was written,
+and the function, logic and project groups of sign-off were not run on run 46.

@@ -23,49 +23,43 @@ power, with the goal of at most 44.0 mW at the workload (`power_mw` in the sign-
 under release 1.1's 55.35 mW. Three changes took the power there (`runs/power-2.0.rst`): 27 clock
 gates on register groups that keep their value in most cycles, a clock tree with small leaf
 buffers in place of sg13g2_buf_16 throughout, and a tree built without the tree builder's
-latency padding, whose early branches are delayed by small buffers instead. The period alignment
-counts each stream's starts of field through `rst_n`, so that core resets in quick succession
-can no longer pair fields of different periods, and every clock net between the root and the
-last buffer level, those into clock gates included, is routed and judged as a trunk
-(`runs/resets-and-trunks.rst`).
+latency padding, whose early branches are delayed by small buffers instead. Stream pacing keeps
+the five sources within three periods of each other through any run of resets, so that the
+three-bit period numbers always order them (`runs/stream-pacing.rst`), and every clock net
+between the root and the last buffer level, those into clock gates included, is routed and
+judged as a trunk (`runs/resets-and-trunks.rst`).
 
-Release 2.0 is **not signed off**. Run 34, the last full `make signoff` (commit `a1217c4`, a
-clean clone with an empty build folder), reads 38.94 mW at the workload and reached the GDS and
-the views. Its sign-off run passed 24 checks and failed on three open items, which
-`signoff/pending` lists: one clock net over the Metal4 antenna ratio (235.93 against 200), three
-Metal3 trunk segments of 1.44 um in the manufacturability-rule report, and the new fault of that
-report, which needs a clean database on which the report passes. Its other failures were the
-pending rows of run 28's open net, which run 34 no longer has, and the recorded setup figure of
-run 28. No release run of release 2.0 has been made.
+Release 2.0 is **not signed off**. Run 46 (commit `0cc69ff`, built stage by stage in one build
+folder, see `runs/stream-pacing.rst`) is the layout of the present RTL. Its sign-off was run as
+separate groups of checks, and not every group finished before this record was written: the
+status of each is in `runs/stream-pacing.rst` and the open items are in `signoff/pending`. Run
+34 (commit `a1217c4`) was the last full `make signoff`. No release run of release 2.0 has been
+made.
 
-| Target | Requirement | Release 2.0 candidate (run 34) | Release 1.1 (run 19) |
+| Target | Requirement | Present RTL (run 46) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 38.94 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 39.59 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.397 ns | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.039 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.040 ns and 0.383 ns | 2.180 and 0.502 ns |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.379 ns and 0.152 ns | 1.707 and 0.501 ns |
-| Static IR drop | 3% per rail | 0.11% (VDD), 0.06% (VSS) | 0.098% |
-| Manufacturability rules | zero violations | 3 trunk segments on Metal3 (open) | 0 under the earlier trunk rule |
-| Antennas | no violation | 1 net (open) | 0 |
-| Utilization | 50% at the floorplan | 54.58% routed | 54.37% routed |
-| Standard-cell area | | 910,640 um2 | 899,799 um2 |
-| Outline and pins | release 1.1's | the view check passed (outline, 467 pins); not compared with release 1.1's LEF in this run | |
-| Bench, coverage, mutants | pass; 90%; 85% and 70% | pass; pass; pass | pass |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.613 ns | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.029 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.134 ns and 0.482 ns | 2.180 and 0.502 ns |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.394 ns and 0.172 ns | 1.707 and 0.501 ns |
+| Static IR drop | 3% per rail | 0.10% | 0.098% |
+| Manufacturability rules | zero violations | 0 (2,404 trunk nets) | 0 under the earlier trunk rule |
+| Antennas | no violation | 0 | 0 |
+| Slew and capacitance | within Liberty's and the SDC's limits | 11 test-enable pins and 2 clock pins over (open) | pass |
+| Utilization | 50% at the floorplan | 54.57% routed | 54.37% routed |
+| Standard-cell area | | 909,775 um2 | 899,799 um2 |
+| DRC and LVS | clean | not finished in this session | clean |
+| Bench | pass | 24 of 24 runs pass (`tb/run.sh`) | pass |
 
-The figures of the candidate come from run 34: its sign-off run for power, timing, IR drop and
-the bench, and the project's clock, manufacturability and utilization reports on the same final
-database. `runs/signoff.csv` holds run 34's main figures, written by `signoff run --record` over
-the checks that give them (run 38). The bench, coverage and mutants row is that of run 37, which
-ran commit `0ddd091`'s bench, with the reset burst case that takes a fabric reset, on run 34's
-build. Release 1.1's manufacturability figure was judged with the earlier trunk rule, which
-left out the clock nets into clock gates.
-
-In run 37's mutation draw two mutants survive, both shown equivalent by the project's own
-proofs, which sign-off's draw does not run: the entry vector without a reset
-(`tests/formal/entry_reset`) and mutant 101 of `u_candidates` (`tests/formal/left_bound`).
-`tb/README.rst` lists them.
+The figures of run 46 come from its sign-off groups (power, timing, IR drop, antenna, routing and
+the rest of the layout and timing checks, run with `--only`), and from the project's clock,
+manufacturability, utilization and scan shift reports on its final database, which all pass.
+Its DRC and LVS run did not finish before this record, and its function checks (coverage,
+mutants, gate-level simulation, equivalence) were not run on it; the bench figure is that of
+`tb/run.sh` on the same RTL. `runs/signoff.csv` still holds run 34's figures. The integration
+guide's figures are run 34's.
 
 ## Releases
 
