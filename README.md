@@ -7,10 +7,9 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Routed Calw-ME, release 2.0 candidate](runs/calw_me_routed.png)
+![Routed Calw-ME, run 46](runs/calw_me_routed.png)
 
-The picture is the routed database of run 34 (commit `a1217c4`), the release 2.0 candidate,
-written by `make picture-routed` from the final stage's image. It shows the window macros along
+The picture is the routed database of run 46 (the RTL and flow of commit `3364933`), written by `make picture-routed` from the final stage's image. It shows the window macros along
 the north and south edges, the vector band macro in the south row of column 2, and the logic in
 the centre band. `make congestion-map` writes the global route's congestion map,
 `runs/calw_me_congestion.png` (run 14).
