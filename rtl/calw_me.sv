@@ -511,14 +511,17 @@ module calw_me
 
   // Keep the sources within three periods of each other, so that the three-bit numbers order them
   calw_stream_order u_stream_order (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .clear     (clearing & ~configured),
-    .in_valid  ({vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid}),
-    .in_ready  ({vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready}),
-    .in_sof    ({vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof}),
-    .in_period ({vin_period, line_n3_period, line_n2_period, line_n1_period, line_n_period}),
-    .hold      (stream_hold)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .clear      (clearing & ~configured),
+    .in_valid   ({vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid}),
+    .in_ready   ({vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready}),
+    .in_sof     ({vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof}),
+    .in_period  ({vin_period, line_n3_period, line_n2_period, line_n1_period, line_n_period}),
+    .pending    ({vin_pending, n3_pending, n2_pending, n1_pending, n_pending}),
+    .field_start(field_start),
+    .discard    ({vin_discard, n3_discard, n2_discard, n1_discard, n_discard}),
+    .hold       (stream_hold)
   );
 
   calw_sequencer u_sequencer (

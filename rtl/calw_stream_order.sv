@@ -8,115 +8,137 @@ module calw_stream_order (
   input  logic [4:0]      in_ready,
   input  logic [4:0]      in_sof,
   input  logic [4:0][2:0] in_period,
+  input  logic [4:0]      pending,
+  input  logic            field_start,
+  input  logic [4:0]      discard,
   output logic [4:0]      hold
 );
 
   // Place of each source: the number of the last start of field taken on its stream. The places
   // have no rst_n, because a source keeps its place through a core reset while the skid buffers
-  // lose the starts of field that it sent. They are learnt anew from offered starts of field
-  // after a clear exchange with no configuration (power-on, or a fabric reset during a core
-  // reset), and after a restart, which shows as a first start of field after a core reset that
-  // does not follow its stream's place.
+  // lose the starts of field that it sent. A place is known once a start of field has been taken
+  // or offered on its stream, or a restart has set it. A clear exchange with no configuration
+  // (power-on, or a fabric reset during a core reset, which the core cannot tell apart) makes
+  // every place unknown and every stream unseen. An unknown place keeps its value, which is
+  // right unless the clear was a power-on.
   logic [4:0][2:0] place;
   logic [4:0][2:0] place_next;
+  logic [4:0][2:0] place_take;
   logic [4:0]      known;
   logic [4:0]      known_next;
-  logic [4:0]      fresh;
-  logic            learning;
+  logic [4:0]      seen;
   logic [4:0]      offer;
   logic [4:0]      take;
+  logic [4:0]      leave;
   logic [4:0]      restart;
-  logic [4:0]      ahead;
+  logic [2:0]      restart_period;
+  logic [4:0][1:0] flight;
+  logic [4:0][1:0] flight_next;
+  logic [4:0]      busy_next;
   logic [2:0]      lead;
+  logic [4:0]      ahead;
   logic [4:0]      held;
 
-  assign offer    = in_valid & in_sof;
-  assign take     = in_valid & in_ready & in_sof;
-  assign learning = ~&known;
+  assign offer = in_valid & in_sof;
+  assign take  = in_valid & in_ready & in_sof;
+  assign leave = pending & (discard | {5{field_start}});
 
-  // Spot a restart at the first start of field offered on each stream after a core reset
-  for (genvar stream = 0; stream < 5; stream++) begin : g_restart
-    assign restart[stream] = fresh[stream] & offer[stream] & ~learning &
-                             (in_period[stream] != place[stream] + 3'd1);
-  end
-
-  // Learn a place from an offered start of field while places are unknown. At a restart the
-  // streams that have offered since the reset keep their places, which their own starts of field
-  // set, because a source that sent its only field before the restart was seen would not offer
-  // another.
+  // Starts of field in flight: taken and not yet started or discarded by the engine. A core
+  // reset empties the writers, so it clears them.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      if (take[stream]) begin
-        place_next[stream] = in_period[stream];
-      end else if (offer[stream] && (learning || restart[stream])) begin
-        place_next[stream] = in_period[stream] - 3'd1;
-      end else begin
-        place_next[stream] = place[stream];
-      end
-    end
-    if (|restart) begin
-      known_next = restart | ~fresh | offer;
-    end else begin
-      known_next = known | offer;
+      flight_next[stream] = flight[stream] + {1'b0, take[stream]} - {1'b0, leave[stream]};
+      busy_next[stream]   = flight_next[stream] != 2'd0;
     end
   end
 
-  // Hold a source whose place is two or three periods ahead of another's. Ready is registered
-  // from hold, so one more start of field can be taken before ready falls, and the sources are
-  // never more than three periods apart. A difference of 2 or 3 modulo 8 is then always ahead.
-  // The places come from registers to keep the stream inputs off this path.
+  // A restart shows as a start of field taken on a stream whose place is known and whose number
+  // does not follow that place. The sources restart together, so every stream with no start of
+  // field in flight that takes none now sends the new first number next.
+  always_comb begin
+    restart_period = '0;
+    for (int stream = 4; stream >= 0; stream--) begin
+      restart[stream] = take[stream] & known[stream] & (in_period[stream] != place[stream] + 3'd1);
+      if (restart[stream]) begin
+        restart_period = in_period[stream];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 5; stream++) begin
+      place_take[stream] = take[stream] ? in_period[stream] : place[stream];
+      if (take[stream]) begin
+        place_next[stream] = in_period[stream];
+        known_next[stream] = 1'b1;
+      end else if (|restart && !busy_next[stream]) begin
+        place_next[stream] = restart_period - 3'd1;
+        known_next[stream] = 1'b1;
+      end else if (offer[stream] && !known[stream]) begin
+        place_next[stream] = in_period[stream] - 3'd1;
+        known_next[stream] = 1'b1;
+      end else begin
+        place_next[stream] = place[stream];
+        known_next[stream] = known[stream];
+      end
+    end
+  end
+
+  // Hold a stream whose place, with the starts of field taken in this cycle, is three ahead of
+  // another stream's place, modulo 8. Ready is registered from hold, so no start of field is
+  // taken on a stream while it is three ahead, and the places stay within three periods. A stream
+  // with no start of field in flight is not held by one that has one: the engine may need its
+  // next start of field, and the places never stand that way while they follow the sources.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
-        lead = place[stream] - place[other];
-        if (other != stream && (lead == 3'd2 || lead == 3'd3)) begin
+        lead = place_take[stream] - place_take[other];
+        if (other != stream && lead == 3'd3 && (busy_next[stream] || !busy_next[other])) begin
           ahead[stream] = 1'b1;
         end
       end
     end
   end
 
-  // While places are learnt, no start of field is taken on a stream whose place is known. A
-  // stream whose place is unknown gets ready in the cycle after it offers a beat that is not a
-  // start of field, so that the rest of a field sent before the reset is taken and dropped.
-  always_comb begin
-    for (int stream = 0; stream < 5; stream++) begin
-      if (learning) begin
-        hold[stream] = known[stream] | ~(in_valid[stream] & ~in_sof[stream]);
-      end else begin
-        hold[stream] = ahead[stream];
-      end
-    end
-  end
+  // After a clear every stream is held until each has offered a beat, so that a place whose value
+  // a power-on left undefined is not used before its stream has shown a start of field or the
+  // rest of a field.
+  assign hold = (&seen) ? ahead : '1;
 
   // Places and the learning state through core resets
   always_ff @(posedge clk) begin
     if (clear) begin
       known <= '0;
+      seen  <= '0;
     end else if (rst_n) begin
       known <= known_next;
+      seen  <= seen | in_valid;
     end
     if (rst_n) begin
       place <= place_next;
     end
   end
 
-  // First start of field offered after a core reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh <= '1;
-      held  <= '1;
+      flight <= '0;
+      held   <= '1;
     end else begin
-      fresh <= fresh & ~offer;
-      held  <= hold;
+      flight <= flight_next;
+      held   <= hold;
     end
   end
 
-  // No start of field is taken on a stream that was held in the cycle before
+  // No start of field is taken on a stream that was held in the cycle before, and no count of
+  // starts of field in flight wraps
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((take & held) == '0);
+      for (int stream = 0; stream < 5; stream++) begin
+        assert (!(take[stream] && flight[stream] == 2'd3));
+        assert (!(leave[stream] && flight[stream] == 2'd0));
+      end
     end
   end
 
