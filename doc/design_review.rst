@@ -222,7 +222,7 @@ fail on release 1.0's RTL and pass in the bench of run 18's sign-off run on the 
 
 The bound of two periods rests on a writer taking no more than one start of field into its skid
 buffer. That does not hold for fields of one beat, or for pulses of ``rst_n`` that come before
-the realignment after the previous one has ended, so the fault below is open in the present RTL.
+the realignment after the previous one has ended, which led to the faults below.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ the realignment after the previous one has ended, so the fault below is open in 
        fields of several beats reach the same pairing on the line streams.
      - serious
      - ``calw_stream_order`` keeps each source's place through core resets and holds a stream's
-       ready while its source is two periods ahead of another. The sources then stay within the
+       ready while its place is three ahead of another's. The sources then stay within the
        three periods that the numbers order.
      - ``core_reset`` (``reset_burst_short``, ``reset_burst_long`` and ``reset_burst_fabric``
        after its other cases), and the model cases ``reset_burst_short`` and
@@ -254,13 +254,26 @@ the realignment after the previous one has ended, so the fault below is open in 
        fields, a fabric reset during a core reset cleared the counts, and 43 resets in a row
        aliased the eight-bit counts. Each case paired fields of different periods for good.
      - serious
-     - The fix of S3.8 above replaces the counts. The places are learnt from offered starts
-       of field after power-on, a clear exchange during a core reset and a restart, which the
-       block sees from the first start of field after a core reset, and are kept through every
-       other reset, so no run of resets can drive the sources apart.
+     - The fix of S3.8 above replaces the counts. The places are kept through both resets, and
+       a restart sets the places of the streams that have no start of field in flight, so no
+       run of resets can drive the sources apart.
      - ``core_reset`` (``reset_burst_restart``, ``reset_burst_overlap`` and
-       ``reset_burst_chain`` after its other cases) and the model cases of the same names. The
-       proof ``tests/formal/pacing`` fails on five mutants but is undecided on the design.
+       ``reset_burst_chain`` after its other cases) and the model cases of the same names.
+   * - S3.10
+     - The first pacing rule held a stream two or three ahead and saw a restart only at the
+       first start of field after a core reset. With fields longer than the windows, a restart
+       without a reset left four streams reading two ahead of the first one to restart, and
+       all five waited for good. After a fabric reset during a core reset, places were learnt
+       from offers, and a stream sending the rest of a field had its next start of field taken
+       unseen, four periods ahead, so the line streams were held for good.
+     - serious
+     - A stream is held only while three ahead, and never by a stream with a start of field in
+       flight while it has none. A restart is seen at any start of field that does not follow a
+       known place. A clear exchange keeps the places' values, and a stream is paced by them
+       until it offers a start of field.
+     - ``core_reset`` (``restart_no_reset`` and ``rest_while_learnt`` after its other cases)
+       and the model cases of the same names. The proof ``tests/formal/pacing`` was written
+       for the first rule and has not been run on this one.
 
 Review of ECO 1
 ---------------

@@ -20,7 +20,7 @@ Release 2.0
 
 Release 2.0 has release 1.1's function at the ports, with one change: stream pacing (see Resets
 below and the interface description, section Streams). A stream's ``_ready`` is now also held
-while its source is two periods ahead of another, so that no run of core resets can pair fields
+while its source is three periods ahead of another, so that no run of core resets can pair fields
 of different periods, as release 1.1 could. Release 2.0 keeps release 1.1's outline, pin names, pin positions, layers
 and shapes, as placed by the same floorplan script. What changed is the layout inside the
 outline, which was rebuilt from the RTL to cut the power at the workload:
@@ -258,14 +258,14 @@ the reset synchronizer is bypassed.
 Neither reset restarts the period numbers (``line_n_period`` to ``line_n3_period`` and
 ``vin_period``). Your sources must keep counting them across both resets, because a core reset
 can leave the streams up to three periods apart, and the block realigns them by their numbers.
-The block holds a stream's ``_ready`` at 0 while its source is two periods ahead of another,
-and keeps each source's place through both resets. It learns the places from the starts of field
-that the sources offer after power-on, after a fabric reset during a core reset, and after a
-restart. The sources therefore never get more than three periods apart, whatever the number and
-timing of the resets, and the first field after a core reset starts at the latest with the
-fourth start of field that a stream presents. After a core reset each source should start again
-with a start of field. After you restart the streams with a new first number, every source must
-offer a start of field before the next core reset.
+The block keeps each source's place (the number of its last start of field taken) through both
+resets, and holds a stream's ``_ready`` at 0 while its place is three ahead of another's, unless
+the engine still needs its next start of field. The sources therefore never get more than three
+periods apart, whatever the number and timing of the resets, and the first field after a core
+reset starts at the latest with the fourth start of field that a stream presents. You may restart
+the streams with a new first number at any time, with or without a reset, as long as all five
+restart together. After power-on, and after a fabric reset during a core reset, every stream is
+held until each has offered a beat.
 Send vin for a period without waiting for vout, because the vector field of a period that a core
 reset cut short is never produced, and a source that waited for it would stall. The rules for the
 numbers and for vin are given in the interface description (Calw-ME interface, section Streams).

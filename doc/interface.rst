@@ -75,7 +75,7 @@ Streams
 
 A transfer on a stream takes place in a cycle where valid and ready are both 1. Valid may
 rise and fall freely, and data is sampled only in a transfer, with one exception: the block reads
-the period number of an offered start of field (valid and sof at 1) when it learns the places
+the period number of an offered start of field (valid and sof at 1) when it learns a place, as
 described below. Ready does not depend on valid in the same cycle.
 
 A line stream sends a field as ``L`` lines of ``W`` beats, and vin sends ``R`` rows of
@@ -93,17 +93,18 @@ period. A source that waited for vout would wait for ever after such a reset.
 
 Ready is 0 while the core is in reset or waits for its configuration. It is also held at 0 to
 keep the five sources within three periods of each other, as the specification's stream pacing
-section sets out. A stream's place is the number of the last start of field taken on it. Places
-are kept through both resets. Ready on a stream is 0 in each cycle that follows a cycle at whose
-start its place was two or three ahead of another stream's place, modulo 8.
+section sets out. A stream's place is the number of the last start of field taken on it, and a
+start of field is in flight until the engine starts or discards its field or a core reset comes.
+Places are kept through both resets. Ready on a stream is 0 in each cycle that follows a cycle
+at whose end its place was three ahead of another stream's place, modulo 8, unless it had no
+start of field in flight and the other stream had one. Two places therefore never differ by more
+than three.
 
-The block learns the places from offered starts of field, whose number less 1 is the stream's
-place, after power-on, after a fabric reset while the core has no configuration, and after you
-restart the streams, which it sees from a first start of field after a core reset whose number
-does not follow the stream's place. Until every stream has offered a start of field, ready is 0
-on a stream that has offered one, and 1 on another only in the cycle after it offered a beat
-that is not a start of field. After a restart every source must offer a start of field before
-the next core reset.
+A start of field whose number does not follow its stream's place is a restart, and the block
+then expects the new first number on every stream that has no start of field in flight. After
+power-on, and after a fabric reset while the core has no configuration, ready is 0 on every
+stream until each stream has offered a beat, and a start of field offered on a stream whose place
+is not known (valid and sof at 1) gives its place as its number less 1.
 
 Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
 beat in it cannot be taken:
@@ -198,7 +199,11 @@ Collisions and order
 | cycle after ``rst_n`` is released      | received its configuration, at most 4 hclk and |
 |                                        | 8 clk cycles after the release, or after the   |
 |                                        | clear exchange of a fabric reset ends if that  |
-|                                        | is later.                                      |
+|                                        | is later. After a clear exchange while the     |
+|                                        | core has no configuration, ready then waits    |
+|                                        | until every stream has offered a beat, and a   |
+|                                        | stream three ahead waits as set out under      |
+|                                        | streams.                                       |
 +----------------------------------------+------------------------------------------------+
 
 Resets
@@ -210,11 +215,11 @@ Resets
 | ``rst_n``             | Every ready and ``vout_valid`` fall at once and stay 0 until the |
 |                       | core has the last applied configuration. Fields in progress and  |
 |                       | waiting are abandoned, the skid buffers are emptied, queued      |
-|                       | results are lost, and each stream must start again with a start  |
-|                       | of field. Status counters clear, and the STATUS registers show   |
-|                       | the old counts until the first copy after the reset arrives. The |
-|                       | register bank is untouched. Streams left apart are realigned as  |
-|                       | described below.                                                 |
+|                       | results are lost, and each writer drops the beats up to its      |
+|                       | stream's next start of field as extra beats. Status counters     |
+|                       | clear, and the STATUS registers show the old counts until the    |
+|                       | first copy after the reset arrives. The register bank is         |
+|                       | untouched. Streams left apart are realigned as described below.  |
 +-----------------------+------------------------------------------------------------------+
 | ``ahb_hresetn``       | The bank returns to its reset values, which are then offered to  |
 |                       | the core and apply from the next field set chosen after they     |
@@ -231,11 +236,12 @@ still low. The two resets may be released in either order.
 A core reset close to a field boundary clears the writers' waiting fields and skid buffers while
 the sources have already sent those starts of field, so the sources can stand up to three
 periods apart after it. The block keeps them within three periods at all times, as described
-under streams, and checks their places after the reset against their first starts of field. When
+under streams, and each source's next start of field after the reset follows its place. When
 the five fields waiting to start do not belong to one period, every stream that is behind the
 one furthest ahead discards its field, and the engine starts only fields of one period. Counted
 from the later of the last release of ``rst_n`` and the core's first configuration, the first
 field starts at the latest with the fourth start of field that a stream presents. While the
 numbers and vin are sent as described under streams, no vector from fields of different periods
-leaves vout, whatever the number and timing of core and fabric resets. The discarded fields are
+leaves vout, whatever the number and timing of core and fabric resets, and no order of legal
+input stops the block. The discarded fields are
 counted in STATUS_DISCARD and STATUS_DISCARD_VIN.

@@ -355,41 +355,64 @@ Stream pacing
 ~~~~~~~~~~~~~
 
 The three-bit numbers order the streams only while the sources are at most three periods apart,
-so the block keeps them there. A source's place is the number of the last start of field taken
-on its stream. A stream whose place is two or three ahead of another stream's place, modulo 8,
-at the start of a cycle has ``_ready`` at 0 in the next cycle. Because ``_ready`` is registered
-and the places come from registers, one more start of field can be taken in between, so a
-source can get three periods ahead but never four, and the difference of two places is always
--3 to 3. The held stream waits until the other stream takes its next start of field.
+so the block keeps them there. A stream's place is the number of the last start of field taken
+on it. A start of field is in flight from the cycle in which it is taken until the engine starts
+or discards its field, or a core reset empties the writers. The rule is:
+
+- A stream's ``_ready`` is 0 in the cycle after a cycle at whose end its place is three ahead of
+  another stream's place, modulo 8.
+- A stream that has no start of field in flight at the end of that cycle is not held by a stream
+  that has one, or by a stream that waits for the others after a clear exchange (see below).
+
+The places at the end of a cycle include the starts of field taken in it, so a stream that is
+three ahead takes no further start of field, and two places always differ by -3 to 3. The held
+stream waits until the stream behind it takes its next start of field. The second point keeps
+the block from holding a stream whose next start of field the engine needs. While the places
+follow the sources it never applies: a stream with nothing in flight that reads three ahead has
+just been reset or has had its field discarded, and then the stream three behind has nothing in
+flight either.
 
 The places have no ``rst_n``, because a source keeps its place through a core reset while the
-writers lose the starts of field that it sent. The block learns them from offered starts of field
-(valid and sof at 1, taken or not): an offered start of field shows that its source's place is
-its number less 1. Places are learnt after power-on and after every fabric reset that reaches the
-core while it has no configuration (the clear exchange during a core reset), and after a restart.
-A restart shows as a first start of field after a core reset whose number does not follow its
-stream's place. While places are learnt, no start of field is taken on a stream whose place is
-known, and a stream whose place is not known gets ``_ready`` only in the cycle after it offers a
-beat that is not a start of field. Learning ends when every stream has offered a start of field.
-A restart is learnt from the streams' first starts of field, so every source must offer one
-before the next core reset after a restart.
+writers lose the starts of field that it sent. Each source's next start of field after a core
+reset therefore follows its place, whether it sends the rest of its field first or not.
 
-A core reset therefore moves no source further ahead than the places allow, and beats that a
-source sends after the reset before its next start of field are taken and dropped, where the
-places allow, as before.
-The first five fields waiting after a reset differ by at most three periods, and the engine
-discards at most three fields on a stream before they agree, so the first field starts at the
-latest with the fourth start of field that a stream presents after the reset, as set out below.
-That holds for any number of core resets at any time, with or without fabric resets among them,
-while the sources start again with a start of field after each core reset, as the interface
-requires. A source that sends the rest of a field first while places are learnt can have the
-start of field that follows it taken before the other places are known, one period beyond the
-bound.
+A restart shows as a start of field offered on a stream whose place is known (valid and sof at
+1, taken or not) whose number does not follow that place. Because the sources restart together,
+the block then gives every stream that has no start of field in flight, and takes none in that
+cycle, the new first number less 1 as its place. A restart is seen the same way with or without
+a core reset before it. A field that a writer already holds when its source restarts is compared
+by its number like any other.
 
-The places change the timing of ``_ready`` only when a source is two periods ahead. Such a
-source has sent a start of field while its writer still has the field before it waiting, so
-that start of field stays at the head of the skid buffer, and ready would fall a beat later
-anyway. The cycle budget is unchanged.
+The sources stand apart at a restart only when core resets have left them apart and the engine
+has not realigned them yet. The new first number can then follow the places of some streams,
+which take it as their next period until a stream whose place it does not follow offers it. If a
+core reset throws away those starts of field before that, the restart gives those streams the new
+first number less 1 as their place, one to three periods behind their sources, and the bounds
+below do not hold until every stream has taken a start of field after the restart. You avoid the
+case by restarting the sources while the block is not in reset and the streams are not apart,
+for example after a field has started.
+
+Flip-flops without a reset hold no defined value at power-on, and the core cannot tell a
+power-on from a fabric reset during a core reset, because both show as a clear exchange while
+the core has no configuration. After such a clear exchange the places keep their values but
+count as unknown, and every stream is held until each of the five has offered a beat (valid at
+1). A start of field offered on a stream whose place is unknown sets the place to its number less
+1. A stream that offers another beat first is paced by the value that its place already holds.
+Each stream then takes one start of field and is held until all five have taken one. After a
+fabric reset the values are the true places, so the places stay within three periods throughout.
+After power-on a value is undefined until its stream's first start of field is taken, which can
+delay that stream's ``_ready`` but cannot stop the block, because of the second point of the
+rule.
+
+A core reset therefore moves no source further ahead than the places allow. The first five
+fields waiting after a reset differ by at most three periods, and the engine discards at most
+three fields on a stream before they agree, so the first field starts at the latest with the
+fourth start of field that a stream presents after the reset. That holds for any number of core
+and fabric resets at any time.
+
+The rule changes the timing of ``_ready`` only when a stream is three ahead. In normal operation
+that takes a field waiting and two starts of field in the stream's skid buffer, when ``_ready``
+is already 0, so the cycle budget is unchanged.
 
 After the resets the stream ahead presents the rest of its lost field, which is dropped as extra
 beats, and then its next period. Every stream behind discards one field for each period that it
@@ -532,8 +555,8 @@ Any field in progress is abandoned, and the core leaves the reset in this state:
 +-----------------------+--------------------------------------------------------------------+
 | Status counters       | 0                                                                  |
 +-----------------------+--------------------------------------------------------------------+
-| Places                | kept, and checked against the first start of field that each       |
-|                       | source offers                                                      |
+| Places                | kept, so that each source's next start of field follows its place  |
+|                       |                                                                    |
 +-----------------------+--------------------------------------------------------------------+
 
 Streams are realigned after the reset as described under period alignment and stream pacing.

@@ -27,14 +27,19 @@ module calw_stream_order (
   logic [4:0]      known;
   logic [4:0]      known_next;
   logic [4:0]      seen;
+  logic [4:0]      taken;
+  logic [4:0]      taken_next;
   logic [4:0]      offer;
   logic [4:0]      take;
   logic [4:0]      leave;
   logic [4:0]      restart;
   logic [2:0]      restart_period;
+  logic            restart_seen;
+  logic [2:0]      restart_place;
   logic [4:0][1:0] flight;
   logic [4:0][1:0] flight_next;
   logic [4:0]      busy_next;
+  logic [4:0]      waits;
   logic [2:0]      lead;
   logic [4:0]      ahead;
   logic [4:0]      held;
@@ -52,16 +57,27 @@ module calw_stream_order (
     end
   end
 
-  // A restart shows as a start of field taken on a stream whose place is known and whose number
-  // does not follow that place. The sources restart together, so every stream with no start of
-  // field in flight that takes none now sends the new first number next.
+  // A restart shows as a start of field offered on a stream whose place is known and whose number
+  // does not follow that place. The sources restart together, so in the next cycle every stream
+  // with no start of field in flight that takes none is given the new first number less 1. The
+  // cycle of delay keeps the stream inputs off the place registers.
   always_comb begin
     restart_period = '0;
     for (int stream = 4; stream >= 0; stream--) begin
-      restart[stream] = take[stream] & known[stream] & (in_period[stream] != place[stream] + 3'd1);
+      restart[stream] = offer[stream] & known[stream] & (in_period[stream] != place[stream] + 3'd1);
       if (restart[stream]) begin
         restart_period = in_period[stream];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_seen  <= 1'b0;
+      restart_place <= '0;
+    end else begin
+      restart_seen  <= |restart;
+      restart_place <= restart_period - 3'd1;
     end
   end
 
@@ -71,8 +87,8 @@ module calw_stream_order (
       if (take[stream]) begin
         place_next[stream] = in_period[stream];
         known_next[stream] = 1'b1;
-      end else if (|restart && !busy_next[stream]) begin
-        place_next[stream] = restart_period - 3'd1;
+      end else if (restart_seen && !busy_next[stream]) begin
+        place_next[stream] = restart_place;
         known_next[stream] = 1'b1;
       end else if (offer[stream] && !known[stream]) begin
         place_next[stream] = in_period[stream] - 3'd1;
@@ -84,17 +100,22 @@ module calw_stream_order (
     end
   end
 
+  // Streams that cannot take a start of field before the engine or the other streams move
+  assign taken_next = taken | take;
+  assign waits      = busy_next | (taken_next & {5{~&taken}});
+
   // Hold a stream whose place, with the starts of field taken in this cycle, is three ahead of
   // another stream's place, modulo 8. Ready is registered from hold, so no start of field is
   // taken on a stream while it is three ahead, and the places stay within three periods. A stream
-  // with no start of field in flight is not held by one that has one: the engine may need its
-  // next start of field, and the places never stand that way while they follow the sources.
+  // with no start of field in flight is not held by one that waits for the engine or for the
+  // other streams: the engine may need its next start of field, and the places never stand that
+  // way while they follow the sources.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
       ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
         lead = place_take[stream] - place_take[other];
-        if (other != stream && lead == 3'd3 && (busy_next[stream] || !busy_next[other])) begin
+        if (other != stream && lead == 3'd3 && (busy_next[stream] || !waits[other])) begin
           ahead[stream] = 1'b1;
         end
       end
@@ -103,17 +124,21 @@ module calw_stream_order (
 
   // After a clear every stream is held until each has offered a beat, so that a place whose value
   // a power-on left undefined is not used before its stream has shown a start of field or the
-  // rest of a field.
-  assign hold = (&seen) ? ahead : '1;
+  // rest of a field. Each stream then takes one start of field and waits until all five have
+  // taken one, so that a place learnt from an offer that a restart made stale moves no stream
+  // more than one period.
+  assign hold = (&seen) ? (ahead | (taken_next & {5{~&taken}})) : '1;
 
   // Places and the learning state through core resets
   always_ff @(posedge clk) begin
     if (clear) begin
       known <= '0;
       seen  <= '0;
+      taken <= '0;
     end else if (rst_n) begin
       known <= known_next;
       seen  <= seen | in_valid;
+      taken <= taken_next;
     end
     if (rst_n) begin
       place <= place_next;

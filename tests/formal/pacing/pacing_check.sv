@@ -1,4 +1,4 @@
-// Stream pacing against five legal sources
+// Stream pacing against five legal sources and an abstract engine
 
 module pacing_check (
   input logic       clk,
@@ -8,31 +8,37 @@ module pacing_check (
   input logic [4:0] valid,
   input logic [4:0] sof,
   input logic [4:0] room,
-  input logic [4:0] consume,
+  input logic       go,
   input logic       restart,
   input logic [4:0] restart_place
 );
 
-  logic [4:0]      ready;
+  logic [4:0]      ready = '0;
   logic [4:0]      hold;
   logic [4:0][4:0] source;
-  logic [4:0][1:0] queued = '0;
-  logic [4:0]      unsettled = '0;
-  logic [4:0]      must_start = '1;
+  logic [4:0][1:0] flight = '0;
+  logic [4:0][4:0] head;
   logic [4:0][2:0] number;
   logic [4:0]      take;
+  logic [4:0]      busy;
+  logic [4:0]      behind;
+  logic [4:0]      discard;
+  logic            field_start;
+  logic            compare;
   logic            started = 1'b0;
-  logic            was_reset = 1'b1;
 
   calw_stream_order u_order (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .in_valid  (valid),
-    .in_ready  (ready),
-    .in_sof    (sof),
-    .in_period (number),
-    .hold      (hold)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .in_valid    (valid),
+    .in_ready    (ready),
+    .in_sof      (sof),
+    .in_period   (number),
+    .pending     (busy),
+    .field_start (field_start),
+    .discard     (discard),
+    .hold        (hold)
   );
 
   // Ready as the writers register it, with the skid buffer's room left free
@@ -44,94 +50,104 @@ module pacing_check (
     end
   end
 
-  // Sources: each offers the number after its place and starts with a start of field after a
-  // core reset. A restart during a core reset puts all five at one new place, and every source
-  // then offers a start of field before the next core reset. The clear exchange with no
-  // configuration comes at power-on and with a fabric reset during a core reset.
+  // Sources: each sends the number after its place, any other beats in between. A source's
+  // place is five bits wide here, so that a drift of four or more periods shows.
   assign take = valid & ready & sof;
 
   for (genvar stream = 0; stream < 5; stream++) begin : g_source
     assign number[stream] = source[stream][2:0] + 3'd1;
+    assign busy[stream]   = flight[stream] != 2'd0;
+    assign head[stream]   = source[stream] - {3'd0, flight[stream]} + 5'd1;
 
+    // Restart all five sources at one new place
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        if (restart) begin
-          source[stream]    <= restart_place;
-          unsettled[stream] <= 1'b1;
-        end
-      end else begin
-        if (take[stream]) begin
-          source[stream] <= source[stream] + 5'd1;
-        end
-        if (valid[stream] && sof[stream]) begin
-          unsettled[stream]  <= 1'b0;
-          must_start[stream] <= 1'b0;
-        end
+      if (restart) begin
+        source[stream] <= restart_place;
+      end else if (take[stream]) begin
+        source[stream] <= source[stream] + 5'd1;
       end
+    end
+
+    // Writers: a field waiting and two starts of field in the skid buffer at most
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        must_start[stream] <= 1'b1;
+        flight[stream] <= '0;
+      end else begin
+        flight[stream] <= flight[stream] + {1'b0, take[stream]} -
+                          {1'b0, discard[stream] || field_start};
       end
     end
 
     always_comb begin
-      if (must_start[stream] && valid[stream]) begin
-        assume (sof[stream]);
-      end
-    end
-
-    // Writer: a field waiting and two starts of field in the skid buffer at most. Fields leave
-    // only while every writer holds one, since the engine starts or discards only then.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queued[stream] <= '0;
-      end else begin
-        queued[stream] <= queued[stream] + {1'b0, take[stream]} -
-                          {1'b0, consume[stream] && queued_any[stream] && (&queued_any)};
-      end
-    end
-
-    always_comb begin
-      if (queued[stream] == 2'd3) begin
+      if (flight[stream] == 2'd3) begin
         assume (!take[stream]);
       end
     end
   end
 
-  logic [4:0] queued_any;
-  for (genvar stream = 0; stream < 5; stream++) begin : g_any
-    assign queued_any[stream] = queued[stream] != 2'd0;
+  // Engine: with a field waiting on every stream, start it if all five heads agree, or else
+  // discard every head behind the one furthest ahead
+  assign compare = go && rst_n && (&busy);
+
+  always_comb begin
+    for (int stream = 0; stream < 5; stream++) begin
+      behind[stream] = 1'b0;
+      for (int other = 0; other < 5; other++) begin
+        if (5'(head[other] - head[stream]) != 5'd0 && 5'(head[other] - head[stream]) < 5'd16) begin
+          behind[stream] = 1'b1;
+        end
+      end
+    end
+    field_start = compare && behind == '0;
+    discard     = compare ? behind : '0;
   end
 
-  // Start in reset with the sources level, and reset again only once every source has offered
+  // Environment: start in reset with a clear and the sources level, clear only while the core
+  // has no configuration, restart only with the sources level, every place known and nothing
+  // in flight
   always_ff @(posedge clk) begin
-    started   <= 1'b1;
-    was_reset <= !rst_n;
+    started <= 1'b1;
   end
 
   always_comb begin
     if (clear) begin
-      assume (!rst_n);
+      assume (!enable && ready == '0);
+    end
+    if (!rst_n) begin
+      assume (!enable);
+    end
+    if (restart) begin
+      assume (busy == '0 && take == '0 && (&u_order.known) && (&u_order.taken));
+      for (int stream = 1; stream < 5; stream++) begin
+        assume (source[stream][2:0] == source[0][2:0]);
+      end
     end
     if (!started) begin
       assume (!rst_n);
       assume (clear);
+      assume (!restart);
       for (int stream = 1; stream < 5; stream++) begin
         assume (source[stream] == source[0]);
       end
     end
-    if (started && !was_reset && !rst_n) begin
-      assume (unsettled == '0);
-    end
   end
 
-  // The sources never stand more than three periods apart
+  // The sources never stand more than three periods apart, the heads that the engine compares
+  // belong to at most four periods, and some stream that the engine waits for is free
   always_comb begin
     if (started) begin
       for (int stream = 0; stream < 5; stream++) begin
         for (int other = 0; other < 5; other++) begin
           assert (5'(source[stream] - source[other] + 5'd3) <= 5'd6);
+          if (&busy) begin
+            assert (5'(head[stream] - head[other] + 5'd3) <= 5'd6);
+          end
         end
       end
+      if (rst_n && (&u_order.seen) && !(&busy) && take == '0) begin
+        assert ((~busy & ~hold) != '0);
+      end
+      assert (u_order.flight == flight);
     end
   end
 
