@@ -378,8 +378,9 @@ reset therefore follows its place, whether it sends the rest of its field first 
 
 A restart shows as a start of field offered on a stream whose place is known (valid and sof at
 1, taken or not) whose number does not follow that place. Because the sources restart together,
-the block then gives every stream that has no start of field in flight, and takes none in that
-cycle, the new first number less 1 as its place. A restart is seen the same way with or without
+in the next cycle the block gives the new first number less 1 as its place to every stream that
+had no start of field in flight when the restart was seen and neither has one nor offers one
+then. A stream that offers a start of field sets its own place, as at the restart. A restart is seen the same way with or without
 a core reset before it. A field that a writer already holds when its source restarts is compared
 by its number like any other.
 

@@ -36,10 +36,13 @@ module calw_stream_order (
   logic [2:0]      restart_period;
   logic            restart_seen;
   logic [2:0]      restart_place;
+  logic [4:0]      restart_keep;
   logic [4:0][1:0] flight;
   logic [4:0][1:0] flight_next;
   logic [4:0]      busy_next;
   logic [4:0]      waits;
+  logic [4:0]      busy;
+  logic [4:0]      busy_take;
   logic [2:0]      lead;
   logic [4:0]      ahead;
   logic [4:0]      held;
@@ -52,6 +55,7 @@ module calw_stream_order (
   // reset empties the writers, so it clears them.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
+      busy[stream]        = flight[stream] != 2'd0;
       flight_next[stream] = flight[stream] + {1'b0, take[stream]} - {1'b0, leave[stream]};
       busy_next[stream]   = flight_next[stream] != 2'd0;
     end
@@ -71,13 +75,18 @@ module calw_stream_order (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart_seen  <= 1'b0;
-      restart_place <= '0;
-    end else begin
-      restart_seen  <= |restart;
+  // The restart is kept through a core reset, as the places are. The streams with a start of field
+  // in flight when it is seen have taken the new numbers already and keep their places, and so
+  // does a stream that offers a start of field in the cycle in which the places are set.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      restart_seen <= 1'b0;
+    end else if (rst_n) begin
+      restart_seen <= |restart;
+    end
+    if (rst_n) begin
       restart_place <= restart_period - 3'd1;
+      restart_keep  <= busy_next;
     end
   end
 
@@ -87,7 +96,7 @@ module calw_stream_order (
       if (take[stream]) begin
         place_next[stream] = in_period[stream];
         known_next[stream] = 1'b1;
-      end else if (restart_seen && !busy_next[stream]) begin
+      end else if (restart_seen && !busy_next[stream] && !restart_keep[stream] && !offer[stream]) begin
         place_next[stream] = restart_place;
         known_next[stream] = 1'b1;
       end else if (offer[stream] && !known[stream]) begin
@@ -100,9 +109,12 @@ module calw_stream_order (
     end
   end
 
-  // Streams that cannot take a start of field before the engine or the other streams move
+  // Streams that cannot take a start of field before the engine or the other streams move. A
+  // field that leaves in this cycle still counts, which holds a stream a cycle longer at most and
+  // keeps the adder off the stream inputs' path.
+  assign busy_take  = busy | take;
   assign taken_next = taken | take;
-  assign waits      = busy_next | (taken_next & {5{~&taken}});
+  assign waits      = busy_take | (taken_next & {5{~&taken}});
 
   // Hold a stream whose place, with the starts of field taken in this cycle, is three ahead of
   // another stream's place, modulo 8. Ready is registered from hold, so no start of field is
@@ -115,7 +127,7 @@ module calw_stream_order (
       ahead[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
         lead = place_take[stream] - place_take[other];
-        if (other != stream && lead == 3'd3 && (busy_next[stream] || !waits[other])) begin
+        if (other != stream && lead == 3'd3 && (busy_take[stream] || !waits[other])) begin
           ahead[stream] = 1'b1;
         end
       end

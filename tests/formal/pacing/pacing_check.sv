@@ -1,6 +1,8 @@
 // Stream pacing against five legal sources and an abstract engine
 
-module pacing_check (
+module pacing_check #(
+  parameter bit DEFINED = 1'b1
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       clear,
@@ -103,8 +105,8 @@ module pacing_check (
   end
 
   // Environment: start in reset with a clear and the sources level, clear only while the core
-  // has no configuration, restart only with the sources level, every place known and nothing
-  // in flight
+  // has no configuration, restart only with the sources level, every place known, nothing in
+  // flight and the last restart seen and applied
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
@@ -117,7 +119,8 @@ module pacing_check (
       assume (!enable);
     end
     if (restart) begin
-      assume (busy == '0 && take == '0 && (&u_order.known) && (&u_order.taken));
+      assume (busy == '0 && take == '0 && (&u_order.known) && (&u_order.taken) && !u_order.restart_seen &&
+              u_order.restart == '0);
       for (int stream = 1; stream < 5; stream++) begin
         assume (source[stream][2:0] == source[0][2:0]);
       end
@@ -129,13 +132,19 @@ module pacing_check (
       for (int stream = 1; stream < 5; stream++) begin
         assume (source[stream] == source[0]);
       end
+      if (DEFINED) begin
+        for (int stream = 0; stream < 5; stream++) begin
+          assume (u_order.place[stream] == source[stream][2:0]);
+        end
+      end
     end
   end
 
-  // The sources never stand more than three periods apart, the heads that the engine compares
-  // belong to at most four periods, and some stream that the engine waits for is free
+  // The sources never stand more than three periods apart, and the heads that the engine compares
+  // belong to at most four periods, unless the places start undefined as at power-on. Some stream
+  // that the engine waits for is always free.
   always_comb begin
-    if (started) begin
+    if (started && DEFINED) begin
       for (int stream = 0; stream < 5; stream++) begin
         for (int other = 0; other < 5; other++) begin
           assert (5'(source[stream] - source[other] + 5'd3) <= 5'd6);
@@ -144,6 +153,8 @@ module pacing_check (
           end
         end
       end
+    end
+    if (started) begin
       if (rst_n && (&u_order.seen) && !(&busy) && take == '0) begin
         assert ((~busy & ~hold) != '0);
       end
