@@ -96,15 +96,17 @@ keep the five sources within three periods of each other, as the specification's
 section sets out. A stream's place is the number of the last start of field taken on it, and a
 start of field is in flight until the engine starts or discards its field or a core reset comes.
 Places are kept through both resets. Ready on a stream is 0 in each cycle that follows a cycle
-at whose end its place was three ahead of another stream's place, modulo 8, unless it had no
-start of field in flight and the other stream had one. Two places therefore never differ by more
-than three.
+at whose start its place was three ahead of another stream's place, modulo 8, unless it had no
+start of field in flight and the other stream had one. Ready is also 0 in the cycle after the
+stream takes a start of field while two ahead. Two places therefore never differ by more than
+three.
 
-A start of field whose number does not follow its stream's place is a restart, and the block
-then expects the new first number on every stream that has no start of field in flight. After
-power-on, and after a fabric reset while the core has no configuration, ready is 0 on every
-stream until each stream has offered a beat, and a start of field offered on a stream whose place
-is not known (valid and sof at 1) gives its place as its number less 1.
+Every offered start of field (valid and sof at 1) gives its stream's place as its number less
+1. A number that does not follow the place is a restart, and the block then expects the new
+first number on every stream that has no start of field in flight. After power-on, and after a
+fabric reset while the core has no configuration, ready is 0 on every stream until each stream
+has offered a beat, and then each stream takes one start of field and waits until all five have
+taken one.
 
 Otherwise ready falls only when the stream's skid buffer is full, which happens when the oldest
 beat in it cannot be taken:

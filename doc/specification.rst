@@ -359,30 +359,31 @@ so the block keeps them there. A stream's place is the number of the last start 
 on it. A start of field is in flight from the cycle in which it is taken until the engine starts
 or discards its field, or a core reset empties the writers. The rule is:
 
-- A stream's ``_ready`` is 0 in the cycle after a cycle at whose end its place is three ahead of
-  another stream's place, modulo 8.
-- A stream that has no start of field in flight at the end of that cycle is not held by a stream
-  that has one, or by a stream that waits for the others after a clear exchange (see below).
+- A stream's ``_ready`` is 0 in the cycle after a cycle at whose start its place is three ahead
+  of another stream's place, modulo 8, unless it has no start of field in flight and the other
+  stream has one or waits for the others after a clear exchange (see below).
+- A stream's ``_ready`` is also 0 in the cycle after a cycle in which it takes a start of field
+  while its place is two ahead of another stream's place.
 
-The places at the end of a cycle include the starts of field taken in it, so a stream that is
-three ahead takes no further start of field, and two places always differ by -3 to 3. The held
-stream waits until the stream behind it takes its next start of field. The second point keeps
-the block from holding a stream whose next start of field the engine needs. While the places
-follow the sources it never applies: a stream with nothing in flight that reads three ahead has
-just been reset or has had its field discarded, and then the stream three behind has nothing in
-flight either.
+A stream that is three ahead therefore takes no further start of field, and two places always
+differ by -3 to 3. The held stream waits until the stream behind it takes its next start of
+field. The exception in the first point keeps the block from holding a stream whose next start
+of field the engine needs. While the places follow the sources it never applies: a stream with
+nothing in flight that reads three ahead has just been reset or has had its field discarded,
+and then the stream three behind has nothing in flight either.
 
 The places have no ``rst_n``, because a source keeps its place through a core reset while the
 writers lose the starts of field that it sent. Each source's next start of field after a core
 reset therefore follows its place, whether it sends the rest of its field first or not.
 
-A restart shows as a start of field offered on a stream whose place is known (valid and sof at
-1, taken or not) whose number does not follow that place. Because the sources restart together,
-in the next cycle the block gives the new first number less 1 as its place to every stream that
-had no start of field in flight when the restart was seen and neither has one nor offers one
-then. A stream that offers a start of field sets its own place, as at the restart. A restart is seen the same way with or without
-a core reset before it. A field that a writer already holds when its source restarts is compared
-by its number like any other.
+Every start of field offered on a stream (valid and sof at 1, taken or not) sets its place to
+its number less 1, which changes the place only at a restart or after a clear exchange. A restart
+shows as a start of field offered on a stream whose place is known and whose number does not
+follow that place. Because the sources restart together, in the next cycle the block gives the
+new first number less 1 as its place to every stream that had no start of field in flight when
+the restart was seen and has none then. A restart is seen the same way with or without a core
+reset before it, and the block keeps a restart that it has seen through a core reset. A field
+that a writer already holds when its source restarts is compared by its number like any other.
 
 The sources stand apart at a restart only when core resets have left them apart and the engine
 has not realigned them yet. The new first number can then follow the places of some streams,
@@ -397,13 +398,13 @@ Flip-flops without a reset hold no defined value at power-on, and the core canno
 power-on from a fabric reset during a core reset, because both show as a clear exchange while
 the core has no configuration. After such a clear exchange the places keep their values but
 count as unknown, and every stream is held until each of the five has offered a beat (valid at
-1). A start of field offered on a stream whose place is unknown sets the place to its number less
-1. A stream that offers another beat first is paced by the value that its place already holds.
-Each stream then takes one start of field and is held until all five have taken one. After a
+1). A stream that offers another beat than a start of field first is paced by the value that its
+place already holds. Each stream then takes one start of field and is held until all five have
+taken one. After a
 fabric reset the values are the true places, so the places stay within three periods throughout.
 After power-on a value is undefined until its stream's first start of field is taken, which can
-delay that stream's ``_ready`` but cannot stop the block, because of the second point of the
-rule.
+delay that stream's ``_ready`` but cannot stop the block, because of the exception in the first
+point of the rule.
 
 A core reset therefore moves no source further ahead than the places allow. The first five
 fields waiting after a reset differ by at most three periods, and the engine discards at most
@@ -411,9 +412,9 @@ three fields on a stream before they agree, so the first field starts at the lat
 fourth start of field that a stream presents after the reset. That holds for any number of core
 and fabric resets at any time.
 
-The rule changes the timing of ``_ready`` only when a stream is three ahead. In normal operation
-that takes a field waiting and two starts of field in the stream's skid buffer, when ``_ready``
-is already 0, so the cycle budget is unchanged.
+In normal operation a stream is two ahead only with a field waiting and the next start of field
+in its skid buffer. The start of field that makes it three ahead then fills the skid buffer, so
+``_ready`` is already 0 whenever the rule holds it, and the cycle budget is unchanged.
 
 After the resets the stream ahead presents the rest of its lost field, which is dropped as extra
 beats, and then its next period. Every stream behind discards one field for each period that it

@@ -23,7 +23,6 @@ module calw_stream_order (
   // right unless the clear was a power-on.
   logic [4:0][2:0] place;
   logic [4:0][2:0] place_next;
-  logic [4:0][2:0] place_take;
   logic [4:0]      known;
   logic [4:0]      known_next;
   logic [4:0]      seen;
@@ -42,7 +41,8 @@ module calw_stream_order (
   logic [4:0]      busy_next;
   logic [4:0]      waits;
   logic [4:0]      busy;
-  logic [4:0]      busy_take;
+  logic [4:0]      nearing;
+  logic            round;
   logic [2:0]      lead;
   logic [4:0]      ahead;
   logic [4:0]      held;
@@ -76,31 +76,30 @@ module calw_stream_order (
   end
 
   // The restart is kept through a core reset, as the places are. The streams with a start of field
-  // in flight when it is seen have taken the new numbers already and keep their places, and so
-  // does a stream that offers a start of field in the cycle in which the places are set.
+  // in flight when it is seen have taken the new numbers already and keep their places. An offered
+  // start of field always sets its own stream's place, which changes a place only at a restart.
   always_ff @(posedge clk) begin
     if (clear) begin
       restart_seen <= 1'b0;
     end else if (rst_n) begin
       restart_seen <= |restart;
     end
-    if (rst_n) begin
+    if (rst_n && |restart) begin
       restart_place <= restart_period - 3'd1;
-      restart_keep  <= busy_next;
+      restart_keep  <= (restart_seen ? restart_keep : '0) | busy_next;
     end
   end
 
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      place_take[stream] = take[stream] ? in_period[stream] : place[stream];
       if (take[stream]) begin
         place_next[stream] = in_period[stream];
         known_next[stream] = 1'b1;
-      end else if (restart_seen && !busy_next[stream] && !restart_keep[stream] && !offer[stream]) begin
-        place_next[stream] = restart_place;
-        known_next[stream] = 1'b1;
-      end else if (offer[stream] && !known[stream]) begin
+      end else if (offer[stream]) begin
         place_next[stream] = in_period[stream] - 3'd1;
+        known_next[stream] = 1'b1;
+      end else if (restart_seen && !busy_next[stream] && !restart_keep[stream]) begin
+        place_next[stream] = restart_place;
         known_next[stream] = 1'b1;
       end else begin
         place_next[stream] = place[stream];
@@ -109,26 +108,29 @@ module calw_stream_order (
     end
   end
 
-  // Streams that cannot take a start of field before the engine or the other streams move. A
-  // field that leaves in this cycle still counts, which holds a stream a cycle longer at most and
-  // keeps the adder off the stream inputs' path.
-  assign busy_take  = busy | take;
-  assign taken_next = taken | take;
-  assign waits      = busy_take | (taken_next & {5{~&taken}});
+  // Streams that cannot take a start of field before the engine or the other streams move
+  assign round = ~&taken;
+  assign waits = busy | (taken & {5{round}});
 
-  // Hold a stream whose place, with the starts of field taken in this cycle, is three ahead of
-  // another stream's place, modulo 8. Ready is registered from hold, so no start of field is
-  // taken on a stream while it is three ahead, and the places stay within three periods. A stream
-  // with no start of field in flight is not held by one that waits for the engine or for the
-  // other streams: the engine may need its next start of field, and the places never stand that
-  // way while they follow the sources.
+  // Hold a stream whose place is three ahead of another stream's place, modulo 8, and a stream
+  // that takes a start of field while two ahead. Ready is registered from hold, so no start of
+  // field is taken on a stream while it is three ahead, and the places stay within three
+  // periods. A stream with no start of field in flight is not held by one that waits for the
+  // engine or for the other streams: the engine may need its next start of field, and the places
+  // never stand that way while they follow the sources. Only the take comes from the stream
+  // inputs, to keep them off the long path to ready. The other streams' takes of the cycle are
+  // left out, which holds a stream a cycle longer at most.
   always_comb begin
     for (int stream = 0; stream < 5; stream++) begin
-      ahead[stream] = 1'b0;
+      ahead[stream]   = 1'b0;
+      nearing[stream] = 1'b0;
       for (int other = 0; other < 5; other++) begin
-        lead = place_take[stream] - place_take[other];
-        if (other != stream && lead == 3'd3 && (busy_take[stream] || !waits[other])) begin
+        lead = place[stream] - place[other];
+        if (other != stream && lead == 3'd3 && (busy[stream] || !waits[other])) begin
           ahead[stream] = 1'b1;
+        end
+        if (other != stream && lead == 3'd2) begin
+          nearing[stream] = 1'b1;
         end
       end
     end
@@ -139,7 +141,8 @@ module calw_stream_order (
   // rest of a field. Each stream then takes one start of field and waits until all five have
   // taken one, so that a place learnt from an offer that a restart made stale moves no stream
   // more than one period.
-  assign hold = (&seen) ? (ahead | (taken_next & {5{~&taken}})) : '1;
+  assign taken_next = taken | take;
+  assign hold       = (&seen) ? (ahead | (take & (nearing | {5{round}})) | (taken & {5{round}})) : '1;
 
   // Places and the learning state through core resets
   always_ff @(posedge clk) begin

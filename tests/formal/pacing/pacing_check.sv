@@ -28,6 +28,7 @@ module pacing_check #(
   logic            field_start;
   logic            compare;
   logic            started = 1'b0;
+  logic            configured = 1'b0;
 
   calw_stream_order u_order (
     .clk         (clk),
@@ -104,6 +105,15 @@ module pacing_check #(
     discard     = compare ? behind : '0;
   end
 
+  // The core keeps its configuration until the next core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+    end else if (enable) begin
+      configured <= 1'b1;
+    end
+  end
+
   // Environment: start in reset with a clear and the sources level, clear only while the core
   // has no configuration, restart only with the sources level, every place known, nothing in
   // flight and the last restart seen and applied
@@ -117,6 +127,9 @@ module pacing_check #(
     end
     if (!rst_n) begin
       assume (!enable);
+    end
+    if (configured && rst_n) begin
+      assume (enable);
     end
     if (restart) begin
       assume (busy == '0 && take == '0 && (&u_order.known) && (&u_order.taken) && !u_order.restart_seen &&
