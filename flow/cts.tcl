@@ -460,9 +460,14 @@ estimate_parasitics -placement
 puts [format "cts: before repair, setup %.3f ns slow, hold %.3f ns slow and %.3f ns fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Repair slew and setup at both corners in functional mode
+# Repair slew with the test controls free, and setup at both corners in functional mode.
+# repair_design leaves a net alone while case analysis holds its driver constant, and the tree
+# builder's copies of the skid entries' clock gates take their test enable from the branch of
+# scan_en at the original gate, up to 2.4 mm away (run 46).
 set_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Repair hold with the test controls free, so that shift paths are repaired too. Setup stays
@@ -480,10 +485,10 @@ set macro_clock_pins [get_pins *u_macro/A_CLK]
 set_clock_uncertainty -hold [expr {0.05 + 0.25}] $macro_clock_pins
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent $hold_buffer_percent
 unset_clock_uncertainty -hold $macro_clock_pins
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair the slew of the hold buffers' long nets, at the macro inputs above all
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
 
 # Legalize the new cells, with room beside each delay buffer. Two delay buffers side by side

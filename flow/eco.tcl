@@ -64,7 +64,12 @@ if {$misses == 0} {
 set state [routed_state]
 global_route -start_incremental
 set_dont_use $dont_use_cells
+
+# Free the test controls, because repair_design skips a net whose driver case analysis holds
+# constant, and the scan_en tree is judged in both modes
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Buffer each macro output that repair_design leaves over its capacitance limit, beside the pin,
 # because repair_design does not buffer a net that a macro drives

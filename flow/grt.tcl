@@ -22,18 +22,21 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
-# Repair setup and hold on the routed estimate, as after the tree, and route the changed nets again
+# Repair setup and hold on the routed estimate, as after the tree, and route the changed nets again.
+# The test controls are free for repair_design, which skips nets held constant.
 estimate_parasitics -global_routing
 set_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
 
 # Repair the slew of the nets that the hold buffers lengthened, at the macro inputs above all
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
