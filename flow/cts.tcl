@@ -141,6 +141,114 @@ puts "cts: $split_index register groups on upper tree nets moved behind a leaf b
 global_connect
 estimate_parasitics -placement
 
+# Part the leaves whose registers lie far apart. The tree builder clusters no sinks of a small
+# gated tree, and a leaf of the n-2 skid entries' tree took registers 1.3 mm apart, which read
+# 157 ps of clock slew at the typical corner routed (run 46). Each such leaf is cut at its
+# widest gaps until no group spans more than the span setting, and every group but the one
+# nearest the leaf buffer gets a copy of that buffer at its centre, on the same input net.
+proc clock_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+}
+proc part_loads {loads span} {
+  set pending [list $loads]
+  set parts {}
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs [lmap load $group {lindex $load 0}]
+    set ys [lmap load $group {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 || max($width, $height) <= $span} {
+      lappend parts $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set group [lsort -integer -index $axis $group]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $group]} {incr i} {
+      set gap [expr {[lindex $group $i $axis] - [lindex $group [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    lappend pending [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
+  }
+  return $parts
+}
+sta::worst_slack -max
+set slow_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[clock_pin_slew $pin] > $cts_leaf_slew_ns} {
+    dict set slow_leaves [[sta::sta_to_db_pin $pin] getNet] 1
+  }
+}
+set span [expr {$cts_leaf_span_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set copies 0
+foreach net [dict keys $slow_leaves] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] || [string match clkload* [[$term getInst] getName]]} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend loads [list $x $y $term]
+  }
+  set parts [part_loads $loads $span]
+  if {[llength $parts] < 2} continue
+  if {[llength [$input getITerms]] + [llength $parts] - 1 > $cts_cluster_size + 1} {
+    puts "cts: [$net getName] has [llength $parts] groups of registers and its input net no room for copies"
+    continue
+  }
+
+  # Keep the group nearest the leaf buffer on it
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set centres {}
+  set nearest ""
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set kept [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+
+  # Give each other group its own copy of the leaf buffer
+  set index 0
+  foreach part $parts centre $centres {
+    if {$index == $kept} {
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_part_$index]
+    set copy_net [odb::dbNet_create $block [$net getName]_part_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach load $part {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect $copy_net
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    incr copies
+    incr index
+  }
+  puts "cts: parted [$net getName], [llength $loads] registers in [llength $parts] groups"
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: [dict size $slow_leaves] leaves over [format %.2f $cts_leaf_slew_ns] ns of clock slew, $copies leaf buffer copies added"
+
 # Hang a clock gate whose branch arrives late one tree level higher: its clock input moves from
 # its leaf net to the input net of that net's buffer, where that net has room for one more load
 proc branch_registers {net} {
@@ -512,6 +620,7 @@ puts $summary [format "hold_wns_slow_ns  %.3f" [sta::worst_slack -min -corner sl
 puts $summary [format "hold_wns_fast_ns  %.3f" [sta::worst_slack -min -corner fast]]
 puts $summary [format "hold_tns_ns       %.3f" [expr {min([sta::total_negative_slack -min -corner slow], [sta::total_negative_slack -min -corner fast])}]]
 puts $summary [format "utilization_pct   %.2f" [expr {100.0 * [rsz::utilization]}]]
+puts $summary [format "clock_slew_ns     %.3f" [tcl::mathfunc::max {*}[lmap pin [sta::all_registers -clock_pins] {clock_pin_slew $pin}]]]
 close $summary
 puts [read [open $out/cts.rpt]]
 

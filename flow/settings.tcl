@@ -63,6 +63,11 @@ set cts_root_buffer sg13g2_buf_16
 set cts_sink_buffer sg13g2_buf_4
 set cts_leaf_rounds 3
 set cts_leaf_window_ns 0.4
+# Leaves whose register clock pins read more than 0.15 ns of slew at the slow corner on the
+# placement estimate are parted into groups of at most 120 um. On run 46 the routed slew at the
+# typical corner was 0.28 to 0.77 times this estimate, so 0.15 ns keeps it under 150 ps.
+set cts_leaf_slew_ns 0.15
+set cts_leaf_span_um 120
 # Clock gates whose branch lands more than 0.1 ns after the middle register move up a tree
 # level, up to three times. The margin is tighter than the leaves' because gated branches of
 # run 24 landed up to 0.07 ns later routed than at this stage, and free leaves did not.
