@@ -89,6 +89,7 @@ class CaseSpec:
     tail: dict = field(default_factory=dict)
     stepped_vin: bool = False
     distinct: bool = False
+    numbers: list = None
 
 
 CASES = [
@@ -311,6 +312,30 @@ CASES = [
         stepped_vin=True,
         distinct=True,
     ),
+    CaseSpec(
+        "restart_no_reset",
+        "Nine field periods on 2 words by 7 block rows, so that a line field of 28 lines is longer than every "
+        "window and a vin field is 7 beats, with the scene and vin of reset_burst_short. The numbers run 3, 4, "
+        "5, then start again at 3 and later at 2 without a core reset. The testbench lets every field finish "
+        "before each restart and has one stream offer its new start of field first, n at the first restart and "
+        "vin at the second.",
+        seed=1919,
+        registers=[registers(2, 7, spatial=0xFFFFFFFF, other=0x00FF0000)] * 9,
+        flat_periods=set(range(9)),
+        stepped_vin=True,
+        distinct=True,
+        numbers=[3, 4, 5, 3, 4, 5, 2, 3, 4],
+    ),
+    CaseSpec(
+        "rest_while_learnt",
+        "Eight field periods on 1 word by 1 block row, so that a vin field is one beat and a line field four. "
+        "The vin fields of periods 1 and 3 carry 6 extra beats each. The testbench stops the line streams "
+        "before period 1 while vin runs on until it is held, and resets the core with a fabric reset inside "
+        "the core reset. vin then sends the rest of its field 3 and goes on with period 4.",
+        seed=2020,
+        registers=[registers(1, 1)] * 8,
+        long={("vin", 1): 6, ("vin", 3): 6},
+    ),
 ]
 
 
@@ -469,6 +494,8 @@ def field_parity(spec, t):
 
 
 def period_number(spec, k):
+    if spec.numbers is not None and 0 <= k < len(spec.numbers):
+        return spec.numbers[k]
     return (spec.first_number + k) % PERIOD_NUMBERS
 
 

@@ -15,7 +15,8 @@ from calw_model import (  # noqa: E402
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CASE_NAMES = ("workload", "small", "edges", "tall", "config_change", "short_long", "parity", "slip_n2", "slip_vin",
               "slip_two", "slip_long_n2", "slip_long_n1", "slip_long_vin", "reset_burst_short",
-              "reset_burst_long", "reset_burst_restart", "reset_burst_overlap", "reset_burst_chain")
+              "reset_burst_long", "reset_burst_restart", "reset_burst_overlap", "reset_burst_chain",
+              "restart_no_reset", "rest_while_learnt")
 STREAM_NAMES = ("n", "n1", "n2", "n3", "vin")
 
 
