@@ -409,16 +409,20 @@ module calw_me_tb;
   localparam int PACE_FREE = 0;
   localparam int PACE_LOW = 1;
   localparam int PACE_HIGH = 2;
+  localparam int HANG_LIMIT = 20000;
 
   bit          pacing_checks = 1'b1;
   bit          configured_known = 1'b0;
   longint      configured_at = 0;
   int          core_resets = 0;
   realtime     reset_asserted_at = 0.0;
+  realtime     clear_until = 0.0;
   logic [2:0]  place [5];
   bit          known [5];
-  bit          learning = 1'b1;
-  bit          fresh [5];
+  bit          place_sure [5] = '{default: 0};
+  bit          known_sure [5] = '{default: 0};
+  bit          seen [5] = '{default: 0};
+  int          flight [5] = '{default: 0};
   bit          started_field [5];
   int          pace [5];
   string       pace_reason [5];
@@ -427,18 +431,41 @@ module calw_me_tb;
   bit          spread_reported = 1'b0;
   int          starts_taken [5] = '{default: 0};
   int          held_run [5] = '{default: 0};
+  int          restarts_seen = 0;
   string       stream_names [5] = '{"n", "n-1", "n-2", "n-3", "vin"};
+
+  // Field starts and discards of the engine, and the writers' waiting fields, which no port shows. Sign-off's
+  // bench and the netlist simulations build without PACING_PROBE, and the monitor then leaves unchecked what
+  // depends on the starts of field in flight.
+  logic       probe_field_start;
+  logic [4:0] probe_discard;
+  logic [4:0] probe_pending;
+
+`ifdef PACING_PROBE
+  localparam bit FLIGHT_KNOWN = 1'b1;
+
+  assign probe_field_start = dut.field_start;
+  assign probe_discard = {dut.vin_discard, dut.n3_discard, dut.n2_discard, dut.n1_discard, dut.n_discard};
+  assign probe_pending = {dut.vin_pending, dut.n3_pending, dut.n2_pending, dut.n1_pending, dut.n_pending};
+`else
+  localparam bit FLIGHT_KNOWN = 1'b0;
+
+  assign probe_field_start = 1'b0;
+  assign probe_discard = '0;
+  assign probe_pending = '0;
+`endif
 
   always @(negedge rst_n) begin
     core_resets++;
     reset_asserted_at = $realtime;
   end
 
-  // A fabric reset while the core has no configuration clears the places, as at power-on
+  // A fabric reset while the core has no configuration clears the places' known flags and the offers seen. The
+  // clear reaches the core and is acknowledged through synchronizers, so it is taken to last 4 hclk and 4 clk
+  // cycles beyond the release.
   always @(posedge clk)
     if (!ahb_hresetn && (!rst_n || !configured_known))
-      for (int stream = 0; stream < 5; stream++)
-        known[stream] = 1'b0;
+      clear_until = $realtime + 80.0 + 4.0 * period_ns;
 
   function automatic void pacing_error(input int stream, input string message);
     if (!pacing_checks || pace_reported[stream])
@@ -447,18 +474,28 @@ module calw_me_tb;
     error($sformatf("stream %s: %s", stream_names[stream], message));
   endfunction
 
-  // A core reset keeps the places
+  function automatic string pacing_state();
+    string text;
+    text = "";
+    for (int stream = 0; stream < 5; stream++)
+      text = {text, $sformatf("%s%s place %0d%s%s in flight %0d", stream == 0 ? string'("") : string'(", "),
+                              stream_names[stream], place[stream], known[stream] ? string'("") : string'(" (unknown)"),
+                              place_sure[stream] ? string'("") : string'("?"), flight[stream])};
+    return text;
+  endfunction
+
+  // A core reset keeps the places and empties the writers
   function automatic void pacing_clear();
     configured_known = 1'b0;
     spread_reported = 1'b0;
     for (int stream = 0; stream < 5; stream++) begin
-      fresh[stream] = 1'b1;
       started_field[stream] = 1'b0;
       pace[stream] = PACE_LOW;
       pace_reason[stream] = "the core is in reset";
       skid_bound[stream] = 0;
       pace_reported[stream] = 1'b0;
       held_run[stream] = 0;
+      flight[stream] = 0;
     end
   endfunction
 
@@ -470,6 +507,15 @@ module calw_me_tb;
     end
   endfunction
 
+  // Clear the known flags and the offers seen while the clear may reach the core
+  function automatic void pacing_fabric_clear();
+    for (int stream = 0; stream < 5; stream++) begin
+      known[stream] = 1'b0;
+      known_sure[stream] = 1'b1;
+      seen[stream] = 1'b0;
+    end
+  endfunction
+
   // Check one cycle against the rule and work out the next. The core sees the streams from the third falling
   // edge after release, one in test mode.
   function automatic void pacing_step();
@@ -477,16 +523,26 @@ module calw_me_tb;
     logic [4:0] ready;
     logic [4:0] sof;
     logic [2:0] number [5];
+    logic [2:0] after [5];
     logic [2:0] lead;
+    bit         take [5];
+    bit         leave [5];
+    bit         busy [5];
     bit         transfer;
-    bit         restart [5];
-    bit         any_restart;
+    bit         all_seen;
+    bit         open;
+    bit         unsure;
     int         ahead;
+    int         restarter;
+    bit         restart_unsure;
+    logic [2:0] restart_number;
 
     valid = {vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid};
     ready = {vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready};
     sof = {vin_sof, line_n3_sof, line_n2_sof, line_n1_sof, line_n_sof};
     number = '{line_n_period, line_n1_period, line_n2_period, line_n3_period, vin_period};
+    if ($realtime < clear_until)
+      pacing_fabric_clear();
     if (!rst_n || cycle < quiet_until - 1 || $isunknown(ready)) begin
       pacing_clear();
       return;
@@ -508,37 +564,80 @@ module calw_me_tb;
         pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
     end
 
-    // Next cycle's ready, from the places at the start of this cycle, or while they are learnt from this
-    // cycle's beats
+    // Starts of field taken, and those in flight at the end of the cycle
+    all_seen = seen[0] && seen[1] && seen[2] && seen[3] && seen[4];
     for (int stream = 0; stream < 5; stream++) begin
-      if (learning) begin
-        pace[stream] = (!known[stream] && valid[stream] && !sof[stream]) ? PACE_HIGH : PACE_LOW;
-        pace_reason[stream] = known[stream] ? "its place is known and others are learnt"
-                              : (valid[stream] && !sof[stream]) ? "it offered a beat before its first start of field"
-                              : "places are learnt and it offered no other beat";
+      take[stream] = valid[stream] && ready[stream] && sof[stream];
+      leave[stream] = probe_pending[stream] && (probe_discard[stream] || probe_field_start);
+      if (FLIGHT_KNOWN)
+        flight[stream] += int'(take[stream]) - int'(leave[stream]);
+      if (flight[stream] < 0 || flight[stream] > 3) begin
+        error($sformatf("stream %s: %0d starts of field in flight", stream_names[stream], flight[stream]));
+        flight[stream] = (flight[stream] < 0) ? 0 : 3;
+      end
+      busy[stream] = flight[stream] != 0;
+      after[stream] = take[stream] ? number[stream] : place[stream];
+    end
+
+    // Next cycle's ready. Until every stream has offered a beat after a clear, every stream is held, and after
+    // that a stream is held while its place with this cycle's starts of field is three ahead of another's,
+    // unless it has no start of field in flight and the other has one.
+    for (int stream = 0; stream < 5; stream++) begin
+      if (!all_seen) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = "not every stream had offered a beat since the clear";
+        continue;
+      end
+      ahead = -1;
+      unsure = 1'b0;
+      for (int other = 0; other < 5; other++) begin
+        if (other == stream)
+          continue;
+        open = (!place_sure[stream] && !take[stream]) || (!place_sure[other] && !take[other]);
+        lead = after[stream] - after[other];
+        if (open)
+          unsure = 1'b1;
+        else if (lead == 3'd3 && !FLIGHT_KNOWN)
+          unsure = 1'b1;
+        else if (lead == 3'd3 && (busy[stream] || !busy[other]))
+          ahead = other;
+      end
+      if (ahead >= 0) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = $sformatf("its place %0d (%0d in flight) was three ahead of %s's %0d (%0d in flight)",
+                                        after[stream], flight[stream], stream_names[ahead], after[ahead],
+                                        flight[ahead]);
       end else begin
-        ahead = -1;
-        for (int other = 0; other < 5; other++) begin
-          lead = place[stream] - place[other];
-          if (other != stream && (lead == 3'd2 || lead == 3'd3))
-            ahead = other;
-        end
-        pace[stream] = (ahead >= 0) ? PACE_LOW : PACE_HIGH;
-        pace_reason[stream] = (ahead >= 0)
-                              ? $sformatf("its place %0d was two or three ahead of %s's %0d", place[stream],
-                                          stream_names[ahead], place[ahead])
-                              : $sformatf("its place %0d was less than two ahead of every other", place[stream]);
+        pace[stream] = unsure ? PACE_FREE : PACE_HIGH;
+        pace_reason[stream] = $sformatf("its place %0d was not three ahead of a place that holds it", after[stream]);
       end
     end
 
-    // A restart shows as a first start of field after a core reset that does not follow its place
-    any_restart = 1'b0;
+    // A start of field taken on a known place that it does not follow is a restart
+    restarter = -1;
+    restart_unsure = 1'b0;
+    restart_number = '0;
     for (int stream = 0; stream < 5; stream++) begin
-      restart[stream] = !learning && fresh[stream] && valid[stream] && sof[stream] && number[stream] != 3'(place[stream] + 1);
-      any_restart |= restart[stream];
+      if (!take[stream] || (known_sure[stream] && !known[stream]))
+        continue;
+      if (!known_sure[stream] || !place_sure[stream]) begin
+        restart_unsure = 1'b1;
+      end else if (number[stream] != 3'(place[stream] + 1)) begin
+        if (restarter >= 0 && number[stream] != restart_number)
+          restart_unsure = 1'b1;
+        if (restarter < 0) begin
+          restarter = stream;
+          restart_number = number[stream];
+        end
+      end
+    end
+    if (restarter >= 0) begin
+      restarts_seen++;
+      $display("%t restart: %s takes number %0d on place %0d", $realtime, stream_names[restarter], restart_number,
+               place[restarter]);
     end
 
-    // This cycle's transfers, offers and places
+    // This cycle's transfers, restarts, offers and places
     for (int stream = 0; stream < 5; stream++) begin
       transfer = valid[stream] && ready[stream];
       held_run[stream] = (valid[stream] && !ready[stream]) ? held_run[stream] + 1 : 0;
@@ -551,35 +650,47 @@ module calw_me_tb;
       else if (transfer && skid_bound[stream] < 2)
         skid_bound[stream]++;
 
-      if (transfer && sof[stream]) begin
+      if (take[stream]) begin
         starts_taken[stream]++;
-        place[stream] = number[stream];
         started_field[stream] = 1'b1;
-      end else if (valid[stream] && sof[stream] && (learning || restart[stream])) begin
-        place[stream] = number[stream] - 3'd1;
-      end
-      if (any_restart)
-        known[stream] = restart[stream] || !fresh[stream] || (valid[stream] && sof[stream]);
-      else if (valid[stream] && sof[stream])
+        place[stream] = number[stream];
         known[stream] = 1'b1;
-      if (valid[stream] && sof[stream])
-        fresh[stream] = 1'b0;
+        place_sure[stream] = 1'b1;
+        known_sure[stream] = 1'b1;
+      end else if (restart_unsure || (restarter >= 0 && !FLIGHT_KNOWN)) begin
+        if (!(place_sure[stream] && restarter >= 0 && !restart_unsure && place[stream] == restart_number - 3'd1))
+          place_sure[stream] = 1'b0;
+        known_sure[stream] = known_sure[stream] && known[stream];
+      end else if (restarter >= 0 && !busy[stream]) begin
+        place[stream] = restart_number - 3'd1;
+        known[stream] = 1'b1;
+        place_sure[stream] = 1'b1;
+        known_sure[stream] = 1'b1;
+      end else if (valid[stream] && sof[stream]) begin
+        if (known_sure[stream] && !known[stream]) begin
+          place[stream] = number[stream] - 3'd1;
+          place_sure[stream] = 1'b1;
+        end else if (!known_sure[stream]) begin
+          place_sure[stream] = place_sure[stream] && place[stream] == number[stream] - 3'd1;
+        end
+        known[stream] = 1'b1;
+        known_sure[stream] = 1'b1;
+      end
+      seen[stream] |= valid[stream];
     end
-    if (any_restart)
-      $display("%t restart seen, places are learnt again", $realtime);
-    if (learning && known[0] && known[1] && known[2] && known[3] && known[4])
-      $display("%t places learnt: n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime, place[0], place[1], place[2],
-               place[3], place[4]);
-    learning = !(known[0] && known[1] && known[2] && known[3] && known[4]);
+    if (!all_seen && seen[0] && seen[1] && seen[2] && seen[3] && seen[4])
+      $display("%t every stream has offered a beat: %s", $realtime, pacing_state());
 
-    // Three apart at most, so no two places may differ by four
-    if (!learning && !spread_reported)
+    // Three apart at most, so no two known places may differ by four
+    if (!spread_reported)
       for (int stream = 0; stream < 5; stream++)
         for (int other = 0; other < 5; other++)
-          if (3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
+          if (known[stream] && known[other] && known_sure[stream] && known_sure[other] && place_sure[stream]
+              && place_sure[other] && 3'(place[stream] - place[other]) == 3'd4 && !spread_reported) begin
             spread_reported = 1'b1;
-            error($sformatf("streams %s and %s are four periods apart, places %0d and %0d", stream_names[stream],
-                            stream_names[other], place[stream], place[other]));
+            error($sformatf("streams %s and %s are four periods apart, places %0d and %0d (%s)",
+                            stream_names[stream], stream_names[other], place[stream], place[other],
+                            pacing_state()));
           end
   endfunction
 
@@ -588,6 +699,27 @@ module calw_me_tb;
     @(negedge clk);
     #(period_ns / 4.0);
     pacing_step();
+  end
+
+  // A hang: beats on offer and no transfer on any stream or on vout for HANG_LIMIT cycles
+  int quiet_cycles = 0;
+
+  always begin
+    logic [5:0] valid;
+    logic [5:0] ready;
+    @(negedge clk);
+    #(period_ns / 4.0);
+    valid = {vout_valid, vin_valid, line_n3_valid, line_n2_valid, line_n1_valid, line_n_valid};
+    ready = {vout_ready, vin_ready, line_n3_ready, line_n2_ready, line_n1_ready, line_n_ready};
+    if (!rst_n || valid == '0 || (valid & ready) != '0)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    if (quiet_cycles == HANG_LIMIT) begin
+      error($sformatf("case %s: hang, no transfer on any stream and no vector on vout for %0d cycles with valid %b (vout, vin, n-3 to n): %s",
+                      case_name, HANG_LIMIT, valid, pacing_state()));
+      finish("hang");
+    end
   end
 
   // Poll CONTROL until the snapshot that rst_n asked for has reached the core. It is in flight within 4 hclk
@@ -1041,6 +1173,12 @@ module calw_me_tb;
       reset_idle_core();
       run_vin_ahead(ahead_cases[i]);
     end
+
+    // Then the restarts without a core reset, and the fabric reset during a core reset with vin held
+    reset_idle_core();
+    run_restart_no_reset();
+    reset_idle_core();
+    run_rest_while_learnt();
   endtask
 
   task automatic stream_fields(input int stream, input int number, input int beats);
@@ -1691,6 +1829,119 @@ module calw_me_tb;
     check_after_release(name, first, dropped, target);
   endtask
 
+  // Restarts without a core reset
+
+  localparam int RESTART_FIRST = 3;
+  localparam int RESTART_SECOND = 6;
+
+  // Hold every source before the start of field of a period until every field before it has left vout. Then one
+  // stream offers its start of field, and each of the others 1 to 100 cycles later.
+  task automatic restart_sources(input int period, input int limit, input int first);
+    wait (vout_index >= vector_start[period]);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    $display("%t every field up to period %0d has finished, %s offers number %0d first (%s)", $realtime,
+             period - 1, stream_names[first], u_source_n.number_of(period), pacing_state());
+    stream_hold(first, limit);
+    for (int stream = 0; stream < 5; stream++)
+      if (stream != first) begin
+        automatic int other = stream;
+        automatic int delay = $urandom_range(100, 1);
+        fork
+          begin
+            repeat (delay)
+              @(negedge clk);
+            #(period_ns / 4.0);
+            stream_hold(other, limit);
+          end
+        join_none
+      end
+  endtask
+
+  task automatic run_restart_no_reset();
+    int restarts;
+    config_stop = RESTART_FIRST;
+    start_case("restart_no_reset");
+    wait (vout_index > 0 && config_next >= RESTART_FIRST && !config_running);
+    config_stop = PERIOD_LIMIT;
+    restarts = restarts_seen;
+    restart_sources(RESTART_FIRST, RESTART_SECOND, 0);
+    restart_sources(RESTART_SECOND, periods, 4);
+    wait_case_end(0);
+    if (restarts_seen - restarts != 2)
+      error($sformatf("case restart_no_reset: the monitor saw %0d restarts, expected 2", restarts_seen - restarts));
+  endtask
+
+  // A core reset with a fabric reset inside it while vin is held three periods ahead. vin stops in the extra
+  // beats of its field 3, so after the clear it offers beats that are not a start of field first.
+  task automatic run_rest_while_learnt();
+    string name;
+    int    waited;
+    int    hclks;
+    int    resets;
+    int    first [5];
+    int    dropped [5];
+    int    target;
+
+    name = "rest_while_learnt";
+    config_stop = 1;
+    start_case(name);
+    wait (vout_index >= vector_start[1] && !config_running);
+    config_stop = PERIOD_LIMIT;
+    vout_barred = 1'b1;
+    vout_expecting = 1'b0;
+    u_source_vin.sof_limit = periods;
+    $display("%t case %s: line streams stopped before period 1, vin runs on", $realtime, name);
+
+    // Wait until vin is held
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      waited++;
+      if (waited > STALL_LIMIT)
+        finish($sformatf("case %s: watchdog, vin was never held", name));
+    end while (held_run[4] < HELD_LIMIT);
+    rst_n = 1'b0;
+    $display("%t rst_n with vin held for %0d cycles after %0d starts of field, vin sent up to period %0d (%s)",
+             $realtime, HELD_LIMIT, starts_taken[4], u_source_vin.next_field() - 1, pacing_state());
+
+    // Reset the fabric from two cycles into the core reset, hold every source before its next start of field,
+    // and release rst_n 1 to 4 cycles after ahb_hresetn
+    repeat (2)
+      @(posedge clk);
+    for (int stream = 0; stream < 5; stream++)
+      stream_hold(stream, stream_next_field(stream));
+    hclks = $urandom_range(6, 2);
+    $display("%t ahb_hresetn asserted for %0d hclk cycles", $realtime, hclks);
+    u_ahb.reset(hclks);
+    config_last = -1;
+    repeat ($urandom_range(4, 1))
+      @(posedge clk);
+    release_core_reset();
+    resets = core_resets;
+    for (int stream = 0; stream < 5; stream++) begin
+      first[stream] = stream_next_field(stream);
+      dropped[stream] = stream_start_of(stream, first[stream]) - stream_index(stream);
+    end
+    target = first[4];
+    fork
+      wait_core_configured();
+    join_none
+
+    // Apply the case's set again, then let every source go on where it was
+    apply_period(1, 1'b0);
+    config_last = 1;
+    core_configured(resets);
+    sources_limit(periods);
+    $display("%t case %s: set applied again, streams present periods n %0d n-1 %0d n-2 %0d n-3 %0d vin %0d", $realtime,
+             name, first[0], first[1], first[2], first[3], first[4]);
+    if (target + 2 > periods || first[0] != 1)
+      finish($sformatf("case %s: vin presents period %0d and n period %0d after the reset, not 3 and 1 apart", name,
+                       target, first[0]));
+    check_after_release(name, first, dropped, target);
+  endtask
+
   task automatic stream_hold(input int stream, input int period);
     case (stream)
       0:       u_source_n.sof_limit = period;
@@ -1983,6 +2234,8 @@ module calw_me_tb;
       "reset_burst_restart": run_vin_ahead("reset_burst_restart");
       "reset_burst_overlap": run_vin_ahead("reset_burst_overlap");
       "reset_burst_chain":   run_vin_ahead("reset_burst_chain");
+      "restart_no_reset":    run_restart_no_reset();
+      "rest_while_learnt":   run_rest_while_learnt();
       "fabric_reset":  run_fabric_reset();
       "config_change": run_config_change();
       "short_long":    run_plain("short_long");

@@ -22,6 +22,8 @@ declare -A plusargs=(
   [reset_burst_restart]="+test=reset_burst_restart"
   [reset_burst_overlap]="+test=reset_burst_overlap"
   [reset_burst_chain]="+test=reset_burst_chain"
+  [restart_no_reset]="+test=restart_no_reset"
+  [rest_while_learnt]="+test=rest_while_learnt"
   [fabric_reset]="+test=fabric_reset"
   [config_change]="+test=config_change"
   [short_long]="+test=short_long"
@@ -33,6 +35,7 @@ declare -A plusargs=(
 )
 order=(workload backpressure ahb core_reset slip_n2 slip_vin slip_two slip_long_n2 slip_long_n1 slip_long_vin
        reset_burst_short reset_burst_long reset_burst_fabric reset_burst_restart reset_burst_overlap reset_burst_chain
+       restart_no_reset rest_while_learnt
        fabric_reset config_change short_long parity edges tall random_stall random_errors)
 if [ $# -gt 0 ]; then
   order=("$@")
@@ -45,10 +48,11 @@ cells=$kit/sg13g2_stdcell/verilog
 out=${TB_OUT:-build/tb}
 mkdir -p "$out"
 
-# Build the bench with the kit's cell and SRAM models
+# Build the bench with the kit's cell and SRAM models. PACING_PROBE lets the pacing monitor read the engine's
+# field starts and discards, which sign-off's build of the bench must not reach.
 echo "building calw_me_tb"
 verilator --binary --timing -Wno-fatal -j "${THREADS:-3}" --top-module calw_me_tb \
-  -DFUNCTIONAL -Mdir "$out/obj" -o calw_me_tb \
+  -DFUNCTIONAL -DPACING_PROBE -Mdir "$out/obj" -o calw_me_tb \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
