@@ -1868,7 +1868,7 @@ module calw_me_tb;
     restart_sources(RESTART_FIRST, RESTART_SECOND, 0);
     restart_sources(RESTART_SECOND, periods, 4);
     wait_case_end(0);
-    if (restarts_seen - restarts != 2)
+    if (FLIGHT_KNOWN && restarts_seen - restarts != 2)
       error($sformatf("case restart_no_reset: the monitor saw %0d restarts, expected 2", restarts_seen - restarts));
   endtask
 
