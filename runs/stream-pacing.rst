@@ -82,6 +82,72 @@ the clear exchange. Five mutants of ``calw_stream_order`` fail it within 40 s ea
 did not decide it on the design in three tries of up to 1,200 s, and a bounded run was stopped
 at depth 11. It is therefore not part of ``make formal`` and stands open.
 
+Restarts and a rest while the places are learnt
+-----------------------------------------------
+
+Commit ``62751b1`` changed the rule. A stream is now held only in the cycle after its place, with
+that cycle's starts of field, is exactly three ahead of another's, and not when it has no start of
+field in flight while the other has one. A start of field that does not follow a known place is a
+restart with or without a core reset, and it sets the place of every stream with none in flight.
+After a clear with no configuration every stream is held until each has offered a beat. The pacing
+monitor of the testbench checks this rule cycle by cycle. It reads the engine's field starts and
+discards and the writers' waiting flags inside ``dut`` when ``tb/run.sh`` builds it, because the
+starts of field in flight cannot be seen at the ports (``tb/README.rst``).
+
+Two cases were added to the model and to ``core_reset``, and as runs of their own in
+``tb/run.sh``:
+
+- ``restart_no_reset`` (W = 2, R = 7, so a line field of 28 lines is longer than every window).
+  After the fields numbered 3, 4 and 5 have left vout, every source restarts at number 3 without
+  a core reset, n first and each other stream 1 to 100 cycles later. Three periods later they
+  restart at 2, vin first.
+- ``rest_while_learnt`` (W = 1, R = 1). The line streams stop after period 0, and vin runs on
+  through two fields with 6 extra beats until it is held three ahead. A fabric reset of 2 to 6
+  hclk cycles comes two cycles into a core reset, and the core is released 1 to 4 cycles after it.
+  vin then sends the rest of its field 3 before its start of field of period 4.
+
+The bench and cases of this change were run on the RTL of ``65e29f0`` (the rule before
+``62751b1``), and both runs fail:
+
+::
+
+  restart_no_reset  ERROR 23947.2 ns stream n-1: ready is 0 with room in the skid buffer while its
+    place 2 was not three ahead of a place that holds it
+    (the same for n-2, n-3 and vin)
+                    ERROR 212778.1 ns case restart_no_reset: hang, no transfer on any stream and no
+    vector on vout for 20000 cycles with valid 011111 (vout, vin, n-3 to n): n place 3 in flight 1,
+    n-1 place 2 in flight 0, n-2 place 2 in flight 0, n-3 place 2 in flight 0, vin place 2 in
+    flight 0
+  rest_while_learnt ERROR 1975.4 ns stream vin: ready is 1 while not every stream had offered a
+    beat since the clear
+
+The earlier RTL sees a restart only at the first start of field after a core reset. It kept the
+other streams at place 5 after n took number 3, held them as two ahead of n, and n could not
+finish a field longer than its window, so the block hung. After the clear it gave vin ready for
+each beat that was not a start of field, before the line streams had offered anything.
+
+On ``62751b1`` every run of ``tb/run.sh`` passes:
+
++--------------------------------------+---------------------------+---------------------------+
+| Run                                  | RTL of ``65e29f0``        | RTL of ``62751b1``        |
++======================================+===========================+===========================+
+| ``restart_no_reset``                 | hang at 212,778 ns        | pass, 126 vectors         |
++--------------------------------------+---------------------------+---------------------------+
+| ``rest_while_learnt``                | fail, ready during the    | pass, 3 discards on each  |
+|                                      | hold                      | line stream, periods 4 to |
+|                                      |                           | 7 checked                 |
++--------------------------------------+---------------------------+---------------------------+
+| the other 24 runs, ``core_reset``    | not run                   | pass, 45.20 cycles a      |
+| with both new cases included         |                           | vector                    |
++--------------------------------------+---------------------------+---------------------------+
+
+The 26 runs took 36.3 s together. Sign-off builds the bench without the signals from inside the
+design. The monitor then checks a ready at 0 only where no place is three behind, and after a
+restart it leaves most places unchecked, because every start of field taken on an uncertain place
+may be another restart. Sign-off's twelve runs, built that way by hand with the same Verilator command as
+``tb/run.sh`` less the define, all pass (29.1 s together). The pacing proof, gate-level simulation, coverage and mutants
+were not run on ``62751b1``.
+
 Clock trunks
 ------------
 
