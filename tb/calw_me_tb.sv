@@ -422,6 +422,11 @@ module calw_me_tb;
   bit          place_sure [5] = '{default: 0};
   bit          known_sure [5] = '{default: 0};
   bit          seen [5] = '{default: 0};
+  bit          taken [5] = '{default: 0};
+  bit          restart_seen = 1'b0;
+  bit          restart_sure = 1'b1;
+  logic [2:0]  restart_place = '0;
+  bit          restart_keep [5] = '{default: 0};
   int          flight [5] = '{default: 0};
   bit          started_field [5];
   int          pace [5];
@@ -513,7 +518,10 @@ module calw_me_tb;
       known[stream] = 1'b0;
       known_sure[stream] = 1'b1;
       seen[stream] = 1'b0;
+      taken[stream] = 1'b0;
     end
+    restart_seen = 1'b0;
+    restart_sure = 1'b1;
   endfunction
 
   // Check one cycle against the rule and work out the next. The core sees the streams from the third falling
@@ -523,14 +531,17 @@ module calw_me_tb;
     logic [4:0] ready;
     logic [4:0] sof;
     logic [2:0] number [5];
-    logic [2:0] after [5];
     logic [2:0] lead;
     bit         take [5];
+    bit         offer [5];
     bit         leave [5];
     bit         busy [5];
+    bit         busy_after [5];
+    bit         waits [5];
+    bit         round;
+    int         nearing;
     bit         transfer;
     bit         all_seen;
-    bit         open;
     bit         unsure;
     int         ahead;
     int         restarter;
@@ -564,76 +575,87 @@ module calw_me_tb;
         pacing_error(stream, $sformatf("ready is 0 with room in the skid buffer while %s", pace_reason[stream]));
     end
 
-    // Starts of field taken, and those in flight at the end of the cycle
+    // Starts of field taken and offered, and those in flight at the start and at the end of the cycle
     all_seen = seen[0] && seen[1] && seen[2] && seen[3] && seen[4];
+    round = !(taken[0] && taken[1] && taken[2] && taken[3] && taken[4]);
     for (int stream = 0; stream < 5; stream++) begin
       take[stream] = valid[stream] && ready[stream] && sof[stream];
+      offer[stream] = valid[stream] && sof[stream];
       leave[stream] = probe_pending[stream] && (probe_discard[stream] || probe_field_start);
+      busy[stream] = flight[stream] != 0;
       if (FLIGHT_KNOWN)
         flight[stream] += int'(take[stream]) - int'(leave[stream]);
       if (flight[stream] < 0 || flight[stream] > 3) begin
         error($sformatf("stream %s: %0d starts of field in flight", stream_names[stream], flight[stream]));
         flight[stream] = (flight[stream] < 0) ? 0 : 3;
       end
-      busy[stream] = flight[stream] != 0;
-      after[stream] = take[stream] ? number[stream] : place[stream];
+      busy_after[stream] = flight[stream] != 0;
+      waits[stream] = busy[stream] || (taken[stream] && round);
     end
 
-    // Next cycle's ready. Until every stream has offered a beat after a clear, every stream is held, and after
-    // that a stream is held while its place with this cycle's starts of field is three ahead of another's,
-    // unless it has no start of field in flight and the other has one.
+    // Next cycle's ready. Until every stream has offered a beat after a clear, every stream is held. After that
+    // a stream is held while its place at the start of this cycle is three ahead of another's, unless it has no
+    // start of field in flight and the other one waits, and also after it takes a start of field while two ahead.
+    // In the round after a clear, a stream that has taken a start of field waits for the others.
     for (int stream = 0; stream < 5; stream++) begin
       if (!all_seen) begin
         pace[stream] = PACE_LOW;
         pace_reason[stream] = "not every stream had offered a beat since the clear";
         continue;
       end
+      if ((taken[stream] || take[stream]) && round) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = "it took its start of field of the round after a clear and others had not";
+        continue;
+      end
       ahead = -1;
+      nearing = -1;
       unsure = 1'b0;
       for (int other = 0; other < 5; other++) begin
         if (other == stream)
           continue;
-        open = (!place_sure[stream] && !take[stream]) || (!place_sure[other] && !take[other]);
-        lead = after[stream] - after[other];
-        if (open)
+        lead = place[stream] - place[other];
+        if (!place_sure[stream] || !place_sure[other])
           unsure = 1'b1;
         else if (lead == 3'd3 && !FLIGHT_KNOWN)
           unsure = 1'b1;
-        else if (lead == 3'd3 && (busy[stream] || !busy[other]))
+        else if (lead == 3'd3 && (busy[stream] || !waits[other]))
           ahead = other;
+        else if (lead == 3'd2 && take[stream])
+          nearing = other;
       end
       if (ahead >= 0) begin
         pace[stream] = PACE_LOW;
-        pace_reason[stream] = $sformatf("its place %0d (%0d in flight) was three ahead of %s's %0d (%0d in flight)",
-                                        after[stream], flight[stream], stream_names[ahead], after[ahead],
-                                        flight[ahead]);
+        pace_reason[stream] = $sformatf("its place %0d (%0d in flight) was three ahead of %s's %0d", place[stream],
+                                        int'(busy[stream]), stream_names[ahead], place[ahead]);
+      end else if (nearing >= 0) begin
+        pace[stream] = PACE_LOW;
+        pace_reason[stream] = $sformatf("it took a start of field with its place %0d two ahead of %s's %0d",
+                                        place[stream], stream_names[nearing], place[nearing]);
       end else begin
         pace[stream] = unsure ? PACE_FREE : PACE_HIGH;
-        pace_reason[stream] = $sformatf("its place %0d was not three ahead of a place that holds it", after[stream]);
+        pace_reason[stream] = $sformatf("its place %0d was not three ahead of a place that holds it", place[stream]);
       end
     end
 
-    // A start of field taken on a known place that it does not follow is a restart
+    // An offered start of field on a known place that it does not follow is a restart, which sets the places of
+    // the streams with nothing in flight in the next cycle
     restarter = -1;
     restart_unsure = 1'b0;
     restart_number = '0;
-    for (int stream = 0; stream < 5; stream++) begin
-      if (!take[stream] || (known_sure[stream] && !known[stream]))
+    for (int stream = 4; stream >= 0; stream--) begin
+      if (!offer[stream] || (known_sure[stream] && !known[stream]))
         continue;
       if (!known_sure[stream] || !place_sure[stream]) begin
         restart_unsure = 1'b1;
       end else if (number[stream] != 3'(place[stream] + 1)) begin
-        if (restarter >= 0 && number[stream] != restart_number)
-          restart_unsure = 1'b1;
-        if (restarter < 0) begin
-          restarter = stream;
-          restart_number = number[stream];
-        end
+        restarter = stream;
+        restart_number = number[stream];
       end
     end
     if (restarter >= 0) begin
       restarts_seen++;
-      $display("%t restart: %s takes number %0d on place %0d", $realtime, stream_names[restarter], restart_number,
+      $display("%t restart: %s offers number %0d on place %0d", $realtime, stream_names[restarter], restart_number,
                place[restarter]);
     end
 
@@ -657,27 +679,35 @@ module calw_me_tb;
         known[stream] = 1'b1;
         place_sure[stream] = 1'b1;
         known_sure[stream] = 1'b1;
-      end else if (restart_unsure || (restarter >= 0 && !FLIGHT_KNOWN)) begin
-        if (!(place_sure[stream] && restarter >= 0 && !restart_unsure && place[stream] == restart_number - 3'd1))
-          place_sure[stream] = 1'b0;
-        known_sure[stream] = known_sure[stream] && known[stream];
-      end else if (restarter >= 0 && !busy[stream]) begin
-        place[stream] = restart_number - 3'd1;
+      end else if (offer[stream]) begin
+        place[stream] = number[stream] - 3'd1;
         known[stream] = 1'b1;
         place_sure[stream] = 1'b1;
         known_sure[stream] = 1'b1;
-      end else if (valid[stream] && sof[stream]) begin
-        if (known_sure[stream] && !known[stream]) begin
-          place[stream] = number[stream] - 3'd1;
-          place_sure[stream] = 1'b1;
-        end else if (!known_sure[stream]) begin
-          place_sure[stream] = place_sure[stream] && place[stream] == number[stream] - 3'd1;
-        end
+      end else if (restart_seen && (!restart_sure || !FLIGHT_KNOWN)) begin
+        place_sure[stream] = place_sure[stream] && place[stream] == restart_place;
+      end else if (restart_seen && !busy_after[stream] && !restart_keep[stream]) begin
+        place[stream] = restart_place;
         known[stream] = 1'b1;
         known_sure[stream] = 1'b1;
       end
       seen[stream] |= valid[stream];
+      taken[stream] |= take[stream];
     end
+
+    // Keep a restart for the next cycle, with the streams that it leaves alone
+    for (int stream = 0; stream < 5; stream++)
+      if (restarter >= 0)
+        restart_keep[stream] = (restart_seen && restart_keep[stream]) || busy_after[stream];
+    restart_sure = (restarter >= 0) ? !restart_unsure && (!restart_seen || restart_sure) : 1'b1;
+    restart_seen = restarter >= 0;
+    if (restarter >= 0)
+      restart_place = restart_number - 3'd1;
+    else if (restart_unsure)
+      for (int stream = 0; stream < 5; stream++)
+        if (!take[stream] && !offer[stream])
+          place_sure[stream] = 1'b0;
+
     if (!all_seen && seen[0] && seen[1] && seen[2] && seen[3] && seen[4])
       $display("%t every stream has offered a beat: %s", $realtime, pacing_state());
 
