@@ -272,8 +272,11 @@ the realignment after the previous one has ended, which led to the faults below.
        known place. A clear exchange keeps the places' values, and a stream is paced by them
        until it offers a start of field.
      - ``core_reset`` (``restart_no_reset`` and ``rest_while_learnt`` after its other cases)
-       and the model cases of the same names. The proof ``tests/formal/pacing`` was written
-       for the first rule and has not been run on this one.
+       and the model cases of the same names. The proof ``tests/formal/pacing`` (in
+       ``make formal``) shows that from any values of the places some stream that the engine
+       waits for is free, and fails within seconds when the in-flight exception is removed.
+       ``tests/formal/pacing_spread``, which asserts the three-period bound with the places
+       right at the start, was undecided after 3,600 s of ABC PDR and is not in ``make formal``.
 
 Review of ECO 1
 ---------------

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=$(pwd)
-proofs=${*:-left_bound rank_self entry_reset}
+proofs=${*:-left_bound rank_self entry_reset pacing}
 limit=${FORMAL_SECONDS:-1200}
 failed=0
 
