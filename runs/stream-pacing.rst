@@ -85,14 +85,40 @@ at depth 11. It is therefore not part of ``make formal`` and stands open.
 Restarts and a rest while the places are learnt
 -----------------------------------------------
 
-Commit ``62751b1`` changed the rule. A stream is now held only in the cycle after its place, with
-that cycle's starts of field, is exactly three ahead of another's, and not when it has no start of
-field in flight while the other has one. A start of field that does not follow a known place is a
-restart with or without a core reset, and it sets the place of every stream with none in flight.
-After a clear with no configuration every stream is held until each has offered a beat. The pacing
-monitor of the testbench checks this rule cycle by cycle. It reads the engine's field starts and
-discards and the writers' waiting flags inside ``dut`` when ``tb/run.sh`` builds it, because the
-starts of field in flight cannot be seen at the ports (``tb/README.rst``).
+The rule of ``65e29f0`` held a stream two or three ahead and saw a restart only at the first
+start of field after a core reset. Two legal inputs stopped the block for good: a restart without
+a core reset, where the streams that had not restarted yet read as two ahead of the first one and
+were held, and the rest of a field sent after a fabric reset during a core reset, whose next start
+of field was taken four periods ahead before the other places were known.
+
+The rule of ``6f1442e`` (``rtl/calw_stream_order.sv``, the specification's stream pacing section)
+holds a stream only while its place is three ahead of another's, and never by a stream with a start
+of field in flight while it has none, since the engine may need its next one. A stream that takes
+a start of field while two ahead is held in the next cycle, so the hold reads the registered
+places and only the take comes from the ports. Every offered start of field sets its own place. A
+restart shows at any offered start of field that does not follow a known place, and in the next
+cycle the places of the streams with nothing in flight are set to the new first number less 1. A
+clear exchange with no configuration keeps the places' values, holds every stream until each has
+offered a beat, and lets each take one start of field until all five have one.
+
+The rule was reached in four steps (``62751b1``, ``9337f2a``, ``7c7fdb3``, ``6f1442e``), each
+driven by the formal check ``tests/formal/pacing`` with an abstract engine that starts or discards
+fields only as the sequencer does. Its counterexamples were a place learnt from an offer that a
+restart made stale, a restart seen in the cycle before a core reset and lost in it, a stream that
+took the new first number being set back after a reset, and repeated fabric resets during core
+resets. Placement showed -1.36 ns on the restart's path from the ports to the places, which the
+registered restart removed.
+
+The check now runs in two forms. With the places undefined at the start, as at power-on, it proves
+that some stream that the engine waits for is always free, in 4 s, and it fails within seconds
+when the in-flight exception is removed. It is part of ``make formal`` again. With the places
+right at the start, as after a fabric reset, ``tests/formal/pacing_spread`` also asserts that the
+sources stay within three periods and that the fields that the engine compares belong to at most
+four. ABC PDR had not decided it after 3,600 s (frame 11), so that bound rests on the bench.
+
+The pacing monitor of the testbench checks this rule cycle by cycle. It reads the engine's field
+starts and discards and the writers' waiting flags inside ``dut`` when ``tb/run.sh`` builds it,
+because the starts of field in flight cannot be seen at the ports (``tb/README.rst``).
 
 Two cases were added to the model and to ``core_reset``, and as runs of their own in
 ``tb/run.sh``:
@@ -106,8 +132,8 @@ Two cases were added to the model and to ``core_reset``, and as runs of their ow
   hclk cycles comes two cycles into a core reset, and the core is released 1 to 4 cycles after it.
   vin then sends the rest of its field 3 before its start of field of period 4.
 
-The bench and cases of this change were run on the RTL of ``65e29f0`` (the rule before
-``62751b1``), and both runs fail:
+The bench and cases of ``62751b1``, with the monitor of that rule, were run on the RTL of
+``65e29f0``, and both runs fail:
 
 ::
 
@@ -126,16 +152,16 @@ other streams at place 5 after n took number 3, held them as two ahead of n, and
 finish a field longer than its window, so the block hung. After the clear it gave vin ready for
 each beat that was not a start of field, before the line streams had offered anything.
 
-On ``62751b1`` every run of ``tb/run.sh`` passes:
+Every run of ``tb/run.sh`` passes on the RTL and bench of ``4100c94`` (the RTL of ``6f1442e``
+with the monitor of its rule):
 
 +--------------------------------------+---------------------------+---------------------------+
-| Run                                  | RTL of ``65e29f0``        | RTL of ``62751b1``        |
+| Run                                  | RTL of ``65e29f0``        | RTL of ``6f1442e``        |
 +======================================+===========================+===========================+
-| ``restart_no_reset``                 | hang at 212,778 ns        | pass, 126 vectors         |
+| ``restart_no_reset``                 | hang at 212,778 ns        | pass                      |
 +--------------------------------------+---------------------------+---------------------------+
-| ``rest_while_learnt``                | fail, ready during the    | pass, 3 discards on each  |
-|                                      | hold                      | line stream, periods 4 to |
-|                                      |                           | 7 checked                 |
+| ``rest_while_learnt``                | fail, ready during the    | pass                      |
+|                                      | hold                      |                           |
 +--------------------------------------+---------------------------+---------------------------+
 | the other 24 runs, ``core_reset``    | not run                   | pass, 45.20 cycles a      |
 | with both new cases included         |                           | vector                    |
@@ -143,10 +169,8 @@ On ``62751b1`` every run of ``tb/run.sh`` passes:
 
 The 26 runs took 36.3 s together. Sign-off builds the bench without the signals from inside the
 design. The monitor then checks a ready at 0 only where no place is three behind, and after a
-restart it leaves most places unchecked, because every start of field taken on an uncertain place
-may be another restart. Sign-off's twelve runs, built that way by hand with the same Verilator command as
-``tb/run.sh`` less the define, all pass (29.1 s together). The pacing proof, gate-level simulation, coverage and mutants
-were not run on ``62751b1``.
+restart it leaves the places of the streams that offer nothing unchecked until they offer a start
+of field.
 
 Clock trunks
 ------------
