@@ -7,13 +7,12 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *run 34* come from run 34 (commit ``a1217c4``), the build of the release 2.0
-candidate from RTL to GDS in a clean checkout with an empty build folder, from which the views
-below were written. Each table names the command that regenerates it. Release 2.0 is not signed
-off yet: run 34's layout had one clock net over the Metal4 antenna ratio and three clock trunk
-segments of 1.44 um on Metal3, so its views serve for planning and timing, not for tape-out. The
-open items of the present layout are listed in ``signoff/pending``. The present RTL, with stream pacing, was laid out
-again in run 46, whose views have been written but whose figures are not yet in this guide.
+Figures marked *run 48* come from run 48 (commit ``69278d5``), the build of the present RTL from
+synthesis to GDS by ``make signoff``, from which the views below were written. Each table names
+the command that regenerates it. Release 2.0 is not signed off yet: run 48 misses setup by 0.089
+ns on one path, has three clock leaf nets over the Metal4 antenna ratio and one clock trunk
+segment of 1.2 um on Metal3, so its views serve for planning and timing, not for tape-out. The
+open items are listed in ``signoff/pending``.
 
 Release 2.0
 -----------
@@ -21,8 +20,10 @@ Release 2.0
 Release 2.0 has release 1.1's function at the ports, with one change: stream pacing (see Resets
 below and the interface description, section Streams). A stream's ``_ready`` is now also held
 while its source is three periods ahead of another, so that no run of core resets can pair fields
-of different periods, as release 1.1 could. Release 2.0 keeps release 1.1's outline, pin names, pin positions, layers
-and shapes, as placed by the same floorplan script. What changed is the layout inside the
+of different periods, as release 1.1 could. Release 2.0 places release 1.1's outline, pin names,
+pin positions, layers and shapes with the same floorplan script. Run 48's LEF outline and pin
+sections equal run 46's (``scripts/compare_lef_pins.py``) and were not compared with release
+1.1's. What changed is the layout inside the
 outline, which was rebuilt from the RTL to cut the power at the workload:
 
 - 27 clock gates on register groups that keep their value in most cycles (1,905 flops in the
@@ -54,7 +55,7 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | File                        | Contents                                                      |
 +=============================+===============================================================+
 | ``calw_me.gds``             | The stream that sign-off reads (``build/final/calw_me.gds``), |
-|                             | with 151,459 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
+|                             | with 151,275 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
 |                             | decap cells and no metal or Activ fill.                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me.lef``             | Abstract: outline, signal pins, TopMetal1 supply pins,        |
@@ -64,10 +65,10 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | ``calw_me_typical.lib``,    | (SRAMs at -55 C), func mode.                                  |
 | ``calw_me_fast.lib``        |                                                               |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me.v``               | Layout netlist, with every filler cell and the 55 antenna     |
+| ``calw_me.v``               | Layout netlist, with every filler cell and the 59 antenna     |
 |                             | diodes (``sg13g2_antennanp``).                                |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (53,832    |
+| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (54,693    |
 |                             | instances, the eight SRAMs among them).                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me_slow.spef``,      | Parasitics of the final database at each corner.              |
@@ -88,11 +89,11 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-The manufacturability-rule report of run 34 judges every clock net between the root and the
-last buffer level as a trunk, the nets into clock gates included, 1,861 in all. Three of them
-have a Metal3 wire of 1.44 um (over the 1 um allowed below Metal4), and the report fails on
-them. Each of the 7,724 padded cells keeps a free site on either side, and no wire or via of the
-block lies on Metal5 in the reserved bands. ``make handoff`` copies the report and prints its verdict.
+The manufacturability-rule report of run 48 judges every clock net between the root and the
+last buffer level as a trunk, the nets into clock gates included, 2,481 in all. One of them
+(``clkbuf_delay_849_net``) has a Metal3 wire of 1.2 um (over the 1 um allowed below Metal4), and
+the report fails on it. Each of the 7,787 padded cells keeps a free site on either side, and no
+wire or via of the block lies on Metal5 in the reserved bands. ``make handoff`` copies the report and prints its verdict.
 
 Placement and outline
 ---------------------
@@ -199,40 +200,40 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (run 34).
+pin (run 48).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.479           | 1.844           |
+| clk   | slow    | 1.550           | 2.066           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 0.952           | 1.222           |
+| clk   | typical | 1.002           | 1.386           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.642           | 0.847           |
+| clk   | fast    | 0.684           | 0.953           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 1.063           | 1.208           |
+| hclk  | slow    | 1.035           | 1.221           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.683           | 0.814           |
+| hclk  | typical | 0.668           | 0.826           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.467           | 0.566           |
+| hclk  | fast    | 0.460           | 0.578           |
 +-------+---------+-----------------+-----------------+
 
 The earliest clk sinks are the SRAM clock pins, which are placed ahead of the mean register
-arrival, by at most 0.3 ns, to meet their hold time. ``make clock-report`` measures the tree with the
-block's own driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow
-corner (run 34):
+arrival, by at most 0.3 ns, to meet their hold time (in run 48 the earliest leads by 0.318 ns at
+the slow corner, which is open). ``make clock-report`` measures the tree with the block's own
+driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow corner (run 48):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 2.040          | 0.383             | 0.100            |
+| clk   | slow   | 2.270          | 0.542             | 0.318            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 0.914          | 0.215             | 0.054            |
+| clk   | fast   | 1.025          | 0.282             | 0.159            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.379          | 0.152             |                  |
+| hclk  | slow   | 1.405          | 0.195             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.622          | 0.104             |                  |
+| hclk  | fast   | 0.638          | 0.124             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
 Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
@@ -274,9 +275,8 @@ Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In run 34 these are
-``u_window_n3.rd_data_even[59]_reg/CLK`` for clk and ``u_regs.penalty_spatial[5]_reg/CLK`` for
-hclk.
+expresses with ``-reference_pin`` on one register near that mean. In run 48 these are
+``u_match.g_ref_n2[3].line_q[12]_reg/CLK`` for clk and ``u_regs.seed[6]_reg/CLK`` for hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
 register to the port (outputs) or from the port to the clock (inputs).
 
@@ -329,16 +329,16 @@ Test
 | ``scan_out[8:0]`` | west  | chain outputs                                    |
 +-------------------+-------+--------------------------------------------------+
 
-Chains 0 to 7 are on clk, with 861 flops in each even chain and 862 in each odd one, and chain 8
-holds 412 flops on hclk (run 34). Shift at 25 MHz on both clock pins, with ``scan_en`` and
-``test_mode`` at 1 and both resets released. A load of the longest chains then takes 862
+Chains 0 to 7 are on clk, with 862 flops in chain 0 and 863 in each of the others, and chain 8
+holds 412 flops on hclk (run 48). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. A load of the longest chains then takes 863
 cycles, 34.5 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 3.645 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
-so allow at least 4.2 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
-clock gates' test enables see it by 3.677 ns (run 34). The arrival includes the 5% late derate.
+the last flop 5.359 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
+so allow at least 5.9 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
+clock gates' test enables see it by 5.369 ns (run 48). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views

@@ -233,3 +233,60 @@ The antenna row of run 34 was removed. The two slew misses are new and stand in
 utilization and scan shift reports passed on the final database, and ``make handoff`` wrote and
 checked the views. DRC and LVS were started but had not finished when this record was written,
 and the function, logic and project groups of sign-off were not run on run 46.
+
+Run 48
+------
+
+Run 48 built commit ``69278d5`` (the RTL of ``6f1442e`` and the flow of ``runs/slew-fix.rst``)
+with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the main build folder. The flow's
+settings had changed, so every stage was rebuilt from synthesis. The tree stage parted 5 leaves
+of the skid entries' gated trees.
+
++--------------------------------------+-------------------+-------------------+
+| Figure                               | Run 46            | Run 48            |
++======================================+===================+===================+
+| Setup, slow corner                   | +0.613 ns         | -0.089 ns         |
++--------------------------------------+-------------------+-------------------+
+| Test-enable pins over the slew limit | 11                | 0                 |
++--------------------------------------+-------------------+-------------------+
+| clk insertion and skew, slow         | 2.134 / 0.482 ns  | 2.270 / 0.542 ns  |
++--------------------------------------+-------------------+-------------------+
+| SRAM clock lead, slow                | within 0.3 ns     | 0.318 ns          |
++--------------------------------------+-------------------+-------------------+
+| Trunk segments over 1 um below M4    | 0                 | 1                 |
++--------------------------------------+-------------------+-------------------+
+| Antenna violations                   | 0                 | 3                 |
++--------------------------------------+-------------------+-------------------+
+| Utilization, cell area               | 54.57%, 909,775   | 54.75%, 919,090   |
++--------------------------------------+-------------------+-------------------+
+
+The setup miss is one endpoint:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.089339 ns (at least 0), line_n3_period[2] to
+       u_stream_order.restart_place[2]_reg/D; 1 of 15387 endpoints miss, by 0.08934 ns in all
+
+The path runs from a period number input through the compare with the stream's place, the
+choice among the five streams and the decrement into the register that keeps a restart's place.
+The flow's own final extraction read -0.005 ns on it and the global route stage -0.052 ns, so
+neither the tree stage's nor the global route stage's repair closed it. Two fixes are open: a
+setup repair on the extracted wires in the route session's ECO (``flow/eco.tcl`` repairs slew,
+capacitance and fanout only), or registering the compare of each stream before the choice, which
+delays the restart's places by one more cycle. Neither was tried.
+
+The antenna misses are three leaf nets of the n-1 and n-2 skid entries' gated trees, routed as
+trunks on Metal4 and held as special wires while diodes are added:
+
+::
+
+  fail nets: 3 nets break an antenna rule: clknet_4_5__leaf_u_writer_n1.g_entry[1].entry_clk on
+       Metal4 (ratio 245.74, at most 200.00), clknet_4_13__leaf_u_writer_n2.g_entry[1].entry_clk
+       (226.35), clknet_4_5__leaf_u_writer_n1.g_entry[0].entry_clk (273.13)
+
+The trunk segment is a Metal3 wire of 1.2 um on ``clkbuf_delay_849_net`` at (2038.56, 462.84).
+The leaf copies of the tree stage changed the trunks' pin positions, and the pin windows of this
+pair were not parted. The SRAM clock pins land up to 0.318 ns ahead of the register mean, against
+0.3 ns. The tree stage set the macro taps for a register mean of 1.988 ns, and the routed mean is
+2.047 ns. Three leaves of the n-1 skid entries were over the slew estimate too, but had no room on
+their input nets for a copy and were left whole.

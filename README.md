@@ -7,9 +7,9 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Routed Calw-ME, run 46](runs/calw_me_routed.png)
+![Routed Calw-ME, run 48](runs/calw_me_routed.png)
 
-The picture is the routed database of run 46 (the RTL and flow of commit `3364933`), written by `make picture-routed` from the final stage's image. It shows the window macros along
+The picture is the routed database of run 48 (commit `69278d5`), written by `make picture-routed` from the final stage's image. It shows the window macros along
 the north and south edges, the vector band macro in the south row of column 2, and the logic in
 the centre band. `make congestion-map` writes the global route's congestion map,
 `runs/calw_me_congestion.png` (run 14).
@@ -28,37 +28,45 @@ three-bit period numbers always order them (`runs/stream-pacing.rst`), and every
 between the root and the last buffer level, those into clock gates included, is routed and
 judged as a trunk (`runs/resets-and-trunks.rst`).
 
-Release 2.0 is **not signed off**. Run 46 (commit `0cc69ff`, built stage by stage in one build
-folder, see `runs/stream-pacing.rst`) is the layout of the present RTL. Its sign-off was run as
-separate groups of checks, and not every group finished before this record was written: the
-status of each is in `runs/stream-pacing.rst` and the open items are in `signoff/pending`. Run
-34 (commit `a1217c4`) was the last full `make signoff`. No release run of release 2.0 has been
-made.
+Release 2.0 is **not signed off**. Run 48 is the layout of the present RTL: commit `69278d5`
+built from synthesis to GDS by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the main
+build folder, whose earlier stages had served other runs of the day, so every stage was rebuilt
+from its changed sources. It did not end in SIGNOFF PASS. Its misses stand in `signoff/pending`
+with their causes and are described in `runs/stream-pacing.rst`:
 
-| Target | Requirement | Present RTL (run 46) | Release 1.1 (run 19) |
+- setup at the slow corner, -0.089 ns on one endpoint, a path from a period number input to the
+  register that keeps a restart's place,
+- three clock leaf nets of the skid entries over the Metal4 antenna ratio (226 to 273 against
+  200),
+- one clock trunk segment of 1.2 um on Metal3 in the manufacturability-rule report, and the SRAM
+  clock pins up to 0.318 ns ahead of the register mean against 0.3 ns in the clock report.
+
+The two slew misses of run 46 are closed by the flow changes of `runs/slew-fix.rst`, which also
+caused the antenna and trunk misses above. Run 34 (commit `a1217c4`) was the last full
+`make signoff` before this one, and no release run of release 2.0 has been made.
+
+| Target | Requirement | Present RTL (run 48) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 39.59 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | POWER | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.613 ns | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.029 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.134 ns and 0.482 ns | 2.180 and 0.502 ns |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.394 ns and 0.172 ns | 1.707 and 0.501 ns |
-| Static IR drop | 3% per rail | 0.10% | 0.098% |
-| Manufacturability rules | zero violations | 0 (2,404 trunk nets) | 0 under the earlier trunk rule |
-| Antennas | no violation | 0 | 0 |
-| Slew and capacitance | within Liberty's and the SDC's limits | 11 test-enable pins and 2 clock pins over (open) | pass |
-| Utilization | 50% at the floorplan | 54.57% routed | 54.37% routed |
-| Standard-cell area | | 909,775 um2 | 899,799 um2 |
-| DRC and LVS | clean | not finished in this session | clean |
-| Bench | pass | 24 of 24 runs pass (`tb/run.sh`) | pass |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | -0.089 ns (open) | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | HOLD | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.270 ns and 0.542 ns | 2.180 and 0.502 ns |
+| SRAM clock lead, slow | 0 to 0.3 ns | up to 0.318 ns (open) | within |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.405 ns and 0.195 ns | 1.707 and 0.501 ns |
+| Static IR drop | 3% per rail | IRDROP | 0.098% |
+| Manufacturability rules | zero violations | 1 trunk segment of 1.2 um on Metal3 (open) | 0 under the earlier trunk rule |
+| Antennas | no violation | 3 clock leaf nets (open) | 0 |
+| Slew and capacitance | within Liberty's and the SDC's limits | CLOCKSLEW | pass |
+| Utilization | 50% at the floorplan | 54.75% routed | 54.37% routed |
+| Standard-cell area | | 919,090 um2 | 899,799 um2 |
+| DRC and LVS | clean | DRCLVS | clean |
+| Bench | pass | 26 of 26 runs pass (`tb/run.sh`), sign-off's 12 BENCH | pass |
+| Mutants, coverage | 85% and 70%; 90% | MUTCOV | 93.3% and 95%; 100% |
 
-The figures of run 46 come from its sign-off groups (power, timing, IR drop, antenna, routing and
-the rest of the layout and timing checks, run with `--only`), and from the project's clock,
-manufacturability, utilization and scan shift reports on its final database, which all pass.
-Its DRC and LVS run did not finish before this record, and its function checks (coverage,
-mutants, gate-level simulation, equivalence) were not run on it; the bench figure is that of
-`tb/run.sh` on the same RTL. `runs/signoff.csv` still holds run 34's figures. The integration
-guide's figures are run 34's.
+The figures of run 48 come from its sign-off run (`runs/signoff.csv`) and from the project's own
+clock, manufacturability, utilization, four-state, recursion and scan shift checks on its final
+database. The integration guide's figures are run 48's.
 
 ## Releases
 
@@ -66,7 +74,7 @@ guide's figures are run 34's.
 |---|---|---|---|
 | 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` there | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
 | 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` there | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: three open items of run 34 (`signoff/pending`), no release run |
+| 2.0 | release 1.1's function, pins and outline, with stream pacing, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: the open items of run 48 (`signoff/pending`), no release run |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
@@ -109,7 +117,11 @@ there):
 RTL freeze: the RTL was frozen at commit `b6e342f`. Changes since: design review S3 (a three-bit
 period number on every start of field), ECO 1 (held extra-beat counts in the five writers), any
 change for release 2.0's power, each with its reason in `runs/power-2.0.rst`, and stream pacing
-(design review S3.8 and S3.9, `calw_stream_order`), with its reason in `runs/stream-pacing.rst`.
+(design review S3.8 to S3.10, `calw_stream_order`), with its reason in `runs/stream-pacing.rst`.
+
+Patches that the present layout does not use stay in the tree, outside the build and CI:
+`runs/trunk-apart.patch` is an earlier change to the clock trunks' pin access windows and applies
+to the flow of commit `a1217c4`.
 
 ## Hand-off
 
