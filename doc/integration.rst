@@ -32,7 +32,7 @@ outline, which was rebuilt from the RTL to cut the power at the workload:
   builder's sg13g2_buf_16 chains,
 - a new placement, so the scan chains hold other flops in another order.
 
-The power at the workload is 38.94 mW at the typical corner, against 55.35 mW in release 1.1
+The power at the workload is 39.89 mW at the typical corner (run 48), against 55.35 mW in release 1.1
 (run 19), and the limit of the chip's budget is 44.0 mW. Every view below is new: the GDS, the
 netlists, the SPEF and the timing models must replace release 1.1's, and the clock insertion
 delays in the section Clocks changed. Your floorplan, pin connections, supply straps and the
@@ -149,15 +149,15 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, run 34                            | 0.11% on VDD (1.35 mV), 0.06% on VSS        |
-|                                                | (0.71 mV) at 38.94 mW                       |
+| Static drop, run 48                            | 0.10% on VDD (1.23 mV), 0.09% on VSS        |
+|                                                | (1.06 mV) at 39.89 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 34, and
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 48, and
 the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands

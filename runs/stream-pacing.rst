@@ -249,6 +249,8 @@ of the skid entries' gated trees.
 +--------------------------------------+-------------------+-------------------+
 | Test-enable pins over the slew limit | 11                | 0                 |
 +--------------------------------------+-------------------+-------------------+
+| Clock slew, typical corner           | 157.42 ps, 2 pins | 198.22 ps, 14 pins|
++--------------------------------------+-------------------+-------------------+
 | clk insertion and skew, slow         | 2.134 / 0.482 ns  | 2.270 / 0.542 ns  |
 +--------------------------------------+-------------------+-------------------+
 | SRAM clock lead, slow                | within 0.3 ns     | 0.318 ns          |
@@ -290,3 +292,16 @@ pair were not parted. The SRAM clock pins land up to 0.318 ns ahead of the regis
 0.3 ns. The tree stage set the macro taps for a register mean of 1.988 ns, and the routed mean is
 2.047 ns. Three leaves of the n-1 skid entries were over the slew estimate too, but had no room on
 their input nets for a copy and were left whole.
+
+The clock slew at the typical corner is worse than run 46's, 198.22 ps on 14 register clock pins
+of the n-2 skid entries (``u_writer_n2.g_entry[0].data_q[62]_reg/CLK`` the worst). The leaf
+parting of ``runs/slew-fix.rst`` judges a leaf by its slow-corner slew on the placement estimate,
+and on run 48's placement the leaves that it left whole still span the entries' registers. That
+is the second try at this miss that failed; a third was not made.
+
+Sign-off, DRC (with the kit's extra rules) and LVS, the bench, gate-level simulation, coverage,
+mutants, equivalence, power (39.89 mW) and IR drop (0.10% on VDD) passed. The project's
+four-state, recursion and scan shift checks passed, the utilization report gave 54.75%, and the
+clock and manufacturability-rule reports failed as above. The ``faults`` and ``record`` groups
+of the sign-off run had not finished when this was written, so ``runs/signoff.csv`` was not
+renewed.

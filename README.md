@@ -38,35 +38,40 @@ with their causes and are described in `runs/stream-pacing.rst`:
   register that keeps a restart's place,
 - three clock leaf nets of the skid entries over the Metal4 antenna ratio (226 to 273 against
   200),
+- clock slew at the typical corner, 198.22 ps on 14 register clock pins of the n-2 skid entries
+  against 150 ps,
 - one clock trunk segment of 1.2 um on Metal3 in the manufacturability-rule report, and the SRAM
   clock pins up to 0.318 ns ahead of the register mean against 0.3 ns in the clock report.
 
-The two slew misses of run 46 are closed by the flow changes of `runs/slew-fix.rst`, which also
-caused the antenna and trunk misses above. Run 34 (commit `a1217c4`) was the last full
+The flow changes of `runs/slew-fix.rst` closed the test-enable slew miss of run 46. Their parting
+of wide clock leaves, which closed the clock slew miss on run 46's placement (run 47), did not hold
+on run 48's, and the leaf copies changed the trunks that now miss the antenna and trunk rules. Run 34 (commit `a1217c4`) was the last full
 `make signoff` before this one, and no release run of release 2.0 has been made.
 
 | Target | Requirement | Present RTL (run 48) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | POWER | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 39.89 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
 | Core clock setup, slow corner, 5% OCV | 0 ns or better | -0.089 ns (open) | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | HOLD | +0.062 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.049 ns | +0.062 ns |
 | clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.270 ns and 0.542 ns | 2.180 and 0.502 ns |
 | SRAM clock lead, slow | 0 to 0.3 ns | up to 0.318 ns (open) | within |
 | hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.405 ns and 0.195 ns | 1.707 and 0.501 ns |
-| Static IR drop | 3% per rail | IRDROP | 0.098% |
+| Static IR drop | 3% per rail | 0.10% on VDD, 0.09% on VSS | 0.098% |
 | Manufacturability rules | zero violations | 1 trunk segment of 1.2 um on Metal3 (open) | 0 under the earlier trunk rule |
 | Antennas | no violation | 3 clock leaf nets (open) | 0 |
-| Slew and capacitance | within Liberty's and the SDC's limits | CLOCKSLEW | pass |
+| Slew and capacitance | within Liberty's and the SDC's limits | test-enable pins within; clock slew at the typical corner 198.22 ps on 14 clock pins (open) | pass |
 | Utilization | 50% at the floorplan | 54.75% routed | 54.37% routed |
 | Standard-cell area | | 919,090 um2 | 899,799 um2 |
-| DRC and LVS | clean | DRCLVS | clean |
-| Bench | pass | 26 of 26 runs pass (`tb/run.sh`), sign-off's 12 BENCH | pass |
-| Mutants, coverage | 85% and 70%; 90% | MUTCOV | 93.3% and 95%; 100% |
+| DRC and LVS | clean | clean, with the kit's extra rules | clean |
+| Bench | pass | 26 of 26 runs pass (`tb/run.sh`), sign-off's 12 runs and its 24 gate-level runs pass | pass |
+| Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; 4 of 637 points uncovered | 93.3% and 95%; 100% |
 
-The figures of run 48 come from its sign-off run (`runs/signoff.csv`) and from the project's own
-clock, manufacturability, utilization, four-state, recursion and scan shift checks on its final
-database. The integration guide's figures are run 48's.
+The figures of run 48 come from its sign-off run and from the project's own clock,
+manufacturability, utilization, four-state, recursion and scan shift checks on its final
+database. Every group of the sign-off run had reported when this was written except `faults`
+and `record`, so `runs/signoff.csv` still holds run 34's figures. The integration guide's
+figures are run 48's,.
 
 ## Releases
 
