@@ -71,7 +71,7 @@ The figures of run 48 come from its sign-off run and from the project's own cloc
 manufacturability, utilization, four-state, recursion and scan shift checks on its final
 database. Every group of the sign-off run had reported when this was written except `faults`
 and `record`, so `runs/signoff.csv` still holds run 34's figures. The integration guide's
-figures are run 48's,.
+figures are run 48's.
 
 ## Releases
 
