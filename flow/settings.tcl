@@ -83,10 +83,11 @@ set cts_delay_window_ns 0.15
 set cts_delay_spacing_um 10
 set cts_delay_padding_sites 4
 set clock_wire_layer Metal4
-# The macro clock pins are hung 0.1 ns ahead of the mean register. Their routed arrivals came
-# 0.04 to 0.13 ns further ahead of the registers than the tree stage's estimate (run 25, target
-# 0.2 ns, routed leads 0.22 to 0.38 ns against the limit of 0.3 ns).
-set macro_lead_ns 0.1
+# The macro clock pins are hung 0.05 ns ahead of the mean register. Their routed arrivals came
+# 0.04 to 0.13 ns further ahead of the registers than the tree stage's estimate in run 25 (target
+# 0.2 ns, routed leads 0.22 to 0.38 ns against the limit of 0.3 ns), and 0.22 ns further in
+# run 48 (target 0.1 ns, earliest routed lead 0.318 ns at the slow corner).
+set macro_lead_ns 0.05
 set macro_reach_um 800
 set setup_margin 0.05
 set hold_margin 0.10
