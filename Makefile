@@ -40,7 +40,7 @@ STAMP_SOURCES_pdn := flow/pdn.tcl $(SETTINGS)
 STAMP_SOURCES_place := flow/place.tcl flow/scan.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_cts := flow/cts.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_grt := flow/grt.tcl $(SETTINGS) $(TIMING)
-STAMP_SOURCES_route := flow/route.tcl flow/trunk_route.tcl flow/trunks.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
+STAMP_SOURCES_route := flow/route.tcl flow/trunk_route.tcl flow/trunk_repair.tcl flow/trunks.tcl flow/reroute.tcl flow/eco.tcl $(SETTINGS) $(TIMING)
 STAMP_SOURCES_final := flow/final.tcl $(SETTINGS) $(TIMING)
 .PHONY: FORCE
 build/stamps/%.sha256: FORCE

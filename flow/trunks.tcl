@@ -61,6 +61,138 @@ proc trunk_nets {} {
   return $trunks
 }
 
+# Take the guides off every net that is neither special nor in the list, and return them
+proc set_guides_aside {nets} {
+  set kept {}
+  foreach net $nets {
+    dict set kept [$net getName] 1
+  }
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $kept [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  puts "trunks: [llength $guides] guides of other nets set aside"
+  return $guides
+}
+
+# Give the nets the guides that set_guides_aside took
+proc restore_guides {guides} {
+  foreach guide $guides {
+    lassign $guide net layer via_layer box congested to_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $to_term
+    $restored setIsJumper $jumper
+  }
+}
+
+# Block Metal2 and Metal3 for the trunk router outside windows around the trunks' access points,
+# and return the obstructions. Close is a list of net names whose access points are also parted
+# from neighbours 0.9 to 1.2 um away in the same row, on Metal3.
+proc block_lower_layers {trunks close_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set close [dict create]
+  foreach name $close_names {
+    dict set close $name 1
+  }
+  # Open a window of 1.6 um around each trunk access point and block Metal2 and Metal3
+  # everywhere else. The window leaves room for the via stack and its minimum-area patches,
+  # and holds no wire longer than 1 um at the 0.24 um spacing to the blockage. The ports get
+  # 2 um, because the die edge leaves their patches only one side.
+  set windows [odb::newSetFromRect 0 0 0 0]
+  set points {}
+  foreach net $trunks {
+    foreach point [net_access_points $net] {
+      lassign $point x y kind
+      set half [expr {$kind eq "port" ? 1000 : 800}]
+      set window [odb::newSetFromRect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      set windows [odb::orSet $windows $window]
+      lappend points [list $x $y $half [dict exists $close [$net getName]]]
+    }
+  }
+
+  # Part the windows of neighbouring access points 1.2 um or more apart with a strip of 0.1 um
+  # at the middle, so that no lower-metal wire runs from one window into the next. Merged windows
+  # let the router lay Metal3 wires of 1.44 um between neighbouring clock gates. Each side keeps
+  # 0.55 um or more from its point, room for a via and its minimum-area patch at the blockage
+  # spacing.
+  set strip 100
+  set bucket 4000
+  set grid {}
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x y
+    dict lappend grid "[expr {$x / $bucket}],[expr {$y / $bucket}]" $i
+  }
+  set strips [odb::newSetFromRect 0 0 0 0]
+  set close_strips {}
+  set parted 0
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x y half near
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$x / $bucket + $dx}],[expr {$y / $bucket + $dy}]"
+        if {![dict exists $grid $key]} continue
+        foreach j [dict get $grid $key] {
+          if {$j <= $i} continue
+          lassign [lindex $points $j] other_x other_y other_half other_near
+          set reach [expr {$half + $other_half}]
+          set apart_x [expr {abs($other_x - $x)}]
+          set apart_y [expr {abs($other_y - $y)}]
+          if {$apart_x >= $reach || $apart_y >= $reach} continue
+          if {max($apart_x, $apart_y) < 1200} {
+            # Points 0.9 to 1.2 um apart in one row, such as a delay buffer's input and output,
+            # are parted on Metal3 alone where a net of the list takes one of them
+            if {($near || $other_near) && $apart_y == 0 && $apart_x >= 900} {
+              set middle [expr {($x + $other_x) / 2}]
+              lappend close_strips [list [expr {$middle - $strip / 2}] [expr {max($y - $half, $other_y - $other_half)}] \
+                [expr {$middle + $strip / 2}] [expr {min($y + $half, $other_y + $other_half)}]]
+            }
+            continue
+          }
+          if {$apart_x >= $apart_y} {
+            set middle [expr {($x + $other_x) / 2}]
+            set bottom [expr {max($y - $half, $other_y - $other_half)}]
+            set top [expr {min($y + $half, $other_y + $other_half)}]
+            set box [odb::newSetFromRect [expr {$middle - $strip / 2}] $bottom [expr {$middle + $strip / 2}] $top]
+          } else {
+            set middle [expr {($y + $other_y) / 2}]
+            set left [expr {max($x - $half, $other_x - $other_half)}]
+            set right [expr {min($x + $half, $other_x + $other_half)}]
+            set box [odb::newSetFromRect $left [expr {$middle - $strip / 2}] $right [expr {$middle + $strip / 2}]]
+          }
+          set strips [odb::orSet $strips $box]
+          incr parted
+        }
+      }
+    }
+  }
+  set windows [odb::subtractSet $windows $strips]
+  puts "trunks: $parted neighbouring windows parted"
+  set points [llength $points]
+  set die [$block getDieArea]
+  set blocked [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+  set obstructions {}
+  foreach rect [odb::getRectangles $blocked] {
+    foreach layer {Metal2 Metal3} {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach box $close_strips {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer Metal3] {*}$box]
+  }
+  if {[llength $close_strips]} {
+    puts "trunks: [llength $close_strips] close neighbouring windows parted on Metal3"
+  }
+  puts "trunks: $points access points, [llength $obstructions] obstructions on Metal2 and Metal3"
+  return $obstructions
+}
+
 # Access points of a net's cell and port pins, in database units
 proc net_access_points {net} {
   set points {}
@@ -92,40 +224,45 @@ proc net_access_points {net} {
   return $points
 }
 
-# Wire segments over 1 um below Metal4, as the manufacturability report counts them
-proc trunk_stubs {nets} {
+# Wire segments over 1 um below Metal4 in one net, as the manufacturability report counts them
+proc net_stubs {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
   set limit [[ord::get_db_tech] getDbUnitsPerMicron]
   set stubs 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last ""
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-        set layer [[$decoder getLayer] getName]
-        set last ""
-      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$last ne "" && $layer ni {Metal4 Metal5}} {
-          lassign $last x0 y0
-          lassign $point x1 y1
-          if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
-            incr stubs
-          }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $layer ni {Metal4 Metal5}} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+          incr stubs
         }
-        set last $point
-      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
       }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
     }
   }
   return $stubs
+}
+
+# Wire segments over 1 um below Metal4 in the nets
+proc trunk_stubs {nets} {
+  return [tcl::mathop::+ 0 {*}[lmap net $nets {net_stubs $net}]]
 }
 
 # Decode a router's wire into paths, points, vias and patches. The Tcl decoder gives no patch
