@@ -7,12 +7,10 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *run 48* come from run 48 (commit ``69278d5``), the build of the present RTL from
-synthesis to GDS by ``make signoff``, from which the views below were written. Each table names
-the command that regenerates it. Release 2.0 is not signed off yet: run 48 misses setup by 0.089
-ns on one path, has three clock leaf nets over the Metal4 antenna ratio and one clock trunk
-segment of 1.2 um on Metal3, so its views serve for planning and timing, not for tape-out. The
-open items are listed in ``signoff/pending``.
+Figures marked *run 52* come from run 52 (commit ``42c4e9d``), the build of the present RTL to
+GDS from which ``make signoff`` wrote the views below. Each table names the command that
+regenerates it. Release 2.0 is not signed off yet: run 52 misses setup by 0.030 ns on one path, has three clock leaf nets over the Metal4 antenna ratio and clock slew over the limit at the typical corner on 18 clock pins, so its views serve for
+planning and timing, not for tape-out. The open items are listed in ``signoff/pending``.
 
 Release 2.0
 -----------
@@ -21,10 +19,10 @@ Release 2.0 has release 1.1's function at the ports, with one change: stream pac
 below and the interface description, section Streams). A stream's ``_ready`` is now also held
 while its source is three periods ahead of another, so that no run of core resets can pair fields
 of different periods, as release 1.1 could. Release 2.0 places release 1.1's outline, pin names,
-pin positions, layers and shapes with the same floorplan script. Run 48's LEF outline and pin
-sections equal run 46's (``scripts/compare_lef_pins.py``) and were not compared with release
-1.1's. What changed is the layout inside the
-outline, which was rebuilt from the RTL to cut the power at the workload:
+pin positions, layers and shapes with the same floorplan script. Run 52's LEF outline and pin
+names, directions, layers and shapes equal those of run 49, a build of run 48's sources
+(``scripts/compare_lef_pins.py``); they were not compared with release 1.1's. What changed is the
+layout inside the outline, which was rebuilt from the RTL to cut the power at the workload:
 
 - 27 clock gates on register groups that keep their value in most cycles (1,905 flops in the
   line writers, sequencer, match engine and decision unit), 174 gates in all,
@@ -32,7 +30,7 @@ outline, which was rebuilt from the RTL to cut the power at the workload:
   builder's sg13g2_buf_16 chains,
 - a new placement, so the scan chains hold other flops in another order.
 
-The power at the workload is 39.89 mW at the typical corner (run 48), against 55.35 mW in release 1.1
+The power at the workload is 39.96 mW at the typical corner (run 52), against 55.35 mW in release 1.1
 (run 19), and the limit of the chip's budget is 44.0 mW. Every view below is new: the GDS, the
 netlists, the SPEF and the timing models must replace release 1.1's, and the clock insertion
 delays in the section Clocks changed. Your floorplan, pin connections, supply straps and the
@@ -55,7 +53,7 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | File                        | Contents                                                      |
 +=============================+===============================================================+
 | ``calw_me.gds``             | The stream that sign-off reads (``build/final/calw_me.gds``), |
-|                             | with 151,275 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
+|                             | with 150,980 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
 |                             | decap cells and no metal or Activ fill.                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me.lef``             | Abstract: outline, signal pins, TopMetal1 supply pins,        |
@@ -65,10 +63,10 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | ``calw_me_typical.lib``,    | (SRAMs at -55 C), func mode.                                  |
 | ``calw_me_fast.lib``        |                                                               |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me.v``               | Layout netlist, with every filler cell and the 59 antenna     |
+| ``calw_me.v``               | Layout netlist, with every filler cell and the 69 antenna     |
 |                             | diodes (``sg13g2_antennanp``).                                |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (54,693    |
+| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (55,303    |
 |                             | instances, the eight SRAMs among them).                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me_slow.spef``,      | Parasitics of the final database at each corner.              |
@@ -89,11 +87,10 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-The manufacturability-rule report of run 48 judges every clock net between the root and the
-last buffer level as a trunk, the nets into clock gates included, 2,481 in all. One of them
-(``clkbuf_delay_849_net``) has a Metal3 wire of 1.2 um (over the 1 um allowed below Metal4), and
-the report fails on it. Each of the 7,787 padded cells keeps a free site on either side, and no
-wire or via of the block lies on Metal5 in the reserved bands. ``make handoff`` copies the report and prints its verdict.
+The manufacturability-rule report of run 52 judges every clock net between the root and the
+last buffer level as a trunk, the nets into clock gates included, 2,481 in all, and none has a
+wire over 1 um below Metal4. Each of the 7,787 padded cells keeps a free site on either side,
+and no wire or via of the block lies on Metal5 in the reserved bands. The report passes. ``make handoff`` copies the report and prints its verdict.
 
 Placement and outline
 ---------------------
@@ -149,15 +146,15 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, run 48                            | 0.10% on VDD (1.23 mV), 0.09% on VSS        |
-|                                                | (1.06 mV) at 39.89 mW                       |
+| Static drop, run 52                            | 0.10% on VDD (1.21 mV), 0.09% on VSS        |
+|                                                | (1.12 mV) at 39.96 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 48, and
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 52, and
 the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands
@@ -200,40 +197,40 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (run 48).
+pin (run 52).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.550           | 2.066           |
+| clk   | slow    | 1.641           | 2.083           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 1.002           | 1.386           |
+| clk   | typical | 1.074           | 1.390           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.684           | 0.953           |
+| clk   | fast    | 0.727           | 0.952           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 1.035           | 1.221           |
+| hclk  | slow    | 1.035           | 1.220           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.668           | 0.826           |
+| hclk  | typical | 0.667           | 0.826           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.460           | 0.578           |
+| hclk  | fast    | 0.460           | 0.579           |
 +-------+---------+-----------------+-----------------+
 
 The earliest clk sinks are the SRAM clock pins, which are placed ahead of the mean register
-arrival, by at most 0.3 ns, to meet their hold time (in run 48 the earliest leads by 0.318 ns at
-the slow corner, which is open). ``make clock-report`` measures the tree with the block's own
-driver on the clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow corner (run 48):
+arrival, by at most 0.3 ns, to meet their hold time (in run 52 they lead by 0.097 to 0.226 ns at
+the slow corner). ``make clock-report`` measures the tree with the block's own driver on the
+clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow corner (run 52):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 2.270          | 0.542             | 0.318            |
+| clk   | slow   | 2.283          | 0.464             | 0.226            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 1.025          | 0.282             | 0.159            |
+| clk   | fast   | 1.022          | 0.236             | 0.113            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.405          | 0.195             |                  |
+| hclk  | slow   | 1.399          | 0.194             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.638          | 0.124             |                  |
+| hclk  | fast   | 0.637          | 0.125             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
 Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
@@ -275,8 +272,9 @@ Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In run 48 these are
-``u_match.g_ref_n2[3].line_q[12]_reg/CLK`` for clk and ``u_regs.seed[6]_reg/CLK`` for hclk.
+expresses with ``-reference_pin`` on one register near that mean. In the views of run 52 these
+are ``u_candidates.g_row[27].vector_q[10]_reg/CLK`` for clk and
+``u_config_sync.snapshot[71]_reg/CLK`` for hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
 register to the port (outputs) or from the port to the clock (inputs).
 
@@ -330,15 +328,15 @@ Test
 +-------------------+-------+--------------------------------------------------+
 
 Chains 0 to 7 are on clk, with 862 flops in chain 0 and 863 in each of the others, and chain 8
-holds 412 flops on hclk (run 48). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+holds 412 flops on hclk (run 52). Shift at 25 MHz on both clock pins, with ``scan_en`` and
 ``test_mode`` at 1 and both resets released. A load of the longest chains then takes 863
 cycles, 34.5 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 5.359 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
-so allow at least 5.9 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
-clock gates' test enables see it by 5.369 ns (run 48). The arrival includes the 5% late derate.
+the last flop 5.318 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
+so allow at least 5.8 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
+clock gates' test enables see it by 5.324 ns (run 52). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views

@@ -7,9 +7,9 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Routed Calw-ME, run 48](runs/calw_me_routed.png)
+![Routed Calw-ME, run 52](runs/calw_me_routed.png)
 
-The picture is the routed database of run 48 (commit `69278d5`), written by `make picture-routed` from the final stage's image. It shows the window macros along
+The picture is the routed database of run 52 (commit `42c4e9d`), written by `make picture-routed` from the final stage's image. It shows the window macros along
 the north and south edges, the vector band macro in the south row of column 2, and the logic in
 the centre band. `make congestion-map` writes the global route's congestion map,
 `runs/calw_me_congestion.png` (run 14).
@@ -28,50 +28,44 @@ three-bit period numbers always order them (`runs/stream-pacing.rst`), and every
 between the root and the last buffer level, those into clock gates included, is routed and
 judged as a trunk (`runs/resets-and-trunks.rst`).
 
-Release 2.0 is **not signed off**. Run 48 is the layout of the present RTL: commit `69278d5`
-built from synthesis to GDS by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the main
-build folder, whose earlier stages had served other runs of the day, so every stage was rebuilt
-from its changed sources. It did not end in SIGNOFF PASS. Its misses stand in `signoff/pending`
-with their causes and are described in `runs/stream-pacing.rst`:
+Release 2.0 is **not signed off**. Run 52 is the layout of the present RTL and flow: commit
+`42c4e9d` built to GDS at 8 threads, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
+wrote the views, ran `signoff run` and the project's own checks, and renewed `runs/signoff.csv`
+(`runs/clock-lead-and-trunk-repair.rst`). Its sign-off run ended in SIGNOFF OPEN: 27 checks passed, `faults` among them, and three are open. What fails
+stands in `signoff/pending` with its figure and cause:
 
-- setup at the slow corner, -0.089 ns on one endpoint, a path from a period number input to the
-  register that keeps a restart's place,
-- three clock leaf nets of the skid entries over the Metal4 antenna ratio (226 to 273 against
-  200),
-- clock slew at the typical corner, 198.22 ps on 14 register clock pins of the n-2 skid entries
-  against 150 ps,
-- one clock trunk segment of 1.2 um on Metal3 in the manufacturability-rule report, and the SRAM
-  clock pins up to 0.318 ns ahead of the register mean against 0.3 ns in the clock report.
+- setup at the slow corner, -0.030 ns on one endpoint, from the period number input
+  `line_n3_period[1]` to the register that keeps a restart's place,
+- three clock leaf nets of the n-1 and n-2 skid entries over the Metal4 antenna ratio (245 to
+  343 against 200),
+- clock slew at the typical corner, 207.82 ps on 18 register clock pins of the n-2 skid entries
+  against 150 ps.
 
-The flow changes of `runs/slew-fix.rst` closed the test-enable slew miss of run 46. Their parting
-of wide clock leaves, which closed the clock slew miss on run 46's placement (run 47), did not hold
-on run 48's, and the leaf copies changed the trunks that now miss the antenna and trunk rules. Run 34 (commit `a1217c4`) was the last full
-`make signoff` before this one, and no release run of release 2.0 has been made.
+The project's own checks pass on run 52's final database: clock insertion, skew and SRAM clock
+lead, the manufacturability rules, utilization, four-state reset, recursion bound and scan
+shift.
 
-| Target | Requirement | Present RTL (run 48) | Release 1.1 (run 19) |
+| Target | Requirement | Present RTL (run 52) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 39.89 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 39.96 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | -0.089 ns (open) | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.049 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.270 ns and 0.542 ns | 2.180 and 0.502 ns |
-| SRAM clock lead, slow | 0 to 0.3 ns | up to 0.318 ns (open) | within |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.405 ns and 0.195 ns | 1.707 and 0.501 ns |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | -0.030 ns (open) | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.031 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.283 ns and 0.464 ns | 2.180 and 0.502 ns |
+| SRAM clock lead, slow | 0 to 0.3 ns | 0.097 to 0.226 ns | within |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.399 ns and 0.194 ns | 1.707 and 0.501 ns |
 | Static IR drop | 3% per rail | 0.10% on VDD, 0.09% on VSS | 0.098% |
-| Manufacturability rules | zero violations | 1 trunk segment of 1.2 um on Metal3 (open) | 0 under the earlier trunk rule |
+| Manufacturability rules | zero violations | 0 | 0 under the earlier trunk rule |
 | Antennas | no violation | 3 clock leaf nets (open) | 0 |
-| Slew and capacitance | within Liberty's and the SDC's limits | test-enable pins within; clock slew at the typical corner 198.22 ps on 14 clock pins (open) | pass |
-| Utilization | 50% at the floorplan | 54.75% routed | 54.37% routed |
-| Standard-cell area | | 919,090 um2 | 899,799 um2 |
+| Slew and capacitance | within Liberty's and the SDC's limits | clock slew at the typical corner 207.82 ps on 18 clock pins (open); the rest within | pass |
+| Utilization | 50% at the floorplan | 54.84% routed | 54.37% routed |
+| Standard-cell area | | 923,651 um2 | 899,799 um2 |
 | DRC and LVS | clean | clean, with the kit's extra rules | clean |
-| Bench | pass | 26 of 26 runs pass (`tb/run.sh`), sign-off's 12 runs and its 24 gate-level runs pass | pass |
-| Mutants, coverage | 85% and 70%; 90% | 93.3% and 95%; 4 of 637 points uncovered | 93.3% and 95%; 100% |
+| Bench | pass | sign-off's 16 bench items and 24 gate-level runs pass | pass |
+| Mutants, coverage | 85% and 70%; 90% | 96.7% and 95%; lines 100%, branches 99.18% (4 of 488 uncovered) | 93.3% and 95%; 100% |
 
-The figures of run 48 come from its sign-off run and from the project's own clock,
-manufacturability, utilization, four-state, recursion and scan shift checks on its final
-database. Every group of the sign-off run had reported when this was written except `faults`
-and `record`, so `runs/signoff.csv` still holds run 34's figures. The integration guide's
-figures are run 48's.
+The figures of run 52 come from its sign-off run and from the project's own checks on its final
+database. The integration guide's figures are run 52's.
 
 ## Releases
 
@@ -79,7 +73,7 @@ figures are run 48's.
 |---|---|---|---|
 | 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` there | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
 | 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` there | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, with stream pacing, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: the open items of run 48 (`signoff/pending`), no release run |
+| 2.0 | release 1.1's function, pins and outline, with stream pacing, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: the open items of run 52 (`signoff/pending`), no release run |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
@@ -115,7 +109,7 @@ there):
   holds no metal or Activ fill; its fill is the filler cells of the rows.
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
-- The fast-corner hold margin is small: +0.062 ns in release 1.1, +0.039 ns in run 34.
+- The hold margin is small: +0.062 ns in release 1.1, +0.031 ns in run 52.
 - Sign-off's mutation check draws its mutants afresh from the RTL, and mutants that the
   project's own proofs show equivalent stay survivors there.
 
@@ -191,8 +185,9 @@ Single stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make c
 `make congestion`. A stage depends on its sources through a content stamp in `build/stamps`,
 so a fresh checkout with a kept build folder rebuilds only the stages whose sources changed.
 The route stage starts with the clock trunks, which `flow/trunk_route.tcl` routes alone
-on Metal4 and Metal5 in a session of its own, and holds them fixed while the other nets are
-routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
+on Metal4 and Metal5 in a session of its own; `flow/trunk_repair.tcl` then routes again, in
+another session, any trunk left with a wire over 1 um below Metal4. The trunks are held fixed
+while the other nets are routed. It ends with the ECO of `flow/eco.tcl`, which repairs slew, capacitance and fanout on
 the extracted routed design in the router's own session, and buffers a macro output that the
 repair leaves over its capacitance limit. `make signoff` rebuilds
 every stage to GDS, writes the hand-off views (`make handoff`), starts `signoff run
