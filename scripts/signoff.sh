@@ -46,4 +46,4 @@ if [ -n "$failed" ]; then
   echo "signoff: failed:$failed"
   exit 1
 fi
-echo "signoff: every check passed"
+echo "signoff: every step ran and every own check passed; the sign-off verdict is the SIGNOFF line above"
