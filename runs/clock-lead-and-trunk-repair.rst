@@ -87,8 +87,9 @@ further ahead, the two within 93 um -0.03 and +0.07 ns:
 +------------------------------------+---------------------------+--------------------------------------+---------------------------------------+
 
 The leads are at the slow corner, against register means of 2.047 ns (run 49) and 2.045 ns
-(run 51). Run 51 planned the pins 0.05 ns ahead (``macro_lead_ns``, from run 49's placement),
-and they landed 0.045 to 0.171 ns further ahead than planned, 0.097 to 0.226 ns in all. Planned
+(run 51). Run 51 planned the pins 0.05 ns ahead (``macro_lead_ns``). It was built from the tree
+stage on a copy of run 49's stages to placement, which do not read the setting; their content
+stamps were written for the new settings without building them again. Its SRAM clock pins landed 0.045 to 0.171 ns further ahead than planned, 0.097 to 0.226 ns in all. Planned
 0.05 ns ahead with a fit of 0.011 ns, the shifts of both runs (-0.034 to +0.207 ns) give leads
 of 0.005 to 0.268 ns, inside the clock report's 0 to 0.3 ns. A lower wire delay in the estimate
 would follow the trend with distance, but not the spread around it; it was not tried.

@@ -29,7 +29,9 @@ between the root and the last buffer level, those into clock gates included, is 
 judged as a trunk (`runs/resets-and-trunks.rst`).
 
 Release 2.0 is **not signed off**. Run 52 is the layout of the present RTL and flow: commit
-`42c4e9d` built to GDS at 8 threads, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
+`42c4e9d` at 8 threads, its stages to placement those of run 49 (a build of the same sources
+from synthesis), routed to GDS from the clock tree stage, then
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
 wrote the views, ran `signoff run` and the project's own checks, and renewed `runs/signoff.csv`
 (`runs/clock-lead-and-trunk-repair.rst`). Its sign-off run ended in SIGNOFF OPEN: 27 checks passed, `faults` among them, and three are open. What fails
 stands in `signoff/pending` with its figure and cause:
