@@ -173,3 +173,11 @@ equal to those of a LEF written from run 49's final database.
 
 The three antenna nets are those of run 48, the n-2 net now at 342.73 against 226.35. The
 clock slew miss is on 18 pins against run 48's 14, and hold is +0.031 ns against +0.049 ns.
+
+Run 53
+------
+
+Run 53 built commit ``474d5a3`` (run 52's RTL and flow) from synthesis to GDS at 8 threads in an
+empty build folder. Its final DEF and netlist have the bytes of run 52's, and its GDS differs
+from run 52's only in the date fields of its library and structure records. Its tree stage
+chose run 51's taps, and its trunk repair routed ``clkbuf_delay_849_net`` again as in run 52.
