@@ -21,7 +21,8 @@ while its source is three periods ahead of another, so that no run of core reset
 of different periods, as release 1.1 could. Release 2.0 places release 1.1's outline, pin names,
 pin positions, layers and shapes with the same floorplan script. Run 52's LEF outline and pin
 names, directions, layers and shapes equal those of run 49, a build of run 48's sources
-(``scripts/compare_lef_pins.py``); they were not compared with release 1.1's. What changed is the
+(``scripts/compare_lef_pins.py``), and four pins carry other antenna areas; they were not
+compared with release 1.1's. What changed is the
 layout inside the outline, which was rebuilt from the RTL to cut the power at the workload:
 
 - 27 clock gates on register groups that keep their value in most cycles (1,905 flops in the
