@@ -32,10 +32,16 @@ module calw_stream_order (
   logic [4:0]      take;
   logic [4:0]      leave;
   logic [4:0]      restart;
+  logic [4:0]      restart_q;
+  logic [4:0][2:0] restart_number_q;
   logic [2:0]      restart_period;
   logic            restart_seen;
   logic [2:0]      restart_place;
   logic [4:0]      restart_keep;
+  logic [4:0]      restart_keep_q;
+  logic            restart_chain_q;
+  logic [4:0]      busy_q;
+  logic [4:0]      stay;
   logic [4:0][1:0] flight;
   logic [4:0][1:0] flight_next;
   logic [4:0]      busy_next;
@@ -63,30 +69,59 @@ module calw_stream_order (
 
   // A restart shows as a start of field offered on a stream whose place is known and whose number
   // does not follow that place. The sources restart together, so in the next cycle every stream
-  // with no start of field in flight that takes none is given the new first number less 1. The
-  // cycle of delay keeps the stream inputs off the place registers.
+  // with no start of field in flight that takes none is given the new first number less 1. Only
+  // each stream's compare and its offered number are registered in the cycle of the offer; the
+  // choice among the streams and the decrement follow from those registers in the next cycle, so
+  // that no stream input reaches a register through them.
   always_comb begin
-    restart_period = '0;
-    for (int stream = 4; stream >= 0; stream--) begin
+    for (int stream = 0; stream < 5; stream++) begin
       restart[stream] = offer[stream] & known[stream] & (in_period[stream] != place[stream] + 3'd1);
-      if (restart[stream]) begin
-        restart_period = in_period[stream];
-      end
     end
   end
 
   // The restart is kept through a core reset, as the places are. The streams with a start of field
-  // in flight when it is seen have taken the new numbers already and keep their places. An offered
-  // start of field always sets its own stream's place, which changes a place only at a restart.
+  // in flight when it is seen have taken the new numbers already and keep their places: those of
+  // the cycle of the offer are registered with it, and are added to the ones of the restart before
+  // when that one was seen in the cycle of the offer too. An offered start of field always sets its
+  // own stream's place, which changes a place only at a restart.
   always_ff @(posedge clk) begin
     if (clear) begin
-      restart_seen <= 1'b0;
+      restart_q <= '0;
     end else if (rst_n) begin
-      restart_seen <= |restart;
+      restart_q <= restart;
     end
-    if (rst_n && |restart) begin
-      restart_place <= restart_period - 3'd1;
-      restart_keep  <= (restart_seen ? restart_keep : '0) | busy_next;
+    if (rst_n) begin
+      restart_chain_q <= restart_seen;
+      restart_keep_q  <= restart_keep;
+      busy_q          <= busy_next;
+      for (int stream = 0; stream < 5; stream++) begin
+        if (restart[stream]) begin
+          restart_number_q[stream] <= in_period[stream];
+        end
+      end
+    end
+  end
+
+  assign restart_seen = |restart_q;
+  assign restart_keep = (restart_chain_q ? restart_keep_q : '0) | busy_q;
+
+  // The first restarting stream's number, less 1
+  always_comb begin
+    restart_period = '0;
+    for (int stream = 4; stream >= 0; stream--) begin
+      if (restart_q[stream]) begin
+        restart_period = restart_number_q[stream];
+      end
+    end
+    restart_place = restart_period - 3'd1;
+  end
+
+  // A stream that takes no start of field in the cycle keeps one in flight unless it leaves. The
+  // places below use this in place of busy_next, which equals it without a take, so that the take
+  // reaches them only through the last choice.
+  always_comb begin
+    for (int stream = 0; stream < 5; stream++) begin
+      stay[stream] = (flight[stream] - {1'b0, leave[stream]}) != 2'd0;
     end
   end
 
@@ -98,7 +133,7 @@ module calw_stream_order (
       end else if (offer[stream]) begin
         place_next[stream] = in_period[stream] - 3'd1;
         known_next[stream] = 1'b1;
-      end else if (restart_seen && !busy_next[stream] && !restart_keep[stream]) begin
+      end else if (restart_seen && !stay[stream] && !restart_keep[stream]) begin
         place_next[stream] = restart_place;
         known_next[stream] = 1'b1;
       end else begin
