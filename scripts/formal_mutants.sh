@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 root=$(pwd)
-proofs=${*:-left_bound rank_self entry_reset pacing}
+proofs=${*:-left_bound rank_self entry_reset pacing restart_pipeline}
 limit=${FORMAL_SECONDS:-1200}
 failed=0
 

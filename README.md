@@ -153,7 +153,7 @@ excerpt of the release run's manufacturability-rule report.
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/xcheck/`, `tests/recursion/`, `tests/scan/`, `tests/faults/` | own checks and the faults that show them failing |
 | `tests/activity/` | trace top of the register and SRAM activity count (`scripts/register_activity.sh`) |
-| `tests/formal/` | equivalence proofs of the mutants that no port can show (`make formal`), and the stream pacing proof, which is open (`scripts/formal_mutants.sh pacing`) |
+| `tests/formal/` | equivalence proofs of the mutants that no port can show, the stream pacing proof, and the proof that the registered restart choice of `calw_stream_order` keeps `hold` as it was (`make formal`), and the three-period bound of stream pacing, which is open (`tests/formal/pacing_spread`) |
 | `tests/unit/` | unit test of one line writer over long fields, run on the RTL and on mutant 30 (`make unit`) |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and one a hand-off view in `flow/handoff/` |
