@@ -79,9 +79,9 @@ set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -rig
 detailed_placement
 write_db $out/${design}_tree.odb
 
-# Time ports against the built tree
+# Propagate the built tree's clocks
 set ::clock_tree_built 1
-read_constraints $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Latest arrival of a clock at a pin at the slow corner, in ns
 proc clock_arrival {pin {clock clk}} {
@@ -564,6 +564,12 @@ foreach pin $macro_clocks {
 }
 global_connect
 estimate_parasitics -placement
+
+# Time the ports from the register nearest the finished tree's mean arrival, as sign-off does on
+# the routed wires. Read before the tree was finished, the constraints took a register that
+# the later rounds moved off the mean.
+read_constraints $sdc
+report_port_reference
 
 puts [format "cts: before repair, setup %.3f ns slow, hold %.3f ns slow and %.3f ns fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]

@@ -6,8 +6,6 @@ file mkdir $out
 set_thread_count $threads
 source flow/timing.tcl
 read_db build/route/$design.odb
-set ::clock_tree_built 1
-read_constraints $sdc
 set_corner_rc
 
 # Fill the rows without decap cells, which break Metal1 spacing in this kit
@@ -22,6 +20,9 @@ write_verilog $out/$design.v
 
 # Report timing on extracted wires at both corners, as sign-off extracts them
 read_extracted_parasitics $out/$design.odb $out/$design
+set ::clock_tree_built 1
+read_constraints $sdc
+report_port_reference
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold_fast.rpt

@@ -7,8 +7,6 @@ file mkdir $out
 set_thread_count $threads
 source flow/timing.tcl
 read_db build/cts/$design.odb
-set ::clock_tree_built 1
-read_constraints $sdc
 set_corner_rc
 set_dont_use $dont_use_cells
 set_placement_padding -masters $mfg_padded_masters -left $mfg_padding_sites -right $mfg_padding_sites
@@ -25,6 +23,11 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # Repair setup and hold on the routed estimate, as after the tree, and route the changed nets again.
 # The test controls are free for repair_design, which skips nets held constant.
 estimate_parasitics -global_routing
+
+# Time the ports from the register nearest the mean arrival on the routed estimate
+set ::clock_tree_built 1
+read_constraints $sdc
+report_port_reference
 set_dont_use [lsearch -all -inline -not -glob $dont_use_cells sg13g2_dlygate*]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

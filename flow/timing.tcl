@@ -20,6 +20,23 @@ proc read_constraints {file} {
   puts "constraints: read $file"
 }
 
+# Print each clock's port budget reference and how far it lands from the mean register arrival
+# at each corner. Sign-off reads one corner a session and takes the register nearest that
+# corner's mean, and the constraints here take the one nearest at both corners at once.
+proc report_port_reference {} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets {}
+    dict for {corner time} [dict get $pins $pin] {
+      lappend offsets [format "%s %.3f ns, %+.1f ps from the mean" $corner [expr {$time * 1e9}] \
+        [expr {($time - [dict get $means $corner]) * 1e12}]]
+    }
+    puts "constraints: $clock ports count from $label, [join $offsets {; }]"
+  }
+}
+
 # Fail on an unconstrained endpoint or a clock pin without a clock, leaving out scan inputs
 # that chain stitching has not connected yet
 proc check_constraints {} {
