@@ -141,6 +141,117 @@ puts "cts: $split_index register groups on upper tree nets moved behind a leaf b
 global_connect
 estimate_parasitics -placement
 
+# Move each leaf buffer more than the reach from the centre of its registers there, with its
+# dummy load. The tree builder leaves the leaves of the small gated trees where its H-tree ends,
+# up to 1.3 mm from their registers (run 52), and such a leaf wire, routed as a trunk, broke the
+# clock slew limit and the Metal4 antenna ratio. Returns the moved buffers.
+proc move_leaves {reach} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    set registers 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set load [$term getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
+      set master [$load getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|antenna)|lgcp} [$master getName]]} {
+        set registers 0
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$registers || ![llength $xs]} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y) <= $reach} continue
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] x y
+      $dummy setLocation [expr {$centre_x + $x - $leaf_x}] [expr {$centre_y + $y - $leaf_y}]
+    }
+    $leaf setLocation $centre_x $centre_y
+    lappend moved $leaf
+  }
+  return $moved
+}
+# Hand each register that lies far from the other registers of its leaf to the nearest leaf of
+# the same gated tree that has room. The tree builder groups a small gated tree's registers by
+# region alone, and a skid entry's control registers, 700 um from its data registers beside the
+# macros, shared leaves with them (run 54).
+proc leaf_registers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set load [$term getInst]
+    if {[string match clkload* [$load getName]]} continue
+    set master [$load getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|antenna)|lgcp} [$master getName]]} {
+      return {}
+    }
+    lassign [$load getLocation] x y
+    lappend found [list $x $y $term]
+  }
+  return $found
+}
+proc regroup_leaves {span size} {
+  set block [ord::get_db_block]
+  set trees [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> tree]} continue
+    if {[llength [leaf_registers $net]]} {
+      dict lappend trees $tree $net
+    }
+  }
+  set handed 0
+  dict for {tree nets} $trees {
+    if {[llength $nets] < 2} continue
+    foreach net $nets {
+      foreach register [leaf_registers $net] {
+        lassign $register x y term
+        set others [lsearch -all -inline -not -exact -index 2 [leaf_registers $net] $term]
+        if {![llength $others]} continue
+        set near [tcl::mathfunc::min {*}[lmap other $others {expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}}]]
+        if {$near <= $span} continue
+        set best ""
+        foreach other_net $nets {
+          if {$other_net eq $net || [llength [$other_net getITerms]] > $size} continue
+          set members [leaf_registers $other_net]
+          set distance [tcl::mathfunc::min {*}[lmap member $members {expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}}]]
+          if {$distance < $near && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $other_net]
+          }
+        }
+        if {$best eq ""} continue
+        $term disconnect
+        $term connect [lindex $best 1]
+        incr handed
+      }
+    }
+  }
+  return $handed
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set handed [regroup_leaves [expr {$cts_leaf_span_um * $dbu}] $cts_cluster_size]
+puts "cts: $handed registers handed to a nearer leaf of their gated tree"
+
+set moved_leaves [move_leaves [expr {$cts_leaf_reach_um * $dbu}]]
+estimate_parasitics -placement
+
 # Part the leaves whose registers lie far apart. The tree builder clusters no sinks of a small
 # gated tree, and a leaf of the n-2 skid entries' tree took registers 1.3 mm apart, which read
 # 157 ps of clock slew at the typical corner routed (run 46). Each such leaf is cut at its
@@ -188,6 +299,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set span [expr {$cts_leaf_span_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set copies 0
+set leaf_copies {}
 foreach net [dict keys $slow_leaves] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
@@ -240,6 +352,7 @@ foreach net [dict keys $slow_leaves] {
     }
     $copy setLocation {*}$centre
     $copy setPlacementStatus PLACED
+    lappend leaf_copies $copy
     incr copies
     incr index
   }
@@ -248,6 +361,31 @@ foreach net [dict keys $slow_leaves] {
 global_connect
 estimate_parasitics -placement
 puts "cts: [dict size $slow_leaves] leaves over [format %.2f $cts_leaf_slew_ns] ns of clock slew, $copies leaf buffer copies added"
+
+# Move the leaves again, since a parted leaf keeps only its nearest group
+lappend moved_leaves {*}[move_leaves [expr {$cts_leaf_reach_um * $dbu}]]
+set moved_leaves [lsort -unique $moved_leaves]
+
+# Give each moved leaf and each copy far from its driver a diode on its input, because the route
+# stage holds trunks as special wires while it adds diodes
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach leaf [concat $moved_leaves $leaf_copies] {
+  set input [[$leaf findITerm A] getNet]
+  set upper [$input getFirstOutput]
+  if {$upper eq "NULL"} continue
+  lassign [[$upper getInst] getLocation] upper_x upper_y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {abs($upper_x - $leaf_x) + abs($upper_y - $leaf_y) <= $cts_leaf_diode_um * $dbu} continue
+  set diode [odb::dbInst_create $block $diode_master clkdiode_[incr diodes]]
+  [$diode findITerm A] connect $input
+  $diode setLocation [expr {$leaf_x - 2 * [$diode_master getWidth]}] $leaf_y
+  $diode setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: [llength $moved_leaves] leaf buffers moved to their registers, $diodes diodes on long leaf inputs"
+
 
 # Hang a clock gate whose branch arrives late one tree level higher: its clock input moves from
 # its leaf net to the input net of that net's buffer, where that net has room for one more load
