@@ -10,9 +10,13 @@ file mkdir $out
 # Metal2 and Metal3 could not be lifted for the other nets here.
 exec openroad -no_init -exit flow/trunk_route.tcl >@ stdout 2>@ stderr
 
-# Route again, in a session of its own, a trunk that the trunk route left with a wire over 1 um
-# below Metal4
-exec openroad -no_init -exit flow/trunk_repair.tcl >@ stdout 2>@ stderr
+# Route again the trunks that the trunk route left with a wire over 1 um below Metal4 or over the
+# antenna ratio, in rounds of their own sessions, because a trunk routed again can break the
+# ratio at another pin
+for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
+  set ::env(TRUNK_ROUND) $round
+  exec openroad -no_init -exit flow/trunk_repair.tcl >@ stdout 2>@ stderr
+}
 
 set_thread_count $threads
 source flow/timing.tcl

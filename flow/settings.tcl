@@ -104,6 +104,7 @@ set layer_adjustment(Metal4) 0.15
 set layer_adjustment(Metal5) 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
+set trunk_repair_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database: repair to 5% inside the slew and capacitance limits, so that the

@@ -193,6 +193,30 @@ proc block_lower_layers {trunks close_names} {
   return $obstructions
 }
 
+# Net and instance names of the pins that a check_antennas report finds over a ratio
+proc antenna_pins {report} {
+  set pins {}
+  set net ""
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)$} $line -> name]} {
+      set net $name
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
+      set pin $inst
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "antenna_pins: a violation in $report before its net and pin"
+      }
+      if {[lsearch -exact $pins [list $net $pin]] < 0} {
+        lappend pins [list $net $pin]
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
 # Access points of a net's cell and port pins, in database units
 proc net_access_points {net} {
   set points {}
