@@ -7,10 +7,10 @@ test ports on the west end. This guide gives you what you need to place, power, 
 test the block in your chip. The behaviour at the ports is described in the interface
 description, and the floorplan and clocking in the specification.
 
-Figures marked *run 52* come from run 52 (commit ``42c4e9d``), the build of the present RTL to
+Figures marked *run 58* come from run 58 (commit ``a7910cc``), the build of the present RTL to
 GDS from which ``make signoff`` wrote the views below. Each table names the command that
-regenerates it. Release 2.0 is not signed off yet: run 52 misses setup by 0.030 ns on one path, has three clock leaf nets over the Metal4 antenna ratio and clock slew over the limit at the typical corner on 18 clock pins, so its views serve for
-planning and timing, not for tape-out. The open items are listed in ``signoff/pending``.
+regenerates it. Run 58 signs off (SIGNOFF PASS), but release 2.0 has had no release run yet, so
+its views serve for planning, integration and timing ahead of the release views.
 
 Release 2.0
 -----------
@@ -19,9 +19,9 @@ Release 2.0 has release 1.1's function at the ports, with one change: stream pac
 below and the interface description, section Streams). A stream's ``_ready`` is now also held
 while its source is three periods ahead of another, so that no run of core resets can pair fields
 of different periods, as release 1.1 could. Release 2.0 places release 1.1's outline, pin names,
-pin positions, layers and shapes with the same floorplan script. Run 52's LEF outline and pin
-names, directions, layers and shapes equal those of run 49, a build of run 48's sources
-(``scripts/compare_lef_pins.py``), and four pins carry other antenna areas; they were not
+pin positions, layers and shapes with the same floorplan script. Run 58's LEF outline and pin
+names, directions, layers and shapes equal those of run 52, the layout before it
+(``scripts/compare_lef_pins.py``), and 11 pins carry other antenna areas; they were not
 compared with release 1.1's. What changed is the
 layout inside the outline, which was rebuilt from the RTL to cut the power at the workload:
 
@@ -31,7 +31,7 @@ layout inside the outline, which was rebuilt from the RTL to cut the power at th
   builder's sg13g2_buf_16 chains,
 - a new placement, so the scan chains hold other flops in another order.
 
-The power at the workload is 39.96 mW at the typical corner (run 52), against 55.35 mW in release 1.1
+The power at the workload is 40.14 mW at the typical corner (run 58), against 55.35 mW in release 1.1
 (run 19), and the limit of the chip's budget is 44.0 mW. Every view below is new: the GDS, the
 netlists, the SPEF and the timing models must replace release 1.1's, and the clock insertion
 delays in the section Clocks changed. Your floorplan, pin connections, supply straps and the
@@ -54,7 +54,7 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | File                        | Contents                                                      |
 +=============================+===============================================================+
 | ``calw_me.gds``             | The stream that sign-off reads (``build/final/calw_me.gds``), |
-|                             | with 150,980 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
+|                             | with 150,924 filler cells (``sg13g2_fill_1`` to ``_8``), no   |
 |                             | decap cells and no metal or Activ fill.                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me.lef``             | Abstract: outline, signal pins, TopMetal1 supply pins,        |
@@ -64,10 +64,10 @@ database and GDS, and ends with the view check. Nothing in the folder is edited 
 | ``calw_me_typical.lib``,    | (SRAMs at -55 C), func mode.                                  |
 | ``calw_me_fast.lib``        |                                                               |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me.v``               | Layout netlist, with every filler cell and the 69 antenna     |
+| ``calw_me.v``               | Layout netlist, with every filler cell and the 218 antenna    |
 |                             | diodes (``sg13g2_antennanp``).                                |
 +-----------------------------+---------------------------------------------------------------+
-| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (55,303    |
+| ``calw_me_sim.v``           | Simulation netlist without filler cells and diodes (54,805    |
 |                             | instances, the eight SRAMs among them).                       |
 +-----------------------------+---------------------------------------------------------------+
 | ``calw_me_slow.spef``,      | Parasitics of the final database at each corner.              |
@@ -88,9 +88,9 @@ Sign-off's LVS compares the GDS with the final database, not with a Verilog file
 one that matches the layout. Use ``calw_me_sim.v`` with the kit's cell and SRAM models for gate-level
 simulation.
 
-The manufacturability-rule report of run 52 judges every clock net between the root and the
-last buffer level as a trunk, the nets into clock gates included, 2,481 in all, and none has a
-wire over 1 um below Metal4. Each of the 7,787 padded cells keeps a free site on either side,
+The manufacturability-rule report of run 58 judges every clock net between the root and the
+last buffer level as a trunk, the nets into clock gates included, 2,465 in all, and none has a
+wire over 1 um below Metal4. Each of the 7,780 padded cells keeps a free site on either side,
 and no wire or via of the block lies on Metal5 in the reserved bands. The report passes. ``make handoff`` copies the report and prints its verdict.
 
 Placement and outline
@@ -147,15 +147,15 @@ only connection that you make, and the block has no other supply pin.
 +------------------------------------------------+---------------------------------------------+
 | Static drop, the block's share                 | at most 3% of the supply on each net        |
 +------------------------------------------------+---------------------------------------------+
-| Static drop, run 52                            | 0.10% on VDD (1.21 mV), 0.09% on VSS        |
-|                                                | (1.12 mV) at 39.96 mW                       |
+| Static drop, run 58                            | 0.12% on VDD (1.38 mV), 0.08% on VSS        |
+|                                                | (0.98 mV) at 40.14 mW                       |
 +------------------------------------------------+---------------------------------------------+
 
 You must join the straps with TopMetal2 straps at those places, or closer, because the measured
 drop holds only for that feed. Your own grid's drop down to TopMetal2 adds to the block's, so
 the 3% is the block's share of your budget. The feed points are listed in
 ``signoff/calw_me.power.toml``, which ``scripts/power_sources.tcl`` writes from the power grid.
-The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 52, and
+The drop figures are those of ``make signoff`` (``signoff run``, check ``ir``) of run 58, and
 the power is sign-off's figure for the workload at the typical corner.
 
 Reserved Metal5 bands
@@ -198,40 +198,40 @@ clock.
 Balance your tree to the insertion delay below, from the clock pin to the block's sinks, for the
 rising edge. The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 timing models, which were written with the corner alone and without a driving cell on the clock
-pin (run 52).
+pin (run 58).
 
 +-------+---------+-----------------+-----------------+
 | Clock | Corner  | Earliest (ns)   | Latest (ns)     |
 +=======+=========+=================+=================+
-| clk   | slow    | 1.641           | 2.083           |
+| clk   | slow    | 1.589           | 1.912           |
 +-------+---------+-----------------+-----------------+
-| clk   | typical | 1.074           | 1.390           |
+| clk   | typical | 1.029           | 1.267           |
 +-------+---------+-----------------+-----------------+
-| clk   | fast    | 0.727           | 0.952           |
+| clk   | fast    | 0.697           | 0.875           |
 +-------+---------+-----------------+-----------------+
-| hclk  | slow    | 1.035           | 1.220           |
+| hclk  | slow    | 1.044           | 1.203           |
 +-------+---------+-----------------+-----------------+
-| hclk  | typical | 0.667           | 0.826           |
+| hclk  | typical | 0.672           | 0.807           |
 +-------+---------+-----------------+-----------------+
-| hclk  | fast    | 0.460           | 0.579           |
+| hclk  | fast    | 0.454           | 0.559           |
 +-------+---------+-----------------+-----------------+
 
 The earliest clk sinks are the SRAM clock pins, which are placed ahead of the mean register
-arrival, by at most 0.3 ns, to meet their hold time (in run 52 they lead by 0.097 to 0.226 ns at
+arrival, by at most 0.3 ns, to meet their hold time (in run 58 they lead by 0.081 to 0.183 ns at
 the slow corner). ``make clock-report`` measures the tree with the block's own driver on the
-clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow corner (run 52):
+clock pins (``sg13g2_buf_8``), which adds about 0.2 ns at the slow corner (run 58):
 
 +-------+--------+----------------+-------------------+------------------+
 | Clock | Corner | Insertion (ns) | Skew, macros      | SRAM clock lead  |
 |       |        |                | counted (ns)      | (ns)             |
 +=======+========+================+===================+==================+
-| clk   | slow   | 2.283          | 0.464             | 0.226            |
+| clk   | slow   | 2.097          | 0.340             | 0.183            |
 +-------+--------+----------------+-------------------+------------------+
-| clk   | fast   | 1.022          | 0.236             | 0.113            |
+| clk   | fast   | 0.941          | 0.188             | 0.096            |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | slow   | 1.399          | 0.194             |                  |
+| hclk  | slow   | 1.379          | 0.166             |                  |
 +-------+--------+----------------+-------------------+------------------+
-| hclk  | fast   | 0.637          | 0.125             |                  |
+| hclk  | fast   | 0.616          | 0.110             |                  |
 +-------+--------+----------------+-------------------+------------------+
 
 Regenerate the first table with ``make handoff`` (``grep -A8 'pin("clk")'`` in each model shows
@@ -273,9 +273,9 @@ Port budgets
 ------------
 
 Every port is budgeted from the mean clock arrival at the block's registers, which the SDC
-expresses with ``-reference_pin`` on one register near that mean. In the views of run 52 these
-are ``u_candidates.g_row[27].vector_q[10]_reg/CLK`` for clk and
-``u_config_sync.snapshot[71]_reg/CLK`` for hclk.
+expresses with ``-reference_pin`` on one register near that mean. In the views of run 58 these
+are ``u_match.entry_vector[25]_reg/CLK`` for clk and
+``u_config_sync.snapshot[93]_reg/CLK`` for hclk.
 The budget is the time that the block leaves to your logic, from the clock at the reference
 register to the port (outputs) or from the port to the clock (inputs).
 
@@ -328,16 +328,16 @@ Test
 | ``scan_out[8:0]`` | west  | chain outputs                                    |
 +-------------------+-------+--------------------------------------------------+
 
-Chains 0 to 7 are on clk, with 862 flops in chain 0 and 863 in each of the others, and chain 8
-holds 412 flops on hclk (run 52). Shift at 25 MHz on both clock pins, with ``scan_en`` and
-``test_mode`` at 1 and both resets released. A load of the longest chains then takes 863
-cycles, 34.5 us.
+Chains 0 to 7 are on clk, with 865 flops in chain 0 and 866 in each of the others, and chain 8
+holds 412 flops on hclk (run 58). Shift at 25 MHz on both clock pins, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. A load of the longest chains then takes 866
+cycles, 34.6 us.
 
 Before a capture you must leave ``scan_en`` low long enough for it to reach every scan flop.
 At the slow corner, in shift mode with the case analysis on ``scan_en`` removed, it arrives at
-the last flop 5.318 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
-so allow at least 5.8 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
-clock gates' test enables see it by 5.324 ns (run 52). The arrival includes the 5% late derate.
+the last flop 4.088 ns after it changes at the pin, and that flop needs about 0.45 ns of setup,
+so allow at least 4.6 ns from the ``scan_en`` edge to the capture edge at the clock pins. The
+clock gates' test enables see it by 4.037 ns (run 58). The arrival includes the 5% late derate.
 Regenerate the figure with ``make scan-enable-report``.
 
 Rebuilding the block and its views

@@ -160,11 +160,11 @@ global route's estimate, since neither reached the final stage. Run 14 closed th
 15 and 17 rebuilt its final database byte for byte from the release commit; run 17 is the release
 run that release 1.0's figures name. ``make picture-routed`` writes ``calw_me_routed.png`` from
 the final stage's image, and ``make congestion-map`` writes ``calw_me_congestion.png`` (run 9).
-``signoff.csv`` holds the main figures of run 52, written by ``make signoff
-SIGNOFF_FLAGS=--record``; it held run 34's, run 28's and before that run 14's. Later runs without
+``signoff.csv`` holds the main figures of run 58, written by ``make signoff
+SIGNOFF_FLAGS=--record``; it held run 52's, run 34's, run 28's and before that run 14's. Later runs without
 ``--record`` are compared with it. Runs 21 to 31 are recorded in ``power-2.0.rst``, and their timing is that of
-the flow's own extraction where the row says so, else that of the sign-off run. Runs 32 to 38 are recorded in ``resets-and-trunks.rst``. Runs 39 to 46 are recorded in ``stream-pacing.rst``: 39 a rebuild of ``4bebc2e`` stopped in routing to free the cores, 40 to 45 layouts of earlier pacing versions stopped at the stage that showed their fault, and 46 the layout of the RTL of ``3364933``. Run 47, in ``slew-fix.rst``, rebuilt run 46 from the tree stage with the repairs of its two slew misses. Run 48, also in ``stream-pacing.rst``, was the layout of the RTL by ``make signoff SIGNOFF_FLAGS=--record`` at commit ``69278d5``; its ``faults`` and ``record`` groups had not finished when it was recorded. Runs 49 to 52 are recorded in ``clock-lead-and-trunk-repair.rst``: 49 a build of run 48's sources in an empty build folder, 50 the trunk repair on run 49's global route, 51 the SRAM clock pins planned 0.05 ns ahead from run 49's placement, 52 both, the present layout, whose figures the README gives, and 53 a build of run 52's sources from synthesis in an empty build folder, which gave run 52's DEF and netlist byte for byte. The picture ``calw_me_routed.png`` is
-that of run 52's final database, written by ``make picture-routed``.
+the flow's own extraction where the row says so, else that of the sign-off run. Runs 32 to 38 are recorded in ``resets-and-trunks.rst``. Runs 39 to 46 are recorded in ``stream-pacing.rst``: 39 a rebuild of ``4bebc2e`` stopped in routing to free the cores, 40 to 45 layouts of earlier pacing versions stopped at the stage that showed their fault, and 46 the layout of the RTL of ``3364933``. Run 47, in ``slew-fix.rst``, rebuilt run 46 from the tree stage with the repairs of its two slew misses. Run 48, also in ``stream-pacing.rst``, was the layout of the RTL by ``make signoff SIGNOFF_FLAGS=--record`` at commit ``69278d5``; its ``faults`` and ``record`` groups had not finished when it was recorded. Runs 49 to 52 are recorded in ``clock-lead-and-trunk-repair.rst``: 49 a build of run 48's sources in an empty build folder, 50 the trunk repair on run 49's global route, 51 the SRAM clock pins planned 0.05 ns ahead from run 49's placement, 52 both, and 53 a build of run 52's sources from synthesis in an empty build folder, which gave run 52's DEF and netlist byte for byte. Runs 54 to 58 are recorded in ``restart-pipeline-and-clock-leaves.rst``: 54 to 56 trial layouts of the registered restart choice with three versions of the tree stage's leaf changes, stopped in the trunk route (54), after it (55) and at GDS with four sign-off checks (56), 57 trials of the trunk antenna rounds on run 55's trunk route, and 58 the build of commit ``a7910cc`` from synthesis in an empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, the present layout, whose figures the README gives. The picture ``calw_me_routed.png`` is
+that of run 58's final database, written by ``make picture-routed``.
 
 Run 2 gave the outline that is now frozen. Its core is 4,536.00 by 1,134.00 um, 50.70% utilized
 at the floorplan and 51.44% after placement. Its worst setup path runs from ``vout_ready``

@@ -7,9 +7,9 @@ and sends one vector, SAD and confidence per block to the motion-compensated int
 It is one flat block on IHP SG13G2 at 106 MHz, with seven 1024x64 window SRAMs, one 256x32
 vector band SRAM and about 31,000 standard cells.
 
-![Routed Calw-ME, run 52](runs/calw_me_routed.png)
+![Routed Calw-ME, run 58](runs/calw_me_routed.png)
 
-The picture is the routed database of run 52 (commit `42c4e9d`), written by `make picture-routed` from the final stage's image. It shows the window macros along
+The picture is the routed database of run 58 (commit `a7910cc`), written by `make picture-routed` from the final stage's image. It shows the window macros along
 the north and south edges, the vector band macro in the south row of column 2, and the logic in
 the centre band. `make congestion-map` writes the global route's congestion map,
 `runs/calw_me_congestion.png` (run 14).
@@ -28,46 +28,47 @@ three-bit period numbers always order them (`runs/stream-pacing.rst`), and every
 between the root and the last buffer level, those into clock gates included, is routed and
 judged as a trunk (`runs/resets-and-trunks.rst`).
 
-Release 2.0 is **not signed off**. Run 52 is the layout of the present RTL and flow: commit
-`42c4e9d` at 8 threads, its stages to placement those of run 49 (a build of the same sources
-from synthesis), routed to GDS from the clock tree stage, then
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
-wrote the views, ran `signoff run` and the project's own checks, and renewed `runs/signoff.csv`
-(`runs/clock-lead-and-trunk-repair.rst`). Its sign-off run ended in SIGNOFF OPEN: 27 checks passed, `faults` among them, and three are open. What fails
-stands in `signoff/pending` with its figure and cause:
+Run 58 is the layout of the present RTL and flow: commit `a7910cc` built from synthesis in an
+empty build folder at 8 threads by `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which wrote
+the views, ran `signoff run` and the project's own checks, and renewed `runs/signoff.csv`
+(`runs/restart-pipeline-and-clock-leaves.rst`). Its sign-off run ended in SIGNOFF PASS: 30
+checks passed, `faults` (12 of 12) and DRC with the kit's extra rules among them, and
+`signoff/pending` lists no open item. Release 2.0 has had no release run
+(`SIGNOFF_FLAGS=--release`), so it is not released yet.
 
-- setup at the slow corner, -0.030 ns on one endpoint, from the period number input
-  `line_n3_period[1]` to the register that keeps a restart's place,
-- three clock leaf nets of the n-1 and n-2 skid entries over the Metal4 antenna ratio (245 to
-  343 against 200),
-- clock slew at the typical corner, 207.82 ps on 18 register clock pins of the n-2 skid entries
-  against 150 ps.
+No stream input reaches a register through the choice of a restart's place among the streams:
+`calw_stream_order` registers each stream's compare and offered number and makes the choice from
+those registers in the next cycle, with the same behaviour at the ports, which
+`tests/formal/restart_pipeline` proves. The flow reads the constraints once each stage's
+parasitics are in place, so that its port budgets count from the register that sign-off takes.
+The tree stage keeps each clock leaf buffer within 60 um of the centre of its registers, and the
+route stage gives trunk pins over the antenna ratio a diode.
 
-The project's own checks pass on run 52's final database: clock insertion, skew and SRAM clock
+The project's own checks pass on run 58's final database: clock insertion, skew and SRAM clock
 lead, the manufacturability rules, utilization, four-state reset, recursion bound and scan
 shift.
 
-| Target | Requirement | Present RTL (run 52) | Release 1.1 (run 19) |
+| Target | Requirement | Present RTL (run 58) | Release 1.1 (run 19) |
 |---|---|---|---|
-| Power at the workload | 44.0 mW or less | 39.96 mW | 55.35 mW |
+| Power at the workload | 44.0 mW or less | 40.14 mW | 55.35 mW |
 | Sustained throughput | 88 cycles a vector or less | 45.2 | 45.2 |
-| Core clock setup, slow corner, 5% OCV | 0 ns or better | -0.030 ns (open) | +0.143 ns |
-| Hold, worst of slow and fast, both modes | 0 ns or better | +0.031 ns | +0.062 ns |
-| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.283 ns and 0.464 ns | 2.180 and 0.502 ns |
-| SRAM clock lead, slow | 0 to 0.3 ns | 0.097 to 0.226 ns | within |
-| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.399 ns and 0.194 ns | 1.707 and 0.501 ns |
-| Static IR drop | 3% per rail | 0.10% on VDD, 0.09% on VSS | 0.098% |
+| Core clock setup, slow corner, 5% OCV | 0 ns or better | +0.398 ns | +0.143 ns |
+| Hold, worst of slow and fast, both modes | 0 ns or better | +0.051 ns | +0.062 ns |
+| clk insertion and skew, slow, macro pins counted | 2.7 ns and 0.6 ns | 2.097 ns and 0.340 ns | 2.180 and 0.502 ns |
+| SRAM clock lead, slow | 0 to 0.3 ns | 0.081 to 0.183 ns | within |
+| hclk insertion and skew, slow | 2.7 ns and 0.6 ns | 1.379 ns and 0.166 ns | 1.707 and 0.501 ns |
+| Static IR drop | 3% per rail | 0.12% on VDD, 0.08% on VSS | 0.098% |
 | Manufacturability rules | zero violations | 0 | 0 under the earlier trunk rule |
-| Antennas | no violation | 3 clock leaf nets (open) | 0 |
-| Slew and capacitance | within Liberty's and the SDC's limits | clock slew at the typical corner 207.82 ps on 18 clock pins (open); the rest within | pass |
-| Utilization | 50% at the floorplan | 54.84% routed | 54.37% routed |
-| Standard-cell area | | 923,651 um2 | 899,799 um2 |
+| Antennas | no violation | 0 | 0 |
+| Slew and capacitance | within Liberty's and the SDC's limits | pass; clock slew at the typical corner 93.15 ps at most | pass |
+| Utilization | 50% at the floorplan | 54.79% routed | 54.37% routed |
+| Standard-cell area | | 921,392 um2 | 899,799 um2 |
 | DRC and LVS | clean | clean, with the kit's extra rules | clean |
 | Bench | pass | sign-off's 16 bench items and 24 gate-level runs pass | pass |
-| Mutants, coverage | 85% and 70%; 90% | 96.7% and 95%; lines 100%, branches 99.18% (4 of 488 uncovered) | 93.3% and 95%; 100% |
+| Mutants, coverage | 85% and 70%; 90% | 96.7% and 95%; lines 100%, branches 99.18% (4 of 490 uncovered) | 93.3% and 95%; 100% |
 
-The figures of run 52 come from its sign-off run and from the project's own checks on its final
-database. The integration guide's figures are run 52's.
+The figures of run 58 come from its sign-off run and from the project's own checks on its final
+database. The integration guide's figures are run 58's.
 
 ## Releases
 
@@ -75,7 +76,7 @@ database. The integration guide's figures are run 52's.
 |---|---|---|---|
 | 1.0 | the block, RTL to GDS | commit `13dce58`, `make signoff THREADS=8`, `make handoff-1.0` there | signed off (run 17, commit `20c11b9`; `runs/release-1.0.rst`) |
 | 1.1 | release 1.0 with ECO 1, a metal and placement ECO on release 1.0's routed database | commit `13dce58`, `make signoff THREADS=8`, `make handoff` there | signed off (runs 19 and 20, commit `2738180`; `runs/eco1.rst`) |
-| 2.0 | release 1.1's function, pins and outline, with stream pacing, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not signed off: the open items of run 52 (`signoff/pending`), no release run |
+| 2.0 | release 1.1's function, pins and outline, with stream pacing, rebuilt for power | the main line, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which writes the views with `make handoff` | not released: the main line signs off (run 58, SIGNOFF PASS), and no release run has been made |
 
 Releases 1.0 and 1.1 are built from commit `13dce58` in a checkout where `signoff lock` finds no
 locked copy of the project's files to compare with: the locked testbench is now release 2.0's,
@@ -111,7 +112,7 @@ there):
   holds no metal or Activ fill; its fill is the filler cells of the rows.
 - The clock trunks' non-default spacing to signal wires was not checked; sign-off's routing
   check holds every wire to the technology's spacing only.
-- The hold margin is small: +0.062 ns in release 1.1, +0.031 ns in run 52.
+- The hold margin is small: +0.062 ns in release 1.1, +0.051 ns in run 58.
 - Sign-off's mutation check draws its mutants afresh from the RTL, and mutants that the
   project's own proofs show equivalent stay survivors there.
 
