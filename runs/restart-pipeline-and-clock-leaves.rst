@@ -181,6 +181,11 @@ trunks) and utilization (54.79%). ``make handoff`` wrote the views and its view 
 ``scripts/compare_lef_pins.py`` found the LEF's outline, pin names, directions, layers and shapes
 equal to run 52's, with 11 pins carrying other antenna areas.
 
+The restart pipeline proof got a fault of its own after run 58,
+``tests/faults/formal_restart_choice_order.patch``, which takes the restart's place from the last
+restarting stream instead of the first; the proof fails on it at step 4. A ``signoff run --only
+faults`` on run 58's database with that fault listed passed 13 of 13 in 1,707 s.
+
 Not checked or left open:
 
 - The flow takes each clock's port budget reference nearest the mean at both corners at once,

@@ -80,6 +80,12 @@ patch = "tests/faults/formal_entry_reset_data.patch"
 command = "scripts/formal_mutants.sh entry_reset"
 says = "formal: FAIL"
 
+# The restart's place taken from the last restarting stream: hold differs from the reference RTL
+[[fault]]
+patch = "tests/faults/formal_restart_choice_order.patch"
+command = "scripts/formal_mutants.sh restart_pipeline"
+says = "formal: FAIL"
+
 # AHB-Lite outputs fixed by the specification
 [[allow]]
 what = "constant_output"

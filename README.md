@@ -33,7 +33,9 @@ empty build folder at 8 threads by `make signoff THREADS=8 SIGNOFF_FLAGS=--recor
 the views, ran `signoff run` and the project's own checks, and renewed `runs/signoff.csv`
 (`runs/restart-pipeline-and-clock-leaves.rst`). Its sign-off run ended in SIGNOFF PASS: 30
 checks passed, `faults` (12 of 12) and DRC with the kit's extra rules among them, and
-`signoff/pending` lists no open item. Release 2.0 has had no release run
+`signoff/pending` lists no open item. The restart pipeline proof has a fault of its own since
+(`tests/faults/formal_restart_choice_order.patch`), and `signoff run --only faults` on run 58's
+database passed all 13. Release 2.0 has had no release run
 (`SIGNOFF_FLAGS=--release`), so it is not released yet.
 
 No stream input reaches a register through the choice of a restart's place among the streams:
